@@ -1,0 +1,456 @@
+=====================================================
+Jonesboro-PSU Precoder Selection Unit: Specification
+=====================================================
+
+1 Design
+========
+
+The precoder selection unit (PSU) chooses, for each user pair that the
+scheduler proposes, the two single-layer precoders of the 28-entry four-port
+NR uplink codebook that give the pair the highest sum rate under a
+zero-forcing receiver. One unit serves one 100 MHz carrier. It holds sounding
+for up to 16 four-port users on a 64-antenna array and processes batches of up
+to 120 pairs.
+
+The unit is one flat hard macro in ASAP7 with top module ``psu``. The core
+clock ``clk`` runs at 900 MHz (1.111 ns) at SS, 0.63 V, 100 C. Control and
+status registers sit on the APB clock ``pclk`` (200 MHz), which is
+asynchronous to ``clk``.
+
+A batch runs in two phases. The Gram engine first forms the 4x4 Gram matrix of
+every sounded user (the own phase). It then forms the 4x4 cross-Gram of each
+requested pair (the cross phase), while pair preparation and the search lanes
+work on the previous pair. The search scores the 784 precoder pairs of a user
+pair, skips those that cannot win, and writes the best one to the result
+queue.
+
+The reference model (``model/psu_model.py``) is part of this specification.
+Every format and table below is defined by it, and the RTL is bit-exact
+against it.
+
+2 Units
+=======
+
+The units are listed below in data-flow order.
+
+============================  ==============  ======================================================
+Unit                          Module          Function
+============================  ==============  ======================================================
+Sounding ingest               ``psu_ingest``  Port registers, bank writes, sounded-user tracking
+Gram engine                   ``psu_gram``    Four complex multipliers, adder tree, 16 accumulators,
+                                              block normalisation, bank and store arbitration
+Pair preparation              ``psu_prep``    Quadratic forms, operands, logs, bound terms, sort
+Search lane                   ``psu_lane``    Cross term, determinant, SINRs and score of one
+                                              candidate per cycle
+Prune and select              ``psu_select``  Issue order, lane-winner reduction, pair result
+Search group                  ``psu_search``  Preparation, ``LANES`` lanes and select
+Control                       ``psu_ctrl``    Batch sequencing, core registers, core side of the
+                                              register crossing
+Queue                         ``psu_queue``   Queue arbiter, request and result ports
+APB registers                 ``psu_apb``     APB slave, local registers, APB side of the crossing
+============================  ==============  ======================================================
+
+Wrappers hold every kit cell that the RTL names: ``psu_sram_256x128``,
+``psu_sram_64x256``, ``psu_sram_256x32``, ``psu_clock_gate`` and ``psu_sync``.
+``psu_reset_sync`` releases and asserts each reset through ``psu_sync``. The
+score tables are ``psu_log_table`` and ``psu_rate_table``.
+
+The number of search lanes is the parameter ``LANES``. Four lanes meet the
+batch bound of section 5 and were chosen at the first synthesis (section 11).
+
+3 Memories
+==========
+
+The eight SRAMs are the kit's single-port macros with a one-cycle registered
+read. A read output is used only in the cycle after an enabled read, because
+the macro output is undefined after a cycle with ``ce`` low.
+
+=================  ===================  ==================  ============================================
+Instance           Macro                Size (um)           Contents
+=================  ===================  ==================  ============================================
+``u_bank0..3``     ``fakeram_256x128``  16.72 x 84.00       Sounding, antennas with ``antenna mod 4 = b``
+``u_own``          ``fakeram7_64x256``  33.25 x 46.80       Own Gram of each user and its exponent
+``u_cross0..1``    ``fakeram_256x128``  16.72 x 84.00       Cross-Gram of slot s in macro ``s mod 2``
+``u_queue``        ``fakeram7_256x32``  8.36 x 42.00        Pair list (words 0 to 127), results (128 to 255)
+=================  ===================  ==================  ============================================
+
+3.1 Word formats
+----------------
+
+A complex value is stored as 16-bit I in the low half and 16-bit Q in the
+high half of a 32-bit field, both two's complement. Field n of a word
+occupies bits ``[32n+31:32n]``.
+
+The words of each memory are laid out as follows.
+
+=============  ========================  ===================================================
+Memory         Address                   Word
+=============  ========================  ===================================================
+Bank b         ``{user, antenna[5:2]}``  Field p: sample of port p, as received
+``u_own``      ``{user, row[1:0]}``      Fields 0 to 3: Gram entries ``G[row][q]``;
+                                         bits 132:128: block exponent; other bits zero
+Cross s mod 2  ``{s[6:1], row[1:0]}``    Fields 0 to 3: cross-Gram entries ``C[row][q]``
+Queue          ``k`` (0 to 119)          Bits 8:0: request as received; bits 13:9: cross-Gram
+                                         exponent; bit 14: error; other bits zero
+Queue          ``128 + k``               Result of slot k, in the format of ``res_data``
+=============  ========================  ===================================================
+
+3.2 Queue arbitration
+---------------------
+
+Every access to the queue passes through one arbiter in ``psu_queue``. A
+free-running two-bit phase gives each internal requester one cycle in four:
+phase 0 to the Gram engine, phase 1 to pair preparation and phase 2 to select.
+Phase 3, and any phase whose owner does not request, goes to the ports, with
+the result port ahead of the request port. A request is held until its grant,
+and read data is on the queue's output in the cycle after the grant.
+
+The longest wait from request to grant is therefore three cycles for every
+requester, internal or port, so the 256-cycle pair interval cannot slip.
+
+4 Arithmetic
+============
+
+All arithmetic is fixed point. ``rhe(x, k)`` is ``x / 2^k`` rounded half to
+even, for an integer x. ``clamp(x, lo, hi)`` saturates.
+
+4.1 Sounding operands
+---------------------
+
+Each 16-bit I or Q sample is reduced to a 12-bit operand
+``clamp(rhe(x, 4), -2048, 2047)``. Only the positive end can saturate
+(32767 rounds to 2048).
+
+4.2 Gram and cross-Gram blocks
+------------------------------
+
+For users u and v and 64 antennas a, the block entry is
+
+``B[p][q] = sum_a conj(h_u[a][p]) * h_v[a][q]``
+
+with ``v = u`` for an own block. Products of 12-bit operands are accumulated
+exactly in 32 bits. An entry stays below 2^29 in magnitude, so no accumulator
+overflows.
+
+A finished block is normalised with one exponent. The width ``w(x)`` of a
+component is the smallest n with ``-2^(n-1) <= x < 2^(n-1)``, W is the largest
+width over the 32 components, and the exponent is ``e = max(0, W - 16)``. Each
+component is stored as ``clamp(rhe(x, e), -32768, 32767)``. The clamp is
+needed because rounding can carry the largest component to 32768, as in the
+case of port 0 at -32768-32768j on 63 antennas and -32768-32752j on one
+(``G[0][0] = 2^29 - 4095``, e = 14).
+
+Rounding half to even is symmetric, so a stored own block is exactly
+Hermitian.
+
+4.3 Codebook and quadratic forms
+--------------------------------
+
+The precoders are TPMI 0 to 27 of the four-port single-layer uplink codebook
+with transform precoding disabled (3GPP TS 38.211, Table 6.3.1.5-3), taken
+without the factor 1/2. Every entry is 0, +1, -1, +j or -j, so products with
+them are rotations.
+
+For user u with stored own block G and exponent ``e_u``, preparation forms the
+real integer quadratic form ``a_i = w_i^H G w_i`` for every precoder i, and for
+the second user v likewise ``b_j``. The lane operands are
+``a'_i = clamp(rhe(a_i, 8), 0, 2047)`` and ``b'_j`` alike.
+
+4.4 Logarithm
+-------------
+
+For an integer ``x >= 1`` with leading one at bit L, the mantissa m is the
+eight bits below the leading one (shifted up with zeros when ``L < 8``) and
+
+``LOG(x) = 256 L + LT[m]``,   ``LT[m] = floor(256 log2(1 + m/256) + 1/2)``.
+
+``LOG`` is in units of 1/256 of a doubling, never decreases, and
+``LOG(2x) = LOG(x) + 256``.
+
+4.5 Score of a candidate
+------------------------
+
+For a candidate (i, j) of the pair (u, v), with cross block C and exponent
+``e_c``, a lane computes:
+
+1. the cross term ``c = w_i^H C w_j`` (integer, complex), and
+   ``c'_r = clamp(rhe(Re c, 8), -2048, 2047)``, ``c'_i`` alike;
+2. ``P = a'_i b'_j`` and ``Q = c'_r^2 + c'_i^2``, with exponents
+   ``EP = e_u + e_v`` and ``EQ = 2 e_c``;
+3. the determinant ``D = (P >> (EQ - EP)) - Q`` at exponent ``ED = EQ`` when
+   ``EQ >= EP``, else ``D = P - (Q >> (EP - EQ))`` at ``ED = EP`` (shifts
+   round down). A determinant at or below zero becomes ``D = 1`` at
+   ``ED = EP``;
+4. ``LD = LOG(D) + 256 ED``, ``LA_i = LOG(max(a'_i, 1)) + 256 e_u`` and
+   ``LB_j = LOG(max(b'_j, 1)) + 256 e_v``;
+5. the log SINRs ``s1 = LD - LB_j - N`` (user u) and ``s2 = LD - LA_i - N``
+   (user v), where N is the noise level of the batch;
+6. the score ``RT[idx(s1)] + RT[idx(s2)]``, with
+   ``idx(s) = clamp((s >> 5) + 64, 0, 255)`` and
+   ``RT[k] = floor(64 log2(1 + 2^((k - 64)/8)) + 1/2)``.
+
+The score is 12 bits (at most 3056), in units of 1/64 bit per second per
+hertz. N is the register ``NOISE``, a signed 16-bit value in units of 1/256 of
+a doubling, which also absorbs the codebook's factor 1/2 and the operand
+scaling.
+
+4.6 Bound
+---------
+
+The bound terms are ``TA_i = RT[idx(LA_i + GUARD - N)]`` and
+``TB_j = RT[idx(LB_j + GUARD - N)]`` with ``GUARD = 4``. The bound of (i, j)
+is ``TA_i + TB_j`` and is never below its score: step 3 gives
+``D 2^(ED-EP) <= max(P, 1)``, and ``LOG(xy) <= LOG(x) + LOG(y) + 3`` for all x
+and y from 1 to 2047, which the model checks exhaustively. ``idx`` and ``RT``
+never decrease, so each rate term is at most its bound term. An assertion in
+``psu_lane`` checks the inequality for every scored candidate.
+
+5 Search, Pruning and Selection
+===============================
+
+5.1 Order and result
+--------------------
+
+The candidate of highest score wins. Ties go to the lowest pair index
+``28 i + j``, where i is the TPMI of the first user (``u``) and j that of the
+second. The result carries i, j, the score and both users.
+
+Rows are issued in decreasing order of ``a'_i``, with equal values in
+increasing i. Within a row the columns j are issued in index order, ``LANES``
+per cycle, lane l taking columns ``j = LANES t + l``. A row takes
+``ceil(28 / LANES)`` cycles, seven with four lanes, and a pair without
+pruning 196 cycles.
+
+5.2 Pruning
+-----------
+
+Each lane holds its own copy of the best score and index, updated every cycle
+from the same registered lane winner. A lane skips its candidate when pruning
+is enabled and ``TA_i + TB_j`` is strictly below its best score. Before a row
+other than the first is issued, the pair ends when pruning is enabled and
+``TA_i + max_j TB_j`` is strictly below the best score, because rows come in
+non-increasing order of ``TA_i``. The best score starts each pair at 0 with
+an index above every real one.
+
+A skipped candidate scores strictly below a score that was reached, so it can
+neither win nor tie, and pruning never changes a result. A best score that
+lags the pipeline only skips less. An assertion checks that the copies of the
+best score are equal in every cycle, and synthesis keeps the copies apart.
+
+5.3 Errors
+----------
+
+A pair whose users are equal, or which names a user that is not sounded, gets
+the error bit, with TPMIs and score zero. The engine writes no cross block for
+it and preparation runs no search, so an error pair costs a few cycles.
+
+6 Batch Sequence
+================
+
+6.1 Sounding
+------------
+
+A sounding beat carries one antenna row of one user. Rows of a user must come
+in ascending antenna order. Antenna 0 restarts that user's count, and a row
+advances it only if its antenna is the next one expected. Any other row makes
+the user unsounded until its next antenna 0. A user is sounded when its count
+has reached 64. Every beat is written to its bank whatever its order.
+
+``snd_ready`` is low during reset, and from the batch start until the engine's
+last bank read of the batch. Sounding accepted after that belongs to the next
+batch.
+
+6.2 Batch start
+---------------
+
+Requests are written to queue words 0, 1, 2 and so on. The batch starts when a
+request with the last-of-batch bit, or the 120th request, has been written.
+``req_ready`` then stays low until the batch's last result has been accepted
+on the result port, so that results that the scheduler has not read are never
+overwritten.
+
+At the batch start the control waits until no accepted sounding beat is still
+to be written, then takes in one cycle: the sounded users, a working copy of
+``CONFIG`` and ``NOISE``, and the pair count. It clears every user's sounding
+count. Preparation and the lanes read only the working copies, so a register
+write during a batch takes effect at the next batch.
+
+6.3 Phases
+----------
+
+The engine forms the own blocks of the sounded users in increasing user order,
+then the cross blocks of the slots in order, skipping error slots. A block
+takes exactly 256 cycles, and normalisation and the four store writes of one
+block overlap the next. After a cross block the engine writes the slot's
+queue word with its exponent and error bit, then counts the slot as written.
+
+Preparation of slot k starts after the own phase has ended and the last
+candidate of slot k-1 has been issued. It reads the slot's queue word, both
+own blocks, and forms the operands, logs, bound terms and order. The load of
+the cross register, the exponent fetch and the first issue of slot k wait
+until the engine has written slot k in the current batch, and until no lane
+holds a candidate of slot k-1. An assertion checks that a loaded slot was
+written in the current batch.
+
+Select writes the result of slot k to queue word ``128 + k`` once the lanes
+hold no candidate of it. The result port presents results in slot order as
+soon as each is written.
+
+6.4 Cycle budget
+----------------
+
+The pair interval is set by the engine's 256 cycles. The table below gives
+the steps of one pair with four lanes and no pruning.
+
+===================================================  ==========  ================================
+Step                                                 Cycles      Overlaps with
+===================================================  ==========  ================================
+Cross block of slot k+1                              256         Everything below for slot k
+Queue word and both own blocks                       about 12    Lanes draining slot k-1
+Quadratic forms, logs, bounds and sort               about 40    Cross block of slot k
+Cross register load and exponent fetch               about 8
+Issue                                                196
+Lane latency and result write                        about 20    Preparation of slot k+1
+===================================================  ==========  ================================
+
+A batch of 16 users and 120 pairs takes ``16 x 256 + 120 x 256`` cycles of
+engine work plus the last pair's search and result, about 35,100 cycles,
+under the 36,000 of the requirement. ``batch_cycles`` is measured from the
+acceptance of the last request to the acceptance of the last result.
+
+7 Registers
+===========
+
+The register map, the request and result formats and the port timing are
+given in the interface description (Jonesboro-PSU Interface, sections 2 to
+4). Registers marked core-side live in the ``clk`` domain and are reached
+over the register crossing of section 8.
+
+8 Clocks, Resets and Crossings
+==============================
+
+8.1 Clocks
+----------
+
+The two clocks are asynchronous.
+
+==========  ======  ==========  ========================
+Port        Domain  Period      Uncertainty (hold/setup)
+==========  ======  ==========  ========================
+``clk``     Core    1.111 ns    8 ps / 30 ps
+``pclk``    APB     5.0 ns      100 ps / 100 ps
+==========  ======  ==========  ========================
+
+8.2 Resets
+----------
+
+``rst_n`` and ``presetn`` are active low. Each passes through two flip-flops
+of its own domain, for both edges, and only their output reaches logic and
+clock-gate enables, so assertion is synchronous too. ``scan_mode`` bypasses
+the two flip-flops so that the pin drives the logic in test. All other
+registers use synchronous reset, because the kit's scan flip-flops have none.
+Every clock gate opens while its domain's reset is asserted, so that gated
+registers take the reset.
+
+The minimum lengths are listed below.
+
+=====================================  ====================================
+Case                                   Minimum low time
+=====================================  ====================================
+``rst_n`` alone                        4 ``clk`` cycles
+``presetn`` alone                      4 ``pclk`` cycles
+Both, at power-up                      6 ``pclk`` cycles, both together
+=====================================  ====================================
+
+8.3 Register crossing
+---------------------
+
+An APB access to a core-side register travels over a toggle handshake. The APB
+side holds the words (a valid bit, direction, address and write data) and
+flips its request toggle. The core synchronises the toggle, and on a change
+samples the held words, performs the access, and writes its response words (a
+dropped bit and the read data) in the same cycle as it flips its acknowledge
+toggle. The APB side synchronises the acknowledge, samples the response words
+and ends the access, with ``apb_slverr`` taken from the dropped bit alone.
+Held words never change while their toggle is in flight, and the core samples
+them at most three ``clk`` cycles after the flip, well within one ``pclk``
+cycle.
+
+A reset of one domain alone behaves as follows.
+
+===========================  =======================================================
+Event                        Outcome
+===========================  =======================================================
+``rst_n`` alone              Core registers, batch state and sounding counts are
+                             cleared. Results not yet read are lost. The core
+                             acknowledges every request that arrives in reset
+                             with the dropped bit, so the access ends with
+                             ``apb_slverr``. The acknowledge toggle and response
+                             words are never cleared, only copied.
+``presetn`` alone            APB-side registers are cleared. The request toggle
+                             and held words are cleared, with the valid bit at 0.
+                             The core sees the toggle change and acknowledges it
+                             without an access, so no transfer is created. A write
+                             flipped before the reset was sampled by the core and
+                             completes.
+``rst_n`` low at an access   The access in flight ends with ``apb_slverr`` if the
+                             core was in reset when it saw the request, and
+                             normally otherwise.
+Both                         Every register is cleared.
+===========================  =======================================================
+
+Neither reset alone can create or lose a transfer in the other domain, and no
+outcome depends on which of two synchronisers resolves first.
+
+The core's ``done`` status and its in-reset flag cross to ``pclk`` as levels
+through ``psu_sync``. Reset clears ``done``, since a core reset loses the
+results.
+
+8.4 Modes
+---------
+
+=========  ============================  ===========================
+Mode       Clocks                        ``scan_en``, ``scan_mode``
+=========  ============================  ===========================
+``func``   ``clk`` 1.111 ns, ``pclk`` 5 ns  0, 0
+``shift``  both 10 ns                    1, 1
+=========  ============================  ===========================
+
+Scan has 16 chains. Chains 0 to 14 are on ``clk``, balanced and stitched by
+placement, and chain 15 is on ``pclk``. The kit's scan flip-flop has an
+inverting output, so the chains invert. Only the reset synchroniser flip-flops
+are left out of scan.
+
+9 Floorplan
+===========
+
+The outline is a rectangle 1.5 times as wide as it is tall, sized so that
+standard cells and the 10,334 um2 of macros fill 46% of the core. The cell
+area is taken after the scan swap, from a synthesis with registers kept.
+
+The 256x128 macros are 84 um tall, so the macros line the north and south
+edges, flush with the core, in data-flow order. ``u_bank0..3`` and
+``u_cross0..1`` run west to east along the north edge; ``u_own`` sits on the
+south edge under the cross store and ``u_queue`` at the east end near the
+scheduler pins. Macro pins face the logic that they serve, and macros keep N
+or FN orientation.
+
+The sounding ports are on the west edge, the request and result ports on the
+east, and APB, clocks, resets and scan on the south. Signals route on M2 to
+M7. One third of the M7 tracks is reserved across the outline for the chip's
+buses, as vertical bands at a fixed pitch, with no block metal in them. M8 and
+M9 carry power, and the supply pins are on M9.
+
+10 Verification
+===============
+
+The testbench checks every result against the model at the port level. The
+workload run (16 users, 120 pairs, pruning off, ``res_ready`` high) prints
+``FIGURE batch_cycles N`` and ``FIGURE pair_cycles N``, the longest interval
+between two results.
+
+11 Implementation Record
+========================
+
+The lane count, the outline and the RTL freeze are recorded here as they are
+decided.
