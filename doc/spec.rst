@@ -129,7 +129,7 @@ For users u and v and 64 antennas a, the block entry is
 ``B[p][q] = sum_a conj(h_u[a][p]) * h_v[a][q]``
 
 with ``v = u`` for an own block. Products of 12-bit operands are accumulated
-exactly in 32 bits. An entry stays below 2^29 in magnitude, so no accumulator
+exactly in 32 bits. An entry is at most 2^29 in magnitude, so no accumulator
 overflows.
 
 A finished block is normalised with one exponent. The width ``w(x)`` of a

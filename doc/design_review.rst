@@ -1,0 +1,154 @@
+===================================
+Jonesboro-PSU Design Review Record
+===================================
+
+1 Scope
+=======
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and a second set of cases was worked through it
+later. Every finding that held is listed below with the fix taken into the
+specification and the test or run that covers it. Where a covering test has
+not run yet, the status column says so.
+
+2 Findings
+==========
+
+The table gives each finding, its failing case in short, its severity, the
+fix, and what covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 30 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Preparation of pair k+1 loads its cross-Gram about 50 cycles before
+       the engine writes it (215 when pair k was pruned short); the result
+       then depends on the pruning bit.
+     - High
+     - Slot counter in the engine; cross load, exponent fetch and first issue
+       of slot k wait until slot k is written in the current batch
+       (specification, section 6.3).
+     - RTL assertion on every cross load; bench run with two back-to-back
+       batches of different sounding, pruning on and off.
+   * - DR-2
+     - A block's largest component rounds to 32768 and wraps (port 0 at
+       -32768-32768j on 63 antennas, -32768-32752j on one); likewise
+       ``a_i / 256 = 2047.94``.
+     - High
+     - Saturate after rounding, in the model and the RTL, for blocks and
+       every 12-bit operand (section 4).
+     - Case ``saturate`` in the test cases, stored entries and results
+       against the model.
+   * - DR-3
+     - Control reads the queue unarbitrated; a port ahead of the internal
+       requesters pushes the pair interval to 257 cycles.
+     - Medium
+     - One phase arbiter for every access; each requester waits at most
+       three cycles (section 3.2).
+     - Workload run (``pair_cycles`` at most 256); RTL assertions on the
+       grant latency.
+   * - DR-4
+     - An APB reset alone clears the request toggle and the core performs a
+       phantom access; a core reset during a read ends it OKAY with 0.
+     - Medium
+     - Register crossing of section 8.3: the core acknowledges every
+       request, with a dropped bit held beside the acknowledge; a change
+       with cleared held words is acknowledged without an access.
+     - Bench crossing sweep, each reset alone over every cycle of a read
+       and a write, after odd and even access counts.
+   * - DR-5
+     - Clock-gated registers miss the synchronous reset (pair pointer,
+       sounded flags).
+     - Medium
+     - Every clock gate opens while its domain's reset is asserted
+       (section 8.2).
+     - Bench core reset in mid-batch followed by a short batch; gate-level
+       runs from random starts.
+   * - DR-6
+     - A noise write between preparation and search breaks the bound.
+     - Medium
+     - Working copies of the batch settings taken at the batch start
+       (section 6.2).
+     - Bench run writing ``NOISE`` mid-pair, pruning on and off.
+   * - DR-7
+     - A beat accepted at the batch start edge collides with the engine's
+       first bank read; a half-sounded user gets no error bit.
+     - Medium
+     - The batch waits for the ingest to drain; the sounded rule of
+       section 6.1.
+     - Bench batch starts at each cycle around the last beat and mid-user.
+   * - DR-8
+     - The bench cannot reach the lanes' best-score copies or the bound.
+     - Medium
+     - Concurrent assertions in the RTL.
+     - Each assertion seen to fire once on a broken copy of the RTL.
+   * - DR-9
+     - The outline sized without scan flops starts near 48%.
+     - Medium
+     - Size the outline after the scan swap, from a synthesis with kept
+       registers (section 9).
+     - CI floorplan check on the placed database.
+   * - DR-10
+     - Shift-mode hold is never repaired, since the flow holds ``scan_en``.
+     - Medium
+     - The flow repairs with a constraint file that leaves ``scan_en`` free.
+     - Sign-off slack items ``hold/shift/*`` on the routed database (not
+       run yet).
+   * - DR-11
+     - The western half draws near 2 W/mm2; point-source scaling gives
+       about 3.6% drop against 3%.
+     - Medium (estimate)
+     - Strap pitch over the western half from the 3% budget; bump pads
+       modelled by points across their footprint.
+     - IR analysis on the floorplan's grid before placement; sign-off ``ir``
+       (not run yet).
+   * - DR-12
+     - Preparation needs about 2,300 um2 but the gap under the cross store
+       is about 976 um2.
+     - Low
+     - A placement region of about 2,300 um2 eastward from the gap.
+     - Placement, reading density overflow in that region.
+   * - SR-1
+     - Staggered resets: the APB side clears its toggle after the core has
+       left reset, and the core performs a write that nobody issued.
+     - High
+     - Only the APB side clears its toggle and held words; cleared words
+       carry a valid bit of 0, and the core acknowledges such a change
+       without an access (section 8.3).
+     - Bench crossing sweep with ``rst_n`` rising while ``presetn`` falls
+       after an odd number of transfers.
+   * - SR-2
+     - A write dropped in the core's last reset cycle is reported as
+       successful, because the in-reset flag and the acknowledge cross
+       through separate synchronisers.
+     - High
+     - A dropped bit written with the acknowledge toggle; ``apb_slverr``
+       comes from that bit alone (section 8.3).
+     - Bench crossing sweep, core reset at every ``clk`` cycle of a write.
+   * - SR-3
+     - A new batch overwrites results that the scheduler has not read.
+     - High
+     - The batch starts with the last-of-batch request, and ``req_ready``
+       stays low until the batch's last result is accepted (section 6.2).
+     - Bench random run with ``res_ready`` back-pressure over two batches.
+   * - SR-4
+     - Asynchronous reset assertion reaches clock-gate enables and
+       synchronous logic untimed, and can corrupt the held words.
+     - Medium
+     - Both reset edges pass through two flip-flops; only their output
+       reaches logic and enables (section 8.2).
+     - Sign-off crossings and timing of the reset paths; bench reset runs
+       at minimum length.
+   * - SR-5
+     - Counting 64 rows accepts a user whose sounding mixes an abandoned
+       estimate and old data.
+     - Medium
+     - Rows in ascending antenna order from antenna 0; any other row makes
+       the user unsounded until antenna 0 (section 6.1).
+     - Case ``order`` in the test cases, error bits against the model.

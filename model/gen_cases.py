@@ -1,0 +1,421 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py    Generates the port-level test cases from the model
+# ============================================================================
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import psu_model as model  # noqa: E402
+
+FULL_SCALE = 9900.0
+TARGET_DB = 13.0
+DB_PER_LOG = 10 * np.log10(2) / 256
+
+
+# ============================================================================
+# Channels
+# ============================================================================
+
+def channel(rng, gain_db, correlation=None):
+    """64 x 4 complex channel with one dominant port direction."""
+    rho = rng.uniform(0.3, 0.9) if correlation is None else correlation
+    direction = np.exp(2j * np.pi * rng.uniform(0, 1, model.PORTS))
+    common = (rng.normal(size=model.ANTENNAS) + 1j * rng.normal(size=model.ANTENNAS)) / np.sqrt(2)
+    own = (rng.normal(size=(model.ANTENNAS, model.PORTS))
+           + 1j * rng.normal(size=(model.ANTENNAS, model.PORTS))) / np.sqrt(2)
+    h = np.sqrt(rho) * common[:, None] * direction[None, :] + np.sqrt(1 - rho) * own
+    return h * FULL_SCALE * 10 ** (gain_db / 20)
+
+
+def quantize(h):
+    re = np.clip(np.round(h.real), -32768, 32767).astype(int)
+    im = np.clip(np.round(h.imag), -32768, 32767).astype(int)
+    return [[(int(re[a, p]), int(im[a, p])) for p in range(model.PORTS)]
+            for a in range(model.ANTENNAS)]
+
+
+def random_users(rng, users):
+    return {u: quantize(channel(rng, rng.uniform(-20, 0))) for u in users}
+
+
+def rows_beats(user, rows, antennas=None):
+    antennas = range(model.ANTENNAS) if antennas is None else antennas
+    return [(user, a, rows[a]) for a in antennas]
+
+
+def interleave(rng, streams):
+    """Merges per-user beat lists at random, keeping each user's own order."""
+    streams = [list(s) for s in streams if s]
+    merged = []
+    while streams:
+        k = int(rng.integers(len(streams)))
+        merged.append(streams[k].pop(0))
+        if not streams[k]:
+            streams.pop(k)
+    return merged
+
+
+def request(u, v, last=False):
+    return (u & 15) | ((v & 15) << 4) | (int(last) << 8)
+
+
+def requests_from(pairs):
+    return [request(u, v, k == len(pairs) - 1) for k, (u, v) in enumerate(pairs)]
+
+
+# ============================================================================
+# Noise level
+# ============================================================================
+
+def pick_noise(beats, pairs):
+    """Puts the median interference-free SINR of the best precoders at TARGET_DB."""
+    unit = model.Unit()
+    for user, antenna, samples in beats:
+        unit.sound(user, antenna, samples)
+    sounded = unit.sounded()
+    own = {}
+    levels = []
+    for u, v in pairs:
+        if u == v or not (sounded[u] and sounded[v]):
+            continue
+        for user in (u, v):
+            if user not in own:
+                rows = unit.rows(user)
+                own[user] = model.normalize_block(model.gram_block(rows, rows))
+        prep = model.prepare(own[u], own[v], 0)
+        levels += [max(prep["LA"]), max(prep["LB"])]
+    if not levels:
+        return 0
+    return int(np.median(levels) - TARGET_DB / DB_PER_LOG)
+
+
+# ============================================================================
+# Case writer
+# ============================================================================
+
+class Case:
+
+    def __init__(self, name, seed, description):
+        self.name = name
+        self.seed = seed
+        self.description = description
+        self.batches = []
+        self.notes = []
+
+    def batch(self, beats, pairs, prune, noise=None):
+        noise = pick_noise(beats, pairs) if noise is None else noise
+        self.batches.append({"beats": beats, "requests": requests_from(pairs),
+                             "noise": noise & 0xFFFF, "prune": int(prune)})
+
+    def write(self, root):
+        directory = os.path.join(root, self.name)
+        os.makedirs(directory, exist_ok=True)
+
+        unit = model.Unit()
+        summary = {"pairs": 0, "errors": 0, "scored": [], "ties": 0, "sinr": [], "scores": []}
+        results = []
+        for batch in self.batches:
+            detail = []
+            words = model.run_batch(batch["beats"], batch["requests"], batch["noise"],
+                                    batch["prune"], unit, detail)
+            results += words
+            for record in detail:
+                summary["pairs"] += 1
+                if record["error"]:
+                    summary["errors"] += 1
+                    continue
+                stats = record["stats"]
+                i, j, value = record["winner"]
+                terms = model.score(i, j, stats["prep"], record["cross"][:2])
+                summary["scored"].append(stats["scored"])
+                summary["ties"] += stats["ties"] > 1
+                summary["sinr"] += [terms["s1"] * DB_PER_LOG, terms["s2"] * DB_PER_LOG]
+                summary["scores"].append(value)
+            batch["detail"] = detail
+
+        counts = [len(self.batches)]
+        for batch in self.batches:
+            counts += [len(batch["beats"]), len(batch["requests"]), batch["noise"], batch["prune"]]
+        beats = [model.pack_beat(*beat) for batch in self.batches for beat in batch["beats"]]
+        requests = [word for batch in self.batches for word in batch["requests"]]
+
+        files = {
+            "counts.hex": [f"{value:04x}" for value in counts],
+            "beats.hex": [f"{word:035x}" for word in beats],
+            "requests.hex": [f"{word:04x}" for word in requests],
+            "results.hex": [f"{word:08x}" for word in results],
+        }
+        for file_name, lines in files.items():
+            with open(os.path.join(directory, file_name), "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+        with open(os.path.join(directory, "about.txt"), "w") as handle:
+            handle.write(f"Generated by model/gen_cases.py (seed {self.seed}): "
+                         f"{self.description}\n")
+            for note in self.notes:
+                handle.write(note + "\n")
+
+        mismatches = model.run_case(directory)
+        assert mismatches == 0, f"{self.name}: files disagree with the model"
+        self.report(directory, summary)
+
+    def report(self, directory, summary):
+        scored = summary["scored"]
+        sinr = np.array(summary["sinr"]) if summary["sinr"] else np.zeros(1)
+        sizes = ", ".join(f"{f} {os.path.getsize(os.path.join(directory, f))}"
+                          for f in ("beats.hex", "requests.hex", "results.hex", "counts.hex"))
+        print(f"{self.name}: {len(self.batches)} batch(es), {summary['pairs']} pairs, "
+              f"{summary['errors']} errors, {summary['ties']} pairs with a tie at the winner")
+        if scored:
+            print(f"  pruned search scores {sum(scored)} of {784 * len(scored)} candidates "
+                  f"(per pair mean {np.mean(scored):.0f}, min {min(scored)}, max {max(scored)})")
+            print(f"  winner SINR dB: 5% {np.percentile(sinr, 5):.1f}, "
+                  f"median {np.median(sinr):.1f}, 95% {np.percentile(sinr, 95):.1f}; "
+                  f"scores {min(summary['scores'])} to {max(summary['scores'])}")
+        for b, batch in enumerate(self.batches):
+            print(f"  batch {b}: {len(batch['beats'])} beats, {len(batch['requests'])} requests, "
+                  f"NOISE {batch['noise']:04x}, prune {batch['prune']}")
+        print(f"  bytes: {sizes}")
+        for note in self.notes:
+            print(f"  {note}")
+
+
+# ============================================================================
+# Cases
+# ============================================================================
+
+def all_pairs(rng):
+    pairs = [(u, v) for u in range(model.USERS) for v in range(u + 1, model.USERS)]
+    order = rng.permutation(len(pairs))
+    return [pairs[k] for k in order]
+
+
+def workload_data():
+    rng = np.random.default_rng(101)
+    users = random_users(rng, range(model.USERS))
+    beats = [(u, a, users[u][a]) for a in range(model.ANTENNAS) for u in range(model.USERS)]
+    return beats, all_pairs(rng)
+
+
+def case_workload():
+    case = Case("workload", 101, "16 users sounded, all 120 pairs u < v shuffled, pruning off")
+    beats, pairs = workload_data()
+    case.batch(beats, pairs, prune=0)
+    return case
+
+
+def case_prune():
+    case = Case("prune", 101, "workload data and requests with pruning on")
+    beats, pairs = workload_data()
+    case.batch(beats, pairs, prune=1)
+    return case
+
+
+def random_pairs(rng, count, sounded, others, same):
+    pairs = list(others)
+    for _ in range(same):
+        user = int(rng.choice(sounded))
+        pairs.append((user, user))
+    while len(pairs) < count:
+        u, v = (int(x) for x in rng.choice(sounded, 2, replace=False))
+        pairs.append((u, v))
+        if len(pairs) < count and rng.uniform() < 0.3:
+            pairs.append((v, u))
+    order = rng.permutation(len(pairs))
+    return [pairs[k] for k in order]
+
+
+def case_random():
+    rng = np.random.default_rng(202)
+    case = Case("random", 202, "two batches with different sounding, pruning on then off")
+
+    first = sorted(int(u) for u in rng.choice(16, 12, replace=False))
+    users = random_users(rng, first)
+    beats = interleave(rng, [rows_beats(u, users[u]) for u in first])
+    missing = [u for u in range(16) if u not in first]
+    others = [(missing[0], first[0]), (first[1], missing[1]), (missing[2], missing[3]),
+              (first[2], missing[0])]
+    pairs = random_pairs(rng, 40, first, others, same=3)
+    case.batch(beats, pairs, prune=1)
+
+    second = sorted(first[:6] + missing[:4])
+    users = random_users(rng, second)
+    partial = first[6]
+    stale = quantize(channel(rng, -6))
+    streams = [rows_beats(u, users[u]) for u in second]
+    streams.append(rows_beats(partial, stale, range(32)))
+    beats = interleave(rng, streams)
+    dropped = [u for u in first if u not in second and u != partial]
+    others = [(dropped[0], second[0]), (second[1], dropped[1]), (partial, second[2]),
+              (second[3], partial)]
+    pairs = random_pairs(rng, 30, second, others, same=2)
+    noise = pick_noise(beats, pairs) + 300
+    case.batch(beats, pairs, prune=0, noise=noise)
+    case.notes.append(f"batch 0 sounds users {first}; batch 1 sounds users {second}, "
+                      f"user {partial} sends antennas 0 to 31 only")
+    return case
+
+
+def case_saturate():
+    rng = np.random.default_rng(303)
+    case = Case("saturate", 303, "saturation of stored entries and operands")
+    users = random_users(rng, range(3, 8))
+
+    review = quantize(channel(rng, -14))
+    for a in range(model.ANTENNAS):
+        review[a][0] = (-32768, -32768)
+    review[17][0] = (-32768, -32752)
+    users[0] = review
+
+    clipped = quantize(channel(rng, -3))
+    for a in range(model.ANTENNAS):
+        clipped[a][1] = (32767, clipped[a][1][1])
+        if a % 5 == 0:
+            clipped[a][2] = (clipped[a][2][0], 32767)
+    users[1] = clipped
+
+    aligned = [[(-32768, -32768)] * model.PORTS for _ in range(model.ANTENNAS)]
+    aligned[40] = [(-32768, -32512)] * model.PORTS
+    users[2] = aligned
+
+    # all 16 own entries saturate, and its cross with user 0 saturates C[0][0]
+    matched = [[(-32768, -32768)] * model.PORTS for _ in range(model.ANTENNAS)]
+    matched[3] = [(-32768, -32752)] * model.PORTS
+    users[8] = matched
+
+    beats = interleave(rng, [rows_beats(u, users[u]) for u in sorted(users)])
+    pairs = []
+    for special in (0, 1, 2):
+        for other in (3, 4, 5, 6, 7):
+            pairs += [(special, other), (other, special)]
+    pairs += [(0, 1), (1, 0), (0, 2), (2, 0), (1, 2), (2, 1), (3, 4), (5, 6),
+              (0, 8), (8, 0), (2, 8), (8, 2), (8, 3), (1, 8)]
+    order = rng.permutation(len(pairs))
+    pairs = [pairs[k] for k in order]
+    case.batch(beats, pairs, prune=1)
+
+    unit = model.Unit()
+    for beat in beats:
+        unit.sound(*beat)
+    for user in (0, 1, 2, 8):
+        rows = unit.rows(user)
+        clamped = sum(1 for row in rows for s in row for x in s if x >= 32760)
+        entries, exponent, saturated = model.normalize_detail(model.gram_block(rows, rows))
+        a = model.quad_forms(entries)
+        operands = [i for i in range(model.PRECODERS) if model.rhe(a[i], 8) > 2047]
+        note = f"user {user}: {clamped} sample components saturate to operand 2047"
+        note += f"; own block exponent {exponent}"
+        for row, column, part, raw, rounded in saturated:
+            note += f"; stored G[{row}][{column}].{part} saturates ({raw} rounds to {rounded})"
+        if operands:
+            note += "; a' saturates at 2047 for TPMI " + ", ".join(
+                f"{i} (a = {a[i]})" for i in operands)
+        case.notes.append(note)
+    cross_notes = []
+    clipped_cross = 0
+    for u, v in pairs:
+        if u == v:
+            continue
+        entries, exponent, saturated = model.normalize_detail(
+            model.gram_block(unit.rows(u), unit.rows(v)))
+        for row, column, part, raw, rounded in saturated:
+            cross_notes.append(f"C[{row}][{column}].{part} of pair ({u}, {v})")
+        table = model.cross_terms(entries)
+        clipped_cross += sum(1 for line in table for c in line for x in c
+                             if model.rhe(x, 8) != model.cross_operand(x))
+    case.notes.append("cross blocks saturating: " + (", ".join(cross_notes) or "none"))
+    case.notes.append(f"cross operands c' saturating: {clipped_cross} components "
+                      f"over all candidates of the valid pairs")
+    return case
+
+
+def case_order():
+    rng = np.random.default_rng(404)
+    case = Case("order", 404, "sounding order rule, restarts, gaps and repeats")
+    valid = [0, 1, 2, 4, 7, 8, 9]
+    users = random_users(rng, [0, 1, 2, 3, 4, 5, 6, 7, 8, 9])
+    repeat = quantize(channel(rng, -4))
+    streams = [rows_beats(u, users[u]) for u in (0, 1, 2, 4, 8, 9)]
+    streams.append(rows_beats(3, users[3], range(40)) + rows_beats(3, users[3], range(24)))
+    streams.append(rows_beats(5, users[5], [a for a in range(64) if a != 17]))
+    streams.append(rows_beats(6, users[6]) + rows_beats(6, users[6], range(10)))
+    streams.append(rows_beats(7, users[7]) + rows_beats(7, repeat))
+    beats = interleave(rng, streams)
+    pairs = []
+    for user in (3, 4, 5, 6, 7):
+        partner = int(rng.choice([u for u in valid if u != user]))
+        pairs += [(user, partner), (partner, user)]
+    pairs += [(3, 5), (6, 7), (7, 4), (4, 7), (0, 9), (8, 1), (2, 4), (9, 7), (3, 3), (7, 7)]
+    order = rng.permutation(len(pairs))
+    pairs = [pairs[k] for k in order]
+    case.batch(beats, pairs, prune=1)
+    case.notes.append("sounded: 0, 1, 2, 4, 7, 8, 9; unsounded: 3 (restart at 0 after 40 rows), "
+                      "5 (antenna 17 skipped), 6 (0 to 63 then 0 to 9); "
+                      "user 7 is sounded from its second pass")
+    return case
+
+
+def case_short():
+    rng = np.random.default_rng(505)
+    case = Case("short", 505, "4 users sounded, 6 requests, pruning on")
+    sounded = [2, 5, 9, 14]
+    users = random_users(rng, sounded)
+    beats = interleave(rng, [rows_beats(u, users[u]) for u in sounded])
+    pairs = [(2, 5), (9, 14), (14, 2), (5, 9), (2, 9), (14, 5)]
+    case.batch(beats, pairs, prune=1)
+    return case
+
+
+def rotate(rows):
+    # multiply by j, clipping the one value that has no negative
+    return [[(min(-q, 32767), i) for i, q in row] for row in rows]
+
+
+def case_ties():
+    rng = np.random.default_rng(606)
+    case = Case("ties", 606, "identical, rotated and port-limited users for equal scores")
+    users = {}
+    users[0] = quantize(channel(rng, -2))
+    users[1] = [list(row) for row in users[0]]
+    single = channel(rng, -4)
+    single[:, 1:] = 0
+    users[2] = quantize(single)
+    even = channel(rng, -3)
+    even[:, 1::2] = 0
+    users[3] = quantize(even)
+    odd = channel(rng, -5)
+    odd[:, 0::2] = 0
+    users[4] = quantize(odd)
+    users[5] = quantize(channel(rng, -6))
+    users[6] = rotate(users[5])
+    users[7] = quantize(channel(rng, -1))
+    beats = interleave(rng, [rows_beats(u, users[u]) for u in sorted(users)])
+    pairs = [(0, 1), (1, 0), (5, 6), (6, 5), (2, 3), (3, 4), (4, 3), (2, 4), (2, 7),
+             (7, 2), (0, 5), (1, 6), (3, 7), (4, 7), (2, 5), (0, 2)]
+    case.batch(beats, pairs, prune=1)
+    return case
+
+
+CASES = {
+    "workload": case_workload, "prune": case_prune, "random": case_random,
+    "saturate": case_saturate, "order": case_order, "short": case_short, "ties": case_ties,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Writes tests/cases from the model")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(
+        os.path.dirname(os.path.abspath(__file__))), "tests", "cases"))
+    parser.add_argument("names", nargs="*", default=list(CASES))
+    args = parser.parse_args()
+    for name in args.names:
+        CASES[name]().write(args.out)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
