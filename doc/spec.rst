@@ -140,8 +140,9 @@ needed because rounding can carry the largest component to 32768, as in the
 case of port 0 at -32768-32768j on 63 antennas and -32768-32752j on one
 (``G[0][0] = 2^29 - 4095``, e = 14).
 
-Rounding half to even is symmetric, so a stored own block is exactly
-Hermitian.
+Saturation at 32767 is not symmetric, so a stored own block can be slightly
+off Hermitian (``G[0][1] = 32767j`` beside ``G[1][0] = -32768j``). The
+quadratic forms therefore take the real part of the full 16-term sum.
 
 4.3 Codebook and quadratic forms
 --------------------------------
@@ -152,7 +153,7 @@ without the factor 1/2. Every entry is 0, +1, -1, +j or -j, so products with
 them are rotations.
 
 For user u with stored own block G and exponent ``e_u``, preparation forms the
-real integer quadratic form ``a_i = w_i^H G w_i`` for every precoder i, and for
+integer quadratic form ``a_i = Re(w_i^H G w_i)`` for every precoder i, and for
 the second user v likewise ``b_j``. The lane operands are
 ``a'_i = clamp(rhe(a_i, 8), 0, 2047)`` and ``b'_j`` alike.
 
@@ -241,8 +242,11 @@ best score are equal in every cycle, and synthesis keeps the copies apart.
 ----------
 
 A pair whose users are equal, or which names a user that is not sounded, gets
-the error bit, with TPMIs and score zero. The engine writes no cross block for
-it and preparation runs no search, so an error pair costs a few cycles.
+the error bit, with TPMIs and score zero. The engine and preparation each
+decide this from the request and the sounded users. The engine writes no
+cross block for an error slot, and preparation runs no search. Its result is
+handed to select once no candidate or result of the previous slot is pending,
+so an error pair costs about 20 cycles of the search's time.
 
 6 Batch Sequence
 ================
