@@ -1,0 +1,251 @@
+# ============================================================================
+# floorplan.tcl    Outline, macros, pins and routing reservations
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+read_netlist
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set target_utilization 0.46
+set aspect_ratio       1.5
+
+set cell_area  0.0
+set macro_area 0.0
+set swap_area  0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]
+      && ![regexp $synchronizer_pattern [$inst getName]]} {
+    set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set swap_area [expr {$swap_area + [um [$twin getWidth]] * [um [$twin getHeight]] - $area}]
+  }
+}
+
+# The height steps by 2.16 um, the least common multiple of the 0.27 um row
+# and the 0.048 um M4 pitch, so that the north macros' pins land on tracks.
+set height_step 2.16
+set core_area   [expr {($cell_area + $swap_area + $macro_area) / $target_utilization}]
+set exact       [expr {sqrt($core_area / $aspect_ratio) / $height_step}]
+set best_error  1.0
+foreach steps [list [expr {int(floor($exact))}] [expr {int(ceil($exact))}]] {
+  set height_try [expr {$steps * $height_step}]
+  set width_try  [expr {$aspect_ratio * $height_try}]
+  set error [expr {abs(($cell_area + $swap_area + $macro_area) / ($width_try * $height_try) - $target_utilization)}]
+  if {$error < $best_error} {
+    set best_error  $error
+    set core_height $height_try
+    set core_width  $width_try
+  }
+}
+
+puts [format "Outline: cells %.1f um2, scan swap %.1f um2, macros %.1f um2" $cell_area $swap_area $macro_area]
+puts [format "Outline: %.2f x %.2f um, utilization %.2f %%" $core_width $core_height \
+  [expr {100.0 * ($cell_area + $swap_area + $macro_area) / ($core_width * $core_height)}]]
+
+initialize_floorplan -die_area  [list 0 0 $core_width $core_height] \
+                     -core_area [list 0 0 $core_width $core_height] \
+                     -site      asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The 14 um of rows between two facing pin edges carry the roughly 400
+# vertical wires that leave both macros (59 tracks per um on M3, M5 and the
+# open M7, half of them used) and the hold buffers of the memory inputs.
+# Narrower rows beside a macro would get no tap cells.
+set halo          1.08
+set channel_width [expr {14.04 + 2 * $halo}]
+
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "floorplan: [llength $found] instances of $master match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+proc put_macro {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+proc macro_width {inst} {
+  return [um [[$inst getMaster] getWidth]]
+}
+
+proc macro_height {inst} {
+  return [um [[$inst getMaster] getHeight]]
+}
+
+# North edge, west to east: banks, then the cross store. Pins are on the
+# west edge of the LEF view, so MY turns them east; each pair faces a channel.
+set north_order {
+  u_bank0  fakeram_256x128 MY  channel
+  u_bank1  fakeram_256x128 R0  abut
+  u_bank2  fakeram_256x128 MY  channel
+  u_bank3  fakeram_256x128 R0  abut
+  u_cross0 fakeram_256x128 MY  channel
+  u_cross1 fakeram_256x128 R0  end
+}
+
+set x 0.0
+foreach {name master orientation gap} $north_order {
+  set inst [find_macro $master "^${name}\[./\]"]
+  put_macro $inst $x [expr {$core_height - [macro_height $inst]}] $orientation
+  set macro($name) $inst
+  set x [expr {$x + [macro_width $inst]}]
+  if {$gap eq "channel"} {
+    set x [expr {$x + $channel_width}]
+  }
+}
+
+# South edge: the own store under the cross store with its pins toward
+# preparation in the east, and the queue in the corner by the scheduler pins.
+set cross_west [um [[$macro(u_cross0) getBBox] xMin]]
+set cross_east [um [[$macro(u_cross1) getBBox] xMax]]
+set own        [find_macro fakeram7_64x256 {^u_own[./]}]
+set own_x      [expr {0.054 * round((($cross_west + $cross_east - [macro_width $own]) / 2) / 0.054)}]
+put_macro $own $own_x 0 MY
+set macro(u_own) $own
+
+set queue [find_macro fakeram7_256x32 {^u_queue[./]}]
+put_macro $queue [expr {$core_width - [macro_width $queue]}] 0 R0
+set macro(u_queue) $queue
+
+# ----------------------------------------------------------------------------
+# Keep-outs and taps
+# ----------------------------------------------------------------------------
+
+foreach name [lsort [array names macro]] {
+  set box [$macro($name) getBBox]
+  set x1  [expr {max(0.0, [um [$box xMin]] - $halo)}]
+  set y1  [expr {max(0.0, [um [$box yMin]] - $halo)}]
+  set x2  [expr {min($core_width, [um [$box xMax]] + $halo)}]
+  set y2  [expr {min($core_height, [um [$box yMax]] + $halo)}]
+  create_blockage -region [list $x1 $y1 $x2 $y2] -inst [$macro($name) getName]
+}
+
+tapcell -distance 25 \
+        -tapcell_master TAPCELL_ASAP7_75t_L \
+        -endcap_master  TAPCELL_ASAP7_75t_L \
+        -halo_width_x   $halo \
+        -halo_width_y   $halo
+
+# ----------------------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------------------
+
+proc region_members {pattern} {
+  set members {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+      lappend members $inst
+    }
+  }
+  return $members
+}
+
+proc member_area {members} {
+  set area 0.0
+  foreach inst $members {
+    set master [$inst getMaster]
+    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc make_region {name members box} {
+  if {[llength $members] == 0} {
+    puts "Region $name: no instance matches, so none is made"
+    return
+  }
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $::dbu)}}]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "Region %s: %d instances, %.0f um2 of cells in %s" $name [llength $members] \
+    [member_area $members] [lmap value $box {format %.2f $value}]]
+}
+
+# Preparation starts in the gap between the own store and the cross store and
+# runs east for about 2,300 um2. The lanes follow east of it at 40 % density,
+# clear of a strip along the east edge for the port registers and of the
+# south-east corner, which stays with the queue logic.
+set own_box      [$own getBBox]
+set gap_low      [expr {[um [$own_box yMax]] + $halo}]
+set gap_high     [expr {$core_height - [macro_height $macro(u_cross0)] - $halo}]
+set prep_east    [expr {0.054 * round(($own_x + 2300.0 / ($gap_high - $gap_low)) / 0.054)}]
+set port_margin  10.8
+set lane_density 0.40
+set lanes        [region_members {^u_search[./](g_lane|u_lane)}]
+set lane_width   [expr {$core_width - $port_margin - $prep_east}]
+set lane_top     [expr {min($core_height, $gap_low + [member_area $lanes] / $lane_density / $lane_width)}]
+make_region prep_region [region_members {^u_search[./]u_prep[./]}] [list $own_x $gap_low $prep_east $gap_high]
+make_region lane_region $lanes [list $prep_east $gap_low [expr {$core_width - $port_margin}] $lane_top]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set west_top   [expr {$core_height - [macro_height $macro(u_bank0)] - 2 * $halo}]
+set east_low   [expr {[macro_height $queue] + 2 * $halo}]
+set own_west   [expr {$own_x - $halo}]
+set own_east   [expr {$own_x + [macro_width $own] + $halo}]
+set queue_west [expr {$core_width - [macro_width $queue] - 2 * $halo}]
+
+set_io_pin_constraint -pin_names [get_ports snd_*]                 -region left:2-$west_top
+set_io_pin_constraint -pin_names [get_ports {req_* res_*}]         -region right:$east_low-[expr {$core_height - 2}]
+set_io_pin_constraint -pin_names [get_ports {scan_* rst_n}]        -region bottom:2-[expr {$own_west - 2}]
+set_io_pin_constraint -pin_names [get_ports {clk}]                 -region bottom:$own_east-[expr {$own_east + 8}]
+set_io_pin_constraint -pin_names [get_ports {apb_* irq pclk presetn}] -region bottom:[expr {$own_east + 8}]-$queue_west
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# ----------------------------------------------------------------------------
+# Reserved M7 bands
+# ----------------------------------------------------------------------------
+
+# One third of the M7 tracks belongs to the chip's buses: bands of
+# band_tracks tracks start every 3 * band_tracks tracks from the west edge.
+set band_tracks 32
+set m7          [$tech findLayer M7]
+set m7_tracks   [[$block findTrackGrid $m7] getGridX]
+set m7_pitch    [$m7 getPitchX]
+set die_width   [[$block getDieArea] xMax]
+set die_height  [[$block getDieArea] yMax]
+set band_count  0
+for {set first 0} {$first < [llength $m7_tracks]} {incr first [expr {3 * $band_tracks}]} {
+  set last [expr {min($first + $band_tracks, [llength $m7_tracks]) - 1}]
+  set x1 [expr {max(0, [lindex $m7_tracks $first] - $m7_pitch / 2)}]
+  set x2 [expr {min($die_width, [lindex $m7_tracks $last] + $m7_pitch / 2)}]
+  odb::dbObstruction_create $block $m7 $x1 0 $x2 $die_height
+  incr band_count
+}
+puts "M7 reservation: $band_count bands of $band_tracks tracks every [expr {3 * $band_tracks}] tracks"
+
+write_stage 1_floorplan

@@ -1,0 +1,40 @@
+# ============================================================================
+# layout_image.tcl    Picture of a layout stage from its DEF
+# ============================================================================
+
+set platform_dir $::env(PLATFORM_DIR)
+set def_file     $::env(IMAGE_DEF)
+set image_file   $::env(IMAGE_FILE)
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {L SL R} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master {fakeram_256x128 fakeram7_64x256 fakeram7_256x32} {
+  read_lef $platform_dir/lef/$master.lef
+}
+read_def $def_file
+
+# ----------------------------------------------------------------------------
+# Display
+# ----------------------------------------------------------------------------
+
+set view {
+  gui::fit
+  gui::set_display_controls "*"                          visible false
+  gui::set_display_controls "Layers/M4"                  visible true
+  gui::set_display_controls "Layers/M7"                  visible true
+  gui::set_display_controls "Instances/*"                visible true
+  gui::set_display_controls "Instances/Physical/*"       visible false
+  gui::set_display_controls "Shape Types/*"              visible true
+  gui::set_display_controls "Nets/*"                     visible false
+  gui::set_display_controls "Blockages/*"                visible true
+  gui::set_display_controls "Misc/Instances/Names"       visible true
+  gui::set_display_controls "Misc/Instances/Blockages"   visible true
+  gui::set_display_controls "Misc/Regions"               visible true
+  gui::set_display_controls "Misc/Scale bar"             visible true
+  save_image -resolution 0.2 $image_file
+}
+
+# The display controls exist only inside the viewer, so the settings run there.
+gui::show $view false

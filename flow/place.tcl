@@ -1,0 +1,58 @@
+# ============================================================================
+# place.tcl    Global placement, scan stitching, repair and legalisation
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+read_stage 3_pdn
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.60
+
+# A first placement by wire length gives the flops the places that the chains
+# are stitched by; the timing-driven placement then starts over with them.
+global_placement -density $place_density -skip_routability
+source $flow_dir/scan_stitch.tcl
+
+global_placement -timing_driven -density $place_density
+
+# ----------------------------------------------------------------------------
+# Repair and legalisation
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_design
+report_worst_slack -max -digits 1
+
+repair_timing -setup -skip_pin_swap
+detailed_placement
+improve_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+set reports $pnr_dir/reports
+report_worst_slack -max -digits 1                          > $reports/4_place_slack.rpt
+report_tns -max -digits 1                                  >> $reports/4_place_slack.rpt
+report_worst_slack -min -digits 1                          >> $reports/4_place_slack.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/4_place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.rpt
+report_design_area                                         > $reports/4_place_area.rpt
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_design_area
+
+write_stage 4_place
+
+# ----------------------------------------------------------------------------
+# Congestion estimate
+# ----------------------------------------------------------------------------
+
+global_route -allow_congestion -verbose -congestion_report_file $reports/4_place_congestion.rpt

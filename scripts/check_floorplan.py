@@ -1,0 +1,479 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_floorplan.py    Placed layout held to the floorplan and scan targets
+# ============================================================================
+
+import argparse
+import glob
+import os
+import re
+import sys
+from collections import defaultdict
+
+TARGET_UTILIZATION = 46.0
+UTILIZATION_TOLERANCE = 1.0
+TARGET_ASPECT = 1.5
+ASPECT_TOLERANCE = 0.02
+SIGNAL_LAYERS = "M2-M7"
+CORE_CHAINS = 15
+
+NORTH_ORDER = ["u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_cross0", "u_cross1"]
+SOUTH_MACROS = ["u_own", "u_queue"]
+MACRO_MASTERS = {
+    "u_bank": "fakeram_256x128",
+    "u_cross": "fakeram_256x128",
+    "u_own": "fakeram7_64x256",
+    "u_queue": "fakeram7_256x32",
+}
+
+PIN_SIDES = [
+    (r"^snd_", "west"),
+    (r"^(req|res)_", "east"),
+    (r"^(apb_|irq$|clk$|rst_n$|pclk$|presetn$|scan_)", "south"),
+]
+
+PASS_THROUGH_INPUT = [
+    (r"^(BUF|INV|CKINV|HB)", "A"),
+    (r"^ICG", "CLK"),
+]
+
+
+# ----------------------------------------------------------------------------
+# Readers
+# ----------------------------------------------------------------------------
+
+def read_lef_sizes(platform_dir):
+    sizes = {}
+    for path in glob.glob(os.path.join(platform_dir, "lef", "*.lef")):
+        with open(path) as handle:
+            text = handle.read()
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            if size:
+                sizes[name] = (float(size.group(1)), float(size.group(2)))
+    if not sizes:
+        raise SystemExit(f"FAIL no LEF views found under {platform_dir}")
+    return sizes
+
+
+def statements(section):
+    return [s.strip() for s in section.split(";") if s.strip().startswith("-")]
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+class Def:
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        self.path = path
+        self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+        self.die = tuple(int(v) / self.dbu for v in die.groups())
+        self.tracks = defaultdict(list)
+        for axis, start, count, step, layer in re.findall(
+                r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
+            self.tracks[(axis, layer)].extend(
+                (int(start) + k * int(step)) / self.dbu for k in range(int(count)))
+        self.rows = [tuple(int(v) / self.dbu for v in m) + (int(n), int(s) / self.dbu)
+                     for *m, n, s in re.findall(
+                         r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)]
+        self.components = {}
+        for item in statements(section(text, "COMPONENTS")):
+            match = re.match(r"- (\S+) (\S+)", item)
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", item)
+            location = None
+            if place:
+                location = (int(place.group(2)) / self.dbu, int(place.group(3)) / self.dbu, place.group(4))
+            self.components[match.group(1)] = (match.group(2), location)
+        self.pins = {}
+        for item in statements(section(text, "PINS")):
+            name = re.match(r"- (\S+)", item).group(1)
+            layer = re.search(r"\+ LAYER (\S+)", item)
+            place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", item)
+            self.pins[name] = (layer.group(1) if layer else None,
+                               (int(place.group(2)) / self.dbu, int(place.group(3)) / self.dbu) if place else None,
+                               "+ USE POWER" in item or "+ USE GROUND" in item)
+        self.layer_blockages = []
+        self.placement_blockages = []
+        for item in statements(section(text, "BLOCKAGES")):
+            rects = [tuple(int(v) / self.dbu for v in r)
+                     for r in re.findall(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item)]
+            layer = re.match(r"- LAYER (\S+)", item)
+            if layer:
+                self.layer_blockages += [(layer.group(1), r) for r in rects]
+            elif item.startswith("- PLACEMENT"):
+                owner = re.search(r"\+ COMPONENT (\S+)", item)
+                self.placement_blockages += [(owner.group(1) if owner else None, r) for r in rects]
+        self.vias = self.read_vias(section(text, "VIAS"))
+        self.special_shapes = self.read_wiring(section(text, "SPECIALNETS"), special=True)
+        self.net_pins, self.wiring = self.read_nets(section(text, "NETS"))
+
+    def read_vias(self, text):
+        vias = {}
+        for item in statements(text):
+            name = re.match(r"- (\S+)", item).group(1)
+            shapes = []
+            for layer, *rect in re.findall(
+                    r"RECT (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item):
+                shapes.append((layer, tuple(int(v) / self.dbu for v in rect)))
+            rule = re.search(r"CUTSIZE (\d+) (\d+)\s+\+ LAYERS (\S+) \S+ (\S+)\s+\+ CUTSPACING (\d+) (\d+)"
+                             r"\s+\+ ENCLOSURE (\d+) (\d+) (\d+) (\d+)\s+\+ ROWCOL (\d+) (\d+)", item)
+            if rule:
+                cut_x, cut_y, bottom, top, space_x, space_y, bx, by, tx, ty, rows, columns = rule.groups()
+                span_x = (int(columns) * int(cut_x) + (int(columns) - 1) * int(space_x)) / self.dbu
+                span_y = (int(rows) * int(cut_y) + (int(rows) - 1) * int(space_y)) / self.dbu
+                for layer, ex, ey in ((bottom, bx, by), (top, tx, ty)):
+                    half_x = span_x / 2 + int(ex) / self.dbu
+                    half_y = span_y / 2 + int(ey) / self.dbu
+                    shapes.append((layer, (-half_x, -half_y, half_x, half_y)))
+            vias[name] = shapes
+        return vias
+
+    def read_wiring(self, text, special):
+        shapes = []
+        for item in statements(text):
+            net = re.match(r"- (\S+)", item).group(1)
+            for segment in re.split(r"\+ (?:ROUTED|FIXED|COVER|SHIELD)|\bNEW\b", item)[1:]:
+                parts = segment.split()
+                if not parts:
+                    continue
+                layer = parts[0]
+                width = int(parts[1]) / self.dbu if special and len(parts) > 1 and parts[1].isdigit() else 0.0
+                points = []
+                last = None
+                for x, y, extension in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: (-?\d+))? \)", segment):
+                    x = last[0] if x == "*" else int(x) / self.dbu
+                    y = last[1] if y == "*" else int(y) / self.dbu
+                    points.append((x, y))
+                    last = (x, y)
+                for a, b in zip(points, points[1:]):
+                    half = width / 2
+                    shapes.append((net, layer, (min(a[0], b[0]) - half, min(a[1], b[1]) - half,
+                                                max(a[0], b[0]) + half, max(a[1], b[1]) + half)))
+                via = re.search(r"\) (\S+)\s*$", segment.strip())
+                if via and via.group(1) in self.vias and points:
+                    x, y = points[-1]
+                    for via_layer, (x1, y1, x2, y2) in self.vias[via.group(1)]:
+                        shapes.append((net, via_layer, (x + x1, y + y1, x + x2, y + y2)))
+        return shapes
+
+    def read_nets(self, text):
+        net_pins = {}
+        for item in statements(text):
+            name = re.match(r"- (\S+)", item).group(1)
+            head = re.split(r"\+ (?:ROUTED|FIXED|COVER|USE|SOURCE|WEIGHT)", item)[0]
+            net_pins[name] = re.findall(r"\( (\S+) (\S+) \)", head)
+        wiring = self.read_wiring(text, special=False)
+        return net_pins, wiring
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+        self.passes = 0
+
+    def expect(self, condition, message):
+        print(("PASS " if condition else "FAIL ") + message)
+        if condition:
+            self.passes += 1
+        else:
+            self.failures += 1
+
+
+def is_tap(master):
+    return master.startswith("TAPCELL")
+
+
+def utilization(layout, sizes):
+    width = layout.die[2] - layout.die[0]
+    height = layout.die[3] - layout.die[1]
+    used = 0.0
+    for master, _ in layout.components.values():
+        if master not in sizes:
+            raise SystemExit(f"FAIL no LEF size for {master}")
+        if not is_tap(master):
+            used += sizes[master][0] * sizes[master][1]
+    return 100.0 * used / (width * height)
+
+
+def macro_boxes(layout, sizes):
+    boxes = {}
+    for name, (master, location) in layout.components.items():
+        if master not in MACRO_MASTERS.values():
+            continue
+        prefix = re.match(r"(u_[a-z]+\d*)[./]", name)
+        if not prefix or location is None:
+            continue
+        width, height = sizes[master]
+        x, y, orientation = location
+        boxes[prefix.group(1)] = (name, master, orientation, (x, y, x + width, y + height))
+    return boxes
+
+
+def check_outline(checker, floorplan, layout, sizes):
+    value = utilization(floorplan, sizes)
+    checker.expect(abs(value - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                   f"utilization after the scan swap {value:.2f} % (target {TARGET_UTILIZATION} +- {UTILIZATION_TOLERANCE})")
+    width = layout.die[2] - layout.die[0]
+    height = layout.die[3] - layout.die[1]
+    checker.expect(abs(width / height - TARGET_ASPECT) <= ASPECT_TOLERANCE,
+                   f"outline {width:.2f} x {height:.2f} um, ratio {width / height:.3f} (target {TARGET_ASPECT} +- {ASPECT_TOLERANCE})")
+
+
+def check_macros(checker, layout, sizes, halo):
+    boxes = macro_boxes(layout, sizes)
+    expected = NORTH_ORDER + SOUTH_MACROS
+    checker.expect(sorted(boxes) == sorted(expected),
+                   f"macros found: {', '.join(sorted(boxes))}")
+    if sorted(boxes) != sorted(expected):
+        return
+    x_min, y_min, x_max, y_max = layout.die
+    for prefix, (name, master, orientation, box) in sorted(boxes.items()):
+        wanted = MACRO_MASTERS[re.sub(r"\d+$", "", prefix)]
+        checker.expect(master == wanted, f"{name} is a {master} (expected {wanted})")
+        checker.expect(orientation in ("N", "FN"), f"{name} orientation {orientation}")
+    north = sorted(NORTH_ORDER, key=lambda p: boxes[p][3][0])
+    checker.expect(north == NORTH_ORDER, f"north edge west to east: {' '.join(north)}")
+    for prefix in NORTH_ORDER:
+        checker.expect(abs(boxes[prefix][3][3] - y_max) < 1e-3, f"{prefix} flush with the north edge")
+    checker.expect(abs(boxes["u_bank0"][3][0] - x_min) < 1e-3, "u_bank0 flush with the west edge")
+    for prefix in SOUTH_MACROS:
+        checker.expect(abs(boxes[prefix][3][1] - y_min) < 1e-3, f"{prefix} flush with the south edge")
+    checker.expect(abs(boxes["u_queue"][3][2] - x_max) < 1e-3, "u_queue flush with the east edge")
+    cross_west = boxes["u_cross0"][3][0]
+    cross_east = boxes["u_cross1"][3][2]
+    own_center = (boxes["u_own"][3][0] + boxes["u_own"][3][2]) / 2
+    checker.expect(cross_west <= own_center <= cross_east, "u_own under the cross store")
+    checker.expect(boxes["u_queue"][3][0] > boxes["u_own"][3][2], "u_queue east of u_own")
+
+    for prefix, (name, master, orientation, (x1, y1, x2, y2)) in sorted(boxes.items()):
+        wanted = (max(x_min, x1 - halo), max(y_min, y1 - halo), min(x_max, x2 + halo), min(y_max, y2 + halo))
+        covered = any(owner == name and r[0] <= wanted[0] + 1e-3 and r[1] <= wanted[1] + 1e-3
+                      and r[2] >= wanted[2] - 1e-3 and r[3] >= wanted[3] - 1e-3
+                      for owner, r in layout.placement_blockages)
+        checker.expect(covered, f"{name} keep-out of {halo} um")
+        inside = [cell for cell, (cell_master, location) in layout.components.items()
+                  if location and cell_master in sizes and cell_master not in MACRO_MASTERS.values()
+                  and wanted[0] + 1e-3 < location[0] + sizes[cell_master][0] and location[0] < wanted[2] - 1e-3
+                  and wanted[1] + 1e-3 < location[1] + sizes[cell_master][1] and location[1] < wanted[3] - 1e-3]
+        checker.expect(not inside, f"{name} keep-out holds no cell"
+                       + (f" ({len(inside)}, such as {inside[0]})" if inside else ""))
+
+
+def check_pins(checker, layout):
+    x_min, y_min, x_max, y_max = layout.die
+    wrong = []
+    unplaced = []
+    unmatched = []
+    for name, (layer, location, supply) in sorted(layout.pins.items()):
+        if supply:
+            continue
+        base = re.sub(r"\[\d+\]$", "", name)
+        sides = [side for pattern, side in PIN_SIDES if re.search(pattern, base)]
+        if len(sides) != 1:
+            unmatched.append(name)
+            continue
+        if location is None:
+            unplaced.append(name)
+            continue
+        x, y = location
+        distances = {"west": x - x_min, "east": x_max - x, "south": y - y_min, "north": y_max - y}
+        actual = min(distances, key=distances.get)
+        if actual != sides[0] or distances[actual] > 0.5:
+            wrong.append(f"{name} on {actual} (expected {sides[0]})")
+    checker.expect(not unmatched, "every port has a side" + (f": missing {unmatched[:5]}" if unmatched else ""))
+    checker.expect(not unplaced, "every port is placed" + (f": missing {unplaced[:5]}" if unplaced else ""))
+    checker.expect(not wrong, "ports on their sides" + (f": {'; '.join(wrong[:5])}" if wrong else ""))
+    layers = sorted({layer for layer, _, supply in layout.pins.values() if not supply and layer})
+    checker.expect(all(layer_number(layer) in range(2, 8) for layer in layers),
+                   f"signal pins on {', '.join(layers)}")
+
+
+def layer_number(layer):
+    match = re.match(r"M(\d+)$", layer or "")
+    return int(match.group(1)) if match else -1
+
+
+def check_m7_bands(checker, layout, band_tracks):
+    x_min, y_min, x_max, y_max = layout.die
+    tracks = layout.tracks.get(("X", "M7"), [])
+    checker.expect(bool(tracks), f"{len(tracks)} vertical M7 tracks")
+    if not tracks:
+        return
+    bands = sorted(r for layer, r in layout.layer_blockages
+                   if layer == "M7" and r[1] <= y_min + 1e-3 and r[3] >= y_max - 1e-3)
+    reserved = sum(1 for x in tracks if any(b[0] < x < b[2] for b in bands))
+    checker.expect(3 * reserved >= len(tracks),
+                   f"M7 bands reserve {reserved} of {len(tracks)} tracks ({100.0 * reserved / len(tracks):.1f} %)")
+    starts = [b[0] for b in bands[1:]]
+    pitches = {round(b - a, 3) for a, b in zip(starts, starts[1:])}
+    checker.expect(len(pitches) == 1, f"M7 bands at a fixed pitch ({', '.join(map(str, sorted(pitches)))} um)")
+    widths = {sum(1 for x in tracks if b[0] < x < b[2]) for b in bands[1:-1]}
+    checker.expect(widths == {band_tracks}, f"M7 bands of {band_tracks} tracks ({sorted(widths)})")
+    intruders = [(net, layer, shape) for net, layer, shape in layout.special_shapes + layout.wiring
+                 if layer in ("M7", "V6", "V7") and any(shape[0] < b[2] - 1e-4 and shape[2] > b[0] + 1e-4
+                                                        for b in bands)]
+    pins = [name for name, (layer, location, _) in layout.pins.items() if layer == "M7"]
+    checker.expect(not intruders and not pins,
+                   "no block metal in the M7 bands"
+                   + (f": {len(intruders)} shapes, such as {intruders[0]}" if intruders else "")
+                   + (f": pins {pins[:3]}" if pins else ""))
+
+
+def check_routing_layers(checker, flow_dir, layout):
+    settings = []
+    for path in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))):
+        with open(path) as handle:
+            settings += re.findall(r"^\s*set_routing_layers .*-signal (\S+)", handle.read(), re.M)
+    checker.expect(bool(settings) and set(settings) == {SIGNAL_LAYERS},
+                   f"signal routing layers in the flow: {', '.join(sorted(set(settings))) or 'none set'}")
+    layers = {layer for _, layer, _ in layout.wiring if layer.startswith("M")}
+    checker.expect(all(2 <= layer_number(layer) <= 7 for layer in layers),
+                   f"signal wiring on {', '.join(sorted(layers)) or 'no layer yet'}")
+
+
+def rule_input(master):
+    for pattern, pin in PASS_THROUGH_INPUT:
+        if re.match(pattern, master):
+            return pin
+    return None
+
+
+def check_chains(checker, layout, chain_path):
+    if not os.path.exists(chain_path):
+        checker.expect(False, f"chain file {chain_path} exists")
+        return
+    chains = {}
+    current = None
+    with open(chain_path) as handle:
+        for line in handle:
+            if line.startswith("#") or not line.strip():
+                continue
+            if line.startswith("chain "):
+                _, number, clock, length, scan_in, scan_out = line.split()
+                current = int(number)
+                chains[current] = {"clock": clock, "length": int(length), "in": scan_in, "out": scan_out, "flops": []}
+            else:
+                chains[current]["flops"].append(line.strip())
+    checker.expect(sorted(chains) == list(range(CORE_CHAINS + 1)), f"{len(chains)} chains")
+    if sorted(chains) != list(range(CORE_CHAINS + 1)):
+        return
+    checker.expect(all(chains[k]["clock"] == "clk" for k in range(CORE_CHAINS))
+                   and chains[CORE_CHAINS]["clock"] == "pclk", "chains 0 to 14 on clk and 15 on pclk")
+    lengths = [len(chains[k]["flops"]) for k in range(CORE_CHAINS)]
+    checker.expect(max(lengths) - min(lengths) <= 1, f"clk chains balanced ({min(lengths)} to {max(lengths)} flops)")
+    checker.expect(all(len(c["flops"]) == c["length"] for c in chains.values()), "chain lengths match their lists")
+
+    pin_net = {}
+    driver = {}
+    for net, pins in layout.net_pins.items():
+        for inst, pin in pins:
+            pin_net[(inst, pin)] = net
+            master = layout.components.get(inst, (None, None))[0]
+            if inst != "PIN" and master and pin in ("Y", "QN", "Q", "GCLK", "L", "H", "CON", "SN"):
+                driver[net] = (inst, master)
+        for inst, pin in pins:
+            if inst == "PIN":
+                driver.setdefault(net, ("PIN", pin))
+
+    def source(net, depth=0):
+        while net in driver and depth < 64:
+            inst, master = driver[net]
+            if inst == "PIN":
+                return ("PIN", master)
+            follow = rule_input(master)
+            if follow is None:
+                return (inst, master)
+            net = pin_net.get((inst, follow))
+            depth += 1
+        return (None, None)
+
+    listed = [flop for c in chains.values() for flop in c["flops"]]
+    scan_flops = {name for name, (master, _) in layout.components.items() if master.startswith("SDFH")}
+    checker.expect(len(listed) == len(set(listed)), "no flop in two chains")
+    checker.expect(set(listed) == scan_flops, f"chains hold all {len(scan_flops)} scan flops ({len(set(listed))} listed)")
+
+    broken = []
+    for number, chain in sorted(chains.items()):
+        previous = ("PIN", chain["in"])
+        for flop in chain["flops"]:
+            if source(pin_net.get((flop, "SI")))[0:1] != previous[0:1] or \
+                    (previous[0] == "PIN" and source(pin_net.get((flop, "SI"))) != previous):
+                broken.append(f"chain {number} at {flop}")
+                break
+            clock = source(pin_net.get((flop, "CLK")))
+            if clock != ("PIN", chain["clock"]):
+                broken.append(f"chain {number}: {flop} clocked from {clock}")
+                break
+            enable = source(pin_net.get((flop, "SE")))
+            if enable != ("PIN", "scan_en"):
+                broken.append(f"chain {number}: {flop} enabled from {enable}")
+                break
+            previous = (flop,)
+        else:
+            if source(pin_net.get(("PIN", chain["out"])))[0] != previous[0]:
+                broken.append(f"chain {number} does not reach {chain['out']}")
+            last = chain["flops"][-1]
+            origin, origin_master = source(pin_net.get((last, "D")))
+            if origin and origin != "PIN" and origin_master.startswith(("SDF", "DFF")):
+                if source(pin_net.get((origin, "CLK"))) != ("PIN", chain["clock"]):
+                    broken.append(f"chain {number} ends on the synchroniser stage {last}")
+    checker.expect(not broken, "chains connected from scan_in to scan_out"
+                   + (f": {'; '.join(broken[:4])}" if broken else ""))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def flow_setting(flow_dir, name):
+    with open(os.path.join(flow_dir, "floorplan.tcl")) as handle:
+        match = re.search(rf"^set {name}\s+(\S+)", handle.read(), re.M)
+    if not match:
+        raise SystemExit(f"FAIL the floorplan script sets no {name}")
+    return float(match.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("placed", help="DEF after placement")
+    parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
+    parser.add_argument("--chains", required=True, help="scan chain order")
+    parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    options = parser.parse_args()
+
+    for path in (options.placed, options.floorplan):
+        if not os.path.exists(path):
+            print(f"FAIL {path} is missing")
+            print("0 passed, 1 failed")
+            return 1
+
+    sizes = read_lef_sizes(options.platform)
+    layout = Def(options.placed)
+    floorplan = Def(options.floorplan)
+    halo = flow_setting(options.flow, "halo")
+    band_tracks = int(flow_setting(options.flow, "band_tracks"))
+
+    checker = Checker()
+    check_outline(checker, floorplan, layout, sizes)
+    check_macros(checker, layout, sizes, halo)
+    check_pins(checker, layout)
+    check_m7_bands(checker, layout, band_tracks)
+    check_routing_layers(checker, options.flow, layout)
+    check_chains(checker, layout, options.chains)
+
+    print(f"{checker.passes} passed, {checker.failures} failed")
+    return 1 if checker.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
