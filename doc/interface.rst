@@ -112,9 +112,10 @@ unless it restarts at antenna 0.
 4 Registers
 ===========
 
-Registers are 32 bits wide at word addresses. Core-side registers are reached
-over the register crossing and take about 10 ``pclk`` cycles; APB-side ones
-end in two. Writes to core-side configuration take effect at the next batch
+Registers are 32 bits wide at word addresses. An access to an APB-side
+register has one wait state, so it lasts three ``pclk`` cycles with its setup
+phase. Core-side registers are reached over the register crossing and take
+about eight ``pclk`` cycles. Writes to core-side configuration take effect at the next batch
 start.
 
 ==========  ==============  ======  =====  ==================================================
