@@ -1,0 +1,264 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_targets.py    Layout targets that sign-off does not measure
+# ============================================================================
+
+import argparse
+import functools
+import os
+import re
+import subprocess
+import sys
+import tomllib
+
+SCRIPT_DIR          = os.path.dirname(os.path.abspath(__file__))
+SLVT_SHARE_LIMIT    = 35.0
+M7_FREE_SHARE       = 100.0 / 3
+PHYSICAL_ONLY       = r"^(TAPCELL|FILLER|DECAP)"
+MACRO_MASTERS       = ("fakeram_256x128", "fakeram7_64x256", "fakeram7_256x32")
+FLOORPLAN_TIMEOUT_S = 600
+
+# The plan of about 50,000 cells is read as within a fifth either way
+PLANNED_CELLS = 50000
+CELL_BAND     = 0.20
+
+
+class Unreadable(Exception):
+    pass
+
+
+class Table:
+    def __init__(self):
+        self.rows = []
+
+    def add(self, name, limit, measured, passed):
+        self.rows.append((name, limit, measured, "PASS" if passed else "FAIL"))
+
+    def unreadable(self, name, limit, reason):
+        self.rows.append((name, limit, reason, "FAIL"))
+
+    def show(self):
+        widths = [max(len(row[column]) for row in self.rows + [self.header()]) for column in range(3)]
+        for row in [self.header()] + self.rows:
+            print(f"{row[0]:{widths[0]}}  {row[1]:{widths[1]}}  {row[2]:{widths[2]}}  {row[3]}")
+
+    @staticmethod
+    def header():
+        return ("target", "limit", "measured", "result")
+
+    def failures(self):
+        return sum(row[3] == "FAIL" for row in self.rows)
+
+
+# ============================================================================
+# Readers
+# ============================================================================
+
+@functools.lru_cache(maxsize=4)
+def def_text(path):
+    if not os.path.exists(path):
+        raise Unreadable(f"{path} not available")
+    with open(path) as handle:
+        text = handle.read()
+    for section in ("VIAS", "COMPONENTS", "PINS", "BLOCKAGES", "SPECIALNETS", "NETS"):
+        opened = re.search(rf"^{section} \d+ ;", text, re.M)
+        if (opened or section in ("COMPONENTS", "NETS")) and not re.search(rf"^END {section}\s*$", text, re.M):
+            raise Unreadable(f"{path} has no complete {section} section")
+    if not re.search(r"^END DESIGN\s*$", text, re.M):
+        raise Unreadable(f"{path} does not end its design")
+    return text
+
+
+def def_masters(path):
+    text = def_text(path)
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise Unreadable(f"{path} has no COMPONENTS section")
+    masters = re.findall(r"^\s*- \S+ (\S+)", section.group(2), re.M)
+    if len(masters) != int(section.group(1)):
+        raise Unreadable(f"{path}: {len(masters)} components read of {section.group(1)}")
+    return masters
+
+
+def netlist_masters(path):
+    if not os.path.exists(path):
+        raise Unreadable(f"{path} not available")
+    with open(path) as handle:
+        text = handle.read()
+    modules = re.findall(r"^\s*module\s+([A-Za-z_]\w*)", text, re.M)
+    if modules != ["psu"]:
+        raise Unreadable(f"{path} holds modules {modules[:4]}, not one flat psu")
+    instances = re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_]\w*)\s*\(", text, re.M)
+    return [master for master in instances if master not in ("module", "function", "task")]
+
+
+def standard_cells(masters):
+    return [master for master in masters
+            if master not in MACRO_MASTERS and not re.match(PHYSICAL_ONLY, master)]
+
+
+def floorplan_check(layout, floorplan, chains, platform):
+    command = [sys.executable, os.path.join(SCRIPT_DIR, "check_floorplan.py"), layout,
+               "--floorplan", floorplan, "--chains", chains, "--platform", platform]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=FLOORPLAN_TIMEOUT_S)
+    except subprocess.TimeoutExpired:
+        raise Unreadable(f"floorplan check ran past {FLOORPLAN_TIMEOUT_S} s")
+    if "Traceback" in result.stderr:
+        raise Unreadable("floorplan check crashed: " + result.stderr.strip().splitlines()[-1])
+    lines = {}
+    for line in result.stdout.splitlines():
+        match = re.match(r"^(PASS|FAIL) (.*)$", line)
+        if match:
+            lines[match.group(2)] = match.group(1) == "PASS"
+    if not lines:
+        raise Unreadable("floorplan check printed no result: "
+                         + " ".join((result.stdout + result.stderr).split()[-12:]))
+    return lines
+
+
+def find_line(lines, pattern):
+    for text, passed in lines.items():
+        match = re.match(pattern, text)
+        if match:
+            return match, passed
+    raise Unreadable("floorplan check gave no line for " + pattern.split(" ")[0].lstrip("^"))
+
+
+def clock_rows(path):
+    if not os.path.exists(path):
+        raise Unreadable(f"not available ({path} missing)")
+    with open(path) as handle:
+        text = handle.read()
+    rows = []
+    for match in re.finditer(r"^(\w+)\s+(\w+)\s+(\d+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+(\d+)"
+                             r"\s+([-\d.]+)\s+([-\d.]+)\s+(pass|FAIL)\s*$", text, re.M):
+        clock, corner, sinks, mean, low, high, skew, ports, offset, window, verdict = match.groups()
+        rows.append({"clock": clock, "corner": corner, "sinks": int(sinks), "mean": float(mean),
+                     "max": float(high), "skew": float(skew), "offset": float(offset), "window": float(window)})
+    limit = re.search(r"Skew limit ([\d.]+) ps", text)
+    missing = re.findall(r"^(\w+)\s+(\w+)\s+-\s+no arrivals", text, re.M)
+    if missing:
+        raise Unreadable(f"{path} has no arrivals for {missing[0][0]} at {missing[0][1]}")
+    clocks = {row["clock"] for row in rows}
+    if not limit or not {"clk", "pclk"} <= clocks:
+        raise Unreadable(f"{path} gives clocks {sorted(clocks)} and "
+                         + ("a skew limit" if limit else "no skew limit") + ", not both clocks and a limit")
+    return rows, float(limit.group(1))
+
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+def check_floorplan_targets(table, options):
+    names = ("starting utilization", "M7 tracks free of block metal")
+    limits = ["46 %, after the scan swap", f">= {M7_FREE_SHARE:.1f} % of tracks, nothing in them"]
+    try:
+        for path in (options.layout, options.floorplan):
+            def_text(path)
+        if not os.path.exists(options.chains):
+            raise Unreadable(f"{options.chains} not available")
+        lines = floorplan_check(options.layout, options.floorplan, options.chains, options.platform)
+        match, passed = find_line(
+            lines, r"^utilization after the scan swap ([\d.]+) % \(target ([\d.]+) \+- ([\d.]+)\)")
+        value, target, tolerance = map(float, match.groups())
+        table.add(names[0], f"{target:g} % +- {tolerance:g}, after the scan swap",
+                  f"{value:.2f} % ({os.path.basename(options.floorplan)})", passed)
+    except Unreadable as reason:
+        table.unreadable(names[0], limits[0], str(reason))
+        table.unreadable(names[1], limits[1], str(reason))
+        return
+    try:
+        match, reserved_ok = find_line(lines, r"^M7 bands reserve (\d+) of (\d+) tracks")
+        _, clear = find_line(lines, r"^no block metal in the M7 bands")
+        reserved, tracks = int(match.group(1)), int(match.group(2))
+        share = 100.0 * reserved / tracks
+        table.add(names[1], limits[1],
+                  f"{share:.1f} % ({reserved} of {tracks}), " + ("no metal in them" if clear else "metal in them"),
+                  reserved_ok and clear and share >= M7_FREE_SHARE)
+    except Unreadable as reason:
+        table.unreadable(names[1], limits[1], str(reason))
+
+
+def check_slvt(table, options):
+    name, limit = "SLVT share of cells", f"<= {SLVT_SHARE_LIMIT:.0f} %"
+    try:
+        cells = standard_cells(def_masters(options.layout))
+    except Unreadable as reason:
+        table.unreadable(name, limit, str(reason))
+        return
+    if not cells:
+        table.unreadable(name, limit, f"no standard cells in {options.layout}")
+        return
+    slvt = sum(master.endswith("_SL") for master in cells)
+    share = 100.0 * slvt / len(cells)
+    table.add(name, limit, f"{share:.1f} % ({slvt} of {len(cells)}, {os.path.basename(options.layout)})",
+              share <= SLVT_SHARE_LIMIT)
+
+
+def check_cells(table, options):
+    low, high = PLANNED_CELLS * (1 - CELL_BAND), PLANNED_CELLS * (1 + CELL_BAND)
+    try:
+        with open(options.limits, "rb") as handle:
+            high = min(high, tomllib.load(handle)["cells"])
+    except (OSError, KeyError, tomllib.TOMLDecodeError) as error:
+        for name in ("standard cells, synthesis", "standard cells, layout"):
+            table.unreadable(name, f"{low:,.0f} to {high:,.0f}", f"no cell ceiling in {options.limits}: {error}")
+        return
+    limit = f"{low:,.0f} to {high:,.0f}"
+    for name, path, reader in (("standard cells, synthesis", options.synth, netlist_masters),
+                               ("standard cells, layout", options.layout, def_masters)):
+        try:
+            count = len(standard_cells(reader(path)))
+        except Unreadable as reason:
+            table.unreadable(name, limit, str(reason))
+            continue
+        table.add(name, limit, f"{count:,} ({100.0 * count / PLANNED_CELLS - 100:+.1f} % on the plan, "
+                  f"{os.path.basename(path)})", low <= count <= high)
+
+
+def check_clocks(table, options):
+    name = "clock skew and insertion delay"
+    try:
+        rows, skew_limit = clock_rows(options.clock_report)
+    except Unreadable as reason:
+        table.unreadable(name, "from the clock report", str(reason))
+        return
+    for row in rows:
+        table.add(f"clock skew and insertion, {row['clock']} {row['corner']}",
+                  f"skew <= {skew_limit:g} ps, ports within {row['window']:g} ps of the mean",
+                  f"skew {row['skew']:.1f} ps, insertion mean {row['mean']:.1f} ps and max {row['max']:.1f} ps, "
+                  f"ports within {row['offset']:.1f} ps",
+                  row["max"] > 0.0 and 0.0 <= row["skew"] <= skew_limit and row["offset"] <= row["window"])
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--layout", required=True, help="final DEF")
+    parser.add_argument("--floorplan", required=True, help="DEF after the scan swap")
+    parser.add_argument("--chains", required=True, help="scan chain order")
+    parser.add_argument("--synth", required=True, help="synthesized netlist")
+    parser.add_argument("--clock-report", required=True, help="clock skew and insertion delay report")
+    parser.add_argument("--limits", default="signoff/psu.limits.toml")
+    parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    options = parser.parse_args()
+
+    table = Table()
+    check_floorplan_targets(table, options)
+    check_slvt(table, options)
+    check_cells(table, options)
+    check_clocks(table, options)
+    table.show()
+
+    failures = table.failures()
+    print(f"{len(table.rows) - failures} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

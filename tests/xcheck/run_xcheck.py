@@ -1,0 +1,105 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_xcheck.py    Four-state reset check on RTL or a netlist
+# ============================================================================
+
+import argparse
+import json
+import os
+import shlex
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+sys.path.insert(0, os.path.join(ROOT, "scripts"))
+
+import scan_shift  # noqa: E402
+
+HARNESS          = os.path.join(ROOT, "tests", "xcheck", "xcheck_tb.sv")
+MEMORY_MODELS    = [os.path.join(ROOT, "tb", "models", f"{master}.sv") for master in scan_shift.MACRO_MASTERS]
+CLOCK_GATE_MODEL = os.path.join(ROOT, "tb", "models", "ICGx1_ASAP7_75t_L.sv")
+RUN_TIMEOUT_S    = 600
+
+
+def fail(message):
+    print(f"FAIL {message}")
+    sys.exit(1)
+
+
+def design_files(design):
+    with open(design) as handle:
+        files = json.load(handle)["files"]
+    return [os.path.join(ROOT, path) for path in files] + [CLOCK_GATE_MODEL] + MEMORY_MODELS
+
+
+def netlist_files(netlist, work_dir):
+    instances = scan_shift.read_netlist(netlist)
+    library = os.path.join(work_dir, "cells.v")
+    scan_shift.cell_library({master for master, _ in instances.values()}, library)
+    return [library] + MEMORY_MODELS + [netlist]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--design", help="design description listing the RTL")
+    source.add_argument("--netlist", help="gate-level netlist")
+    parser.add_argument("--work", required=True, help="build folder of the run")
+    parser.add_argument("--seeds", default="1,2,3")
+    parser.add_argument("--simulate", required=True,
+                        help="simulator command, with {files}, {top} and {seed} filled in")
+    options = parser.parse_args()
+
+    work_dir = os.path.abspath(options.work)
+    os.makedirs(work_dir, exist_ok=True)
+    if options.design:
+        files = design_files(options.design)
+        label = "RTL"
+    else:
+        netlist = os.path.abspath(options.netlist)
+        if not os.path.exists(netlist):
+            fail(f"{netlist} is missing")
+        files = netlist_files(netlist, work_dir)
+        label = os.path.relpath(netlist, ROOT)
+    files.append(HARNESS)
+    for path in files:
+        if not os.path.exists(path):
+            fail(f"{path} is missing")
+    file_list = os.path.join(work_dir, "files.f")
+    with open(file_list, "w") as handle:
+        handle.write("\n".join(files) + "\n")
+
+    passed = True
+    for seed in options.seeds.split(","):
+        start = time.time()
+        command = options.simulate.format(files=file_list, top="xcheck_tb", seed=seed)
+        log_path = os.path.join(work_dir, f"seed{seed}.log")
+        try:
+            result = subprocess.run(shlex.split(command), capture_output=True, text=True, cwd=work_dir,
+                                    timeout=RUN_TIMEOUT_S)
+            output = result.stdout + result.stderr
+            status = result.returncode
+        except subprocess.TimeoutExpired:
+            output = f"ran past {RUN_TIMEOUT_S} s"
+            status = None
+        with open(log_path, "w") as handle:
+            handle.write(output)
+
+        summary = [line for line in output.splitlines() if line.startswith("XCHECK seed")]
+        verdict = [line for line in output.splitlines() if line in ("XCHECK PASS", "XCHECK FAIL")]
+        seed_passed = status == 0 and verdict == ["XCHECK PASS"]
+        print(f"{'PASS' if seed_passed else 'FAIL'} {label} seed {seed}, {time.time() - start:.0f} s: "
+              + (summary[0].split(": ", 1)[1] if summary else f"no summary, exit {status} (log in {log_path})"))
+        if not seed_passed:
+            errors = [line for line in output.splitlines() if "XCHECK" in line and "seed" not in line]
+            for line in errors[:4]:
+                print(f"     {line.strip()}")
+        passed = passed and seed_passed
+
+    print(f"{'PASS' if passed else 'FAIL'} four-state check of {label}")
+    return 0 if passed else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
