@@ -1,0 +1,51 @@
+# ============================================================================
+# checks.mk    Scan shift, four-state and layout target checks
+# ============================================================================
+
+CHECKS_DIR     ?= $(BUILD)/checks
+CHECKS_PNR     ?= $(BUILD)/pnr
+SCAN_DEF       ?= $(firstword $(wildcard $(CHECKS_PNR)/6_final.def) $(CHECKS_PNR)/4_place.def)
+XCHECK_SEEDS   ?= 1,2,3
+XCHECK_NETLIST ?= $(BUILD)/synth/psu.v
+TARGETS_DEF    ?= $(CHECKS_PNR)/6_final.def
+CLOCK_REPORT   ?= $(CHECKS_PNR)/reports/clock_report.txt
+
+CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
+
+# ============================================================================
+# Simulator
+# ============================================================================
+
+# The kit's cell models run without their specify blocks, so the netlists
+# simulate with zero delay. The design's assertions are left out of the
+# four-state runs, because the synchronised reset that disables them is
+# unknown until its second clock edge. The testbench runs them.
+SIMULATE_SCAN   = poppy sim -f {files} --top {top} -nospecify --seed {seed} \
+                  --threads 4 --build-threads 4
+SIMULATE_XCHECK = poppy sim -f {files} --top {top} -nospecify --seed {seed} +seed={seed} --no-assert \
+                  --threads 4 --build-threads 4
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+.PHONY: scan-shift xcheck xcheck-rtl xcheck-synth check-targets
+
+scan-shift:
+	$(CHECKS_ENV) python3 scripts/scan_shift.py --def $(SCAN_DEF) --chains $(CHECKS_PNR)/chains.txt \
+	  --work $(CHECKS_DIR)/scan_shift --simulate "$(SIMULATE_SCAN)"
+
+xcheck: xcheck-rtl xcheck-synth
+
+xcheck-rtl:
+	$(CHECKS_ENV) python3 tests/xcheck/run_xcheck.py --design design.json --seeds $(XCHECK_SEEDS) \
+	  --work $(CHECKS_DIR)/xcheck/rtl --simulate "$(SIMULATE_XCHECK)"
+
+xcheck-synth:
+	$(CHECKS_ENV) python3 tests/xcheck/run_xcheck.py --netlist $(XCHECK_NETLIST) --seeds $(XCHECK_SEEDS) \
+	  --work $(CHECKS_DIR)/xcheck/synth --simulate "$(SIMULATE_XCHECK)"
+
+check-targets:
+	$(CHECKS_ENV) python3 scripts/check_targets.py --layout $(TARGETS_DEF) \
+	  --floorplan $(CHECKS_PNR)/2_scan_swap.def --chains $(CHECKS_PNR)/chains.txt \
+	  --synth $(BUILD)/synth/psu.v --clock-report $(CLOCK_REPORT) --platform $(PLATFORM_DIR)
