@@ -31,3 +31,36 @@ lint:
 # ============================================================================
 
 include $(wildcard tools/*.mk)
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Function checks, then the flow through placement with its own checks, the
+# equivalence of the placed netlist and the early sign-off of the placed DEF
+CI_FUNCTION := lock,design,bench,mutants
+
+.PHONY: ci signoff own-checks
+
+ci:
+	signoff run signoff/psu.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) eqcheck EQ_NETLIST=$(BUILD)/pnr/4_place.v EQ_HINTS=
+	signoff run signoff/psu.toml --early $(BUILD)/pnr/4_place.def --out $(BUILD)/signoff/ci-early
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole build to GDS, the sign-off command, then the project's own
+# checks of what the command does not measure
+signoff:
+	$(MAKE) gds clock-report
+	signoff run signoff/psu.toml
+	$(MAKE) own-checks
+
+own-checks:
+	$(MAKE) scan-shift
+	$(MAKE) xcheck
+	$(MAKE) check-targets
