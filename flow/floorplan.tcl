@@ -59,8 +59,17 @@ puts [format "Outline: cells %.1f um2, scan swap %.1f um2, macros %.1f um2" $cel
 puts [format "Outline: %.2f x %.2f um, utilization %.2f %%" $core_width $core_height \
   [expr {100.0 * ($cell_area + $swap_area + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -die_area  [list 0 0 $core_width $core_height] \
-                     -core_area [list 0 0 $core_width $core_height] \
+# The die keeps one height step around the core, so that the supply straps
+# and the M9 pins, which reach past the core by half a via, stay inside it.
+# The step keeps rows, tracks and macro pins aligned as above.
+set margin      $height_step
+set core_left   $margin
+set core_bottom $margin
+set core_right  [expr {$margin + $core_width}]
+set core_top    [expr {$margin + $core_height}]
+
+initialize_floorplan -die_area  [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
+                     -core_area [list $core_left $core_bottom $core_right $core_top] \
                      -site      asap7sc7p5t
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -112,10 +121,10 @@ set north_order {
   u_cross1 fakeram_256x128 R0  end
 }
 
-set x 0.0
+set x $core_left
 foreach {name master orientation gap} $north_order {
   set inst [find_macro $master "^${name}\[./\]"]
-  put_macro $inst $x [expr {$core_height - [macro_height $inst]}] $orientation
+  put_macro $inst $x [expr {$core_top - [macro_height $inst]}] $orientation
   set macro($name) $inst
   set x [expr {$x + [macro_width $inst]}]
   if {$gap eq "channel"} {
@@ -129,11 +138,11 @@ set cross_west [um [[$macro(u_cross0) getBBox] xMin]]
 set cross_east [um [[$macro(u_cross1) getBBox] xMax]]
 set own        [find_macro fakeram7_64x256 {^u_own[./]}]
 set own_x      [expr {0.054 * round((($cross_west + $cross_east - [macro_width $own]) / 2) / 0.054)}]
-put_macro $own $own_x 0 MY
+put_macro $own $own_x $core_bottom MY
 set macro(u_own) $own
 
 set queue [find_macro fakeram7_256x32 {^u_queue[./]}]
-put_macro $queue [expr {$core_width - [macro_width $queue]}] 0 R0
+put_macro $queue [expr {$core_right - [macro_width $queue]}] $core_bottom R0
 set macro(u_queue) $queue
 
 # ----------------------------------------------------------------------------
@@ -142,10 +151,10 @@ set macro(u_queue) $queue
 
 foreach name [lsort [array names macro]] {
   set box [$macro($name) getBBox]
-  set x1  [expr {max(0.0, [um [$box xMin]] - $halo)}]
-  set y1  [expr {max(0.0, [um [$box yMin]] - $halo)}]
-  set x2  [expr {min($core_width, [um [$box xMax]] + $halo)}]
-  set y2  [expr {min($core_height, [um [$box yMax]] + $halo)}]
+  set x1  [expr {max($core_left, [um [$box xMin]] - $halo)}]
+  set y1  [expr {max($core_bottom, [um [$box yMin]] - $halo)}]
+  set x2  [expr {min($core_right, [um [$box xMax]] + $halo)}]
+  set y2  [expr {min($core_top, [um [$box yMax]] + $halo)}]
   create_blockage -region [list $x1 $y1 $x2 $y2] -inst [$macro($name) getName]
 }
 
@@ -178,50 +187,140 @@ proc member_area {members} {
   return $area
 }
 
-proc make_region {name members box} {
+proc make_region {name members boxes} {
   if {[llength $members] == 0} {
     puts "Region $name: no instance matches, so none is made"
     return
   }
   set region [odb::dbRegion_create $::block $name]
-  odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $::dbu)}}]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $::dbu)}}]
+  }
   set group [odb::dbGroup_create $region $name]
   foreach inst $members {
     $group addInst $inst
   }
-  puts [format "Region %s: %d instances, %.0f um2 of cells in %s" $name [llength $members] \
-    [member_area $members] [lmap value $box {format %.2f $value}]]
+  set box_area 0.0
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    set box_area [expr {$box_area + ($x2 - $x1) * ($y2 - $y1)}]
+  }
+  puts [format "Region %s: %d instances, %.0f um2 of cells in %.0f um2 (%.0f %%): %s" $name [llength $members] \
+    [member_area $members] $box_area [expr {100.0 * [member_area $members] / $box_area}] \
+    [join [lmap box $boxes {lmap value $box {format %.2f $value}}] ", "]]
 }
 
-# Preparation starts in the gap between the own store and the cross store and
-# runs east for about 2,300 um2. The lanes follow east of it at 40 % density,
-# clear of a strip along the east edge for the port registers and of the
-# south-east corner, which stays with the queue logic.
-set own_box      [$own getBBox]
-set gap_low      [expr {[um [$own_box yMax]] + $halo}]
-set gap_high     [expr {$core_height - [macro_height $macro(u_cross0)] - $halo}]
-set prep_east    [expr {0.054 * round(($own_x + 2300.0 / ($gap_high - $gap_low)) / 0.054)}]
-set port_margin  10.8
-set lane_density 0.40
-set lanes        [region_members {^u_search[./](g_lane|u_lane)}]
-set lane_width   [expr {$core_width - $port_margin - $prep_east}]
-set lane_top     [expr {min($core_height, $gap_low + [member_area $lanes] / $lane_density / $lane_width)}]
-make_region prep_region [region_members {^u_search[./]u_prep[./]}] [list $own_x $gap_low $prep_east $gap_high]
-make_region lane_region $lanes [list $prep_east $gap_low [expr {$core_width - $port_margin}] $lane_top]
+proc is_boundary {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master isSequential]}]
+}
+
+# Combinational cells that feed the given registers, up to other registers,
+# macros and input ports
+proc logic_cone {sinks} {
+  set found   [dict create]
+  set pending $sinks
+  while {[llength $pending] > 0} {
+    set inst    [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        set source [$driver getInst]
+        if {![$driver isOutputSignal] || [is_boundary $source] || [dict exists $found [$source getName]]} {
+          continue
+        }
+        dict set found [$source getName] $source
+        lappend pending $source
+      }
+    }
+  }
+  return $found
+}
+
+# Synthesis keeps the names of registers only, so a region takes its
+# registers by name and, with them, the logic that feeds them and nothing
+# else. Registers fenced without their logic leave it piled against the
+# region's edge, where the wires between the two overflow.
+proc region_logic {pattern} {
+  set own   {}
+  set other {}
+  foreach inst [$::block getInsts] {
+    if {![is_boundary $inst]} {
+      continue
+    }
+    if {[regexp $pattern [$inst getName]]} {
+      lappend own $inst
+    } else {
+      lappend other $inst
+    }
+  }
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && ![is_boundary [$iterm getInst]]} {
+          lappend other [$iterm getInst]
+        }
+      }
+    }
+  }
+  set common  [logic_cone $other]
+  set members [region_members $pattern]
+  dict for {name inst} [logic_cone $own] {
+    if {![dict exists $common $name] && ![regexp $pattern $name]} {
+      lappend members $inst
+    }
+  }
+  return $members
+}
+
+# Preparation starts in the gap between the own store and the cross store,
+# about 2,300 um2, and turns north past the east edge of the cross store for
+# the rest of its logic. The select unit follows east of it, clear of a strip
+# along the east edge for the port registers and of the south-east corner,
+# which stays with the queue logic. Both regions are sized for their logic at
+# the same density. The lanes stay free to gather round the select unit's
+# broadcast: fenced beside it they lay their logic over twice the height, and
+# the broadcast missed the period by a quarter.
+set region_density 0.55
+set own_box        [$own getBBox]
+set gap_low        [expr {[um [$own_box yMax]] + $halo}]
+set gap_high       [expr {$core_top - [macro_height $macro(u_cross0)] - $halo}]
+set prep_east      [expr {0.054 * round(($own_x + 2300.0 / ($gap_high - $gap_low)) / 0.054)}]
+set prep           [region_logic {^u_search[./]u_prep[./]}]
+set prep_boxes     [list [list $own_x $gap_low $prep_east $gap_high]]
+set turn_west      [expr {$cross_east + $halo}]
+set turn_area      [expr {[member_area $prep] / $region_density - ($prep_east - $own_x) * ($gap_high - $gap_low)}]
+if {$turn_area > 0} {
+  lappend prep_boxes [list $turn_west $gap_high $prep_east [expr {$gap_high + $turn_area / ($prep_east - $turn_west)}]]
+}
+set port_margin    10.8
+set select         [region_logic {^u_search[./]u_select[./]}]
+set select_east    [expr {$core_right - $port_margin}]
+set select_top     [expr {$gap_low + [member_area $select] / $region_density / ($select_east - $prep_east)}]
+make_region prep_region $prep $prep_boxes
+make_region select_region $select [list [list $prep_east $gap_low $select_east $select_top]]
 
 # ----------------------------------------------------------------------------
 # Pins
 # ----------------------------------------------------------------------------
 
-set west_top   [expr {$core_height - [macro_height $macro(u_bank0)] - 2 * $halo}]
-set east_low   [expr {[macro_height $queue] + 2 * $halo}]
+set west_low   [expr {$core_bottom + 2}]
+set west_top   [expr {$core_top - [macro_height $macro(u_bank0)] - 2 * $halo}]
+set east_low   [expr {$core_bottom + [macro_height $queue] + 2 * $halo}]
+set east_top   [expr {$core_top - 2}]
+set south_west [expr {$core_left + 2}]
 set own_west   [expr {$own_x - $halo}]
 set own_east   [expr {$own_x + [macro_width $own] + $halo}]
-set queue_west [expr {$core_width - [macro_width $queue] - 2 * $halo}]
+set queue_west [expr {$core_right - [macro_width $queue] - 2 * $halo}]
 
-set_io_pin_constraint -pin_names [get_ports snd_*]                 -region left:2-$west_top
-set_io_pin_constraint -pin_names [get_ports {req_* res_*}]         -region right:$east_low-[expr {$core_height - 2}]
-set_io_pin_constraint -pin_names [get_ports {scan_* rst_n}]        -region bottom:2-[expr {$own_west - 2}]
+set_io_pin_constraint -pin_names [get_ports snd_*]                 -region left:$west_low-$west_top
+set_io_pin_constraint -pin_names [get_ports {req_* res_*}]         -region right:$east_low-$east_top
+set_io_pin_constraint -pin_names [get_ports {scan_* rst_n}]        -region bottom:$south_west-[expr {$own_west - 2}]
 set_io_pin_constraint -pin_names [get_ports {clk}]                 -region bottom:$own_east-[expr {$own_east + 8}]
 set_io_pin_constraint -pin_names [get_ports {apb_* irq pclk presetn}] -region bottom:[expr {$own_east + 8}]-$queue_west
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks

@@ -5,6 +5,7 @@
 set platform_dir $::env(PLATFORM_DIR)
 set def_file     $::env(IMAGE_DEF)
 set image_file   $::env(IMAGE_FILE)
+set image_view   [expr {[info exists ::env(IMAGE_VIEW)] ? $::env(IMAGE_VIEW) : "floorplan"}]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
@@ -19,22 +20,46 @@ read_def $def_file
 # Display
 # ----------------------------------------------------------------------------
 
-set view {
+set common {
   gui::fit
   gui::set_display_controls "*"                          visible false
-  gui::set_display_controls "Layers/M4"                  visible true
-  gui::set_display_controls "Layers/M7"                  visible true
   gui::set_display_controls "Instances/*"                visible true
   gui::set_display_controls "Instances/Physical/*"       visible false
-  gui::set_display_controls "Shape Types/*"              visible true
-  gui::set_display_controls "Nets/*"                     visible false
-  gui::set_display_controls "Blockages/*"                visible true
   gui::set_display_controls "Misc/Instances/Names"       visible true
-  gui::set_display_controls "Misc/Instances/Blockages"   visible true
-  gui::set_display_controls "Misc/Regions"               visible true
   gui::set_display_controls "Misc/Scale bar"             visible true
-  save_image -resolution 0.2 $image_file
 }
 
+# Floorplan: reserved bands, keep-outs and regions. Routed: the signal
+# layers without the supply nets. Congestion: the estimate from the placed cells' nets (RUDY), which
+# needs no routes in this session.
+set views {
+  floorplan {
+    gui::set_display_controls "Layers/M4"                visible true
+    gui::set_display_controls "Layers/M7"                visible true
+    gui::set_display_controls "Shape Types/*"            visible true
+    gui::set_display_controls "Blockages/*"              visible true
+    gui::set_display_controls "Misc/Instances/Blockages" visible true
+    gui::set_display_controls "Misc/Regions"             visible true
+  }
+  routed {
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+      gui::set_display_controls "Layers/$layer"          visible true
+    }
+    gui::set_display_controls "Nets/*"                   visible true
+    gui::set_display_controls "Nets/Power"               visible false
+    gui::set_display_controls "Nets/Ground"              visible false
+    gui::set_display_controls "Shape Types/*"            visible true
+  }
+  congestion {
+    gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
+    gui::set_display_controls "Misc/Regions"             visible true
+  }
+}
+
+if {![dict exists $views $image_view]} {
+  error "layout image: no view $image_view, only [dict keys $views]"
+}
+set script "$common\n[dict get $views $image_view]\nsave_image -resolution 0.2 $image_file"
+
 # The display controls exist only inside the viewer, so the settings run there.
-gui::show $view false
+gui::show $script false

@@ -47,7 +47,8 @@ set band_width    [expr {[lindex $bands 1 1] - [lindex $bands 1 0]}]
 set gap_start     [expr {[lindex $bands 1 1] - $band_pitch}]
 set m7_width      0.544
 set m7_spacing    [expr {($band_pitch - $band_width) / 2 - $m7_width}]
-set m7_offset     [expr {$gap_start + ($band_pitch - $band_width - 2 * $m7_width - $m7_spacing) / 2}]
+set core_left     [um [[$block getCoreArea] xMin]]
+set m7_offset     [expr {$gap_start - $core_left + ($band_pitch - $band_width - 2 * $m7_width - $m7_spacing) / 2}]
 
 # At the western half's 2 W/mm2 the M5 and M6 straps at 5.4 um add about
 # 1 mV of drop. The M8 and M9 pitch of 8 um puts two straps of each net under

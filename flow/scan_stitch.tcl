@@ -147,7 +147,7 @@ proc connect_scan_out {name source_net} {
 }
 
 set enable_net [port_net scan_en]
-set chain_file [open $pnr_dir/chains.txt w]
+set chain_file [open $pnr_dir/chains_4_place.txt w]
 puts $chain_file "# chain clock length scan_in scan_out, then the flops from scan_in to scan_out"
 for {set chain 0} {$chain <= $apb_chain} {incr chain} {
   set clock    [expr {$chain == $apb_chain ? "pclk" : "clk"}]
@@ -167,6 +167,7 @@ for {set chain 0} {$chain <= $apb_chain} {incr chain} {
   connect_scan_out "scan_out\[$chain\]" $previous
 }
 close $chain_file
+file copy -force $pnr_dir/chains_4_place.txt $pnr_dir/chains.txt
 
 foreach inst [$block getInsts] {
   if {![regexp {^TIE(LO|HI)} [[$inst getMaster] getName]]} {

@@ -12,6 +12,23 @@ file mkdir $pnr_dir/reports
 set_thread_count 4
 
 # ----------------------------------------------------------------------------
+# Tool settings
+# ----------------------------------------------------------------------------
+
+# The make flow's layout tool takes a few options beyond OpenROAD's from its
+# hook file; without it the stages run on OpenROAD's commands alone.
+set tree_limits  {}
+set route_limits {}
+
+proc extra_route_checks {} {
+  return 0
+}
+
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
+
+# ----------------------------------------------------------------------------
 # Timing corners
 # ----------------------------------------------------------------------------
 
@@ -57,6 +74,10 @@ proc set_flow_parasitics {} {
 
 set vt_flavors {L SL R}
 
+# Plain fillers only: decap cells placed behind the router can break the
+# spacing to its wires.
+set filler_masters [concat {*}[lmap vt $vt_flavors {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+
 # The reset synchronisers stay plain flops, so that scan_mode can bypass them.
 set synchronizer_pattern {^u_(core|apb)_reset[./]}
 
@@ -80,7 +101,45 @@ proc read_stage {name} {
   set_flow_parasitics
 }
 
+# Port budgets count from the mean arrival at the registers once the tree
+# stands, so the constraints are read again after each change of parasitics.
+proc read_sdc_behind_tree {} {
+  set ::clock_tree_built 1
+  read_sdc $::sdc_file
+  set_propagated_clock [all_clocks]
+}
+
 proc write_stage {name} {
   write_db  $::pnr_dir/$name.odb
   write_def $::pnr_dir/$name.def
+}
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+# Worst and total slack in ps, setup and hold, at each corner
+proc report_corner_slack {file_name} {
+  set handle [open $file_name w]
+  puts $handle [format "%-6s %10s %12s %10s %12s" corner setup_wns setup_tns hold_wns hold_tns]
+  foreach corner {slow fast} {
+    set scene  [sta::find_scene $corner]
+    set values {}
+    foreach side {max min} {
+      lappend values [expr {1e12 * [sta::worst_slack_scene $scene $side]}]
+      lappend values [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]
+    }
+    set line [format "%-6s %10.1f %12.1f %10.1f %12.1f" $corner {*}$values]
+    puts $handle $line
+    puts "Slack $line"
+  }
+  close $handle
+}
+
+# Markers in a report of the router's rule check
+proc count_markers {file_name} {
+  set handle [open $file_name]
+  set count  [regexp -all -line -nocase {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
 }

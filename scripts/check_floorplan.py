@@ -47,7 +47,7 @@ def read_lef_sizes(platform_dir):
     for path in glob.glob(os.path.join(platform_dir, "lef", "*.lef")):
         with open(path) as handle:
             text = handle.read()
-        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+        for name, body in re.findall(r"^(?:MACRO|SITE) (\S+)(.*?)^END \1", text, re.S | re.M):
             size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
             if size:
                 sizes[name] = (float(size.group(1)), float(size.group(2)))
@@ -78,9 +78,9 @@ class Def:
                 r"^TRACKS ([XY]) (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text, re.M):
             self.tracks[(axis, layer)].extend(
                 (int(start) + k * int(step)) / self.dbu for k in range(int(count)))
-        self.rows = [tuple(int(v) / self.dbu for v in m) + (int(n), int(s) / self.dbu)
-                     for *m, n, s in re.findall(
-                         r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)]
+        self.rows = [(site, int(x) / self.dbu, int(y) / self.dbu, int(n), int(s) / self.dbu)
+                     for site, x, y, n, s in re.findall(
+                         r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M)]
         self.components = {}
         for item in statements(section(text, "COMPONENTS")):
             match = re.match(r"- (\S+) (\S+)", item)
@@ -90,6 +90,7 @@ class Def:
                 location = (int(place.group(2)) / self.dbu, int(place.group(3)) / self.dbu, place.group(4))
             self.components[match.group(1)] = (match.group(2), location)
         self.pins = {}
+        self.pin_shapes = []
         for item in statements(section(text, "PINS")):
             name = re.match(r"- (\S+)", item).group(1)
             layer = re.search(r"\+ LAYER (\S+)", item)
@@ -97,6 +98,9 @@ class Def:
             self.pins[name] = (layer.group(1) if layer else None,
                                (int(place.group(2)) / self.dbu, int(place.group(3)) / self.dbu) if place else None,
                                "+ USE POWER" in item or "+ USE GROUND" in item)
+            for port in re.split(r"\+ PORT", item):
+                self.pin_shapes += [(name, layer, rect) for layer, rect in self.read_port(port)]
+
         self.layer_blockages = []
         self.placement_blockages = []
         for item in statements(section(text, "BLOCKAGES")):
@@ -111,6 +115,22 @@ class Def:
         self.vias = self.read_vias(section(text, "VIAS"))
         self.special_shapes = self.read_wiring(section(text, "SPECIALNETS"), special=True)
         self.net_pins, self.wiring = self.read_nets(section(text, "NETS"))
+
+    def read_port(self, text):
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\S+)", text)
+        if not place:
+            return []
+        x, y = int(place.group(1)), int(place.group(2))
+        turn = {"N": lambda a, b: (a, b), "S": lambda a, b: (-a, -b), "E": lambda a, b: (b, -a),
+                "W": lambda a, b: (-b, a), "FN": lambda a, b: (-a, b), "FS": lambda a, b: (a, -b),
+                "FE": lambda a, b: (b, a), "FW": lambda a, b: (-b, -a)}[place.group(3)]
+        shapes = []
+        for layer, *rect in re.findall(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text):
+            x1, y1, x2, y2 = map(int, rect)
+            corners = [turn(x1, y1), turn(x2, y2)]
+            shapes.append((layer, ((x + min(c[0] for c in corners)) / self.dbu, (y + min(c[1] for c in corners)) / self.dbu,
+                                   (x + max(c[0] for c in corners)) / self.dbu, (y + max(c[1] for c in corners)) / self.dbu)))
+        return shapes
 
     def read_vias(self, text):
         vias = {}
@@ -150,10 +170,13 @@ class Def:
                     y = last[1] if y == "*" else int(y) / self.dbu
                     points.append((x, y))
                     last = (x, y)
+                # Special wires end at their points; only their width widens them.
+                half = width / 2
                 for a, b in zip(points, points[1:]):
-                    half = width / 2
-                    shapes.append((net, layer, (min(a[0], b[0]) - half, min(a[1], b[1]) - half,
-                                                max(a[0], b[0]) + half, max(a[1], b[1]) + half)))
+                    across_x = half if a[0] == b[0] else 0.0
+                    across_y = half if a[1] == b[1] else 0.0
+                    shapes.append((net, layer, (min(a[0], b[0]) - across_x, min(a[1], b[1]) - across_y,
+                                                max(a[0], b[0]) + across_x, max(a[1], b[1]) + across_y)))
                 via = re.search(r"\) (\S+)\s*$", segment.strip())
                 if via and via.group(1) in self.vias and points:
                     x, y = points[-1]
@@ -188,13 +211,22 @@ class Checker:
             self.failures += 1
 
 
+def core_area(layout, sizes):
+    if not layout.rows:
+        raise SystemExit(f"FAIL {layout.path} has no rows")
+    boxes = [(x, y, x + count * step, y + sizes[site][1]) for site, x, y, count, step in layout.rows]
+    return (min(b[0] for b in boxes), min(b[1] for b in boxes),
+            max(b[2] for b in boxes), max(b[3] for b in boxes))
+
+
 def is_tap(master):
     return master.startswith("TAPCELL")
 
 
 def utilization(layout, sizes):
-    width = layout.die[2] - layout.die[0]
-    height = layout.die[3] - layout.die[1]
+    x_min, y_min, x_max, y_max = core_area(layout, sizes)
+    width = x_max - x_min
+    height = y_max - y_min
     used = 0.0
     for master, _ in layout.components.values():
         if master not in sizes:
@@ -222,10 +254,25 @@ def check_outline(checker, floorplan, layout, sizes):
     value = utilization(floorplan, sizes)
     checker.expect(abs(value - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
                    f"utilization after the scan swap {value:.2f} % (target {TARGET_UTILIZATION} +- {UTILIZATION_TOLERANCE})")
-    width = layout.die[2] - layout.die[0]
-    height = layout.die[3] - layout.die[1]
+    x_min, y_min, x_max, y_max = core_area(layout, sizes)
+    width = x_max - x_min
+    height = y_max - y_min
     checker.expect(abs(width / height - TARGET_ASPECT) <= ASPECT_TOLERANCE,
-                   f"outline {width:.2f} x {height:.2f} um, ratio {width / height:.3f} (target {TARGET_ASPECT} +- {ASPECT_TOLERANCE})")
+                   f"core {width:.2f} x {height:.2f} um, ratio {width / height:.3f} (target {TARGET_ASPECT} +- {ASPECT_TOLERANCE})")
+    die_x_min, die_y_min, die_x_max, die_y_max = layout.die
+    checker.expect(die_x_min < x_min and die_y_min < y_min and die_x_max > x_max and die_y_max > y_max,
+                   f"die {die_x_max - die_x_min:.2f} x {die_y_max - die_y_min:.2f} um around the core")
+    outside = [(net, layer, shape) for net, layer, shape in layout.special_shapes
+               if shape[0] < die_x_min - 1e-4 or shape[1] < die_y_min - 1e-4
+               or shape[2] > die_x_max + 1e-4 or shape[3] > die_y_max + 1e-4]
+    checker.expect(not outside, "supply shapes inside the die"
+                   + (f": {len(outside)}, such as {outside[0]}" if outside else ""))
+    outside = [(name, layer, shape) for name, layer, shape in layout.pin_shapes
+               if shape[0] < die_x_min - 1e-4 or shape[1] < die_y_min - 1e-4
+               or shape[2] > die_x_max + 1e-4 or shape[3] > die_y_max + 1e-4]
+    checker.expect(bool(layout.pin_shapes) and not outside,
+                   f"{len(layout.pin_shapes)} pin shapes inside the die"
+                   + (f": {len(outside)} not, such as {outside[0]}" if outside else ""))
 
 
 def check_macros(checker, layout, sizes, halo):
@@ -235,7 +282,7 @@ def check_macros(checker, layout, sizes, halo):
                    f"macros found: {', '.join(sorted(boxes))}")
     if sorted(boxes) != sorted(expected):
         return
-    x_min, y_min, x_max, y_max = layout.die
+    x_min, y_min, x_max, y_max = core_area(layout, sizes)
     for prefix, (name, master, orientation, box) in sorted(boxes.items()):
         wanted = MACRO_MASTERS[re.sub(r"\d+$", "", prefix)]
         checker.expect(master == wanted, f"{name} is a {master} (expected {wanted})")

@@ -1,0 +1,386 @@
+# ============================================================================
+# cts.tcl    Clock trees of clk and pclk, and repair behind them
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/clock_report.tcl
+read_stage 4_place
+
+set block   [ord::get_db_block]
+set db      [ord::get_db]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $pnr_dir/reports
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ----------------------------------------------------------------------------
+# Clock wires
+# ----------------------------------------------------------------------------
+
+# The clock router keeps the trunks on M5 and above, whose resistance is
+# less than half the platform's estimate for clock wires.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Memory clock pins
+# ----------------------------------------------------------------------------
+
+# The tree builder would give the memories a tree of their own, clocked well
+# ahead of the registers. Their pins leave the net here and hang on the
+# register tree once it stands.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  lappend memory_pins [list $inst [[$pin getNet] getName]]
+  $pin disconnect
+}
+puts "Memory clock pins taken off the tree: [llength $memory_pins]"
+
+# ----------------------------------------------------------------------------
+# Trees
+# ----------------------------------------------------------------------------
+
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set root_buffer   BUFx16f_ASAP7_75t_L
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer {*}$tree_limits
+
+# ----------------------------------------------------------------------------
+# Tree arrivals
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+
+proc is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Buffers of the tree below a port and ahead of any clock gate, each with
+# the buffers above it, nearest first
+proc tree_buffers {port} {
+  set found   {}
+  set pending [list [list [[$::block findBTerm $port] getNet] {}]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net above
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![is_buffer $inst]} {
+        continue
+      }
+      lappend found [list $inst $above]
+      lappend pending [list [[$inst findITerm Y] getNet] [linsert $above 0 $inst]]
+    }
+  }
+  return $found
+}
+
+proc drives_registers {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[string match *DF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc distance {iterm inst} {
+  set box [$iterm getBBox]
+  lassign [$inst getLocation] x y
+  return [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
+}
+
+proc slow_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin]]
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "cts: no clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc mean_register_arrival {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[is_tree_sink $pin]} {
+      set total [expr {$total + [slow_arrival [get_full_name $pin]]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+# ----------------------------------------------------------------------------
+# Clock gates on the register tree
+# ----------------------------------------------------------------------------
+
+# The tree builder balances the branches behind the clock gates coarsely, and
+# their registers' mean arrivals spread over some 50 ps. A gate whose
+# registers come more than gate_tolerance off the mean of all registers at
+# the slow corner tries its clock pin one and two levels up the tree, if
+# late, or on the nearest leaf nets beside it, if early, and keeps the net
+# that brings them nearest the mean.
+set gate_tolerance 8
+set gate_passes    2
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc gate_registers {gate} {
+  set pins    {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending] > 0} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[is_buffer $inst]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      } elseif {[string match *DF* [[$inst getMaster] getName]]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+proc group_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [slow_arrival $pin]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+proc gate_candidates {gate late} {
+  set home   [[$gate findITerm CLK] getNet]
+  set driver [net_driver $home]
+  if {$driver eq "NULL" || ![is_buffer $driver]} {
+    return {}
+  }
+  if {$late} {
+    set upper [[$driver findITerm A] getNet]
+    set nets  [list $upper]
+    set above [net_driver $upper]
+    if {$above ne "NULL" && [is_buffer $above]} {
+      lappend nets [[$above findITerm A] getNet]
+    }
+    return $nets
+  }
+  set leaves {}
+  foreach iterm [$home getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [is_buffer $inst] && [drives_registers $inst]} {
+      lappend leaves [list [distance [$gate findITerm CLK] $inst] [[$inst findITerm Y] getNet]]
+    }
+  }
+  return [lmap leaf [lrange [lsort -integer -index 0 $leaves] 0 1] {lindex $leaf 1}]
+}
+
+foreach clock {clk pclk} {
+  set tree_nets [list [[$block findBTerm $clock] getNet]]
+  foreach entry [tree_buffers $clock] {
+    lappend tree_nets [[[lindex $entry 0] findITerm Y] getNet]
+  }
+  set gates {}
+  foreach net $tree_nets {
+    foreach iterm [$net getITerms] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend gates [$iterm getInst]
+      }
+    }
+  }
+  for {set pass 1} {$pass <= $gate_passes} {incr pass} {
+    set target [mean_register_arrival $clock]
+    set moved  0
+    foreach gate $gates {
+      set pins [gate_registers $gate]
+      if {[llength $pins] == 0} {
+        continue
+      }
+      set arrival [group_arrival $pins]
+      if {abs($arrival - $target) <= $gate_tolerance} {
+        continue
+      }
+      set pin  [$gate findITerm CLK]
+      set best [list [$pin getNet] $arrival]
+      foreach net [gate_candidates $gate [expr {$arrival > $target}]] {
+        $pin disconnect
+        $pin connect $net
+        estimate_parasitics -placement
+        set trial [group_arrival $pins]
+        if {abs($trial - $target) < abs([lindex $best 1] - $target)} {
+          set best [list $net $trial]
+        }
+      }
+      if {[$pin getNet] ne [lindex $best 0]} {
+        $pin disconnect
+        $pin connect [lindex $best 0]
+        estimate_parasitics -placement
+      }
+      if {[lindex $best 1] != $arrival} {
+        incr moved
+        puts [format "Clock gate %s: registers %.1f ps from the mean, now %.1f" [$gate getName] \
+          [expr {$arrival - $target}] [expr {[lindex $best 1] - $target}]]
+      }
+    }
+    puts "Clock gates of $clock moved in pass $pass: $moved"
+    if {$moved == 0} {
+      break
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Memories on the register tree
+# ----------------------------------------------------------------------------
+
+# Each memory gets two buffers of its own: a twin of a buffer of the tree
+# beside that buffer, and a second one beside the memory's clock pin, so
+# that the long wire between them loads no other branch. The twins of the
+# nearest buffer that drives registers and of those above it are tried in
+# turn, and the one whose arrival at the slow corner comes nearest the
+# registers' mean is kept.
+set pin_buffer BUFx6f_ASAP7_75t_L
+set pin_buffer_gap 2.0
+
+proc hang_memory {memory model index x y} {
+  set feed [odb::dbNet_create $::block memory_clock_feed_$index]
+  set net  [odb::dbNet_create $::block memory_clock_$index]
+  $feed setSigType CLOCK
+  $net setSigType CLOCK
+  set head [odb::dbInst_create $::block [$model getMaster] memory_clock_head_$index]
+  set tail [odb::dbInst_create $::block [$::db findMaster $::pin_buffer] memory_clock_tail_$index]
+  [$head findITerm A] connect [[$model findITerm A] getNet]
+  [$head findITerm Y] connect $feed
+  [$tail findITerm A] connect $feed
+  [$tail findITerm Y] connect $net
+  [$memory findITerm clk] connect $net
+  $head setLocation {*}[$model getLocation]
+  $tail setLocation $x $y
+  foreach inst [list $head $tail] {
+    $inst setPlacementStatus PLACED
+  }
+  return [list $head $tail $feed $net]
+}
+
+proc unhang_memory {parts} {
+  lassign $parts head tail feed net
+  odb::dbInst_destroy $head
+  odb::dbInst_destroy $tail
+  odb::dbNet_destroy $feed
+  odb::dbNet_destroy $net
+}
+
+set index 0
+foreach entry $memory_pins {
+  lassign $entry memory port
+  set pin    [$memory findITerm clk]
+  set box    [$pin getBBox]
+  set target [mean_register_arrival $port]
+
+  set nearest  {}
+  set shortest 0
+  foreach candidate [tree_buffers $port] {
+    set leaf [lindex $candidate 0]
+    if {![drives_registers $leaf]} {
+      continue
+    }
+    set d [distance $pin $leaf]
+    if {$nearest eq {} || $d < $shortest} {
+      set nearest  $candidate
+      set shortest $d
+    }
+  }
+  if {$nearest eq {}} {
+    error "cts: no leaf buffer of $port for [$memory getName]"
+  }
+
+  # Beside the pin, outside the keep-out, on the side that the pin faces
+  set memory_box [$memory getBBox]
+  set side [expr {[$box xCenter] < [$memory_box xCenter] ? -1 : 1}]
+  set x [expr {($side < 0 ? [$memory_box xMin] : [$memory_box xMax]) + $side * round($pin_buffer_gap * $dbu)}]
+  set y [$box yCenter]
+
+  set best {}
+  foreach model [concat [list [lindex $nearest 0]] [lindex $nearest 1]] {
+    set parts [hang_memory $memory $model $index $x $y]
+    estimate_parasitics -placement
+    set arrival [slow_arrival [$memory getName]/clk]
+    puts [format "Memory %s: after a twin of %s (%s) at %.1f ps, registers at %.1f ps" \
+      [$memory getName] [$model getName] [[$model getMaster] getName] $arrival $target]
+    if {$best eq {} || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $model $arrival]
+    }
+    unhang_memory $parts
+    if {$arrival < $target} {
+      break
+    }
+  }
+
+  hang_memory $memory [lindex $best 0] $index $x $y
+  puts [format "Memory %s hangs after a twin of %s, %.1f ps from the registers' mean" \
+    [$memory getName] [[lindex $best 0] getName] [expr {[lindex $best 1] - $target}]]
+  incr index
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------------
+
+source $flow_dir/scan_reorder.tcl
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+
+# ----------------------------------------------------------------------------
+# Port budgets behind the tree
+# ----------------------------------------------------------------------------
+
+read_sdc_behind_tree
+write_clock_arrivals $reports/5_cts_tree_arrivals.tsv
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set hold_margin 10
+
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_clock_skew -digits 1                                > $reports/5_cts_clock.rpt
+report_clock_latency -digits 1                             >> $reports/5_cts_clock.rpt
+report_corner_slack $reports/5_cts_slack.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/5_cts_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/5_cts_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_cts_electrical.rpt
+report_design_area                                         > $reports/5_cts_area.rpt
+write_clock_arrivals $reports/5_cts_arrivals.tsv
+
+write_stage 5_cts

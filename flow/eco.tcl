@@ -1,0 +1,79 @@
+# ============================================================================
+# eco.tcl    Timing repair on the routed design and incremental routing
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/clock_report.tcl
+read_stage 6_final
+
+set reports $pnr_dir/reports
+set rules   $platform_dir/rcx_patterns.rules
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+proc time_extracted {spef} {
+  extract_parasitics -ext_model_file $::rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  read_sdc_behind_tree
+}
+
+# ----------------------------------------------------------------------------
+# Timing of the routed design
+# ----------------------------------------------------------------------------
+
+time_extracted $pnr_dir/7_eco_before.spef
+report_corner_slack $reports/7_eco_before_slack.rpt
+
+# A routed design that meets setup and hold at both corners goes through
+# unchanged: the repair would only pad narrow hold checks and route again.
+set violated [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}]
+
+if {$violated} {
+
+  # Repair
+  set hold_margin 5
+
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -skip_pin_swap
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
+
+  # Incremental routing
+  detailed_route -output_drc $reports/7_eco_route_drc.rpt -verbose 1 {*}$route_limits
+  filler_placement $filler_masters
+  global_connect
+
+  # Checks
+  check_placement -verbose -report_file_name $reports/7_eco_placement.rpt
+  drt::check_drc -output_file $reports/7_eco_drc.rpt
+  set drc_count     [count_markers $reports/7_eco_drc.rpt]
+  set wiring_faults [extra_route_checks]
+  set antenna_count [check_antennas -report_file $reports/7_eco_antenna.rpt]
+  puts "ECO checks: $drc_count routing rule violations, $wiring_faults wiring faults, $antenna_count antenna violations"
+  report_wire_length -summary -detailed_route > $reports/7_eco_wire_length.rpt
+
+} else {
+  puts "ECO: setup and hold are met on the routed design, which is written unchanged"
+}
+
+write_stage 7_eco
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+if {$violated} {
+  time_extracted $pnr_dir/7_eco.spef
+}
+report_corner_slack $reports/7_eco_slack.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/7_eco_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/7_eco_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/7_eco_electrical.rpt
+report_design_area                                         > $reports/7_eco_area.rpt
+write_clock_arrivals $reports/7_eco_arrivals.tsv
