@@ -7,23 +7,29 @@ PNR_DIR      ?= $(BUILD)/pnr
 PNR_NETLIST  ?= $(BUILD)/synth/psu.v
 PNR_SDC      ?= constraints/psu_flow.sdc
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+PNR_HOOKS    ?= tools/pnr_hooks.tcl
 PNR_THREADS  := 4
 
-PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
+PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS)
 LAYPNR  = $(PNR_ENV) laypnr -no_splash -threads $(PNR_THREADS) -exit
 
-FLOW_COMMON = flow/setup.tcl $(PNR_SDC)
+FLOW_COMMON = flow/setup.tcl $(PNR_HOOKS) $(PNR_SDC)
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: floorplan scan-swap pdn place pnr-image check-floorplan
+.PHONY: floorplan scan-swap pdn place cts global-route route final eco gds pnr-image pnr-images check-floorplan clock-report
 
-floorplan: $(PNR_DIR)/1_floorplan.odb
-scan-swap: $(PNR_DIR)/2_scan_swap.odb
-pdn:       $(PNR_DIR)/3_pdn.odb
-place:     $(PNR_DIR)/4_place.odb
+floorplan:    $(PNR_DIR)/1_floorplan.odb
+scan-swap:    $(PNR_DIR)/2_scan_swap.odb
+pdn:          $(PNR_DIR)/3_pdn.odb
+place:        $(PNR_DIR)/4_place.odb
+cts:          $(PNR_DIR)/5_cts.odb
+global-route: $(PNR_DIR)/5_grt.odb
+route:        $(PNR_DIR)/6_route.odb
+final:        $(PNR_DIR)/6_final.odb
+eco:          $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.gds
 
 $(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(PNR_NETLIST)
 	mkdir -p $(PNR_DIR)
@@ -38,18 +44,75 @@ $(PNR_DIR)/3_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/2_scan_swap.odb
 $(PNR_DIR)/4_place.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_DIR)/3_pdn.odb
 	$(LAYPNR) -log $(PNR_DIR)/4_place.log flow/place.tcl
 
+$(PNR_DIR)/5_cts.odb: flow/cts.tcl flow/scan_reorder.tcl flow/clock_report.tcl $(FLOW_COMMON) $(PNR_DIR)/4_place.odb
+	$(LAYPNR) -log $(PNR_DIR)/5_cts.log flow/cts.tcl
+
+$(PNR_DIR)/5_grt.odb: flow/global_route.tcl flow/clock_report.tcl $(FLOW_COMMON) $(PNR_DIR)/5_cts.odb
+	$(LAYPNR) -log $(PNR_DIR)/5_grt.log flow/global_route.tcl
+
+$(PNR_DIR)/6_route.odb: flow/route.tcl $(FLOW_COMMON) $(PNR_DIR)/5_grt.odb
+	$(LAYPNR) -log $(PNR_DIR)/6_route.log flow/route.tcl
+
+$(PNR_DIR)/6_final.odb: flow/final.tcl flow/clock_report.tcl $(FLOW_COMMON) $(PNR_DIR)/6_route.odb
+	$(LAYPNR) -log $(PNR_DIR)/6_final.log flow/final.tcl
+
+$(PNR_DIR)/7_eco.odb: flow/eco.tcl flow/clock_report.tcl $(FLOW_COMMON) $(PNR_DIR)/6_final.odb
+	$(LAYPNR) -log $(PNR_DIR)/7_eco.log flow/eco.tcl
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+PYTHON_EXE ?= python3
+GDS_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS   = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(PNR_DIR)/6_final.gds
+
+# The memories have no layout in the kit and stay empty cells
+$(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb scripts/gds_merge.py
+	$(PYTHON_EXE) scripts/gds_merge.py $(PNR_DIR)/$*.def --top psu -o $@ \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '^fakeram'
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+
+CLOCK_STAGE      ?= 6_final
+CLOCK_SKEW_LIMIT ?= 60
+CLOCK_REPORT_OUT  = $(PNR_DIR)/reports/$(if $(filter 6_final,$(CLOCK_STAGE)),clock_report.txt,$(CLOCK_STAGE)_clock_report.txt)
+
+clock-report: $(PNR_DIR)/$(CLOCK_STAGE).odb
+	python3 scripts/clock_report.py $(PNR_DIR)/reports/$(CLOCK_STAGE)_arrivals.tsv \
+	  --skew-limit $(CLOCK_SKEW_LIMIT) --output $(CLOCK_REPORT_OUT)
+
 # ----------------------------------------------------------------------------
 # Picture and floorplan check
 # ----------------------------------------------------------------------------
 
 PNR_IMAGE_STAGE ?= 4_place
+OPENROAD_IMAGE   = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+                   openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/layout_image.tcl
 
 pnr-image: $(PNR_DIR)/$(PNR_IMAGE_STAGE).png
+pnr-images: $(PNR_DIR)/6_final_routed.png $(PNR_DIR)/5_grt_congestion.png
 
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.odb flow/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_DEF=$(PNR_DIR)/$*.def IMAGE_FILE=$(abspath $@) \
-	  openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/layout_image.tcl
+	IMAGE_DEF=$(PNR_DIR)/$*.def IMAGE_FILE=$(abspath $@) $(OPENROAD_IMAGE)
 
-check-floorplan: $(PNR_DIR)/4_place.odb
-	python3 scripts/check_floorplan.py $(PNR_DIR)/4_place.def \
-	  --floorplan $(PNR_DIR)/2_scan_swap.def --chains $(PNR_DIR)/chains.txt --platform $(PLATFORM_DIR)
+$(PNR_DIR)/6_final_routed.png: $(PNR_DIR)/6_final.odb flow/layout_image.tcl
+	IMAGE_VIEW=routed IMAGE_DEF=$(PNR_DIR)/6_final.def IMAGE_FILE=$(abspath $@) $(OPENROAD_IMAGE)
+
+$(PNR_DIR)/5_grt_congestion.png: $(PNR_DIR)/5_grt.odb flow/layout_image.tcl
+	IMAGE_VIEW=congestion IMAGE_DEF=$(PNR_DIR)/5_grt.def IMAGE_FILE=$(abspath $@) $(OPENROAD_IMAGE)
+
+# Any later stage may be checked too: CHECK_STAGE=6_final. The chains are
+# regrouped behind the clock tree.
+CHECK_STAGE  ?= 4_place
+CHECK_CHAINS  = $(PNR_DIR)/$(if $(filter 4_place,$(CHECK_STAGE)),chains_4_place.txt,chains.txt)
+
+check-floorplan: $(PNR_DIR)/$(CHECK_STAGE).odb
+	python3 scripts/check_floorplan.py $(PNR_DIR)/$(CHECK_STAGE).def \
+	  --floorplan $(PNR_DIR)/2_scan_swap.def --chains $(CHECK_CHAINS) --platform $(PLATFORM_DIR)

@@ -1,0 +1,14 @@
+# ============================================================================
+# pnr_hooks.tcl    laypnr settings beyond OpenROAD's commands
+# ============================================================================
+
+# Tree bounds
+set tree_limits [list -max_skew 30 -max_slew 60]
+
+# Router time limit and stop file
+set route_limits [list -droute_time_limit 7200 -droute_stop_file $pnr_dir/stop_route]
+
+# Opens, dead ends and rings in the routed metal
+proc extra_route_checks {} {
+  return [check_wiring]
+}
