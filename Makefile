@@ -56,7 +56,7 @@ ci:
 # The whole build to GDS, the sign-off command, then the project's own
 # checks of what the command does not measure
 signoff:
-	$(MAKE) gds clock-report
+	$(MAKE) eco clock-report
 	signoff run signoff/psu.toml
 	$(MAKE) own-checks
 

@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/synth/psu.v"
-def   = "build/pnr/final.def"
-gds   = "build/pnr/final.gds"
+def   = "build/pnr/7_eco.def"
+gds   = "build/pnr/7_eco.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
