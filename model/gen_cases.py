@@ -400,9 +400,28 @@ def case_ties():
     return case
 
 
+def case_ceiling():
+    rng = np.random.default_rng(707)
+    case = Case("ceiling", 707, "NOISE at its minimum, so that every candidate scores the "
+                "ceiling and TPMI 0/0 wins each pair on index, pruning on")
+    users = random_users(rng, range(3))
+    for user in range(3, 6):
+        h = channel(rng, rng.uniform(-6, 0))
+        h *= 10 ** (rng.uniform(-15, 0, size=model.PORTS) / 20)[None, :]
+        users[user] = quantize(h)
+    beats = interleave(rng, [rows_beats(u, users[u]) for u in sorted(users)])
+    pairs = [(u, v) for u in range(6) for v in range(6) if u != v]
+    pairs = [pairs[k] for k in rng.permutation(len(pairs))][:20]
+    case.batch(beats, pairs, prune=1, noise=-32768)
+    case.notes.append("users 3 to 5 have port gains spread over 15 dB; bound terms all reach "
+                      "the table's last entry, so a bound one step low ends a pair early")
+    return case
+
+
 CASES = {
     "workload": case_workload, "prune": case_prune, "random": case_random,
     "saturate": case_saturate, "order": case_order, "short": case_short, "ties": case_ties,
+    "ceiling": case_ceiling,
 }
 
 
