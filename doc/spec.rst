@@ -413,12 +413,14 @@ results.
 8.4 Modes
 ---------
 
-=========  ============================  ===========================
-Mode       Clocks                        ``scan_en``, ``scan_mode``
-=========  ============================  ===========================
+=========  ===============================  ===========================
+Mode       Clocks                           ``scan_en``, ``scan_mode``
+=========  ===============================  ===========================
 ``func``   ``clk`` 1.111 ns, ``pclk`` 5 ns  0, 0
-``shift``  both 10 ns                    1, 1
-=========  ============================  ===========================
+``shift``  both 10 ns                       1, 1
+=========  ===============================  ===========================
+
+Both resets are held inactive while the chains shift.
 
 Scan has 16 chains. Chains 0 to 14 are on ``clk``, balanced and stitched by
 placement, and chain 15 is on ``pclk``. The kit's scan flip-flop has an
@@ -428,22 +430,114 @@ are left out of scan.
 9 Floorplan
 ===========
 
+9.1 Outline
+-----------
+
 The outline is a rectangle 1.5 times as wide as it is tall, sized so that
 standard cells and the 10,334 um2 of macros fill 46% of the core. The cell
-area is taken after the scan swap, from a synthesis with registers kept.
+area is taken after the scan swap, from a synthesis with registers kept:
+7,451 um2 of cells and 818 um2 for swapping 11,201 flops to scan flops. The
+sizes are listed below.
+
+=============================  ==========================
+Item                           Value
+=============================  ==========================
+Core                           246.24 x 164.16 um
+Core area                      40,423 um2
+Die                            250.56 x 168.48 um
+Margin, core to die            2.16 um on every side
+Starting utilization           46.02%
+Height step                    2.16 um (8 rows, 45 M4 tracks)
+=============================  ==========================
+
+The margin keeps the supply rails and pin shapes inside the die. The height
+steps by 2.16 um so that the north macros' pins sit on M4 tracks.
+
+9.2 Macros
+----------
 
 The 256x128 macros are 84 um tall, so the macros line the north and south
-edges, flush with the core, in data-flow order. ``u_bank0..3`` and
-``u_cross0..1`` run west to east along the north edge; ``u_own`` sits on the
-south edge under the cross store and ``u_queue`` at the east end near the
-scheduler pins. Macro pins face the logic that they serve, and macros keep N
-or FN orientation.
+edges, flush with the core, in data-flow order. Their pins lie on one edge,
+so neighbouring macros are mirrored in pairs and face a shared channel of
+16.2 um (14.04 um of rows and a 1.08 um keep-out on each side), sized for
+about 400 wires and the hold buffers of the memory inputs. Positions are from
+the core's lower left corner.
+
+==============  ======  ===========  ======================================
+Instance        Side    x (um)       Orientation
+==============  ======  ===========  ======================================
+``u_bank0``     North   0.00         FN
+``u_bank1``     North   32.92        N
+``u_bank2``     North   49.64        FN
+``u_bank3``     North   82.56        N
+``u_cross0``    North   99.28        FN
+``u_cross1``    North   132.20       N
+``u_own``       South   107.46       FN, pins east toward preparation
+``u_queue``     South   237.88       N, pins west
+==============  ======  ===========  ======================================
+
+Preparation takes a region of 3,775 um2 from the gap between ``u_own`` and
+the cross store eastward, with an arm north past ``u_cross1``, and select one
+of 1,200 um2 east of it. Each region holds its unit's registers and the logic
+that feeds only them. The lanes are placed freely between select and the
+result port.
+
+9.3 Pins
+--------
 
 The sounding ports are on the west edge, the request and result ports on the
-east, and APB, clocks, resets and scan on the south. Signals route on M2 to
-M7. One third of the M7 tracks is reserved across the outline for the chip's
-buses, as vertical bands at a fixed pitch, with no block metal in them. M8 and
-M9 carry power, and the supply pins are on M9.
+east, and APB, clocks, resets and scan on the south, on M4 and M5.
+
+9.4 Routing layers
+------------------
+
+Signals route on M2 to M7. One third of the M7 tracks is reserved across the
+outline for the chip's buses: 41 vertical bands of 32 tracks (2.048 um) at a
+pitch of 96 tracks (6.144 um) from the west edge of the core, 1,288 of 3,848
+tracks (33.5%). No block metal lies in the bands, supply straps and vias
+included.
+
+9.5 Power grid
+--------------
+
+The grid is listed below by layer. M8 and M9 carry power only, and the
+supply pins are on M9.
+
+=======  ===========  ===========  ====================================
+Layer    Width (um)   Pitch (um)   Use
+=======  ===========  ===========  ====================================
+M1, M2   0.018        row          Rails
+M5       0.120        5.40         Straps
+M6       0.288        5.40         Straps
+M7       0.544        6.144        One pair in each gap between bands
+M8       1.600        8.00         Straps
+M9       1.600        8.00         Straps, supply pins
+=======  ===========  ===========  ====================================
+
+The chip's bumps sit on a 40 um grid centred on the die, VDD where the sum
+of column and row numbers is even and VSS elsewhere, 12 of each. The first
+VDD bump is at (25.28, 24.24) um from the die's lower left corner. Each is a
+16 um pad, modelled for IR analysis by four points on every M9 strap of its
+net under it.
+
+The western half carries seven 3.5 mW macros and the Gram engine, about
+2 W/mm2 at 0.63 V, so each bump feeds about 10.2 mA over 3,200 um2. Giving
+half of the 3% budget (18.9 mV) to M8 and M9 allows a strap pitch up to about
+26 um; the binding rule is two straps of each net under every pad, which sets
+8 um. The grid's drop on the floorplan, with the macro powers above and the
+logic spread at the same density, is 1.98% on VDD and 1.93% on VSS.
+
+9.6 Clock trees
+---------------
+
+The memories' clock pins are taken off the net before the tree is built and
+hang on the register tree afterwards, each through two buffers of its own
+from the level nearest the registers' mean arrival. The tree uses LVT
+buffers from BUFx4 to BUFx12f with a BUFx16f root, clock wires on M5, and a
+skew bound of 30 ps. ``pclk`` has a tree of its own. After the tree the port
+budgets follow the built tree, and setup and hold are repaired at SS and FF.
+Scan chains are reordered by clock leaf after the tree, keeping each chain's
+members and ends.
 
 10 Verification
 ===============

@@ -8,6 +8,14 @@ read_stage 3_pdn
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Every switching port gets a buffer of its own, so that no port meets logic
+# directly; synthesis leaves some ports on gates and flops.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 

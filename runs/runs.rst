@@ -1,0 +1,48 @@
+===========
+Run Table
+===========
+
+Every run that decided something is listed below, failed ones too. Slack is
+in ps at SS for setup and at FF for hold, from the flow's own analysis unless
+the stage is sign-off. Area is the standard-cell area in um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 22 12 10 10 10 10 8 12
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - S1
+     - Synthesis, LANES 4 and 5
+     - +31.7 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,451
+     - ``s1_first_synthesis.rst``
+   * - P1
+     - Placement, registers-only regions
+     - -36.6 to -107.7
+     - n/a
+     - n/a
+     - 192 edges after repair
+     - n/a
+     - n/a
+     - ``p1_regions.rst``
+   * - R2
+     - Routed, ECO stage, GDS
+     - +45.1
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 19,426 (with macros)
+     - ``r2_routed.rst``
