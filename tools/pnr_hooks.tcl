@@ -3,7 +3,7 @@
 # ============================================================================
 
 # Tree bounds
-set tree_limits [list -max_skew 30 -max_slew 60]
+set tree_limits [list -max_skew 30 -max_slew 45]
 
 # Router time limit and stop file
 set route_limits [list -droute_time_limit 7200 -droute_stop_file $pnr_dir/stop_route]

@@ -62,6 +62,10 @@ set_design_rules -same_polarity
 # Design
 # ============================================================================
 
+# The reset bypass stays a gate of its own, so that case analysis on
+# scan_mode cuts the reset pin from the logic in functional mode
+set_keep_hierarchy -ports psu_reset_sync
+
 read_rtl -top psu -parameter LANES=$lanes -ignore_assertions $::env(SYNTH_RTL)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
