@@ -27,6 +27,24 @@ lint:
 	verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module $(TOP) -GLANES=$(LANES) -y tb/models $(RTL)
 
 # ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage depends on the stamps of its sources, not on the sources. A stamp
+# holds its source's hash and is rewritten only when that hash changes, so a
+# fresh checkout or a touched file that keeps its content redoes nothing.
+STAMPS := $(BUILD)/stamps
+
+stamp = $(addprefix $(STAMPS)/,$(addsuffix .sha,$(1)))
+
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* > $@
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
 # Tool stages
 # ============================================================================
 
@@ -56,11 +74,16 @@ ci:
 # The whole build to GDS, the sign-off command, then the project's own
 # checks of what the command does not measure
 signoff:
-	$(MAKE) eco clock-report
-	signoff run signoff/psu.toml
-	$(MAKE) own-checks
+	$(MAKE) eco
+	status=0; \
+	signoff run signoff/psu.toml || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
+# Each check runs even when an earlier one fails
 own-checks:
-	$(MAKE) scan-shift
-	$(MAKE) xcheck
-	$(MAKE) check-targets
+	@status=0; \
+	for check in clock-report scan-shift xcheck check-targets; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	exit $$status

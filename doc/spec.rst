@@ -542,13 +542,95 @@ members and ends.
 10 Verification
 ===============
 
-The testbench checks every result against the model at the port level. The
-workload run (16 users, 120 pairs, pruning off, ``res_ready`` high) prints
-``FIGURE batch_cycles N`` and ``FIGURE pair_cycles N``, the longest interval
-between two results.
+10.1 Testbench
+--------------
+
+The top-level testbench checks every result against the model's generated
+cases at the ports, and in every run checks the valid/ready rules, that no
+control output is unknown after reset, that ports stay closed in reset and
+during a batch as section 6 states, one ``apb_ready`` pulse per access, and
+``irq``. Its runs are listed below.
+
+================  ==============================================================
+Run               Purpose
+================  ==============================================================
+``workload``      16 users, 120 pairs, pruning off, ``res_ready`` high; prints
+                  ``FIGURE batch_cycles`` and ``FIGURE pair_cycles``; gives the
+                  activity for power
+``prune``         The same data with pruning on; identical results
+``random`` (x2)   Two back-to-back batches with different sounding, random gaps
+                  and back-pressure on every port, seeds 1 and 2
+``corners``       Saturation, sounding order, ties, and a case where every
+                  bound term saturates so that a low bound ends a pair early
+``noise``         ``NOISE`` and ``CONFIG`` written mid-batch and mid-pair
+``start``         Batch start at each cycle around the last beat, and in the
+                  middle of a user's rows
+``core_reset``    Core reset in mid-traffic and while results wait, then an
+                  access in the first cycle on every port and a clean batch
+``apb_reset``     APB reset during writes and reads while a batch runs
+``min_reset``     Resets at their minimum lengths, alone and together, from an
+                  unknown start
+``crossing``      Each reset alone at every cycle of a read and a write after
+                  odd and even access counts, and staggered resets
+================  ==============================================================
+
+The workload run measures 35,100 cycles a batch and 256 cycles between
+results (run F1).
+
+10.2 Mutants that survive
+-------------------------
+
+The mutant bars are met. The survivors of the last draw and the reason each
+is still alive are listed below. Three change no result word, only the cycle
+in which a result appears, and the specification gives no cycle-exact result
+timing that a bench written from it could check.
+
+=========================================  =====================================
+Mutant                                     Reason
+=========================================  =====================================
+Select candidate clock-gate enable held    Every reader of the gated registers
+                                           checks the valid bit loaded with
+                                           them, so extra loads are never read
+Lane 0 winner comparisons (two mutants)    Lane 0's copy of the best score only
+                                           decides lane 0's skips; a lower copy
+                                           skips less, which delays a result by
+                                           up to 11 cycles and changes no word
+Sort compare at position 16                Leaves a stale row in the order; no
+                                           case built so far loses the winner's
+                                           row, so a directed case is still
+                                           needed
+Normalisation, imaginary bit 0 kept        Moves stored entries by one LSB; it
+                                           changed 1 of 60 random pairs in the
+                                           model, and no generated case yet
+=========================================  =====================================
+
+10.3 Other checks
+-----------------
+
+A scan shift simulation loads every chain of the routed netlist and checks
+each output after the chain's length with its inversion. A four-state
+simulation from unknown state checks that no control output is unknown after
+both resets of minimum length. A target check reads the starting
+utilization, the SLVT share, the M7 reservation, the clock report and the
+cell counts.
 
 11 Implementation Record
 ========================
 
-The lane count, the outline and the RTL freeze are recorded here as they are
-decided.
+11.1 Lane count
+---------------
+
+The first synthesis (run S1) gave 50,512 cells with four lanes and 54,999
+with five. Four lanes lie nearest 50,000 and meet the batch bound, so
+``LANES`` is 4.
+
+11.2 RTL freeze
+---------------
+
+The RTL is frozen at the state of the commit that turned the score tables
+into constant arrays. The first whole sign-off run (F1) called for no RTL
+change: its failures were mended in the constraints, the synthesis settings,
+the flow and the sign-off configuration. The outline that 46% starting
+utilization gives is fixed with the freeze: a core of 246.24 x 164.16 um
+(40,423 um2) in a die of 250.56 x 168.48 um (42,214 um2). A later RTL change
+needs a reason from a report, a review or a failing test.

@@ -58,6 +58,7 @@ report_tns -max -digits 1
 report_design_area
 
 write_stage 4_place
+write_verilog $pnr_dir/4_place.v
 
 # ----------------------------------------------------------------------------
 # Congestion estimate
