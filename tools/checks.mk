@@ -4,10 +4,10 @@
 
 CHECKS_DIR     ?= $(BUILD)/checks
 CHECKS_PNR     ?= $(BUILD)/pnr
-SCAN_DEF       ?= $(firstword $(wildcard $(CHECKS_PNR)/6_final.def) $(CHECKS_PNR)/4_place.def)
+SCAN_DEF       ?= $(firstword $(wildcard $(CHECKS_PNR)/7_eco.def) $(CHECKS_PNR)/4_place.def)
 XCHECK_SEEDS   ?= 1,2,3
 XCHECK_NETLIST ?= $(BUILD)/synth/psu.v
-TARGETS_DEF    ?= $(CHECKS_PNR)/6_final.def
+TARGETS_DEF    ?= $(CHECKS_PNR)/7_eco.def
 CLOCK_REPORT   ?= $(CHECKS_PNR)/reports/clock_report.txt
 
 CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR)

@@ -13,7 +13,7 @@ PNR_THREADS  := 4
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS)
 LAYPNR  = $(PNR_ENV) laypnr -no_splash -threads $(PNR_THREADS) -exit
 
-FLOW_COMMON = flow/setup.tcl $(PNR_HOOKS) $(PNR_SDC)
+FLOW_COMMON = $(call stamp,flow/setup.tcl $(PNR_HOOKS) $(PNR_SDC))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -31,32 +31,32 @@ route:        $(PNR_DIR)/6_route.odb
 final:        $(PNR_DIR)/6_final.odb
 eco:          $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.gds
 
-$(PNR_DIR)/1_floorplan.odb: flow/floorplan.tcl $(FLOW_COMMON) $(PNR_NETLIST)
+$(PNR_DIR)/1_floorplan.odb: $(call stamp,flow/floorplan.tcl) $(FLOW_COMMON) $(PNR_NETLIST)
 	mkdir -p $(PNR_DIR)
 	$(LAYPNR) -log $(PNR_DIR)/1_floorplan.log flow/floorplan.tcl
 
-$(PNR_DIR)/2_scan_swap.odb: flow/scan_swap.tcl $(FLOW_COMMON) $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/2_scan_swap.odb: $(call stamp,flow/scan_swap.tcl) $(FLOW_COMMON) $(PNR_DIR)/1_floorplan.odb
 	$(LAYPNR) -log $(PNR_DIR)/2_scan_swap.log flow/scan_swap.tcl
 
-$(PNR_DIR)/3_pdn.odb: flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/2_scan_swap.odb
+$(PNR_DIR)/3_pdn.odb: $(call stamp,flow/pdn.tcl) $(FLOW_COMMON) $(PNR_DIR)/2_scan_swap.odb
 	$(LAYPNR) -log $(PNR_DIR)/3_pdn.log flow/pdn.tcl
 
-$(PNR_DIR)/4_place.odb: flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_DIR)/3_pdn.odb
+$(PNR_DIR)/4_place.odb: $(call stamp,flow/place.tcl flow/scan_stitch.tcl) $(FLOW_COMMON) $(PNR_DIR)/3_pdn.odb
 	$(LAYPNR) -log $(PNR_DIR)/4_place.log flow/place.tcl
 
-$(PNR_DIR)/5_cts.odb: flow/cts.tcl flow/scan_reorder.tcl flow/clock_report.tcl $(FLOW_COMMON) $(PNR_DIR)/4_place.odb
+$(PNR_DIR)/5_cts.odb: $(call stamp,flow/cts.tcl flow/scan_reorder.tcl flow/clock_report.tcl) $(FLOW_COMMON) $(PNR_DIR)/4_place.odb
 	$(LAYPNR) -log $(PNR_DIR)/5_cts.log flow/cts.tcl
 
-$(PNR_DIR)/5_grt.odb: flow/global_route.tcl flow/clock_report.tcl $(FLOW_COMMON) $(PNR_DIR)/5_cts.odb
+$(PNR_DIR)/5_grt.odb: $(call stamp,flow/global_route.tcl flow/clock_report.tcl) $(FLOW_COMMON) $(PNR_DIR)/5_cts.odb
 	$(LAYPNR) -log $(PNR_DIR)/5_grt.log flow/global_route.tcl
 
-$(PNR_DIR)/6_route.odb: flow/route.tcl $(FLOW_COMMON) $(PNR_DIR)/5_grt.odb
+$(PNR_DIR)/6_route.odb: $(call stamp,flow/route.tcl) $(FLOW_COMMON) $(PNR_DIR)/5_grt.odb
 	$(LAYPNR) -log $(PNR_DIR)/6_route.log flow/route.tcl
 
-$(PNR_DIR)/6_final.odb: flow/final.tcl flow/clock_report.tcl $(FLOW_COMMON) $(PNR_DIR)/6_route.odb
+$(PNR_DIR)/6_final.odb: $(call stamp,flow/final.tcl flow/clock_report.tcl) $(FLOW_COMMON) $(PNR_DIR)/6_route.odb
 	$(LAYPNR) -log $(PNR_DIR)/6_final.log flow/final.tcl
 
-$(PNR_DIR)/7_eco.odb: flow/eco.tcl flow/clock_report.tcl $(FLOW_COMMON) $(PNR_DIR)/6_final.odb
+$(PNR_DIR)/7_eco.odb: $(call stamp,flow/eco.tcl flow/clock_report.tcl) $(FLOW_COMMON) $(PNR_DIR)/6_final.odb
 	$(LAYPNR) -log $(PNR_DIR)/7_eco.log flow/eco.tcl
 
 # ----------------------------------------------------------------------------
