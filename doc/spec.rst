@@ -634,3 +634,13 @@ the flow and the sign-off configuration. The outline that 46% starting
 utilization gives is fixed with the freeze: a core of 246.24 x 164.16 um
 (40,423 um2) in a die of 250.56 x 168.48 um (42,214 um2). A later RTL change
 needs a reason from a report, a review or a failing test.
+
+11.3 Changes after the freeze
+-----------------------------
+
+The second whole sign-off run (F2) failed the crossing check with
+``presetn reaches u_apb.u_held_gate.u_cell.ENA, which is no flip-flop``:
+synthesis had built the reset bypass as one AO222 gate with a consensus term,
+so case analysis on ``scan_mode`` could not cut the raw reset pin from the
+logic. The bypass in ``psu_reset_sync`` is now an inverter and an AO22 of the
+kit, instantiated in the wrapper. No other RTL changed.

@@ -27,14 +27,16 @@ proc time_extracted {spef} {
 time_extracted $pnr_dir/7_eco_before.spef
 report_corner_slack $reports/7_eco_before_slack.rpt
 
-# A routed design that meets setup and hold at both corners goes through
-# unchanged: the repair would only pad narrow hold checks and route again.
-set violated [expr {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0}]
+# A routed design with a guard of slack at both corners goes through
+# unchanged. The guard covers the few ps by which sign-off's own extraction
+# has read hold below the flow's on the scan inputs.
+set guard    5.0
+set violated [expr {[worst_slack -max] < $guard || [worst_slack -min] < $guard}]
 
 if {$violated} {
 
   # Repair
-  set hold_margin 5
+  set hold_margin 8
 
   remove_fillers
   global_route -start_incremental
@@ -59,7 +61,7 @@ if {$violated} {
   report_wire_length -summary -detailed_route > $reports/7_eco_wire_length.rpt
 
 } else {
-  puts "ECO: setup and hold are met on the routed design, which is written unchanged"
+  puts "ECO: setup and hold meet the guard on the routed design, which is written unchanged"
 }
 
 write_stage 7_eco

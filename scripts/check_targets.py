@@ -85,11 +85,22 @@ def netlist_masters(path):
         raise Unreadable(f"{path} not available")
     with open(path) as handle:
         text = handle.read()
-    modules = re.findall(r"^\s*module\s+([A-Za-z_]\w*)", text, re.M)
-    if modules != ["psu"]:
-        raise Unreadable(f"{path} holds modules {modules[:4]}, not one flat psu")
-    instances = re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_]\w*)\s*\(", text, re.M)
-    return [master for master in instances if master not in ("module", "function", "task")]
+    bodies = dict(re.findall(r"^\s*module\s+([A-Za-z_]\w*)(.*?)^\s*endmodule", text, re.M | re.S))
+    if "psu" not in bodies:
+        raise Unreadable(f"{path} has no module psu")
+
+    # Modules that synthesis kept whole count once for each instance
+    def expand(module, depth):
+        if depth > 8:
+            raise Unreadable(f"{path} nests modules deeper than expected")
+        masters = []
+        for master in re.findall(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_]\w*)\s*\(", bodies[module], re.M):
+            if master in ("module", "function", "task"):
+                continue
+            masters += expand(master, depth + 1) if master in bodies else [master]
+        return masters
+
+    return expand("psu", 0)
 
 
 def standard_cells(masters):

@@ -73,11 +73,6 @@ module = "psu_select"
 text   = ["if ((lane_best_score[l] != best_score)"]
 reason = "taken only when the best-score copies differ, which the assertion beside it reports as an error"
 
-[[coverage.exclude]]
-module = "psu_reset_sync"
-text   = ["assign rst_out_n = scan_mode ? rst_in_n : rst_sync_n;"]
-reason = "scan_mode is 0 in every functional run; the bypass is exercised by the scan shift simulation"
-
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
