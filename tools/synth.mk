@@ -62,7 +62,7 @@ eqcheck: $(EQ_NETLIST)
 	  --findings $(EQ_DIR)/in/ref.findings -o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { cat $(EQ_DIR)/ref.log; exit 1; }
 	@python3 tools/eqcheck/strip_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --top $(TOP) --port scan_out
-	@if [ -d $(EQ_HINTS) ]; then cp -r $(EQ_HINTS) $(EQ_DIR)/in/hints; fi
+	@if [ -n "$(EQ_HINTS)" ] && [ -d "$(EQ_HINTS)" ]; then cp -r $(EQ_HINTS) $(EQ_DIR)/in/hints; fi
 	@if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; \
 	  then golden_x=dont_care; else golden_x=free; fi; \
 	  echo "golden_x: $$golden_x"; \
