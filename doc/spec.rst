@@ -580,7 +580,7 @@ results (run F1).
 10.2 Mutants that survive
 -------------------------
 
-The mutant bars are met. The survivors of the last draw and the reason each
+The mutant bars are met (run F3). The survivors of the last draw and the reason each
 is still alive are listed below. Three change no result word, only the cycle
 in which a result appears, and the specification gives no cycle-exact result
 timing that a bench written from it could check.
@@ -602,6 +602,9 @@ Sort compare at position 16                Leaves a stale row in the order; no
 Normalisation, imaginary bit 0 kept        Moves stored entries by one LSB; it
                                            changed 1 of 60 random pairs in the
                                            model, and no generated case yet
+Reset bypass inverter input held at 0      Differs only with ``scan_mode`` at 1,
+                                           which the bench holds at 0; the scan
+                                           shift simulation runs that mode
 =========================================  =====================================
 
 10.3 Other checks

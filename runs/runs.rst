@@ -3,8 +3,8 @@ Run Table
 ===========
 
 Every run that decided something is listed below, failed ones too. Slack is
-in ps at SS for setup and at FF for hold, from the flow's own analysis unless
-the stage is sign-off. Area is the standard-cell area in um2.
+in ps at SS for setup and at FF for hold, from the flow's own analysis for
+R runs and from the sign-off command for F runs. Area is the standard-cell area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +46,30 @@ the stage is sign-off. Area is the standard-cell area in um2.
      - 0
      - 19,426 (with macros)
      - ``r2_routed.rst``
+   * - F1
+     - Whole sign-off on R2
+     - +55.5
+     - 0
+     - -143 (shift)
+     - 0
+     - 0
+     - 8,943
+     - ``f1_first_signoff.rst``
+   * - F2
+     - Whole sign-off, new build
+     - +28.3
+     - 0
+     - -0.7
+     - 0
+     - 0
+     - 9,052
+     - ``f2_second_signoff.rst``
+   * - F3
+     - Whole sign-off, ECO stage active
+     - +26.4
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 8,956
+     - ``f3_third_signoff.rst``
