@@ -8,8 +8,8 @@ Jonesboro-PSU Design Review Record
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was worked through it
 later. Every finding that held is listed below with the fix taken into the
-specification and the test or run that covers it. Where a covering test has
-not run yet, the status column says so.
+specification and the test or run that covers it. Each covering test or run has
+been run; the figures name the run.
 
 2 Findings
 ==========
@@ -98,22 +98,23 @@ fix, and what covers it.
      - Shift-mode hold is never repaired, since the flow holds ``scan_en``.
      - Medium
      - The flow repairs with a constraint file that leaves ``scan_en`` free.
-     - Sign-off slack items ``hold/shift/*`` on the routed database (not
-       run yet).
+     - Sign-off slack items ``hold/shift/*`` on the routed database; met in
+       run F3 (+2.0 ps at FF).
    * - DR-11
      - The western half draws near 2 W/mm2; point-source scaling gives
        about 3.6% drop against 3%.
      - Medium (estimate)
      - Strap pitch over the western half from the 3% budget; bump pads
        modelled by points across their footprint.
-     - IR analysis on the floorplan's grid before placement; sign-off ``ir``
-       (not run yet).
+     - IR analysis on the floorplan's grid before placement (1.98%); sign-off
+       ``ir`` in run F3 (1.75%, an estimate on typical memory views).
    * - DR-12
      - Preparation needs about 2,300 um2 but the gap under the cross store
        is about 976 um2.
      - Low
      - A placement region of about 2,300 um2 eastward from the gap.
-     - Placement, reading density overflow in that region.
+     - Placement, reading density overflow in that region; the region grew to
+       3,775 um2 with its feeding logic (run P1).
    * - SR-1
      - Staggered resets: the APB side clears its toggle after the core has
        left reset, and the core performs a write that nobody issued.
