@@ -64,7 +64,7 @@ ci:
 	signoff run signoff/psu.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function
 	$(MAKE) place
 	$(MAKE) check-floorplan
-	$(MAKE) eqcheck EQ_NETLIST=$(BUILD)/pnr/4_place.v EQ_HINTS=
+	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/pnr/4_place.v EQ_HINTS=
 	signoff run signoff/psu.toml --early $(BUILD)/pnr/4_place.def --out $(BUILD)/signoff/ci-early
 
 # ============================================================================
