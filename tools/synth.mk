@@ -28,7 +28,7 @@ EQ_BUDGET  ?= 3600
 # Synthesis
 # ============================================================================
 
-.PHONY: synth eqcheck FORCE
+.PHONY: synth equivalence FORCE
 
 synth: $(SYNTH_NETLIST)
 	@cat $(SYNTH_DIR)/reports/summary.txt
@@ -54,7 +54,7 @@ $(SYNTH_NETLIST): $(call stamp,$(RTL) $(SYNTH_SDC) tools/synth.tcl tools/synth.m
 # The reference drops scan_out, and so does a copy of the netlist: stitched
 # chains drive it and the RTL ties it low. An x in the reference, such as a
 # read past the end of an array, lets the netlist take any value there.
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	@rm -rf $(EQ_DIR)
 	@mkdir -p $(EQ_DIR)/in
 	@echo "gatesyn ref, LANES=$(LANES), log in $(EQ_DIR)/ref.log"
