@@ -18,7 +18,9 @@ import scan_shift  # noqa: E402
 
 HARNESS          = os.path.join(ROOT, "tests", "xcheck", "xcheck_tb.sv")
 MEMORY_MODELS    = [os.path.join(ROOT, "tb", "models", f"{master}.sv") for master in scan_shift.MACRO_MASTERS]
-CLOCK_GATE_MODEL = os.path.join(ROOT, "tb", "models", "ICGx1_ASAP7_75t_L.sv")
+# Kit cells that the RTL names in its wrappers
+KIT_CELL_MODELS  = [os.path.join(ROOT, "tb", "models", f"{cell}.sv")
+                    for cell in ("ICGx1_ASAP7_75t_L", "INVx1_ASAP7_75t_L", "AO22x1_ASAP7_75t_L")]
 RUN_TIMEOUT_S    = 600
 
 
@@ -30,7 +32,7 @@ def fail(message):
 def design_files(design):
     with open(design) as handle:
         files = json.load(handle)["files"]
-    return [os.path.join(ROOT, path) for path in files] + [CLOCK_GATE_MODEL] + MEMORY_MODELS
+    return [os.path.join(ROOT, path) for path in files] + KIT_CELL_MODELS + MEMORY_MODELS
 
 
 def netlist_files(netlist, work_dir):
