@@ -64,3 +64,10 @@ Utilization after routing       48.1%
 Router and DRC violations       0
 Wire length                     404,966 um
 ==============================  ==================
+
+5 Repeat
+========
+
+A rebuild of synthesis and the whole layout flow from the committed sources,
+at the same thread count, gave a final DEF identical byte for byte to the one
+that run F3 judged.
