@@ -52,13 +52,7 @@ if {$violated} {
   global_connect
 
   # Checks
-  check_placement -verbose -report_file_name $reports/7_eco_placement.rpt
-  drt::check_drc -output_file $reports/7_eco_drc.rpt
-  set drc_count     [count_markers $reports/7_eco_drc.rpt]
-  set wiring_faults [extra_route_checks]
-  set antenna_count [check_antennas -report_file $reports/7_eco_antenna.rpt]
-  puts "ECO checks: $drc_count routing rule violations, $wiring_faults wiring faults, $antenna_count antenna violations"
-  report_wire_length -summary -detailed_route > $reports/7_eco_wire_length.rpt
+  routed_checks 7_eco "ECO checks"
 
 } else {
   puts "ECO: setup and hold meet the guard on the routed design, which is written unchanged"

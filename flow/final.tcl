@@ -19,13 +19,7 @@ global_connect
 # Checks
 # ----------------------------------------------------------------------------
 
-check_placement -verbose -report_file_name $reports/6_final_placement.rpt
-drt::check_drc -output_file $reports/6_final_drc.rpt
-set drc_count     [count_markers $reports/6_final_drc.rpt]
-set wiring_faults [extra_route_checks]
-set antenna_count [check_antennas -report_file $reports/6_final_antenna.rpt]
-puts "Final checks: $drc_count routing rule violations, $wiring_faults wiring faults, $antenna_count antenna violations"
-report_wire_length -summary -detailed_route > $reports/6_final_wire_length.rpt
+routed_checks 6_final "Final checks"
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.

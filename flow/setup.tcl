@@ -143,3 +143,16 @@ proc count_markers {file_name} {
   close $handle
   return $count
 }
+
+# Placement, router rules, wiring and antennas of a routed stage, and its
+# wire length
+proc routed_checks {stage label} {
+  set reports $::pnr_dir/reports
+  check_placement -verbose -report_file_name $reports/${stage}_placement.rpt
+  drt::check_drc -output_file $reports/${stage}_drc.rpt
+  set drc_count     [count_markers $reports/${stage}_drc.rpt]
+  set wiring_faults [extra_route_checks]
+  set antenna_count [check_antennas -report_file $reports/${stage}_antenna.rpt]
+  puts "$label: $drc_count routing rule violations, $wiring_faults wiring faults, $antenna_count antenna violations"
+  report_wire_length -summary -detailed_route > $reports/${stage}_wire_length.rpt
+}
