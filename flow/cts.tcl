@@ -338,6 +338,89 @@ foreach entry $memory_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Port registers near the mean
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the registers' mean arrival, and each register on
+# a port path must stand within 5% of the period of it at every corner. A
+# port register more than port_tolerance off the mean at the slow corner
+# tries the leaf nets of the nearest leaf buffers of its clock and keeps the
+# one that brings it nearest the mean. Registers behind a clock gate stay
+# on their gate.
+set port_tolerance  25
+set port_leaf_count 6
+
+foreach clock {clk pclk} {
+  set target [mean_register_arrival $clock]
+  set ports  [port_registers]
+  set leaves {}
+  foreach entry [tree_buffers $clock] {
+    set inst [lindex $entry 0]
+    if {[drives_registers $inst]} {
+      lappend leaves $inst
+    }
+  }
+  set moved 0
+  foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {![dict exists $ports [get_full_name $cell]] || ![is_tree_sink $pin]} {
+      continue
+    }
+    set name    [get_full_name $pin]
+    set arrival [slow_arrival $name]
+    if {abs($arrival - $target) <= $port_tolerance} {
+      continue
+    }
+    set iterm [$block findITerm $name]
+    set home  [$iterm getNet]
+    if {[net_driver $home] ni $leaves} {
+      puts [format "Port register %s: %.1f ps from the mean, behind a clock gate, left" \
+        $name [expr {$arrival - $target}]]
+      continue
+    }
+    set near {}
+    foreach leaf $leaves {
+      set net [[$leaf findITerm Y] getNet]
+      if {$net ne $home} {
+        lappend near [list [distance $iterm $leaf] $net]
+      }
+    }
+    set candidates [lmap entry [lrange [lsort -integer -index 0 $near] 0 [expr {$port_leaf_count - 1}]] {lindex $entry 1}]
+    if {$arrival > $target} {
+      # A whole neighbourhood of leaves may be late: the nets one and two
+      # levels above the register's own leaf are tried too.
+      set upper [[[net_driver $home] findITerm A] getNet]
+      lappend candidates $upper
+      set above [net_driver $upper]
+      if {$above ne "NULL" && [is_buffer $above]} {
+        lappend candidates [[$above findITerm A] getNet]
+      }
+    }
+    set best [list $home $arrival]
+    foreach net $candidates {
+      $iterm disconnect
+      $iterm connect $net
+      estimate_parasitics -placement
+      set trial [slow_arrival $name]
+      if {abs($trial - $target) < abs([lindex $best 1] - $target)} {
+        set best [list $net $trial]
+      }
+    }
+    if {[$iterm getNet] ne [lindex $best 0]} {
+      $iterm disconnect
+      $iterm connect [lindex $best 0]
+      estimate_parasitics -placement
+    }
+    if {[lindex $best 0] ne $home} {
+      incr moved
+    }
+    puts [format "Port register %s: %.1f ps from the mean, now %.1f on %s" $name \
+      [expr {$arrival - $target}] [expr {[lindex $best 1] - $target}] [[lindex $best 0] getName]]
+  }
+  puts "Port registers of $clock moved: $moved"
+}
+
+# ----------------------------------------------------------------------------
 # Scan chains by leaf
 # ----------------------------------------------------------------------------
 
