@@ -560,8 +560,11 @@ Run               Purpose
 ``prune``         The same data with pruning on; identical results
 ``random`` (x2)   Two back-to-back batches with different sounding, random gaps
                   and back-pressure on every port, seeds 1 and 2
-``corners``       Saturation, sounding order, ties, and a case where every
-                  bound term saturates so that a low bound ends a pair early
+``corners``       Saturation, sounding order, ties, a case where every bound
+                  term saturates so that a low bound ends a pair early,
+                  co-located users whose winners take small operands near a
+                  rounding point, and a pair won by the first user's weakest
+                  precoder, TPMI 16, after a pair with a larger top operand
 ``noise``         ``NOISE`` and ``CONFIG`` written mid-batch and mid-pair
 ``start``         Batch start at each cycle around the last beat, and in the
                   middle of a user's rows

@@ -418,10 +418,102 @@ def case_ceiling():
     return case
 
 
+def colocated_users(rng, users, spread_db):
+    """Users around one shared direction, each with an own part spread_db below it."""
+    shared = channel(rng, rng.uniform(-6, 0), correlation=0.99)
+    rows = {}
+    for u in users:
+        phase = np.exp(2j * np.pi * rng.uniform())
+        own = channel(rng, 0) * 10 ** (spread_db / 20)
+        rows[u] = quantize(shared * phase * 10 ** (rng.uniform(-3, 0) / 20) + own)
+    return rows
+
+
+def near_half(unit, users, margin=2):
+    """Quadratic forms within margin of a rounding point of a' = rhe(a, 8)."""
+    found = []
+    for user in users:
+        rows = unit.rows(user)
+        entries = model.normalize_block(model.gram_block(rows, rows))[0]
+        for i, a in enumerate(model.quad_forms(entries)):
+            offset = (a - 128) % 256
+            offset = offset - 256 if offset > 128 else offset
+            if abs(offset) <= margin:
+                found.append((user, i, a, offset))
+    return found
+
+
+def case_colocated():
+    rng = np.random.default_rng(6015)
+    case = Case("colocated", 6015, "co-located users around one shared direction, so that the "
+                "winners take near-null precoders with small operands, pruning on")
+    users = colocated_users(rng, range(8), -20)
+    beats = interleave(rng, [rows_beats(u, users[u]) for u in sorted(users)])
+    pairs = [(4, v) for v in range(8) if v != 4] + [(u, 4) for u in range(8) if u != 4]
+    pairs = [pairs[k] for k in rng.permutation(len(pairs))]
+    case.batch(beats, pairs, prune=1)
+
+    unit = model.Unit()
+    for beat in beats:
+        unit.sound(*beat)
+    forms = ", ".join(f"user {user} TPMI {i} a = {a} ({offset:+d})"
+                      for user, i, a, offset in near_half(unit, sorted(users)))
+    case.notes.append("own parts 20 dB below the shared direction at correlation 0.99; "
+                      "every pair includes user 4")
+    case.notes.append("quadratic forms within 2 of a rounding point of a': " + (forms or "none"))
+    return case
+
+
+# Port weights of the nulling user. TPMI 16 = (1, j, 1, j) is the only
+# precoder that sums the strong weights to zero, and it sums the weak ones in
+# phase.
+NULL_WEIGHTS = np.array([1, -1j, -1 + 1j, -1 + 1j])
+LEAK_WEIGHTS = np.array([1, -1j, 1, -1j])
+
+
+def nulling_users(rng, leak_db):
+    """A single-direction user and a user whose only null on it is TPMI 16."""
+    second = channel(rng, -3, correlation=1.0)
+    shared = second[:, 0] / np.linalg.norm(second[:, 0])
+    other = rng.normal(size=model.ANTENNAS) + 1j * rng.normal(size=model.ANTENNAS)
+    other -= shared * np.vdot(shared, other)
+    other /= np.linalg.norm(other)
+    first = 4 * FULL_SCALE * (np.outer(shared, NULL_WEIGHTS)
+                              + 10 ** (leak_db / 20) * np.outer(other, LEAK_WEIGHTS))
+    return quantize(first), quantize(second)
+
+
+def case_nulling():
+    rng = np.random.default_rng(808)
+    case = Case("nulling", 808, "first user's weakest precoder among TPMI 0 to 16 is TPMI 16, "
+                "the only one that nulls the second user, and it wins; pruning on, then off")
+    first, second = 9, 12
+    users = dict(zip((first, second), nulling_users(rng, -20)))
+    beats = interleave(rng, [rows_beats(u, users[u]) for u in sorted(users)])
+
+    # The pair (first, second) comes after a pair whose top a' lies above the
+    # first user's a'_16, so its row order is sorted into registers that still
+    # hold that pair's rows.
+    pairs = [(second, first), (first, second)]
+    case.batch(beats, pairs, prune=1)
+    case.batch(beats, pairs, prune=0)
+
+    unit = model.Unit()
+    for beat in beats:
+        unit.sound(*beat)
+    own = {u: model.normalize_block(model.gram_block(unit.rows(u), unit.rows(u))) for u in users}
+    a_first = model.prepare(own[first], own[second], 0)["a_prime"]
+    a_second = model.prepare(own[second], own[first], 0)["a_prime"]
+    case.notes.append(f"user {first}: a'_16 = {a_first[16]}, lowest of TPMI 0 to 15 "
+                      f"{min(a_first[:16])}, highest {max(a_first)}; user {second}: "
+                      f"highest a' {max(a_second)}")
+    return case
+
+
 CASES = {
     "workload": case_workload, "prune": case_prune, "random": case_random,
     "saturate": case_saturate, "order": case_order, "short": case_short, "ties": case_ties,
-    "ceiling": case_ceiling,
+    "ceiling": case_ceiling, "colocated": case_colocated, "nulling": case_nulling,
 }
 
 
