@@ -34,10 +34,16 @@ if {[info exists ::env(PNR_HOOKS)]} {
 
 set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram7_256x32}
 
-define_corners slow fast
+# A timing view is written with its own corner alone: with both loaded, the
+# fast view takes the slow corner's clock-to-output.
+set corner_tags {slow SS fast FF}
+if {[info exists ::env(VIEW_CORNER)]} {
+  set corner_tags [dict filter $corner_tags key $::env(VIEW_CORNER)]
+}
+define_corners {*}[dict keys $corner_tags]
 
 set lib_dir $platform_dir/lib/NLDM
-foreach {corner tag} {slow SS fast FF} {
+foreach {corner tag} $corner_tags {
   foreach vt {LVT SLVT RVT} {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
       read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$date.lib.gz

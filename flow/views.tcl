@@ -1,0 +1,67 @@
+# ============================================================================
+# views.tcl    Hand-off views of the routed block
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+read_db $pnr_dir/7_eco.odb
+set_flow_parasitics
+
+set views  $pnr_dir/views
+set corner $::env(VIEW_CORNER)
+file mkdir $views
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# The kit has one set of extraction rules, so both corners read one SPEF.
+if {$corner eq "slow"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $views/psu.spef
+}
+read_spef -corner $corner $views/psu.spef
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The model counts from the block's pins. The input driver of the block's
+# constraints is left out, since the model would add its delay to every arc,
+# the clock ports' included, and the top would then read hold too kindly.
+set handle [open $sdc_file]
+set text   [read $handle]
+close $handle
+set count [regsub -all -line {^set_driving_cell .*$} $text {} text]
+if {$count != 1} {
+  error "views: expected one set_driving_cell in $sdc_file, found $count"
+}
+set view_sdc $views/psu_${corner}_view.sdc
+set handle [open $view_sdc w]
+puts -nonewline $handle $text
+close $handle
+
+set ::clock_tree_built 1
+read_sdc $view_sdc
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+
+write_timing_model -corner $corner -library_name psu_$corner $views/psu_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef $views/psu.lef
+  write_verilog -remove_cells [concat $filler_masters TAPCELL*] $views/psu.v
+  write_sdc -digits 4 $views/psu.sdc
+
+  # The hand-off constraints carry no driver of their own, since the top's
+  # cells drive the block's inputs.
+  set handle [open $views/psu.sdc]
+  set text   [read $handle]
+  close $handle
+  set handle [open $views/psu.sdc w]
+  puts $handle "# Constraints of psu in mode func, written by flow/views.tcl from the routed block"
+  puts -nonewline $handle $text
+  close $handle
+}
