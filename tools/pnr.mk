@@ -60,6 +60,26 @@ $(PNR_DIR)/7_eco.odb: $(call stamp,flow/eco.tcl flow/clock_report.tcl) $(FLOW_CO
 	$(LAYPNR) -log $(PNR_DIR)/7_eco.log flow/eco.tcl
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# One session a corner, the slow one first: it writes the SPEF that the fast
+# one reads, and the abstract, netlist and constraints.
+VIEW_DIR     = $(PNR_DIR)/views
+VIEW_LAYPNR  = $(PNR_ENV) PNR_SDC=constraints/psu_func.sdc laypnr -no_splash -threads $(PNR_THREADS) -exit
+VIEW_SOURCES = $(call stamp,flow/views.tcl constraints/psu_func.sdc) $(FLOW_COMMON)
+
+.PHONY: views
+views: $(VIEW_DIR)/psu_fast.lib $(PNR_DIR)/7_eco.gds
+
+$(VIEW_DIR)/psu_slow.lib: $(VIEW_SOURCES) $(PNR_DIR)/7_eco.odb
+	mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=slow $(VIEW_LAYPNR) -log $(VIEW_DIR)/views_slow.log flow/views.tcl
+
+$(VIEW_DIR)/psu_fast.lib: $(VIEW_SOURCES) $(VIEW_DIR)/psu_slow.lib
+	VIEW_CORNER=fast $(VIEW_LAYPNR) -log $(VIEW_DIR)/views_fast.log flow/views.tcl
+
+# ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
 
