@@ -15,6 +15,11 @@ THREADS      ?= 4
 BUILD     := build
 BUILD_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 
+# Every result: layout, hand-off views, pictures, sign-off and own checks
+.DEFAULT_GOAL := all
+.PHONY: all
+all: signoff pnr-images
+
 # ============================================================================
 # Lint
 # ============================================================================
@@ -71,10 +76,10 @@ ci:
 # Sign-off
 # ============================================================================
 
-# The whole build to GDS, the sign-off command, then the project's own
-# checks of what the command does not measure
+# The whole build to GDS and hand-off views, the sign-off command, then the
+# project's own checks of what the command does not measure
 signoff:
-	$(MAKE) eco
+	$(MAKE) eco views
 	status=0; \
 	signoff run signoff/psu.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
