@@ -534,8 +534,12 @@ The memories' clock pins are taken off the net before the tree is built and
 hang on the register tree afterwards, each through two buffers of its own
 from the level nearest the registers' mean arrival. The tree uses LVT
 buffers from BUFx4 to BUFx12f with a BUFx16f root, clock wires on M5, and a
-skew bound of 30 ps. ``pclk`` has a tree of its own. After the tree the port
-budgets follow the built tree, and setup and hold are repaired at SS and FF.
+skew bound of 30 ps. ``pclk`` has a tree of its own. A register on a port
+path whose clock arrives more than 25 ps from the registers' mean at SS is
+moved to the nearby leaf net, or to the net above its own leaf, that brings it
+nearest the mean, so that every port register stays well inside the port
+window of 5% of the period. After the tree the port budgets follow the built
+tree, and setup and hold are repaired at SS and FF.
 Scan chains are reordered by clock leaf after the tree, keeping each chain's
 members and ends.
 
