@@ -73,3 +73,12 @@ R runs and from the sign-off command for F runs. Area is the standard-cell area 
      - 0
      - 8,956
      - ``f3_third_signoff.rst``
+   * - F4
+     - Whole sign-off, port registers moved in the tree stage
+     - +31.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 8,985
+     - ``f4_fourth_signoff.rst``
