@@ -587,10 +587,10 @@ results (run F1).
 10.2 Mutants that survive
 -------------------------
 
-The mutant bars are met (run F3). The survivors of the last draw and the reason each
-is still alive are listed below. Three change no result word, only the cycle
-in which a result appears, and the specification gives no cycle-exact result
-timing that a bench written from it could check.
+The mutant bars are met (run F4). The survivors of the last draw and the
+reason each is still alive are listed below. Two change no result word, only
+the cycle in which a result appears, and the specification gives no
+cycle-exact result timing that a bench written from it could check.
 
 =========================================  =====================================
 Mutant                                     Reason
@@ -602,17 +602,22 @@ Lane 0 winner comparisons (two mutants)    Lane 0's copy of the best score only
                                            decides lane 0's skips; a lower copy
                                            skips less, which delays a result by
                                            up to 11 cycles and changes no word
-Sort compare at position 16                Leaves a stale row in the order; no
-                                           case built so far loses the winner's
-                                           row, so a directed case is still
-                                           needed
-Normalisation, imaginary bit 0 kept        Moves stored entries by one LSB; it
-                                           changed 1 of 60 random pairs in the
-                                           model, and no generated case yet
 Reset bypass inverter input held at 0      Differs only with ``scan_mode`` at 1,
                                            which the bench holds at 0; the scan
                                            shift simulation runs that mode
 =========================================  =====================================
+
+One more mutant survived in a trial run with the same draw and was set aside
+by the sign-off command's rule in run F4: the Gram engine's ``engine_on``
+without its reset. After a core reset it stays set for one cycle, because
+every term of its clear condition is reset, and in that cycle it sets
+``own_done``. Pair preparation reads ``own_done`` only while a batch is
+active, and the batch start that sets that state clears ``own_done`` on the
+same edge, so no reader sees the difference.
+
+The former survivors at the normalisation's imaginary bit 0 and at the sort
+compare of position 16 are caught by the ``colocated`` and ``nulling`` cases
+of the ``corners`` run.
 
 10.3 Other checks
 -----------------
