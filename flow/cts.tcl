@@ -123,9 +123,10 @@ proc mean_register_arrival {clock} {
 # registers come more than gate_tolerance off the mean of all registers at
 # the slow corner tries its clock pin one and two levels up the tree, if
 # late, or on the nearest leaf nets beside it, if early, and keeps the net
-# that brings them nearest the mean.
+# that brings them nearest the mean. An early gate that no net brings nearer
+# gets a buffer of its own in front of its clock pin.
 set gate_tolerance 8
-set gate_passes    2
+set gate_passes    3
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -190,6 +191,99 @@ proc gate_candidates {gate late} {
   return [lmap leaf [lrange [lsort -integer -index 0 $leaves] 0 1] {lindex $leaf 1}]
 }
 
+# A gate hung on a net higher up loads that net and delays every other
+# branch below it. Each net keeps a witness register below each of its
+# other buffers, and a move must leave the latest witness within
+# witness_budget of its arrival before the first move onto the net.
+set witness_budget 5
+set witness_base   [dict create]
+
+proc net_witnesses {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![is_buffer $inst]} {
+      continue
+    }
+    set below [[$inst findITerm Y] getNet]
+    while {$below ne "NULL"} {
+      set next "NULL"
+      foreach sink [$below getITerms] {
+        set cell [$sink getInst]
+        if {[$sink isOutputSignal]} {
+          continue
+        }
+        if {[string match *DF* [[$cell getMaster] getName]]} {
+          lappend pins "[$cell getName]/[[$sink getMTerm] getName]"
+          set next "NULL"
+          break
+        }
+        if {[is_buffer $cell] && $next eq "NULL"} {
+          set next [[$cell findITerm Y] getNet]
+        }
+      }
+      set below $next
+    }
+  }
+  return $pins
+}
+
+proc latest_witness {pins} {
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [slow_arrival $pin])}]
+  }
+  return $latest
+}
+
+# Delay buffers
+set delay_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set delay_index   0
+
+proc delay_pin {pin master index} {
+  set home   [$pin getNet]
+  set net    [odb::dbNet_create $::block clock_delay_$index]
+  set buffer [odb::dbInst_create $::block [$::db findMaster $master] clock_delay_buffer_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $home
+  [$buffer findITerm Y] connect $net
+  $pin disconnect
+  $pin connect $net
+  $buffer setLocation {*}[[$pin getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  return [list $buffer $net $home]
+}
+
+proc undelay_pin {pin parts} {
+  lassign $parts buffer net home
+  $pin disconnect
+  $pin connect $home
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+}
+
+# Tries each delay buffer in front of a pin and keeps the best one, if it
+# brings the registers nearer the target than the arrival given
+proc try_delay {pin registers arrival target} {
+  set choice {}
+  foreach master $::delay_buffers {
+    set parts [delay_pin $pin $master $::delay_index]
+    estimate_parasitics -placement
+    set trial [group_arrival $registers]
+    undelay_pin $pin $parts
+    if {abs($trial - $target) < abs($arrival - $target)} {
+      set arrival $trial
+      set choice  $master
+    }
+  }
+  if {$choice ne {}} {
+    delay_pin $pin $choice $::delay_index
+    incr ::delay_index
+    estimate_parasitics -placement
+  }
+  return [list $choice $arrival]
+}
+
 foreach clock {clk pclk} {
   set tree_nets [list [[$block findBTerm $clock] getNet]]
   foreach entry [tree_buffers $clock] {
@@ -215,14 +309,22 @@ foreach clock {clk pclk} {
       if {abs($arrival - $target) <= $gate_tolerance} {
         continue
       }
-      set pin  [$gate findITerm CLK]
+      set pin [$gate findITerm CLK]
+      if {[string match clock_delay_* [[$pin getNet] getName]]} {
+        continue
+      }
       set best [list [$pin getNet] $arrival]
       foreach net [gate_candidates $gate [expr {$arrival > $target}]] {
+        set witnesses [net_witnesses $net]
+        if {![dict exists $witness_base [$net getName]]} {
+          dict set witness_base [$net getName] [latest_witness $witnesses]
+        }
         $pin disconnect
         $pin connect $net
         estimate_parasitics -placement
         set trial [group_arrival $pins]
-        if {abs($trial - $target) < abs([lindex $best 1] - $target)} {
+        set loaded [expr {[latest_witness $witnesses] - [dict get $witness_base [$net getName]]}]
+        if {$loaded <= $witness_budget && abs($trial - $target) < abs([lindex $best 1] - $target)} {
           set best [list $net $trial]
         }
       }
@@ -230,6 +332,13 @@ foreach clock {clk pclk} {
         $pin disconnect
         $pin connect [lindex $best 0]
         estimate_parasitics -placement
+      }
+      if {[lindex $best 1] < $target - $gate_tolerance} {
+        lassign [try_delay $pin $pins [lindex $best 1] $target] choice trial
+        if {$choice ne {}} {
+          set best [list [$pin getNet] $trial]
+          puts "Clock gate [$gate getName]: clock pin behind a $choice"
+        }
       }
       if {[lindex $best 1] != $arrival} {
         incr moved
@@ -242,6 +351,86 @@ foreach clock {clk pclk} {
       break
     }
   }
+}
+
+# ----------------------------------------------------------------------------
+# Plain leaves on the register tree
+# ----------------------------------------------------------------------------
+
+# Leaf buffers of registers without a gate get the same balance: a leaf
+# whose registers come more than leaf_tolerance off the mean tries its input
+# one and two levels up, if late, within the witness budget, or behind a
+# buffer of its own, if early.
+set leaf_tolerance 15
+
+proc leaf_registers {leaf} {
+  set pins {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match *DF* [[$inst getMaster] getName]]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $pins
+}
+
+foreach clock {clk pclk} {
+  set target [mean_register_arrival $clock]
+  set moved  0
+  foreach entry [tree_buffers $clock] {
+    set leaf [lindex $entry 0]
+    set pins [leaf_registers $leaf]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set arrival [group_arrival $pins]
+    if {abs($arrival - $target) <= $leaf_tolerance} {
+      continue
+    }
+    set pin  [$leaf findITerm A]
+    set home [$pin getNet]
+    if {[string match clock_delay_* [$home getName]]} {
+      continue
+    }
+    set best [list $home $arrival]
+    set sinks [llength [lsearch -all -not [lmap iterm [$home getITerms] {$iterm isOutputSignal}] 1]]
+    if {$arrival > $target && $sinks > 1} {
+      set candidates {}
+      set above [net_driver $home]
+      while {[llength $candidates] < 2 && $above ne "NULL" && [is_buffer $above]} {
+        lappend candidates [[$above findITerm A] getNet]
+        set above [net_driver [lindex $candidates end]]
+      }
+      foreach net $candidates {
+        set witnesses [net_witnesses $net]
+        if {![dict exists $witness_base [$net getName]]} {
+          dict set witness_base [$net getName] [latest_witness $witnesses]
+        }
+        $pin disconnect
+        $pin connect $net
+        estimate_parasitics -placement
+        set trial  [group_arrival $pins]
+        set loaded [expr {[latest_witness $witnesses] - [dict get $witness_base [$net getName]]}]
+        if {$loaded <= $witness_budget && abs($trial - $target) < abs([lindex $best 1] - $target)} {
+          set best [list $net $trial]
+        }
+      }
+      if {[$pin getNet] ne [lindex $best 0]} {
+        $pin disconnect
+        $pin connect [lindex $best 0]
+        estimate_parasitics -placement
+      }
+    } elseif {$arrival < $target} {
+      lassign [try_delay $pin $pins $arrival $target] choice trial
+      set best [list [$pin getNet] $trial]
+    }
+    if {[lindex $best 1] != $arrival} {
+      incr moved
+      puts [format "Leaf %s: registers %.1f ps from the mean, now %.1f" [$leaf getName] \
+        [expr {$arrival - $target}] [expr {[lindex $best 1] - $target}]]
+    }
+  }
+  puts "Plain leaves of $clock moved: $moved"
 }
 
 # ----------------------------------------------------------------------------
