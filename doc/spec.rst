@@ -534,14 +534,24 @@ The memories' clock pins are taken off the net before the tree is built and
 hang on the register tree afterwards, each through two buffers of its own
 from the level nearest the registers' mean arrival. The tree uses LVT
 buffers from BUFx4 to BUFx12f with a BUFx16f root, clock wires on M5, and a
-skew bound of 30 ps. ``pclk`` has a tree of its own. A register on a port
-path whose clock arrives more than 25 ps from the registers' mean at SS is
-moved to the nearby leaf net, or to the net above its own leaf, that brings it
-nearest the mean, so that every port register stays well inside the port
-window of 5% of the period. After the tree the port budgets follow the built
-tree, and setup and hold are repaired at SS and FF.
-Scan chains are reordered by clock leaf after the tree, keeping each chain's
-members and ends.
+skew bound of 30 ps. ``pclk`` has a tree of its own.
+
+The tree builder leaves the branches behind the 200-odd clock gates some
+50 ps apart, so the tree stage balances them at the slow corner. A late gate
+moves its clock pin one or two levels up the tree, provided that no other
+branch of the new net becomes more than 5 ps later by it. An early gate moves
+to a nearby later leaf or gets a buffer of its own in front of its clock pin.
+Plain leaves more than 15 ps from the registers' mean are treated the same
+way. A register on a port path whose clock arrives more than 25 ps from the
+mean is moved to the nearby leaf net, or to a net above its own leaf, that
+brings it nearest the mean, so that every port register stays well inside
+the port window of 5% of the period. The register skew of each clock is held
+to 60 ps at every corner, a little over 5% of the period, which leaves the
+paths between branches most of the setup uncertainty.
+
+After the tree the port budgets follow the built tree, and setup and hold are
+repaired at SS and FF. Scan chains are reordered by clock leaf after the tree,
+keeping each chain's members and ends.
 
 10 Verification
 ===============
