@@ -546,8 +546,7 @@ way. A register on a port path whose clock arrives more than 25 ps from the
 mean is moved to the nearby leaf net, or to a net above its own leaf, that
 brings it nearest the mean, so that every port register stays well inside
 the port window of 5% of the period. The register skew of each clock is held
-to 60 ps at every corner, a little over 5% of the period, which leaves the
-paths between branches most of the setup uncertainty.
+to 60 ps at every corner, a little over 5% of the period.
 
 After the tree the port budgets follow the built tree, and setup and hold are
 repaired at SS and FF. Scan chains are reordered by clock leaf after the tree,
