@@ -85,6 +85,12 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# Small copies of the routed layout and the congestion map for runs/
+.PHONY: run-pictures
+run-pictures: pnr-images
+	convert $(BUILD)/pnr/6_final_routed.png -resize 640x -colors 256 PNG8:runs/psu_layout.png
+	convert $(BUILD)/pnr/5_grt_congestion.png -resize 640x -colors 256 PNG8:runs/psu_congestion.png
+
 # Each check runs even when an earlier one fails
 own-checks:
 	@status=0; \
