@@ -82,3 +82,12 @@ R runs and from the sign-off command for F runs. Area is the standard-cell area 
      - 0
      - 8,985
      - ``f4_fourth_signoff.rst``
+   * - F5
+     - Whole sign-off, balanced tree, nothing open
+     - +34.1
+     - 0
+     - +5.2
+     - 0
+     - 0
+     - 8,898
+     - ``f5_fifth_signoff.rst``

@@ -1,16 +1,16 @@
 name,figure,value
 psu,bench_batch_cycles,35100
 psu,bench_pair_cycles,256
-psu,cell_area_um2,8984.55
+psu,cell_area_um2,8898.07
 psu,core_area_um2,40422.8
 psu,die_area_um2,42214.3
 psu,excepted_endpoints,396
 psu,exceptions,20
-psu,hold_slack_ns,0.009739
+psu,hold_slack_ns,0.005221
 psu,max_delays_ns,16.111
 psu,period_ns,1.111
-psu,power_mw,60.9516
-psu,setup_slack_ns,0.03159
+psu,power_mw,61.2231
+psu,setup_slack_ns,0.034118
 psu,synth_cells,48799
 psu,timed_endpoints,47196
-psu,wire_length_um,408694
+psu,wire_length_um,402224
