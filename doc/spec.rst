@@ -596,7 +596,7 @@ results (run F1).
 10.2 Mutants that survive
 -------------------------
 
-The mutant bars are met (run F4). The survivors of the last draw and the
+The mutant bars are met (run F5). The survivors of the last draw and the
 reason each is still alive are listed below. Two change no result word, only
 the cycle in which a result appears, and the specification gives no
 cycle-exact result timing that a bench written from it could check.
@@ -616,9 +616,8 @@ Reset bypass inverter input held at 0      Differs only with ``scan_mode`` at 1,
                                            shift simulation runs that mode
 =========================================  =====================================
 
-One more mutant survived in a trial run with the same draw and was set aside
-by the sign-off command's rule in run F4: the Gram engine's ``engine_on``
-without its reset. After a core reset it stays set for one cycle, because
+One more mutant survives in run F5, and was set aside by the sign-off
+command's rule in run F4: the Gram engine's ``engine_on`` without its reset. After a core reset it stays set for one cycle, because
 every term of its clear condition is reset, and in that cycle it sets
 ``own_done``. Pair preparation reads ``own_done`` only while a batch is
 active, and the batch start that sets that state clears ``own_done`` on the
