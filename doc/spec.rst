@@ -610,7 +610,11 @@ Select candidate clock-gate enable held    Every reader of the gated registers
 Lane 0 winner comparisons (two mutants)    Lane 0's copy of the best score only
                                            decides lane 0's skips; a lower copy
                                            skips less, which delays a result by
-                                           up to 11 cycles and changes no word
+                                           up to 11 cycles and changes no word.
+                                           The RTL assertion that the copies
+                                           stay equal fires on both in 10 of
+                                           the 11 bench runs, but the mutated
+                                           netlist carries no assertions
 Reset bypass inverter input held at 0      Differs only with ``scan_mode`` at 1,
                                            which the bench holds at 0; the scan
                                            shift simulation runs that mode
