@@ -236,6 +236,33 @@ proc latest_witness {pins} {
   return $latest
 }
 
+# Tries a clock pin on each net in turn and leaves it on the one that brings
+# its registers nearest the target within the witness budget; returns that
+# net and the registers' arrival there
+proc try_nets {pin registers nets arrival target} {
+  set best [list [$pin getNet] $arrival]
+  foreach net $nets {
+    set witnesses [net_witnesses $net]
+    if {![dict exists $::witness_base [$net getName]]} {
+      dict set ::witness_base [$net getName] [latest_witness $witnesses]
+    }
+    $pin disconnect
+    $pin connect $net
+    estimate_parasitics -placement
+    set trial  [group_arrival $registers]
+    set loaded [expr {[latest_witness $witnesses] - [dict get $::witness_base [$net getName]]}]
+    if {$loaded <= $::witness_budget && abs($trial - $target) < abs([lindex $best 1] - $target)} {
+      set best [list $net $trial]
+    }
+  }
+  if {[$pin getNet] ne [lindex $best 0]} {
+    $pin disconnect
+    $pin connect [lindex $best 0]
+    estimate_parasitics -placement
+  }
+  return $best
+}
+
 # Delay buffers
 set delay_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set delay_index   0
@@ -313,26 +340,7 @@ foreach clock {clk pclk} {
       if {[string match clock_delay_* [[$pin getNet] getName]]} {
         continue
       }
-      set best [list [$pin getNet] $arrival]
-      foreach net [gate_candidates $gate [expr {$arrival > $target}]] {
-        set witnesses [net_witnesses $net]
-        if {![dict exists $witness_base [$net getName]]} {
-          dict set witness_base [$net getName] [latest_witness $witnesses]
-        }
-        $pin disconnect
-        $pin connect $net
-        estimate_parasitics -placement
-        set trial [group_arrival $pins]
-        set loaded [expr {[latest_witness $witnesses] - [dict get $witness_base [$net getName]]}]
-        if {$loaded <= $witness_budget && abs($trial - $target) < abs([lindex $best 1] - $target)} {
-          set best [list $net $trial]
-        }
-      }
-      if {[$pin getNet] ne [lindex $best 0]} {
-        $pin disconnect
-        $pin connect [lindex $best 0]
-        estimate_parasitics -placement
-      }
+      set best [try_nets $pin $pins [gate_candidates $gate [expr {$arrival > $target}]] $arrival $target]
       if {[lindex $best 1] < $target - $gate_tolerance} {
         lassign [try_delay $pin $pins [lindex $best 1] $target] choice trial
         if {$choice ne {}} {
@@ -401,25 +409,7 @@ foreach clock {clk pclk} {
         lappend candidates [[$above findITerm A] getNet]
         set above [net_driver [lindex $candidates end]]
       }
-      foreach net $candidates {
-        set witnesses [net_witnesses $net]
-        if {![dict exists $witness_base [$net getName]]} {
-          dict set witness_base [$net getName] [latest_witness $witnesses]
-        }
-        $pin disconnect
-        $pin connect $net
-        estimate_parasitics -placement
-        set trial  [group_arrival $pins]
-        set loaded [expr {[latest_witness $witnesses] - [dict get $witness_base [$net getName]]}]
-        if {$loaded <= $witness_budget && abs($trial - $target) < abs([lindex $best 1] - $target)} {
-          set best [list $net $trial]
-        }
-      }
-      if {[$pin getNet] ne [lindex $best 0]} {
-        $pin disconnect
-        $pin connect [lindex $best 0]
-        estimate_parasitics -placement
-      }
+      set best [try_nets $pin $pins $candidates $arrival $target]
     } elseif {$arrival < $target} {
       lassign [try_delay $pin $pins $arrival $target] choice trial
       set best [list [$pin getNet] $trial]
@@ -534,8 +524,8 @@ foreach entry $memory_pins {
 # a port path must stand within 5% of the period of it at every corner. A
 # port register more than port_tolerance off the mean at the slow corner
 # tries the leaf nets of the nearest leaf buffers of its clock and keeps the
-# one that brings it nearest the mean. Registers behind a clock gate stay
-# on their gate.
+# one that brings it nearest the mean within the witness budget. Registers
+# behind a clock gate stay on their gate.
 set port_tolerance  25
 set port_leaf_count 6
 
@@ -585,21 +575,7 @@ foreach clock {clk pclk} {
         lappend candidates [[$above findITerm A] getNet]
       }
     }
-    set best [list $home $arrival]
-    foreach net $candidates {
-      $iterm disconnect
-      $iterm connect $net
-      estimate_parasitics -placement
-      set trial [slow_arrival $name]
-      if {abs($trial - $target) < abs([lindex $best 1] - $target)} {
-        set best [list $net $trial]
-      }
-    }
-    if {[$iterm getNet] ne [lindex $best 0]} {
-      $iterm disconnect
-      $iterm connect [lindex $best 0]
-      estimate_parasitics -placement
-    }
+    set best [try_nets $iterm [list $name] $candidates $arrival $target]
     if {[lindex $best 0] ne $home} {
       incr moved
     }
