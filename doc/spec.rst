@@ -544,7 +544,7 @@ to a nearby later leaf or gets a buffer of its own in front of its clock pin.
 Plain leaves more than 15 ps from the registers' mean are treated the same
 way. A register on a port path whose clock arrives more than 25 ps from the
 mean is moved to the nearby leaf net, or to a net above its own leaf, that
-brings it nearest the mean, so that every port register stays well inside
+brings it nearest the mean within the same loading bound, so that every port register stays well inside
 the port window of 5% of the period. The register skew of each clock is held
 to 60 ps at every corner, a little over 5% of the period.
 
