@@ -166,6 +166,17 @@ proc group_arrival {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# Nets one and two levels above a net of the tree
+proc upper_nets {net} {
+  set nets  {}
+  set above [net_driver $net]
+  while {[llength $nets] < 2 && $above ne "NULL" && [is_buffer $above]} {
+    lappend nets [[$above findITerm A] getNet]
+    set above [net_driver [lindex $nets end]]
+  }
+  return $nets
+}
+
 proc gate_candidates {gate late} {
   set home   [[$gate findITerm CLK] getNet]
   set driver [net_driver $home]
@@ -173,13 +184,7 @@ proc gate_candidates {gate late} {
     return {}
   }
   if {$late} {
-    set upper [[$driver findITerm A] getNet]
-    set nets  [list $upper]
-    set above [net_driver $upper]
-    if {$above ne "NULL" && [is_buffer $above]} {
-      lappend nets [[$above findITerm A] getNet]
-    }
-    return $nets
+    return [upper_nets $home]
   }
   set leaves {}
   foreach iterm [$home getITerms] {
@@ -403,13 +408,7 @@ foreach clock {clk pclk} {
     set best [list $home $arrival]
     set sinks [llength [lsearch -all -not [lmap iterm [$home getITerms] {$iterm isOutputSignal}] 1]]
     if {$arrival > $target && $sinks > 1} {
-      set candidates {}
-      set above [net_driver $home]
-      while {[llength $candidates] < 2 && $above ne "NULL" && [is_buffer $above]} {
-        lappend candidates [[$above findITerm A] getNet]
-        set above [net_driver [lindex $candidates end]]
-      }
-      set best [try_nets $pin $pins $candidates $arrival $target]
+      set best [try_nets $pin $pins [upper_nets $home] $arrival $target]
     } elseif {$arrival < $target} {
       lassign [try_delay $pin $pins $arrival $target] choice trial
       set best [list [$pin getNet] $trial]
@@ -568,12 +567,7 @@ foreach clock {clk pclk} {
     if {$arrival > $target} {
       # A whole neighbourhood of leaves may be late: the nets one and two
       # levels above the register's own leaf are tried too.
-      set upper [[[net_driver $home] findITerm A] getNet]
-      lappend candidates $upper
-      set above [net_driver $upper]
-      if {$above ne "NULL" && [is_buffer $above]} {
-        lappend candidates [[$above findITerm A] getNet]
-      }
+      lappend candidates {*}[upper_nets $home]
     }
     set best [try_nets $iterm [list $name] $candidates $arrival $target]
     if {[lindex $best 0] ne $home} {
