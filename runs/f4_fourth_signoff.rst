@@ -76,4 +76,6 @@ specification, section 10.2. Mutant 91 was set aside by the command's rule.
 ========
 
 The final DEF of this run is identical byte for byte to that of a trial
-layout built from the same sources before the run.
+layout built from the same sources before the run. A whole sign-off of that
+trial layout from a clone outside the project's folder had already ended
+SIGNOFF PASS, with the lock not compared there.
