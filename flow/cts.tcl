@@ -79,13 +79,20 @@ proc tree_buffers {port} {
   return $found
 }
 
-proc drives_registers {inst} {
-  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-    if {[string match *DF* [[[$iterm getInst] getMaster] getName]]} {
-      return 1
+# Register clock pins on the output net of a buffer
+proc leaf_registers {leaf} {
+  set pins {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match *DF* [[$inst getMaster] getName]]} {
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
     }
   }
-  return 0
+  return $pins
+}
+
+proc drives_registers {inst} {
+  return [expr {[llength [leaf_registers $inst]] > 0}]
 }
 
 proc distance {iterm inst} {
@@ -375,17 +382,6 @@ foreach clock {clk pclk} {
 # one and two levels up, if late, within the witness budget, or behind a
 # buffer of its own, if early.
 set leaf_tolerance 15
-
-proc leaf_registers {leaf} {
-  set pins {}
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isOutputSignal] && [string match *DF* [[$inst getMaster] getName]]} {
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $pins
-}
 
 foreach clock {clk pclk} {
   set target [mean_register_arrival $clock]
