@@ -12,6 +12,9 @@ RTL          := $(sort $(wildcard rtl/*.sv))
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 THREADS      ?= 4
 
+# Constraints that every mode file and the flow's file read
+SHARED_SDC   := constraints/psu_common.sdc constraints/psu_budgets.sdc
+
 BUILD     := build
 BUILD_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 

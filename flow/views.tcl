@@ -25,12 +25,24 @@ read_spef -corner $corner $views/psu.spef
 # Constraints
 # ----------------------------------------------------------------------------
 
+# The mode file's own sources are read in place, so that the written copy
+# stands alone.
+proc sdc_text {path} {
+  set handle [open $path]
+  set text   [read $handle]
+  close $handle
+  set pattern {^source \[file join \[file dirname \[info script\]\] (\S+)\]$}
+  while {[regexp -line -indices $pattern $text line name]} {
+    set included [sdc_text [file join [file dirname $path] [string range $text {*}$name]]]
+    set text [string replace $text {*}$line $included]
+  }
+  return $text
+}
+
 # The model counts from the block's pins. The input driver of the block's
 # constraints is left out, since the model would add its delay to every arc,
 # the clock ports' included, and the top would then read hold too kindly.
-set handle [open $sdc_file]
-set text   [read $handle]
-close $handle
+set text  [sdc_text $sdc_file]
 set count [regsub -all -line {^set_driving_cell .*$} $text {} text]
 if {$count != 1} {
   error "views: expected one set_driving_cell in $sdc_file, found $count"
