@@ -13,7 +13,7 @@ PNR_THREADS  := 4
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS)
 LAYPNR  = $(PNR_ENV) laypnr -no_splash -threads $(PNR_THREADS) -exit
 
-FLOW_COMMON = $(call stamp,flow/setup.tcl $(PNR_HOOKS) $(PNR_SDC))
+FLOW_COMMON = $(call stamp,flow/setup.tcl $(PNR_HOOKS) $(PNR_SDC) $(SHARED_SDC))
 
 # ----------------------------------------------------------------------------
 # Stages

@@ -41,7 +41,7 @@ $(SYNTH_DIR)/lanes.txt: FORCE
 SYNTH_ENV = SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(THREADS) LANES=$(LANES) \
             SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(RTL)" PLATFORM_DIR=$(PLATFORM_DIR)
 
-$(SYNTH_NETLIST): $(call stamp,$(RTL) $(SYNTH_SDC) tools/synth.tcl tools/synth.mk) $(SYNTH_DIR)/lanes.txt
+$(SYNTH_NETLIST): $(call stamp,$(RTL) $(SYNTH_SDC) $(SHARED_SDC) tools/synth.tcl tools/synth.mk) $(SYNTH_DIR)/lanes.txt
 	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports
 	@echo "gatesyn tools/synth.tcl, LANES=$(LANES), log in $(SYNTH_DIR)/synth.log"
 	@$(SYNTH_ENV) gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
