@@ -248,11 +248,19 @@ proc latest_witness {pins} {
   return $latest
 }
 
+proc sink_count {net} {
+  return [llength [lsearch -all -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]]
+}
+
 # Tries a clock pin on each net in turn and leaves it on the one that brings
 # its registers nearest the target within the witness budget; returns that
-# net and the registers' arrival there
+# net and the registers' arrival there. A pin that is the only sink of its
+# net stays, since moving it would leave the net's buffer without a load.
 proc try_nets {pin registers nets arrival target} {
   set best [list [$pin getNet] $arrival]
+  if {[sink_count [$pin getNet]] < 2} {
+    return $best
+  }
   foreach net $nets {
     set witnesses [net_witnesses $net]
     if {![dict exists $::witness_base [$net getName]]} {
@@ -402,8 +410,7 @@ foreach clock {clk pclk} {
       continue
     }
     set best [list $home $arrival]
-    set sinks [llength [lsearch -all -not [lmap iterm [$home getITerms] {$iterm isOutputSignal}] 1]]
-    if {$arrival > $target && $sinks > 1} {
+    if {$arrival > $target} {
       set best [try_nets $pin $pins [upper_nets $home] $arrival $target]
     } elseif {$arrival < $target} {
       lassign [try_delay $pin $pins $arrival $target] choice trial
@@ -573,6 +580,45 @@ foreach clock {clk pclk} {
       [expr {$arrival - $target}] [expr {[lindex $best 1] - $target}] [[lindex $best 0] getName]]
   }
   puts "Port registers of $clock moved: $moved"
+}
+
+# ----------------------------------------------------------------------------
+# Tree cells without a load
+# ----------------------------------------------------------------------------
+
+proc unloaded_tree_cells {port} {
+  set found   {}
+  set pending [list [[$::block findBTerm $port] getNet]]
+  while {[llength $pending] > 0} {
+    set net     [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set name [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal] || [string match *DF* $name] || [string match fakeram* $name]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal]} {
+          continue
+        }
+        set below [$output getNet]
+        if {$below eq "NULL" || [sink_count $below] == 0} {
+          lappend found [$inst getName]
+        } else {
+          lappend pending $below
+        }
+      }
+    }
+  }
+  return $found
+}
+
+foreach clock {clk pclk} {
+  set unloaded [unloaded_tree_cells $clock]
+  if {[llength $unloaded] > 0} {
+    error "cts: tree cells of $clock without a load: $unloaded"
+  }
 }
 
 # ----------------------------------------------------------------------------
