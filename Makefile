@@ -64,7 +64,7 @@ include $(wildcard tools/*.mk)
 
 # Function checks, then the flow through placement with its own checks, the
 # equivalence of the placed netlist and the early sign-off of the placed DEF
-CI_FUNCTION := lock,design,bench,mutants
+CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci signoff own-checks
 
