@@ -17,6 +17,13 @@ M7_FREE_SHARE       = 100.0 / 3
 PHYSICAL_ONLY       = r"^(TAPCELL|FILLER|DECAP)"
 MACRO_MASTERS       = ("fakeram_256x128", "fakeram7_64x256", "fakeram7_256x32")
 FLOORPLAN_TIMEOUT_S = 600
+CLOCK_PORTS         = ("clk", "pclk")
+
+# Clock-tree cells by master: the input that the clock enters and the output
+CLOCK_PASS_THROUGH = [
+    (r"^(BUF|INV|CKINV|HB)", "A", "Y"),
+    (r"^ICG", "CLK", "GCLK"),
+]
 
 # The plan of about 50,000 cells is read as within a fifth either way
 PLANNED_CELLS = 50000
@@ -30,6 +37,7 @@ class Unreadable(Exception):
 class Table:
     def __init__(self):
         self.rows = []
+        self.notes = []
 
     def add(self, name, limit, measured, passed):
         self.rows.append((name, limit, measured, "PASS" if passed else "FAIL"))
@@ -41,6 +49,8 @@ class Table:
         widths = [max(len(row[column]) for row in self.rows + [self.header()]) for column in range(3)]
         for row in [self.header()] + self.rows:
             print(f"{row[0]:{widths[0]}}  {row[1]:{widths[1]}}  {row[2]:{widths[2]}}  {row[3]}")
+        for note in self.notes:
+            print(note)
 
     @staticmethod
     def header():
@@ -78,6 +88,29 @@ def def_masters(path):
     if len(masters) != int(section.group(1)):
         raise Unreadable(f"{path}: {len(masters)} components read of {section.group(1)}")
     return masters
+
+
+@functools.lru_cache(maxsize=2)
+def def_components(path):
+    text = def_text(path)
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    return dict(re.findall(r"^\s*- (\S+) (\S+)", section.group(1), re.M))
+
+
+@functools.lru_cache(maxsize=2)
+def def_nets(path):
+    text = def_text(path)
+    start = re.search(r"^NETS \d+ ;", text, re.M)
+    end = re.search(r"^END NETS", text, re.M)
+    if not start or not end:
+        raise Unreadable(f"{path} has no NETS section")
+    net_pins, pin_net = {}, {}
+    for match in re.compile(r"^\s*- (\S+)((?:\s+\( \S+ \S+ \))*)", re.M).finditer(text, start.end(), end.start()):
+        pins = re.findall(r"\( (\S+) (\S+) \)", match.group(2))
+        net_pins[match.group(1)] = pins
+        for pin in pins:
+            pin_net[pin] = match.group(1)
+    return net_pins, pin_net
 
 
 def netlist_masters(path):
@@ -229,6 +262,51 @@ def check_cells(table, options):
                   f"{os.path.basename(path)})", low <= count <= high)
 
 
+def clock_tree(path, port):
+    """Clock-tree cells reached from a clock port, and those of them whose output drives nothing."""
+    masters = def_components(path)
+    net_pins, pin_net = def_nets(path)
+    if ("PIN", port) not in pin_net:
+        raise Unreadable(f"no net on port {port} in {path}")
+    cells, unloaded = [], []
+    waiting, visited = [pin_net[("PIN", port)]], set()
+    while waiting:
+        net = waiting.pop()
+        if net in visited:
+            continue
+        visited.add(net)
+        for instance, pin in net_pins[net]:
+            rule = next((rule for rule in CLOCK_PASS_THROUGH
+                         if re.match(rule[0], masters.get(instance, "")) and pin == rule[1]), None)
+            if rule is None:
+                continue
+            cells.append(instance)
+            output = pin_net.get((instance, rule[2]))
+            if output is None or all(connection == (instance, rule[2]) for connection in net_pins[output]):
+                unloaded.append(instance)
+            else:
+                waiting.append(output)
+    return cells, unloaded
+
+
+def check_unloaded(table, options):
+    for port in CLOCK_PORTS:
+        name = f"unloaded clock-tree buffers, {port}"
+        try:
+            cells, unloaded = clock_tree(options.layout, port)
+        except Unreadable as reason:
+            table.unreadable(name, "0", str(reason))
+            continue
+        table.add(name, "0", f"{len(unloaded)} of {len(cells):,} tree cells ({os.path.basename(options.layout)})",
+                  bool(cells) and not unloaded)
+        if unloaded:
+            table.notes.append(f"unloaded on {port}: {', '.join(sorted(unloaded, key=natural_order))}")
+
+
+def natural_order(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
 def check_clocks(table, options):
     name = "clock skew and insertion delay"
     try:
@@ -248,6 +326,15 @@ def check_clocks(table, options):
 # Main
 # ============================================================================
 
+TARGETS = {
+    "floorplan": check_floorplan_targets,
+    "slvt":      check_slvt,
+    "cells":     check_cells,
+    "clocks":    check_clocks,
+    "unloaded":  check_unloaded,
+}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--layout", required=True, help="final DEF")
@@ -257,13 +344,18 @@ def main():
     parser.add_argument("--clock-report", required=True, help="clock skew and insertion delay report")
     parser.add_argument("--limits", default="signoff/psu.limits.toml")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--only", default=",".join(TARGETS), help=f"some of {', '.join(TARGETS)}")
     options = parser.parse_args()
 
+    chosen = [name.strip() for name in options.only.split(",") if name.strip()]
+    unknown = [name for name in chosen if name not in TARGETS]
+    if unknown or not chosen:
+        parser.error(f"--only takes some of {', '.join(TARGETS)}, not {options.only!r}")
+
     table = Table()
-    check_floorplan_targets(table, options)
-    check_slvt(table, options)
-    check_cells(table, options)
-    check_clocks(table, options)
+    for name, check in TARGETS.items():
+        if name in chosen:
+            check(table, options)
     table.show()
 
     failures = table.failures()
