@@ -8,6 +8,7 @@ SCAN_DEF       ?= $(firstword $(wildcard $(CHECKS_PNR)/7_eco.def) $(CHECKS_PNR)/
 XCHECK_SEEDS   ?= 1,2,3
 XCHECK_NETLIST ?= $(BUILD)/synth/psu.v
 TARGETS_DEF    ?= $(CHECKS_PNR)/7_eco.def
+TARGETS_ONLY   ?=
 CLOCK_REPORT   ?= $(CHECKS_PNR)/reports/clock_report.txt
 
 CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
@@ -48,4 +49,5 @@ xcheck-synth:
 check-targets:
 	$(CHECKS_ENV) python3 scripts/check_targets.py --layout $(TARGETS_DEF) \
 	  --floorplan $(CHECKS_PNR)/2_scan_swap.def --chains $(CHECKS_PNR)/chains.txt \
-	  --synth $(BUILD)/synth/psu.v --clock-report $(CLOCK_REPORT) --platform $(PLATFORM_DIR)
+	  --synth $(BUILD)/synth/psu.v --clock-report $(CLOCK_REPORT) --platform $(PLATFORM_DIR) \
+	  $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY))
