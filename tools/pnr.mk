@@ -104,7 +104,9 @@ CLOCK_STAGE      ?= 6_final
 CLOCK_SKEW_LIMIT ?= 60
 CLOCK_REPORT_OUT  = $(PNR_DIR)/reports/$(if $(filter 6_final,$(CLOCK_STAGE)),clock_report.txt,$(CLOCK_STAGE)_clock_report.txt)
 
-clock-report: $(PNR_DIR)/$(CLOCK_STAGE).odb
+# The report reads a stage already built and never builds it, so that it can
+# run in a copy of the build that holds no databases.
+clock-report:
 	python3 scripts/clock_report.py $(PNR_DIR)/reports/$(CLOCK_STAGE)_arrivals.tsv \
 	  --skew-limit $(CLOCK_SKEW_LIMIT) --output $(CLOCK_REPORT_OUT)
 
@@ -129,10 +131,11 @@ $(PNR_DIR)/5_grt_congestion.png: $(PNR_DIR)/5_grt.odb flow/layout_image.tcl
 	IMAGE_VIEW=congestion IMAGE_DEF=$(PNR_DIR)/5_grt.def IMAGE_FILE=$(abspath $@) $(OPENROAD_IMAGE)
 
 # Any later stage may be checked too: CHECK_STAGE=6_final. The chains are
-# regrouped behind the clock tree.
+# regrouped behind the clock tree. Like the clock report, the check never
+# builds its stage.
 CHECK_STAGE  ?= 4_place
 CHECK_CHAINS  = $(PNR_DIR)/$(if $(filter 4_place,$(CHECK_STAGE)),chains_4_place.txt,chains.txt)
 
-check-floorplan: $(PNR_DIR)/$(CHECK_STAGE).odb
+check-floorplan:
 	python3 scripts/check_floorplan.py $(PNR_DIR)/$(CHECK_STAGE).def \
 	  --floorplan $(PNR_DIR)/2_scan_swap.def --chains $(CHECK_CHAINS) --platform $(PLATFORM_DIR)
