@@ -57,7 +57,7 @@ class Table:
         return ("target", "limit", "measured", "result")
 
     def failures(self):
-        return sum(row[3] == "FAIL" for row in self.rows)
+        return [row[0] for row in self.rows if row[3] == "FAIL"]
 
 
 # ============================================================================
@@ -359,7 +359,8 @@ def main():
     table.show()
 
     failures = table.failures()
-    print(f"{len(table.rows) - failures} passed, {failures} failed")
+    print(f"{len(table.rows) - len(failures)} passed, {len(failures)} failed"
+          + (f": {'; '.join(failures)}" if failures else ""))
     return 1 if failures else 0
 
 
