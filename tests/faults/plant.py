@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+# ============================================================================
+# plant.py    Damage a built layout file for a fault
+# ============================================================================
+
+import argparse
+import csv
+import re
+import sys
+
+PHYSICAL_ONLY = r"^(TAPCELL|FILLER|DECAP)"
+
+
+def fail(message):
+    print(f"plant: {message}")
+    sys.exit(1)
+
+
+def read(path):
+    with open(path) as handle:
+        return handle.read()
+
+
+def write(path, text):
+    with open(path, "w") as handle:
+        handle.write(text)
+
+
+def section_span(text, name):
+    start = re.search(rf"^{name} \d+ ;", text, re.M)
+    end = re.search(rf"^END {name}", text, re.M)
+    if not start or not end:
+        fail(f"no {name} section")
+    return start.end(), end.start()
+
+
+# The connections of a net run from its name to its first '+' or ';'
+def net_head(text, net):
+    start, end = section_span(text, "NETS")
+    match = re.compile(rf"^\s*- {re.escape(net)}(?=\s)((?:\s+\( \S+ \S+ \))*)", re.M).search(text, start, end)
+    if not match:
+        fail(f"no net {net}")
+    return match.start(1), match.end(1)
+
+
+def splice(text, edits):
+    for (start, end), replacement in sorted(edits, reverse=True):
+        text = text[:start] + replacement + text[end:]
+    return text
+
+
+def connections(text, span):
+    return re.findall(r"\( (\S+) (\S+) \)", text[span[0]:span[1]])
+
+
+def net_of(text, instance, pin):
+    start, end = section_span(text, "NETS")
+    token = re.compile(rf"\( {re.escape(instance)} {re.escape(pin)} \)")
+    hit = token.search(text, start, end)
+    if not hit:
+        fail(f"{instance}/{pin} is on no net")
+    names = list(re.compile(r"^\s*- (\S+)", re.M).finditer(text, start, hit.start()))
+    return names[-1].group(1)
+
+
+# ============================================================================
+# Faults
+# ============================================================================
+
+def break_chain(options):
+    chain_flops, current = [], None
+    for line in read(options.chains).splitlines():
+        if line.startswith("chain "):
+            current = int(line.split()[1])
+        elif line.startswith("  ") and current == options.chain:
+            chain_flops.append(line.strip())
+    if len(chain_flops) < 3:
+        fail(f"chain {options.chain} has {len(chain_flops)} flops")
+    flop = chain_flops[len(chain_flops) // 2]
+
+    text = read(options.layout)
+    span = net_head(text, net_of(text, flop, "SI"))
+    head = re.sub(rf"\s+\( {re.escape(flop)} SI \)", "", text[span[0]:span[1]], count=1)
+    write(options.layout, splice(text, [(span, head)]))
+    print(f"plant: {flop}, flop {len(chain_flops) // 2 + 1} of chain {options.chain}, has its SI cut")
+
+
+def unload_clock_buffer(options):
+    text = read(options.layout)
+    start, end = section_span(text, "NETS")
+    leaves = sorted(set(re.compile(r"^\s*- (clknet_leaf_\d+_clk)\b", re.M).findall(text, start, end)),
+                    key=lambda name: int(re.search(r"\d+", name).group()))
+    for net in leaves:
+        output = net_head(text, net)
+        pins = connections(text, output)
+        drivers = [pin for pin in pins if pin[1] == "Y" and pin[0].startswith("clkbuf_leaf_")]
+        if len(drivers) == 1 and len(pins) > 1:
+            break
+    else:
+        fail("no leaf buffer of clk with a load")
+    buffer = drivers[0][0]
+    loads = [pin for pin in pins if pin != drivers[0]]
+
+    # The loads move up to the buffer's input net, so that they stay clocked
+    upper = net_head(text, net_of(text, buffer, "A"))
+    moved = "".join(f" ( {instance} {pin} )" for instance, pin in loads)
+    write(options.layout, splice(text, [(output, f" ( {buffer} Y )"), ((upper[1], upper[1]), moved)]))
+    print(f"plant: {buffer} loses its {len(loads)} loads on {net}")
+
+
+def swap_to_slvt(options):
+    text = read(options.layout)
+    start, end = section_span(text, "COMPONENTS")
+    body = text[start:end]
+    cells = [cell for cell in re.findall(r"^\s*- \S+ (\S+)_ASAP7_75t_(L|SL|R) ", body, re.M)
+             if not re.match(PHYSICAL_ONLY, cell[0])]
+    wanted = int(options.share / 100.0 * len(cells)) + 1 - sum(flavour == "SL" for _, flavour in cells)
+    swapped = 0
+
+    def swap(match):
+        nonlocal swapped
+        if swapped >= wanted or match.group(3) == "SL" or re.match(PHYSICAL_ONLY, match.group(2)):
+            return match.group(0)
+        swapped += 1
+        return f"{match.group(1)}_ASAP7_75t_SL "
+
+    body = re.sub(r"^(\s*- \S+ (\S+?))_ASAP7_75t_(L|SL|R) ", swap, body, flags=re.M)
+    write(options.layout, splice(text, [((start, end), body)]))
+    print(f"plant: {swapped} of {len(cells)} cells swapped to SLVT")
+
+
+def move_macro(options):
+    text = read(options.layout)
+    place = re.compile(rf"^\s*- {re.escape(options.macro)} \S+ \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", re.M)
+    match = place.search(text)
+    if not match:
+        fail(f"no placed macro {options.macro}")
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    x = int(match.group(1)) + round(options.dx * units)
+    write(options.layout, splice(text, [(match.span(1), str(x))]))
+    print(f"plant: {options.macro} moved by {options.dx:g} um in x")
+
+
+def late_register(options):
+    with open(options.arrivals, newline="") as handle:
+        reader = csv.DictReader(handle, delimiter="\t")
+        fields = reader.fieldnames
+        rows = list(reader)
+    chosen = [row for row in rows if row["clock"] == options.clock and row["corner"] == options.corner]
+    if not chosen:
+        fail(f"no arrivals for {options.clock} at {options.corner}")
+    latest = max(chosen, key=lambda row: float(row["early"]) + float(row["late"]))
+    for edge in ("early", "late"):
+        latest[edge] = f"{float(latest[edge]) + options.delay:.3f}"
+    with open(options.arrivals, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=fields, delimiter="\t", lineterminator="\n")
+        writer.writeheader()
+        writer.writerows(rows)
+    print(f"plant: {latest['register']} arrives {options.delay:g} ps later on {options.clock} at {options.corner}")
+
+
+# ============================================================================
+# Main
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    faults = parser.add_subparsers(dest="fault", required=True)
+
+    fault = faults.add_parser("break-chain", help="cut the scan input of one flop in the middle of a chain")
+    fault.add_argument("layout")
+    fault.add_argument("--chains", required=True)
+    fault.add_argument("--chain", type=int, required=True)
+    fault.set_defaults(plant=break_chain)
+
+    fault = faults.add_parser("unload-clock-buffer", help="move the loads of a clk leaf buffer to its input net")
+    fault.add_argument("layout")
+    fault.set_defaults(plant=unload_clock_buffer)
+
+    fault = faults.add_parser("swap-to-slvt", help="swap cells to SLVT up to a share of all cells")
+    fault.add_argument("layout")
+    fault.add_argument("--share", type=float, required=True, help="per cent")
+    fault.set_defaults(plant=swap_to_slvt)
+
+    fault = faults.add_parser("move-macro", help="shift a placed macro along x")
+    fault.add_argument("layout")
+    fault.add_argument("--macro", required=True)
+    fault.add_argument("--dx", type=float, required=True, help="um")
+    fault.set_defaults(plant=move_macro)
+
+    fault = faults.add_parser("late-register", help="delay the latest register of a clock and corner")
+    fault.add_argument("arrivals")
+    fault.add_argument("--clock", required=True)
+    fault.add_argument("--corner", required=True)
+    fault.add_argument("--delay", type=float, required=True, help="ps")
+    fault.set_defaults(plant=late_register)
+
+    options = parser.parse_args()
+    options.plant(options)
+
+
+if __name__ == "__main__":
+    main()
