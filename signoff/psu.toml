@@ -172,3 +172,51 @@ scheme = "reset"
 from   = ["rst_n", "presetn"]
 modes  = ["func"]
 reason = "each reset pin enters a two-flop synchroniser of its own domain, and only its output reaches logic"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# One fault for each own check, planted in a copy of the built layout. No
+# command names a stage database, so the copy never rebuilds a stage.
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/plant.py break-chain build/pnr/7_eco.def --chains build/pnr/chains.txt --chain 12"
+command = "make scan-shift"
+says    = "FAIL chain 12"
+needs   = ["build/pnr/7_eco.def"]
+
+[[fault]]
+patch   = "tests/faults/apb_state_without_reset.patch"
+command = "make xcheck-rtl"
+says    = "FAIL four-state check of RTL"
+
+[[fault]]
+name    = "unloaded_clock_buffer"
+build   = "python3 tests/faults/plant.py unload-clock-buffer build/pnr/7_eco.def"
+command = "make check-targets TARGETS_ONLY=unloaded"
+says    = "failed: unloaded clock-tree buffers, clk"
+needs   = ["build/pnr/7_eco.def"]
+
+[[fault]]
+name    = "slvt_share"
+build   = "python3 tests/faults/plant.py swap-to-slvt build/pnr/7_eco.def --share 40"
+command = "make check-targets TARGETS_ONLY=slvt"
+says    = "failed: SLVT share of cells"
+needs   = ["build/pnr/7_eco.def"]
+
+[[fault]]
+name    = "macro_off_edge"
+build   = "python3 tests/faults/plant.py move-macro build/pnr/4_place.def --macro u_queue.u_macro --dx -2.16"
+command = "make check-floorplan"
+says    = "FAIL u_queue flush with the east edge"
+needs   = ["build/pnr/4_place.def", "build/pnr/2_scan_swap.def"]
+
+# The delay alone is over the 60 ps target, so any layout fails with it
+[[fault]]
+name    = "late_register"
+build   = "python3 tests/faults/plant.py late-register build/pnr/reports/6_final_arrivals.tsv --clock clk --corner slow --delay 100"
+command = "make clock-report"
+says    = "FAIL clk at slow: skew over 60 ps"
+needs   = ["build/pnr/reports/6_final_arrivals.tsv"]
