@@ -133,7 +133,7 @@ proc mean_register_arrival {clock} {
 # that brings them nearest the mean. An early gate that no net brings nearer
 # gets a buffer of its own in front of its clock pin.
 set gate_tolerance 8
-set gate_passes    3
+set gate_passes    4
 
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -254,13 +254,9 @@ proc sink_count {net} {
 
 # Tries a clock pin on each net in turn and leaves it on the one that brings
 # its registers nearest the target within the witness budget; returns that
-# net and the registers' arrival there. A pin that is the only sink of its
-# net stays, since moving it would leave the net's buffer without a load.
+# net and the registers' arrival there
 proc try_nets {pin registers nets arrival target} {
   set best [list [$pin getNet] $arrival]
-  if {[sink_count [$pin getNet]] < 2} {
-    return $best
-  }
   foreach net $nets {
     set witnesses [net_witnesses $net]
     if {![dict exists $::witness_base [$net getName]]} {
@@ -281,6 +277,38 @@ proc try_nets {pin registers nets arrival target} {
     estimate_parasitics -placement
   }
   return $best
+}
+
+# A move can take a gate off a net on which it was the only sink. Such a
+# buffer is removed, and so is any buffer above it that is left empty in
+# turn, so that the next measurement sees the tree without it.
+proc remove_unloaded_buffers {port} {
+  set removed 0
+  while {1} {
+    set empty {}
+    foreach entry [tree_buffers $port] {
+      set net [[[lindex $entry 0] findITerm Y] getNet]
+      if {$net eq "NULL" || [sink_count $net] == 0} {
+        lappend empty [lindex $entry 0]
+      }
+    }
+    if {[llength $empty] == 0} {
+      break
+    }
+    foreach inst $empty {
+      set net [[$inst findITerm Y] getNet]
+      puts "Tree buffer [$inst getName] left without a load: removed"
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  if {$removed > 0} {
+    estimate_parasitics -placement
+  }
+  return $removed
 }
 
 # Delay buffers
@@ -375,6 +403,7 @@ foreach clock {clk pclk} {
       }
     }
     puts "Clock gates of $clock moved in pass $pass: $moved"
+    remove_unloaded_buffers $clock
     if {$moved == 0} {
       break
     }
@@ -410,7 +439,7 @@ foreach clock {clk pclk} {
       continue
     }
     set best [list $home $arrival]
-    if {$arrival > $target} {
+    if {$arrival > $target && [sink_count $home] > 1} {
       set best [try_nets $pin $pins [upper_nets $home] $arrival $target]
     } elseif {$arrival < $target} {
       lassign [try_delay $pin $pins $arrival $target] choice trial
@@ -580,6 +609,7 @@ foreach clock {clk pclk} {
       [expr {$arrival - $target}] [expr {[lindex $best 1] - $target}] [[lindex $best 0] getName]]
   }
   puts "Port registers of $clock moved: $moved"
+  remove_unloaded_buffers $clock
 }
 
 # ----------------------------------------------------------------------------
