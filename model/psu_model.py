@@ -326,6 +326,139 @@ def search_both(own_u, own_v, cross, noise, stats=None):
 
 
 # ============================================================================
+# Issue with the best-score lag
+# ============================================================================
+
+LANES = 4
+GROUPS = -(-PRECODERS // LANES)
+
+# A candidate's lane sees the best score of the candidates issued at least
+# SKIP_LAG cycles before it. The row-end decision in a row's last issue cycle
+# sees those issued at least END_LAG cycles before.
+SKIP_LAG = 12
+END_LAG = 14
+
+
+def _better(a, b):
+    return a[0] > b[0] or (a[0] == b[0] and a[1] < b[1])
+
+
+def issue_trace(own_u, own_v, cross, noise, prune):
+    """Rows issued, issue cycle of the last scored candidate and the winner."""
+    prep = prepare(own_u, own_v, noise)
+    table = cross_terms(cross[0])
+    top_tb = max(prep["TB"])
+    running = []
+    best = (0, NO_INDEX)
+    last_scored = -1
+
+    def seen(cycle):
+        return running[cycle] if cycle >= 0 else (0, NO_INDEX)
+
+    rows = 0
+    for row, i in enumerate(prep["order"]):
+        rows += 1
+        for group in range(GROUPS):
+            cycle = GROUPS * row + group
+            level = seen(cycle - SKIP_LAG)[0]
+            for lane in range(LANES):
+                j = LANES * group + lane
+                if j >= PRECODERS:
+                    continue
+                if prune and prep["TA"][i] + prep["TB"][j] < level:
+                    continue
+                value = score(i, j, prep, cross, table)["score"]
+                last_scored = cycle
+                candidate = (value, PRECODERS * i + j)
+                if _better(candidate, best):
+                    best = candidate
+            running.append(best)
+        if row + 1 < PRECODERS and prune:
+            following = prep["order"][row + 1]
+            if prep["TA"][following] + top_tb < seen(GROUPS * row + GROUPS - 1 - END_LAG)[0]:
+                break
+
+    winner = (best[1] // PRECODERS, best[1] % PRECODERS, best[0])
+    return {"rows": rows, "last_scored": last_scored, "winner": winner}
+
+
+# ============================================================================
+# Result timing
+# ============================================================================
+
+# Cycles are counted from the acceptance of the batch's last request (cycle
+# 0), with res_ready held high. The engine's slot step runs freely from the
+# core reset, and the queue phase is its two low bits.
+SLOT_STEPS = 16
+FIRST_BLOCK_DELAY = 7
+BLOCK_CYCLES = 256
+OWN_PHASE_END = 295
+SLOT_WRITTEN = 298
+CROSS_LOAD = 7
+TABLES_DONE = 44
+DRAIN_EMPTY = 3
+DRAIN_LANES = 16
+OFFER_DELAY = 3
+ERROR_RUN_LIMIT = 24
+
+PHASE_PREPARATION = 1
+PHASE_SELECT = 2
+
+
+def result_offers(slots, sounded_users, step_at_accept):
+    """Offer cycle of every result of a batch.
+
+    slots: for each slot, None for an error slot, else its issue trace.
+    """
+    if sounded_users < 1:
+        raise ValueError("the timing rule needs at least one sounded user")
+    run = 0
+    for trace in slots:
+        run = run + 1 if trace is None else 0
+        if run > ERROR_RUN_LIMIT:
+            raise ValueError(f"more than {ERROR_RUN_LIMIT} error slots in a row")
+
+    def step(cycle):
+        return (step_at_accept + cycle) % SLOT_STEPS
+
+    def first_at(cycle, phase):
+        while step(cycle) % 4 != phase:
+            cycle += 1
+        return cycle
+
+    block_start = FIRST_BLOCK_DELAY
+    while step(block_start) != 0:
+        block_start += 1
+
+    request = block_start + BLOCK_CYCLES * (sounded_users - 1) + OWN_PHASE_END
+    block = sounded_users
+    drained = None
+    granted = None
+    offers = []
+    for trace in slots:
+        grant = first_at(request, PHASE_PREPARATION)
+        if trace is None:
+            hand_over = grant + 2
+            if granted is not None:
+                hand_over = max(hand_over, granted + 1)
+            request = hand_over + 1
+        else:
+            written = block_start + BLOCK_CYCLES * block + SLOT_WRITTEN
+            block += 1
+            load = max(grant + 2, written)
+            if drained is not None:
+                load = max(load, drained + 1)
+            go = max(load + CROSS_LOAD, grant + TABLES_DONE)
+            last_issue = go + GROUPS * trace["rows"]
+            request = last_issue + 1
+            hand_over = max(last_issue + DRAIN_EMPTY, go + trace["last_scored"] + DRAIN_LANES)
+            drained = hand_over
+        granted = first_at(hand_over + 1, PHASE_SELECT)
+        offers.append(granted + OFFER_DELAY)
+    return offers
+
+
+# ============================================================================
 # Word formats
 # ============================================================================
 
@@ -377,6 +510,7 @@ class Unit:
     def __init__(self):
         self.bank = {}
         self.count = [0] * USERS
+        self.sounded_users = 0
 
     def sound(self, user, antenna, samples):
         self.bank[(user, antenna)] = [tuple(s) for s in samples]
@@ -398,6 +532,7 @@ class Unit:
         noise = to_signed(noise, 16)
         prune = bool(config & 1)
         sounded = self.sounded()
+        self.sounded_users = sum(sounded)
         self.count = [0] * USERS
 
         own = {}
@@ -420,12 +555,20 @@ class Unit:
                 cross = normalize_detail(block)
                 stats = {}
                 i, j, value = search_both(own[user_u][:2], own[user_v][:2], cross[:2], noise, stats)
+                issue = issue_trace(own[user_u][:2], own[user_v][:2], cross[:2], noise, prune)
+                assert issue["winner"] == (i, j, value), "issue trace disagrees with the search"
                 words.append(result_word(i, j, value, user_u, user_v, False, last))
                 record.update(stats=stats, cross=cross, own_u=own[user_u], own_v=own[user_v],
-                              winner=(i, j, value))
+                              winner=(i, j, value), issue=issue)
             if detail is not None:
                 detail.append(record)
         return words
+
+
+def batch_offers(detail, sounded_users, step_at_accept):
+    """Offer cycles of a batch run with detail records."""
+    slots = [None if record["error"] else record["issue"] for record in detail]
+    return result_offers(slots, sounded_users, step_at_accept)
 
 
 def run_batch(beats, requests, noise, config, unit=None, detail=None):
@@ -445,11 +588,20 @@ def _read_hex(path):
         return [int(line, 16) for line in handle if line.strip()]
 
 
+def _read_offers(path):
+    # One line for each result, with its offer cycle for each slot step
+    with open(path) as handle:
+        return [[int(word, 16) for word in line.split()] for line in handle
+                if line.strip() and not line.startswith("//")]
+
+
 def read_case(directory):
     counts = _read_hex(os.path.join(directory, "counts.hex"))
     beats = _read_hex(os.path.join(directory, "beats.hex"))
     requests = _read_hex(os.path.join(directory, "requests.hex"))
     results = _read_hex(os.path.join(directory, "results.hex"))
+    offers_path = os.path.join(directory, "offers.hex")
+    offers = _read_offers(offers_path) if os.path.exists(offers_path) else None
     batches = []
     beat_at = request_at = 0
     for b in range(counts[0]):
@@ -458,6 +610,7 @@ def read_case(directory):
             "beats": [unpack_beat(w) for w in beats[beat_at: beat_at + beat_count]],
             "requests": requests[request_at: request_at + request_count],
             "results": results[request_at: request_at + request_count],
+            "offers": None if offers is None else offers[request_at: request_at + request_count],
             "noise": noise, "config": config,
         })
         beat_at += beat_count
@@ -478,6 +631,14 @@ def run_case(directory, detail=None):
                 print(f"batch {number} slot {slot}: model {got:08x} file {want:08x}")
         if len(words) != len(batch["results"]):
             mismatches += 1
+        if batch["offers"] is not None:
+            for step in range(SLOT_STEPS):
+                offers = batch_offers(records, unit.sounded_users, step)
+                filed = [line[step] if len(line) == SLOT_STEPS else None
+                         for line in batch["offers"]]
+                if offers != filed:
+                    mismatches += 1
+                    print(f"batch {number}: offer cycles for slot step {step} differ from offers.hex")
         if detail is not None:
             detail.append(records)
     return mismatches
