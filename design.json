@@ -71,7 +71,8 @@
       "+test=apb_reset",
       "+test=min_reset",
       "+test=crossing",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=scan_reset"
     ],
     "timescale": "1ns/1ps"
   },
