@@ -16,7 +16,7 @@ BENCH_JOBS    ?= 4
 # ----------------------------------------------------------------------------
 
 BENCH_RUNS := workload prune random corners noise start core_reset apb_reset \
-              min_reset crossing random_2
+              min_reset crossing random_2 scan_reset
 
 BENCH_ARGS_workload   := +test=workload
 BENCH_ARGS_prune      := +test=prune
@@ -29,6 +29,7 @@ BENCH_ARGS_apb_reset  := +test=apb_reset
 BENCH_ARGS_min_reset  := +test=min_reset
 BENCH_ARGS_crossing   := +test=crossing
 BENCH_ARGS_random_2   := +test=random +seed=2
+BENCH_ARGS_scan_reset := +test=scan_reset
 
 # A log passes when its last bench line is BENCH PASS and nothing failed
 define bench_verdict
