@@ -238,6 +238,14 @@ neither win nor tie, and pruning never changes a result. A best score that
 lags the pipeline only skips less. An assertion checks that the copies of the
 best score are equal in every cycle, and synthesis keeps the copies apart.
 
+The best score lags the issue by the lanes' depth. With issue cycles of a pair
+counted from 0, a lane decides the skip of a candidate issued in cycle n
+against the best of the candidates issued up to cycle n - 12. The decision to
+end the pair, taken in the cycle that issues a row's last columns, uses the
+best of those issued up to 14 cycles before it. The lags decide which rows are
+issued and which candidates are scored, and so the result timing of section
+6.5, but never the result.
+
 5.3 Errors
 ----------
 
@@ -246,7 +254,7 @@ the error bit, with TPMIs and score zero. The engine and preparation each
 decide this from the request and the sounded users. The engine writes no
 cross block for an error slot, and preparation runs no search. Its result is
 handed to select once no candidate or result of the previous slot is pending,
-so an error pair costs about 20 cycles of the search's time.
+so an error slot adds one queue round of four cycles to the search's time.
 
 6 Batch Sequence
 ================
@@ -304,23 +312,72 @@ soon as each is written.
 ----------------
 
 The pair interval is set by the engine's 256 cycles. The table below gives
-the steps of one pair with four lanes and no pruning.
+the steps of one pair with four lanes and no pruning. A range covers the wait
+for a queue phase (section 3.2).
 
 ===================================================  ==========  ================================
 Step                                                 Cycles      Overlaps with
 ===================================================  ==========  ================================
 Cross block of slot k+1                              256         Everything below for slot k
-Queue word and both own blocks                       about 12    Lanes draining slot k-1
-Quadratic forms, logs, bounds and sort               about 40    Cross block of slot k
-Cross register load and exponent fetch               about 8
+Queue word and both own blocks                       10 to 13    Lanes draining slot k-1
+Quadratic forms, logs, bounds and sort               34          Cross block of slot k
+Cross register load and exponent fetch               7
 Issue                                                196
-Lane latency and result write                        about 20    Preparation of slot k+1
+Lane latency                                         15          Preparation of slot k+1
+Result write and offer                               4 to 7
 ===================================================  ==========  ================================
 
 A batch of 16 users and 120 pairs takes ``16 x 256 + 120 x 256`` cycles of
-engine work plus the last pair's search and result, about 35,100 cycles,
-under the 36,000 of the requirement. ``batch_cycles`` is measured from the
+engine work plus the last pair's search and result. By section 6.5 that is
+35,088 to 35,103 cycles, depending on the slot step at the last request, under
+the 36,000 of the requirement. ``batch_cycles`` is measured from the
 acceptance of the last request to the acceptance of the last result.
+
+6.5 Result timing
+-----------------
+
+With ``res_ready`` held high, the cycle in which each result is offered
+(``res_valid`` rises for it) follows from the rules below. Cycles are counted
+from the one in which the batch's last request is accepted (cycle 0). The rules
+hold for a batch with at least one sounded user that starts with no sounding
+beat still to be written (section 6.2).
+
+The engine's slot step s counts 0 to 15 freely from the core reset. It is 0 in
+the cycle that ends with the edge at which the core logic leaves reset
+(section 8.2), and the queue phase is s mod 4. Blocks are numbered in the
+engine's order, the U own blocks of the sounded users first and then the cross
+blocks of the valid slots. N_k is the number of rows that slot k issues and
+n_k the issue cycle, counted from 0, of its last candidate that is not
+skipped, both under the pruning rule and lags of section 5.2. Without pruning
+N_k is 28 and n_k is 195.
+
+The events of slot k are listed below in order.
+
+=================================  ================================================================
+Event                              Cycle
+=================================  ================================================================
+Start of block b                   ``B_b = B_0 + 256 b``, where ``B_0`` is the first cycle at or
+                                   after cycle 7 with s = 0
+Slot k written (valid slot)        ``W_k = B + 298``, where B starts the slot's cross block
+Preparation requests the slot      ``R_0 = B_(U-1) + 295``. ``R_k`` is the cycle after the last
+                                   issue cycle of a valid slot k-1, or after the hand-over of
+                                   an error slot k-1
+Queue word read                    ``Q_k``, the first cycle at or after ``R_k`` in phase 1
+Cross load starts (valid slot)     ``L_k = max(Q_k + 2, W_k, D_(k-1) + 1)``, the last term only
+                                   after a valid slot k-1
+Issue starts (valid slot)          ``P_k = max(L_k + 7, Q_k + 44)``. Issue cycle n is
+                                   ``P_k + 1 + n``, with row ``n div 7`` and columns
+                                   ``4 (n mod 7)`` to ``4 (n mod 7) + 3``
+Hand-over to select                Valid slot: ``D_k = max(P_k + 7 N_k + 3, P_k + n_k + 16)``.
+                                   Error slot: ``D_k = max(Q_k + 2, G_(k-1) + 1)``
+Result written                     ``G_k``, the first cycle at or after ``D_k + 1`` in phase 2
+Result offered                     ``G_k + 3``
+=================================  ================================================================
+
+Each error slot costs the engine eight cycles of queue access, so the blocks
+stay back to back, as the first row assumes, while no more than 24 error
+slots follow one another. The reference model computes these cycles, and the
+generated cases give them for every slot step at cycle 0.
 
 7 Registers
 ===========
@@ -355,6 +412,29 @@ the two flip-flops so that the pin drives the logic in test. All other
 registers use synchronous reset, because the kit's scan flip-flops have none.
 Every clock gate opens while its domain's reset is asserted, so that gated
 registers take the reset.
+
+The ports follow a reset as listed below. Edges are those of the reset's own
+clock that sample the pin at its new level. With ``scan_mode`` at 1 and
+``scan_en`` at 0 the pin reaches the logic through the bypass alone, so every
+step comes two edges earlier than with ``scan_mode`` at 0, and the gated
+outputs close as soon as the pin falls.
+
+======================================================  =================  =================
+Event                                                   ``scan_mode`` 0    ``scan_mode`` 1
+======================================================  =================  =================
+``req_ready`` and ``res_valid`` low                     After edge 2       When ``rst_n``
+                                                                           falls
+``snd_ready`` low, ``res_data`` zero                    After edge 3       After edge 1
+``snd_ready`` and ``req_ready`` high again              After edge 3       After edge 1
+``apb_ready`` low                                       After edge 2       When ``presetn``
+                                                                           falls
+``irq``, ``apb_rdata`` and ``apb_slverr`` zero          After edge 3       After edge 1
+Logic of either domain leaves reset                     At edge 3          At edge 1
+======================================================  =================  =================
+
+With ``scan_mode`` at 1 an access to an APB-side register whose setup phase
+follows the first edge that samples ``presetn`` high therefore takes its
+usual three cycles.
 
 The minimum lengths are listed below.
 
@@ -561,8 +641,12 @@ keeping each chain's members and ends.
 The top-level testbench checks every result against the model's generated
 cases at the ports, and in every run checks the valid/ready rules, that no
 control output is unknown after reset, that ports stay closed in reset and
-during a batch as section 6 states, one ``apb_ready`` pulse per access, and
-``irq``. Its runs are listed below.
+during a batch as section 6 states, the edges at which each reset closes and
+opens the ports (section 8.2), one ``apb_ready`` pulse per access, and
+``irq``. Where a run holds ``res_ready`` high through a batch of a case, as
+in ``workload``, ``prune``, ``corners`` and ``scan_reset``, it also checks the
+offer cycle of every result against the model (section 6.5). Its runs are
+listed below.
 
 ================  ==============================================================
 Run               Purpose
@@ -588,6 +672,11 @@ Run               Purpose
                   unknown start
 ``crossing``      Each reset alone at every cycle of a read and a write after
                   odd and even access counts, and staggered resets
+``scan_reset``    With ``scan_mode`` at 1, core resets with the ports idle and
+                  with a result waiting, each followed by a beat and a request
+                  in its first cycle, an APB reset with ``irq`` high followed
+                  by an APB-side read in its first cycle, both together, and
+                  batches in between
 ================  ==============================================================
 
 The workload run measures 35,100 cycles a batch and 256 cycles between
@@ -596,36 +685,35 @@ results (run F1).
 10.2 Mutants that survive
 -------------------------
 
-The mutant bars are met (run F5). The survivors of the last draw and the
-reason each is still alive are listed below. Two change no result word, only
-the cycle in which a result appears, and the specification gives no
-cycle-exact result timing that a bench written from it could check.
+The mutant bars are met. The benches catch 29 of the 30 mutants drawn over
+all modules and all 20 drawn in control logic. The one survivor and the one
+mutant that the sign-off command sets aside are listed below with the reason
+each is still alive.
 
 =========================================  =====================================
 Mutant                                     Reason
 =========================================  =====================================
 Select candidate clock-gate enable held    Every reader of the gated registers
-                                           checks the valid bit loaded with
+(survivor)                                 checks the valid bit loaded with
                                            them, so extra loads are never read
-Lane 0 winner comparisons (two mutants)    Lane 0's copy of the best score only
-                                           decides lane 0's skips; a lower copy
-                                           skips less, which delays a result by
-                                           up to 11 cycles and changes no word.
-                                           The RTL assertion that the copies
-                                           stay equal fires on both in 10 of
-                                           the 11 bench runs, but the mutated
-                                           netlist carries no assertions
-Reset bypass inverter input held at 0      Differs only with ``scan_mode`` at 1,
-                                           which the bench holds at 0; the scan
-                                           shift simulation runs that mode
+Gram engine's ``engine_on`` without its    After a core reset it stays set for
+reset (set aside)                          one cycle, because every term of its
+                                           clear condition is reset, and in
+                                           that cycle it sets ``own_done``.
+                                           Preparation reads ``own_done`` only
+                                           while a batch is active, and the
+                                           batch start that sets that state
+                                           clears ``own_done`` on the same
+                                           edge, so no reader sees it
 =========================================  =====================================
 
-One more mutant survives in run F5, and was set aside by the sign-off
-command's rule in run F4: the Gram engine's ``engine_on`` without its reset. After a core reset it stays set for one cycle, because
-every term of its clear condition is reset, and in that cycle it sets
-``own_done``. Pair preparation reads ``own_done`` only while a batch is
-active, and the batch start that sets that state clears ``own_done`` on the
-same edge, so no reader sees the difference.
+The two lane 0 winner comparison mutants change no result word. A lower copy
+of the best score in lane 0 skips less, so a pair can drain later, and the
+offer-cycle check of the ``prune``, ``corners`` and ``scan_reset`` runs
+reports the delayed result (four cycles late where they fail). The mutant
+that holds the core reset bypass inverter's input at 0 asserts the reset two
+edges late with ``scan_mode`` at 1, which the reset edge checks of the
+``scan_reset`` run report.
 
 The former survivors at the normalisation's imaginary bit 0 and at the sort
 compare of position 16 are caught by the ``colocated`` and ``nulling`` cases
