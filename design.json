@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 15,
+    "seconds": 16,
     "plusargs": [
       "+test=workload",
       "+test=prune",
