@@ -617,10 +617,14 @@ buffers from BUFx4 to BUFx12f with a BUFx16f root, clock wires on M5, and a
 skew bound of 30 ps. ``pclk`` has a tree of its own.
 
 The tree builder leaves the branches behind the 200-odd clock gates some
-50 ps apart, so the tree stage balances them at the slow corner. A late gate
-moves its clock pin one or two levels up the tree, provided that no other
-branch of the new net becomes more than 5 ps later by it. An early gate moves
-to a nearby later leaf or gets a buffer of its own in front of its clock pin.
+50 ps apart, so the tree stage balances them at the slow corner, in four
+passes. A late gate moves its clock pin one or two levels up the tree,
+provided that no other branch of the new net becomes more than 5 ps later by
+it. An early gate moves to a nearby later leaf or gets a buffer of its own in
+front of its clock pin. A move can leave a leaf buffer without a load, and
+after each pass such a buffer is removed, as is any buffer above it that
+empties in turn. The stage stops with an error if any cell of either tree
+drives no load.
 Plain leaves more than 15 ps from the registers' mean are treated the same
 way. A register on a port path whose clock arrives more than 25 ps from the
 mean is moved to the nearby leaf net, or to a net above its own leaf, that
@@ -722,12 +726,30 @@ of the ``corners`` run.
 10.3 Other checks
 -----------------
 
-A scan shift simulation loads every chain of the routed netlist and checks
-each output after the chain's length with its inversion. A four-state
-simulation from unknown state checks that no control output is unknown after
-both resets of minimum length. A target check reads the starting
-utilization, the SLVT share, the M7 reservation, the clock report and the
-cell counts.
+The project's own checks cover what the sign-off command does not measure.
+Each is entered as a fault of the sign-off configuration, so that every whole
+run shows it failing once on a damaged copy of the build. The checks and
+their faults are listed below.
+
+===================  ========================================  ==================================
+Check                Contents                                  Fault
+===================  ========================================  ==================================
+Scan shift           Loads every chain of the routed netlist   Scan input of one flop of chain 12
+                     and checks each output after the chain's  cut in the routed DEF
+                     length with its inversion
+Four-state reset     From unknown state, no control output is  APB access state without its reset
+                     unknown after both resets of minimum      in the RTL
+                     length, on the RTL and the netlist
+Targets              Starting utilization, SLVT share, M7      A clk leaf buffer's loads moved to
+                     reservation, clock report, cell counts,   its input net; 40% of the cells
+                     clock-tree buffers without a load (none)  swapped to SLVT
+Floorplan            Outline and utilization, macro edges,     ``u_queue`` moved off the east edge
+                     halos and orientation, pin sides, M7
+                     bands, routing layers, chains
+Clock report         Register skew of each clock within 60 ps  One clk register 100 ps late at SS
+                     at every corner, port registers within
+                     the port window
+===================  ========================================  ==================================
 
 11 Implementation Record
 ========================
