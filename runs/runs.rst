@@ -91,3 +91,12 @@ R runs and from the sign-off command for F runs. Area is the standard-cell area 
      - 0
      - 8,898
      - ``f5_fifth_signoff.rst``
+   * - F6
+     - Whole sign-off, clean rebuild, no unloaded tree buffer, faults judged
+     - +29.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 8,916
+     - ``f6_sixth_signoff.rst``
