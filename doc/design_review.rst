@@ -99,7 +99,7 @@ fix, and what covers it.
      - Medium
      - The flow repairs with a constraint file that leaves ``scan_en`` free.
      - Sign-off slack items ``hold/shift/*`` on the routed database; met in
-       run F5 (+5.2 ps at FF).
+       run F6 (+10.3 ps at FF).
    * - DR-11
      - The western half draws near 2 W/mm2; point-source scaling gives
        about 3.6% drop against 3%.
@@ -107,7 +107,7 @@ fix, and what covers it.
      - Strap pitch over the western half from the 3% budget; bump pads
        modelled by points across their footprint.
      - IR analysis on the floorplan's grid before placement (1.98%); sign-off
-       ``ir`` in run F5 (1.75%, an estimate on typical memory views).
+       ``ir`` in run F6 (1.75%, an estimate on typical memory views).
    * - DR-12
      - Preparation needs about 2,300 um2 but the gap under the cross store
        is about 976 um2.
