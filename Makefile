@@ -97,7 +97,7 @@ run-pictures: pnr-images
 # Each check runs even when an earlier one fails
 own-checks:
 	@status=0; \
-	for check in clock-report scan-shift xcheck check-targets; do \
+	for check in clock-report scan-shift xcheck check-targets check-lef; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -8,6 +8,7 @@ set_flow_parasitics
 
 set views  $pnr_dir/views
 set corner $::env(VIEW_CORNER)
+set mode   $::env(VIEW_MODE)
 file mkdir $views
 
 # ----------------------------------------------------------------------------
@@ -15,7 +16,7 @@ file mkdir $views
 # ----------------------------------------------------------------------------
 
 # The kit has one set of extraction rules, so both corners read one SPEF.
-if {$corner eq "slow"} {
+if {$corner eq "slow" && $mode eq "func"} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $views/psu.spef
 }
@@ -47,7 +48,7 @@ set count [regsub -all -line {^set_driving_cell .*$} $text {} text]
 if {$count != 1} {
   error "views: expected one set_driving_cell in $sdc_file, found $count"
 }
-set view_sdc $views/psu_${corner}_view.sdc
+set view_sdc $views/psu_${mode}_${corner}_view.sdc
 set handle [open $view_sdc w]
 puts -nonewline $handle $text
 close $handle
@@ -60,20 +61,33 @@ set_propagated_clock [all_clocks]
 # Views
 # ----------------------------------------------------------------------------
 
-write_timing_model -corner $corner -library_name psu_$corner $views/psu_$corner.lib
+if {$mode eq "func"} {
+  write_timing_model -corner $corner -library_name psu_$corner $views/psu_$corner.lib
+}
 
-if {$corner eq "slow"} {
+# The floorplan's M7 obstructions keep the block's router out of the bands
+# that belong to the chip's buses. They are taken out of this session's copy
+# before the abstract is written, so that the bands stay open to the chip.
+if {$corner eq "slow" && $mode eq "func"} {
+  set m7 [[ord::get_db_tech] findLayer M7]
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    if {[[$obstruction getBBox] getTechLayer] eq $m7} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
   write_abstract_lef $views/psu.lef
   write_verilog -remove_cells [concat $filler_masters TAPCELL*] $views/psu.v
-  write_sdc -digits 4 $views/psu.sdc
+}
 
-  # The hand-off constraints carry no driver of their own, since the top's
-  # cells drive the block's inputs.
-  set handle [open $views/psu.sdc]
+# The hand-off constraints carry no driver of their own, since the top's
+# cells drive the block's inputs.
+if {$corner eq "slow"} {
+  write_sdc -digits 4 $views/psu_$mode.sdc
+  set handle [open $views/psu_$mode.sdc]
   set text   [read $handle]
   close $handle
-  set handle [open $views/psu.sdc w]
-  puts $handle "# Constraints of psu in mode func, written by flow/views.tcl from the routed block"
+  set handle [open $views/psu_$mode.sdc w]
+  puts $handle "# Constraints of psu in mode $mode, written by flow/views.tcl from the routed block"
   puts -nonewline $handle $text
   close $handle
 }

@@ -220,3 +220,11 @@ build   = "python3 tests/faults/plant.py late-register build/pnr/reports/6_final
 command = "make clock-report"
 says    = "FAIL clk at slow: skew over 60 ps"
 needs   = ["build/pnr/reports/6_final_arrivals.tsv"]
+
+# The band from 12.272 to 14.32 um is the third of the reserved M7 bands
+[[fault]]
+name    = "blocked_m7_band"
+build   = "python3 tests/faults/plant.py block-band build/pnr/views/psu.lef --x 12.5 13.5 --height 168.48"
+command = "make check-lef"
+says    = "FAIL no M7, V6 or V7 obstruction inside a band"
+needs   = ["build/pnr/views/psu.lef", "build/pnr/7_eco.def"]

@@ -159,6 +159,17 @@ def late_register(options):
     print(f"plant: {latest['register']} arrives {options.delay:g} ps later on {options.clock} at {options.corner}")
 
 
+def block_band(options):
+    text = read(options.abstract)
+    obs = re.search(r"^  OBS\n", text, re.M)
+    if not obs:
+        fail(f"no OBS section in {options.abstract}")
+    x1, x2 = options.x
+    shape = f"    LAYER M7 ;\n     RECT  {x1:g} 0 {x2:g} {options.height:g} ;\n"
+    write(options.abstract, text[:obs.end()] + shape + text[obs.end():])
+    print(f"plant: M7 obstruction from x {x1:g} to {x2:g} um in {options.abstract}")
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -194,6 +205,12 @@ def main():
     fault.add_argument("--corner", required=True)
     fault.add_argument("--delay", type=float, required=True, help="ps")
     fault.set_defaults(plant=late_register)
+
+    fault = faults.add_parser("block-band", help="add an M7 obstruction to the abstract")
+    fault.add_argument("abstract")
+    fault.add_argument("--x", type=float, nargs=2, required=True, help="um, west and east")
+    fault.add_argument("--height", type=float, required=True, help="um")
+    fault.set_defaults(plant=block_band)
 
     options = parser.parse_args()
     options.plant(options)
