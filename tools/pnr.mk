@@ -63,21 +63,30 @@ $(PNR_DIR)/7_eco.odb: $(call stamp,flow/eco.tcl flow/clock_report.tcl) $(FLOW_CO
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# One session a corner, the slow one first: it writes the SPEF that the fast
-# one reads, and the abstract, netlist and constraints.
+# One session a corner and mode, the slow func one first: it writes the SPEF
+# that the others read, and the abstract and netlist.
 VIEW_DIR     = $(PNR_DIR)/views
-VIEW_LAYPNR  = $(PNR_ENV) PNR_SDC=constraints/psu_func.sdc laypnr -no_splash -threads $(PNR_THREADS) -exit
-VIEW_SOURCES = $(call stamp,flow/views.tcl constraints/psu_func.sdc) $(FLOW_COMMON)
+view_laypnr  = VIEW_CORNER=$(1) VIEW_MODE=$(2) $(PNR_ENV) PNR_SDC=constraints/psu_$(2).sdc \
+               laypnr -no_splash -threads $(PNR_THREADS) -exit -log $(VIEW_DIR)/views_$(2)_$(1).log flow/views.tcl
+VIEW_SOURCES = $(call stamp,flow/views.tcl constraints/psu_func.sdc constraints/psu_shift.sdc) $(FLOW_COMMON)
 
-.PHONY: views
-views: $(VIEW_DIR)/psu_fast.lib $(PNR_DIR)/7_eco.gds
+.PHONY: views check-lef
+views: $(VIEW_DIR)/psu_fast.lib $(VIEW_DIR)/psu_shift.sdc $(PNR_DIR)/7_eco.gds
 
 $(VIEW_DIR)/psu_slow.lib: $(VIEW_SOURCES) $(PNR_DIR)/7_eco.odb
 	mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=slow $(VIEW_LAYPNR) -log $(VIEW_DIR)/views_slow.log flow/views.tcl
+	$(call view_laypnr,slow,func)
 
 $(VIEW_DIR)/psu_fast.lib: $(VIEW_SOURCES) $(VIEW_DIR)/psu_slow.lib
-	VIEW_CORNER=fast $(VIEW_LAYPNR) -log $(VIEW_DIR)/views_fast.log flow/views.tcl
+	$(call view_laypnr,fast,func)
+
+$(VIEW_DIR)/psu_shift.sdc: $(VIEW_SOURCES) $(VIEW_DIR)/psu_slow.lib
+	$(call view_laypnr,slow,shift)
+
+# Reads the abstract already written and never builds it, like the checks
+# below
+check-lef:
+	python3 scripts/check_lef.py $(VIEW_DIR)/psu.lef --def $(PNR_DIR)/7_eco.def
 
 # ----------------------------------------------------------------------------
 # GDS
