@@ -88,6 +88,13 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
+# Pin list of the integration notes, from the routed DEF of the run named
+PIN_RUN ?= F6
+
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_table.py $(BUILD)/pnr/7_eco.def --run $(PIN_RUN) -o doc/pins.rst
+
 # Small copies of the routed layout and the congestion map for runs/
 .PHONY: run-pictures
 run-pictures: pnr-images

@@ -1,0 +1,319 @@
+=====================================
+Jonesboro-PSU Integration Notes
+=====================================
+
+1 Block
+=======
+
+``psu`` is one flat hard macro, and the chip holds four instances of it, one
+per carrier. Each instance is closed at 900 MHz on ``clk`` and 200 MHz on
+``pclk`` at the SS and FF corners with 5% OCV. The figures below come from
+the routed block of run F6 and from the hand-off views built from it, unless
+a section names another run. The ports and registers are described in the
+Jonesboro-PSU Interface.
+
+1.1 Outline
+-----------
+
+The block's origin is the lower left corner of its die. The outline is listed
+below.
+
+===================  ==================================================
+Item                 Value
+===================  ==================================================
+Die                  250.56 x 168.48 um (42,214.3 um2), origin (0, 0)
+Core                 246.24 x 164.16 um, from (2.16, 2.16) to (248.40, 166.32)
+Rows                 ``asap7sc7p5t`` sites of 0.054 x 0.27 um, 608 rows
+Memories             8 macros inside the core
+Routing              Signals on M2 to M7, supply on M8 and M9
+===================  ==================================================
+
+1.2 Placement grid
+------------------
+
+The block's track grids count from its origin exactly as a chip's do when
+the chip uses the platform's track definitions (M5 from 0.012 um at a pitch
+of 0.048 um, M7 from 0.016 um at 0.064 um, M4 from 0.012 um at 0.048 um,
+M9 and M8 from 0.116 um at 0.08 um, rows of 0.27 um). An instance must be
+placed with its origin on the grid below and in orientation R0, so that its
+pins and M7 bands fall on the chip's tracks. A mirrored instance moves the
+bands off the chip's band grid, because the bands are counted from the west
+edge and the last band ends 2.768 um short of the east edge.
+
+==========================================  ============  ============
+Tracks that must line up                    x grid        y grid
+==========================================  ============  ============
+M7 bands, M5 pins, sites                    1.728 um      n/a
+M4 pins, rows                               n/a           2.16 um
+Every layer, M6, M8 and M9 included         8.64 um       8.64 um
+==========================================  ============  ============
+
+The 8.64 um grid is preferred. The coarser grid is enough for the bands and
+the signal pins alone.
+
+2 Pins
+======
+
+2.1 Pin sides
+-------------
+
+Every signal pin lies on the die edge, 0.084 um deep, and its interface sits
+on the edge that faces its neighbour. The north edge has no pins. The pin
+groups are summarized below. Pin order within a group is that of the pin
+placer, not bit order, and section 2.3 lists every pin.
+
+=======  =====  =====  ==============================================================
+Edge     Layer  Pins   Contents, in order along the edge
+=======  =====  =====  ==============================================================
+West     M4     140    ``snd_user``, ``snd_ready``, ``snd_valid``, ``snd_antenna`` and
+                       ``snd_data`` from y = 43.164 to 80.124 um
+South    M5     120    ``scan_in`` (x = 4.2 to 5.6 um), ``scan_en`` (69.756),
+                       ``scan_out``, ``scan_mode`` and ``rst_n`` (104.9 to 106.5), ``clk``
+                       (151.932), then the APB group with ``pclk`` (164.700) and
+                       ``presetn`` from x = 152.0 to 168.3 um, and the remaining
+                       ``apb_wdata`` bits from 168.3 to 237.852 um
+East     M4     52     ``req_*`` and ``res_*`` from y = 46.332 to 50.556 um, and the
+                       reserved ``req_data[15:9]`` at y = 163.3 to 164.3 um
+=======  =====  =====  ==============================================================
+
+2.2 Supply
+----------
+
+``VDD`` and ``VSS`` are pins on M9 only, as straps 1.6 um wide over the
+height of the core (y = 2.15 to 166.33 um). Each net has a strap every 8 um,
+``VDD`` at x = 3.16 + 8 k um and ``VSS`` 4 um east of it. The IR-drop analysis
+assumed the chip's bumps on a 40 um grid, ``VDD`` and ``VSS`` alternating,
+each a 16 um pad over two straps of its net. The chip must feed each
+instance at least at the bump centres listed below (block coordinates). The
+static drop with them was 1.75% (12.27 mV) on the workload of the testbench,
+an estimate because the memories' power comes from their typical views.
+
+======  ==========================================================================
+Net     Bump centres (um)
+======  ==========================================================================
+VDD     x = 23.16, 103.16, 183.16 at y = 24.24 and 104.24; x = 63.16, 143.16,
+        223.16 at y = 64.24 and 144.24
+VSS     x = 27.16, 107.16, 187.16 at y = 64.24 and 144.24; x = 67.16, 147.16,
+        227.16 at y = 24.24 and 104.24
+======  ==========================================================================
+
+2.3 Pin list
+------------
+
+.. include:: pins.rst
+
+3 Reserved M7 Bands
+===================
+
+One third of the M7 tracks over the block belongs to the chip's buses. The
+chip may route M7 in the bands over every instance, and the block has no
+metal and no via to M7 inside them. The abstract leaves them open. The bands
+are listed below.
+
+==============================  ===========================================
+Item                            Value
+==============================  ===========================================
+Bands                           41, each of 32 M7 tracks
+Pitch                           96 tracks (6.144 um)
+Band k                          x = 6.144 k - 0.016 to 6.144 k + 2.032 um,
+                                band 0 from x = 0
+Width                           2.048 um (2.032 um for band 0)
+Last band                       x = 245.744 to 247.792 um
+Tracks reserved                 1,312 of 3,915 (33.5%)
+Height                          the whole die, y = 0 to 168.48 um
+==============================  ===========================================
+
+4 Clocks
+========
+
+The chip's tree must drive each clock port so that its edge arrives at the
+pin in step with the chip's own registers of that domain, less the insertion
+delay below. The figures are the register clock pins' arrivals from the
+block's pin, midway between early and late, from the clock report of run F6.
+
+========  ======  ==============  =================  =======  =========
+Clock     Corner  Mean insertion  Range              Skew     Registers
+========  ======  ==============  =================  =======  =========
+``clk``   SS      250.0 ps        229.3 to 284.0 ps  54.7 ps  11,092
+``clk``   FF      146.6 ps        130.1 to 173.6 ps  43.5 ps  11,092
+``pclk``  SS      115.0 ps        113.8 to 117.5 ps  3.7 ps   109
+``pclk``  FF      67.5 ps         66.5 to 68.8 ps    2.2 ps   109
+========  ======  ==============  =================  =======  =========
+
+The memories hang on the ``clk`` tree near the registers' mean arrival. The
+two clocks are asynchronous, and every crossing between them is inside the
+block.
+
+5 Port Budgets
+==============
+
+The block was closed to the budgets below at each pin, counted from the clock
+edge as it reaches the block's registers (the mean insertion of section 4).
+An input delay is the latest and earliest time after that edge at which an
+input may change, and an output delay is the time that the chip needs after
+the output pin and before its own capture edge. The chip must meet them at
+the pins. Every input was driven by a ``BUFx4_ASAP7_75t_L`` and every output
+loaded with 10 fF.
+
+=========================================  ========  ========  =======
+Ports                                      Clock     Max       Min
+=========================================  ========  ========  =======
+``snd_*`` inputs, ``snd_ready``            ``clk``   500 ps    0 ps
+``req_*``, ``res_*``                       ``clk``   555 ps    0 ps
+``apb_*``, ``irq``                         ``pclk``  2,500 ps  0 ps
+``scan_in``, ``scan_out``, chains 0 to 14  ``clk``   3,000 ps  0 ps
+``scan_in``, ``scan_out``, chain 15        ``pclk``  3,000 ps  0 ps
+``rst_n``                                  none      1,111 ps  no hold
+``presetn``                                none      5,000 ps  no hold
+=========================================  ========  ========  =======
+
+``rst_n`` and ``presetn`` enter two-flop synchronisers, so they are bounded
+by a maximum delay of one period of their domain and have no hold check.
+The chip should time an instance from the timing models of section 7, which
+carry these needs exactly (section 7.2).
+
+6 Resets and Scan
+=================
+
+6.1 Resets
+----------
+
+Both resets are active low and asynchronous at the pins. The minimum lengths
+and the power-up order are listed below (Jonesboro-PSU Specification,
+section 8.2).
+
+=====================================  ====================================
+Case                                   Minimum low time
+=====================================  ====================================
+``rst_n`` alone                        4 ``clk`` cycles
+``presetn`` alone                      4 ``pclk`` cycles
+Both, at power-up                      6 ``pclk`` cycles, both together,
+                                       with both clocks running
+=====================================  ====================================
+
+With ``scan_mode`` at 1 the synchronisers are bypassed and each reset pin
+drives the logic directly. ``req_ready``, ``res_valid`` and ``apb_ready``
+then fall as soon as their reset pin falls, and the other ports take their
+reset values after the first clock edge instead of the third. The edges of
+both modes are tabulated in the specification, section 8.2. ``scan_mode``
+must be 0 in functional use.
+
+6.2 Scan
+--------
+
+The block has 16 chains, and the tester shifts them at 10 ns on both clocks
+with ``scan_en`` at 1 and ``scan_mode`` at 1. The tester drives and samples
+every pin within 3 ns of the shift cycle, and ``scan_en`` must settle within
+7 ns. The chains are listed below. An inverting chain gives each bit back
+inverted at ``scan_out``.
+
+=======  ========  ==============  =========
+Chains   Clock     Length (flops)  Inverting
+=======  ========  ==============  =========
+0 to 4   ``clk``   740 each        no
+5 to 14  ``clk``   739 each        yes
+15       ``pclk``  107             yes
+=======  ========  ==============  =========
+
+The chain order is written by the layout flow after the clock tree and is
+part of the hand-off (``chains.txt``).
+
+7 Hand-off
+==========
+
+7.1 Files
+---------
+
+The hand-off files are built by the layout flow (``make views``, and the GDS
+by ``make eco``) and are listed below. Every view is written from the routed
+database of the ECO stage. Each timing view is written in a session with one
+corner loaded, and the constraints and models leave out the block's input
+driver, since the chip's cells drive the pins.
+
+=====================  ========================================================
+File                   Contents
+=====================  ========================================================
+``7_eco.gds``          Layout, merged with the kit's cell layouts. The memories
+                       are empty cells, because the kit gives them no layout
+``psu.lef``            Abstract: outline, pins, supply straps on M9, and
+                       obstructions of the layers in use, with the M7 bands open
+``psu.v``              Netlist of the routed block, without fillers and taps
+``psu.spef``           Parasitics of the routed block, one extraction for both
+                       corners
+``psu_func.sdc``       Constraints of the functional mode
+``psu_shift.sdc``      Constraints of the scan shift mode
+``psu_slow.lib``       Timing model at SS
+``psu_fast.lib``       Timing model at FF
+``chains.txt``         Scan chain order
+=====================  ========================================================
+
+The abstract is checked against the routed DEF by the project's own check:
+no M7, V6 or V7 obstruction or pin shape lies inside a band, its SIZE equals
+the die, and the supply pins are on M9 only.
+
+7.2 Timing models
+-----------------
+
+Setup and hold needs and clock-to-output delays of ten ports were compared
+between the timing models and the routed block (``make compare-views``).
+Both sides are timed with propagated clocks, ideal sources at the block's
+pins and zero external delay. The block side reads the flow's SPEF, from
+which the models were written, and the sign-off command's own extraction of
+run F6. The model side is timed as is and with the 5% OCV of the sign-off on
+the model cell. The table below gives the SS corner, in ps.
+
+================  ======  =====  ===========  =====  =========
+Port              Figure  Block  Sign-off RC  Model  Model+OCV
+================  ======  =====  ===========  =====  =========
+``snd_data[0]``   setup   1.2    1.0          1.2    1.2
+``snd_data[0]``   hold    117.6  118.5        117.6  117.6
+``req_valid``     setup   -16.5  -16.0        -16.4  -16.4
+``req_valid``     hold    150.2  149.7        150.2  150.2
+``apb_addr[0]``   hold    -69.4  -68.2        -69.4  -69.4
+``res_valid``     late    593.9  584.5        565.8  594.1
+``res_valid``     early   478.0  470.7        502.9  477.7
+``req_ready``     late    579.3  570.5        552.1  579.7
+``apb_rdata[0]``  late    449.5  443.9        428.2  449.6
+``apb_rdata[0]``  early   381.3  375.9        401.2  381.2
+================  ======  =====  ===========  =====  =========
+
+The setup and hold needs of the models equal the block's within 0.1 ps on
+its own extraction and within 1.2 ps on the sign-off's. The clock-to-output
+arcs carry no OCV, so the chip must apply its 5% derate to the model cell.
+With it, they lie within 0.7 ps of the block on its own extraction. Against
+the sign-off's extraction they are up to 9.6 ps late at SS and 4.3 ps at FF,
+which is pessimistic for setup, and up to 7.0 ps late at SS and 2.4 ps at FF
+in the early arc, which is optimistic for hold. The chip should keep at
+least 7 ps of hold margin on paths from the block's outputs. Read with ideal
+clocks, the models drop the block's clock insertion from the clock-to-output
+arcs and count it against the setup needs, so they must be read with
+propagated clocks.
+
+7.3 Estimates
+-------------
+
+The figures below rest on the kit's memory views, which are typical-only
+timing views and layouts without content, and are therefore estimates.
+
+- Every path into or out of a memory (the memory cells carry twice the
+  library derate).
+- Power (61.27 mW on the workload at TT, 46.43 mW of it in the memories) and
+  the static IR drop.
+- DRC and LVS around the memories, which are read as their LEF pins.
+
+8 Not Checked
+=============
+
+The items below were not run on the block, and the chip must cover them.
+
+- Device-level LVS. The kit has no LVS deck, so the sign-off traced the
+  GDS's metal and vias to the cells' pins, and the flow's own LVS target
+  fails as installed.
+- DRC over the whole die. The sign-off's deck ran on 89 of the die's 442
+  windows.
+- Antenna rules, which the kit does not have.
+- Crosstalk, electromigration and dynamic IR drop.
+- Flat timing of the chip with four instances, and the chip's clock tree
+  against the insertion delays of section 4.
+- The scan chains at the tester, beyond the block's own scan shift
+  simulation at 10 ns.
