@@ -749,6 +749,9 @@ Floorplan            Outline and utilization, macro edges,     ``u_queue`` moved
 Clock report         Register skew of each clock within 60 ps  One clk register 100 ps late at SS
                      at every corner, port registers within
                      the port window
+Abstract             No M7, V6 or V7 obstruction or pin shape  An M7 obstruction in the third band
+                     in a reserved band, SIZE equal to the     of the hand-off LEF
+                     die, supply pins on M9 only
 ===================  ========================================  ==================================
 
 11 Implementation Record
