@@ -100,3 +100,12 @@ R runs and from the sign-off command for F runs. Area is the standard-cell area 
      - 0
      - 8,916
      - ``f6_sixth_signoff.rst``
+   * - V1
+     - Release 1.0, clean checkout, ``make signoff`` and ``--release``
+     - +29.7
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 8,916
+     - ``v1_release.rst``
