@@ -8,6 +8,8 @@ import os
 import re
 import sys
 
+from check_floorplan import flow_setting
+
 BAND_LAYERS  = ("V6", "M7", "V7")
 SUPPLY_LAYER = "M9"
 TOLERANCE    = 1e-4
@@ -78,14 +80,6 @@ def read_def(path):
     return die, tracks, step / units
 
 
-def flow_setting(flow_dir, name):
-    with open(os.path.join(flow_dir, "floorplan.tcl")) as handle:
-        match = re.search(rf"^set {name}\s+(\S+)", handle.read(), re.M)
-    if not match:
-        raise SystemExit(f"FAIL the floorplan script sets no {name}")
-    return int(match.group(1))
-
-
 # Bands of band_tracks tracks every third band, as the floorplan reserves them
 def reserved_bands(die, tracks, pitch, band_tracks):
     bands = []
@@ -117,7 +111,7 @@ def main():
 
     abstract = read_lef(options.lef)
     die, tracks, pitch = read_def(options.layout)
-    bands = reserved_bands(die, tracks, pitch, flow_setting(options.flow, "band_tracks"))
+    bands = reserved_bands(die, tracks, pitch, int(flow_setting(options.flow, "band_tracks")))
     failures = 0
 
     def expect(condition, message):
