@@ -69,6 +69,7 @@ CI_FUNCTION := lock,design,bench,coverage,mutants
 .PHONY: ci signoff own-checks
 
 ci:
+	$(MAKE) check-pending
 	signoff run signoff/psu.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function
 	$(MAKE) place
 	$(MAKE) check-floorplan
@@ -101,10 +102,15 @@ run-pictures: pnr-images
 	convert $(BUILD)/pnr/6_final_routed.png -resize 640x -colors 256 PNG8:runs/psu_layout.png
 	convert $(BUILD)/pnr/5_grt_congestion.png -resize 640x -colors 256 PNG8:runs/psu_congestion.png
 
+# The bench's open list may hold only rows of tool faults
+.PHONY: check-pending
+check-pending:
+	python3 scripts/check_pending.py tb/pending
+
 # Each check runs even when an earlier one fails
 own-checks:
 	@status=0; \
-	for check in clock-report scan-shift xcheck check-targets check-lef; do \
+	for check in check-pending clock-report scan-shift xcheck check-targets check-lef; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
 	done; \
 	exit $$status

@@ -29,6 +29,17 @@ CLOCK_PASS_THROUGH = [
 PLANNED_CELLS = 50000
 CELL_BAND     = 0.20
 
+# The chip balances its tree to these mean insertions of release 1.0, in ps
+# (Jonesboro-PSU Integration Notes, section 4), so a later layout keeps them
+RELEASE_INSERTION = {("clk", "slow"): 250.0, ("clk", "fast"): 146.6,
+                     ("pclk", "slow"): 115.0, ("pclk", "fast"): 67.5}
+INSERTION_TOLERANCE = 10.0
+
+# Spare groups: a tie-low cell and 21 spare inputs on each group's net
+SPARE_GROUPS     = 48
+SPARE_GROUP_SIZE = 11
+SPARE_NET_PINS   = 22
+
 
 class Unreadable(Exception):
     pass
@@ -322,6 +333,58 @@ def check_clocks(table, options):
                   row["max"] > 0.0 and 0.0 <= row["skew"] <= skew_limit and row["offset"] <= row["window"])
 
 
+def check_insertion(table, options):
+    name = "mean clock insertion against release 1.0"
+    try:
+        rows, _ = clock_rows(options.clock_report)
+    except Unreadable as reason:
+        table.unreadable(name, "from the clock report", str(reason))
+        return
+    found = {(row["clock"], row["corner"]): row["mean"] for row in rows}
+    for key, reference in RELEASE_INSERTION.items():
+        label = f"mean insertion, {key[0]} {key[1]}"
+        limit = f"{reference:.1f} +/- {INSERTION_TOLERANCE:g} ps"
+        if key not in found:
+            table.unreadable(label, limit, f"no row in {options.clock_report}")
+            continue
+        table.add(label, limit, f"{found[key]:.1f} ps ({found[key] - reference:+.1f})",
+                  abs(found[key] - reference) <= INSERTION_TOLERANCE)
+
+
+def check_spares(table, options):
+    name = "spare cells, tied and unloaded"
+    limit = f"{SPARE_GROUPS} groups of {SPARE_GROUP_SIZE}, every input on its group's tie-low net"
+    try:
+        masters = def_components(options.layout)
+        net_pins, _ = def_nets(options.layout)
+    except Unreadable as reason:
+        table.unreadable(name, limit, str(reason))
+        return
+    spares = {instance for instance in masters if re.match(r"^spare_\d+_", instance)}
+    faults = []
+    tie_nets = 0
+    for net, pins in net_pins.items():
+        on_net = [instance for instance, _ in pins if instance in spares]
+        if not on_net:
+            continue
+        group = re.match(r"^spare_(\d+)_tie_lo$", net)
+        if not group:
+            faults.append(f"{on_net[0]} on net {net}")
+            continue
+        tie_nets += 1
+        if len(pins) != SPARE_NET_PINS or any(not instance.startswith(f"spare_{group.group(1)}_")
+                                              for instance, _ in pins):
+            faults.append(f"net {net} holds {len(pins)} pins")
+    connected = {instance for pins in net_pins.values() for instance, _ in pins if instance in spares}
+    faults += [f"{instance} unconnected" for instance in sorted(spares - connected)]
+    expected = SPARE_GROUPS * SPARE_GROUP_SIZE
+    table.add(name, limit, f"{len(spares)} cells on {tie_nets} tie nets, {len(faults)} faults "
+              f"({os.path.basename(options.layout)})",
+              len(spares) == expected and tie_nets == SPARE_GROUPS and not faults)
+    if faults:
+        table.notes.append("spare faults: " + "; ".join(faults[:5]))
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -332,6 +395,8 @@ TARGETS = {
     "cells":     check_cells,
     "clocks":    check_clocks,
     "unloaded":  check_unloaded,
+    "insertion": check_insertion,
+    "spares":    check_spares,
 }
 
 

@@ -28,6 +28,26 @@ name = "shift"
 sdc  = ["constraints/psu_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Release 1.1 targets
+# ----------------------------------------------------------------------------
+
+# Spare cells count among the placed cells (57,958 in release 1.0)
+[[goal]]
+figure = "placed_cells"
+max    = 54500
+
+# Power of the logic alone on the workload (14.84 mW in release 1.0)
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 13.6
+
+# Hold inside the block reads 4 to 6 ps worse in the chip's flat timing
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
+# ----------------------------------------------------------------------------
 # Scan port budgets
 # ----------------------------------------------------------------------------
 
@@ -220,6 +240,20 @@ build   = "python3 tests/faults/plant.py late-register build/pnr/reports/6_final
 command = "make clock-report"
 says    = "FAIL clk at slow: skew over 60 ps"
 needs   = ["build/pnr/reports/6_final_arrivals.tsv"]
+
+[[fault]]
+name    = "untied_spare"
+build   = "python3 tests/faults/plant.py untie-spare build/pnr/7_eco.def --group 7"
+command = "make check-targets TARGETS_ONLY=spares"
+says    = "failed: spare cells, tied and unloaded"
+needs   = ["build/pnr/7_eco.def"]
+
+# A wildcard row in the bench's open list would let any bench failure stand
+[[fault]]
+name    = "open_bench_row"
+build   = "python3 -c \"open('tb/pending', 'w').write('*\\n')\""
+command = "make check-pending"
+says    = "is not a 'tool:' row"
 
 # The band from 12.272 to 14.32 um is the third of the reserved M7 bands
 [[fault]]

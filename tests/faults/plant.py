@@ -174,6 +174,19 @@ def block_band(options):
 # Main
 # ============================================================================
 
+def untie_spare(options):
+    text = read(options.layout)
+    net = f"spare_{options.group:02d}_tie_lo"
+    span = net_head(text, net)
+    inputs = [pin for pin in connections(text, span) if not pin[0].endswith("_tie_1")]
+    if not inputs:
+        fail(f"no spare input on {net}")
+    instance, pin = inputs[0]
+    head = re.sub(rf"\s+\( {re.escape(instance)} {re.escape(pin)} \)", "", text[span[0]:span[1]], count=1)
+    write(options.layout, splice(text, [(span, head)]))
+    print(f"plant: {instance}/{pin} is taken off {net}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     faults = parser.add_subparsers(dest="fault", required=True)
@@ -211,6 +224,11 @@ def main():
     fault.add_argument("--x", type=float, nargs=2, required=True, help="um, west and east")
     fault.add_argument("--height", type=float, required=True, help="um")
     fault.set_defaults(plant=block_band)
+
+    fault = faults.add_parser("untie-spare", help="take one spare input off its group's tie net")
+    fault.add_argument("layout")
+    fault.add_argument("--group", type=int, required=True)
+    fault.set_defaults(plant=untie_spare)
 
     options = parser.parse_args()
     options.plant(options)
