@@ -337,9 +337,11 @@ proc undelay_pin {pin parts} {
   odb::dbNet_destroy $net
 }
 
-# Tries each delay buffer in front of a pin and keeps the best one, if it
-# brings the registers nearer the target than the arrival given
-proc try_delay {pin registers arrival target} {
+# Tries each delay buffer in front of a pin, smallest first, and keeps the
+# best one, if it brings the registers nearer the target than the arrival
+# given. A buffer that brings them within the tolerance ends the search:
+# each of these switches every cycle, and a larger one only costs power.
+proc try_delay {pin registers arrival target tolerance} {
   set choice {}
   foreach master $::delay_buffers {
     set parts [delay_pin $pin $master $::delay_index]
@@ -349,6 +351,9 @@ proc try_delay {pin registers arrival target} {
     if {abs($trial - $target) < abs($arrival - $target)} {
       set arrival $trial
       set choice  $master
+    }
+    if {abs($trial - $target) <= $tolerance} {
+      break
     }
   }
   if {$choice ne {}} {
@@ -390,7 +395,7 @@ foreach clock {clk pclk} {
       }
       set best [try_nets $pin $pins [gate_candidates $gate [expr {$arrival > $target}]] $arrival $target]
       if {[lindex $best 1] < $target - $gate_tolerance} {
-        lassign [try_delay $pin $pins [lindex $best 1] $target] choice trial
+        lassign [try_delay $pin $pins [lindex $best 1] $target $gate_tolerance] choice trial
         if {$choice ne {}} {
           set best [list [$pin getNet] $trial]
           puts "Clock gate [$gate getName]: clock pin behind a $choice"
@@ -442,7 +447,7 @@ foreach clock {clk pclk} {
     if {$arrival > $target && [sink_count $home] > 1} {
       set best [try_nets $pin $pins [upper_nets $home] $arrival $target]
     } elseif {$arrival < $target} {
-      lassign [try_delay $pin $pins $arrival $target] choice trial
+      lassign [try_delay $pin $pins $arrival $target $leaf_tolerance] choice trial
       set best [list [$pin getNet] $trial]
     }
     if {[lindex $best 1] != $arrival} {
@@ -466,6 +471,14 @@ foreach clock {clk pclk} {
 # registers' mean is kept.
 set pin_buffer BUFx6f_ASAP7_75t_L
 set pin_buffer_gap 2.0
+
+# The memories hold their inputs 50 ps after the clock, against some 25 ps
+# of clock-to-output and wire from the flops that drive them at the fast
+# corner. Their clock comes 80 ps ahead of the registers' mean at the slow
+# corner, about 47 ps at the fast one, which covers that hold with the 8 ps
+# uncertainty and the routed stages' margin. Every memory input has over
+# 170 ps of setup slack at the slow corner to pay for it.
+set memory_lead 80
 
 proc hang_memory {memory model index x y} {
   set feed [odb::dbNet_create $::block memory_clock_feed_$index]
@@ -500,7 +513,7 @@ foreach entry $memory_pins {
   lassign $entry memory port
   set pin    [$memory findITerm clk]
   set box    [$pin getBBox]
-  set target [mean_register_arrival $port]
+  set target [expr {[mean_register_arrival $port] - $memory_lead}]
 
   set nearest  {}
   set shortest 0
@@ -530,7 +543,7 @@ foreach entry $memory_pins {
     set parts [hang_memory $memory $model $index $x $y]
     estimate_parasitics -placement
     set arrival [slow_arrival [$memory getName]/clk]
-    puts [format "Memory %s: after a twin of %s (%s) at %.1f ps, registers at %.1f ps" \
+    puts [format "Memory %s: after a twin of %s (%s) at %.1f ps, target %.1f ps" \
       [$memory getName] [$model getName] [[$model getMaster] getName] $arrival $target]
     if {$best eq {} || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
       set best [list $model $arrival]
@@ -542,7 +555,7 @@ foreach entry $memory_pins {
   }
 
   hang_memory $memory [lindex $best 0] $index $x $y
-  puts [format "Memory %s hangs after a twin of %s, %.1f ps from the registers' mean" \
+  puts [format "Memory %s hangs after a twin of %s, %.1f ps from its target" \
     [$memory getName] [[lindex $best 0] getName] [expr {[lindex $best 1] - $target}]]
   incr index
 }
@@ -675,11 +688,11 @@ write_clock_arrivals $reports/5_cts_tree_arrivals.tsv
 # Repair
 # ----------------------------------------------------------------------------
 
-set hold_margin 10
+set hold_margin $hold_margins(cts)
 
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_limits
 detailed_placement
 check_placement
 

@@ -31,18 +31,18 @@ report_corner_slack $reports/7_eco_before_slack.rpt
 # unchanged. The guard covers the few ps by which sign-off's own extraction
 # has read hold below the flow's on the scan inputs.
 set guard    5.0
-set violated [expr {[worst_slack -max] < $guard || [worst_slack -min] < $guard}]
+set violated [expr {[worst_slack -max] < $guard || [worst_slack -min] < $hold_margins(eco)}]
 
 if {$violated} {
 
   # Repair
-  set hold_margin 8
+  set hold_margin $hold_margins(eco)
 
   remove_fillers
   global_route -start_incremental
   repair_design
   repair_timing -setup -skip_pin_swap
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_limits
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 

@@ -26,19 +26,32 @@ set place_density 0.60
 global_placement -density $place_density -skip_routability
 source $flow_dir/scan_stitch.tcl
 
-global_placement -timing_driven -density $place_density
+# The placer's own repair keeps no buffers: sized on a rough placement at 30
+# and 18 % overflow, they came to some 3,700, against 1,000 from repair
+# on the final placement.
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow 0
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+source $flow_dir/spare_cells.tcl
 
 # ----------------------------------------------------------------------------
 # Repair and legalisation
 # ----------------------------------------------------------------------------
 
+# Setup repair works on a legal placement, since the wire-length pass of
+# improve_placement after it took back some 50 ps.
 estimate_parasitics -placement
 repair_design
-report_worst_slack -max -digits 1
-
-repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
+report_worst_slack -max -digits 1
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
 check_placement
 
 # ----------------------------------------------------------------------------

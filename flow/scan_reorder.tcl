@@ -4,9 +4,8 @@
 
 # Neighbours in a chain on different leaves of the tree need hold buffers for
 # the skew between them. Each chain keeps its flops, its first and its last
-# flop, and takes the others leaf by leaf, in the order in which the leaves
-# first appear along the chain, each leaf's flops in their old order. The
-# placement's order stays in chains_4_place.txt, and chains.txt takes the new.
+# flop, and takes the others leaf by leaf. The placement's order stays in
+# chains_4_place.txt, and chains.txt takes the new.
 
 set block [ord::get_db_block]
 
@@ -33,12 +32,34 @@ close $handle
 # New order
 # ----------------------------------------------------------------------------
 
+# Leaves go latest first, and so do the flops of a leaf, so that the capture
+# clock of a hop comes no later than its launch clock at the fast corner,
+# where hold is tight.
+proc fast_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene fast -digits 3 [get_pins $pin]]
+  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "scan reorder: no clock arrival at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
 proc leaf_order {flops} {
   set groups [dict create]
   foreach inst [lrange $flops 1 end-1] {
     dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
   }
-  return [concat [lindex $flops 0] {*}[dict values $groups] [lindex $flops end]]
+  set leaves {}
+  dict for {leaf insts} $groups {
+    set timed [lmap inst $insts {list $inst [fast_arrival [$inst getName]/CLK]}]
+    set timed [lsort -real -decreasing -index 1 $timed]
+    set total 0.0
+    foreach entry $timed {
+      set total [expr {$total + [lindex $entry 1]}]
+    }
+    lappend leaves [list [lmap entry $timed {lindex $entry 0}] [expr {$total / [llength $timed]}]]
+  }
+  set leaves [lsort -real -decreasing -index 1 $leaves]
+  return [concat [lindex $flops 0] {*}[lmap leaf $leaves {lindex $leaf 0}] [lindex $flops end]]
 }
 
 proc count_leaf_changes {flops} {

@@ -19,6 +19,7 @@ set_thread_count 4
 # hook file; without it the stages run on OpenROAD's commands alone.
 set tree_limits  {}
 set route_limits {}
+set hold_limits  {}
 
 proc extra_route_checks {} {
   return 0
@@ -61,6 +62,22 @@ foreach {corner tag} $corner_tags {
 
 # DFFHQx4 has no scan twin, so a resized flop could never be swapped.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* SDF*}
+
+# The delay cells HB1xp67 to HB4xp67 fall under the *xp* pattern. Hold
+# repair takes them again, so that one cell pads where a chain of buffers did.
+unset_dont_use {HB*xp67_ASAP7*}
+
+# ----------------------------------------------------------------------------
+# Hold margins
+# ----------------------------------------------------------------------------
+
+# Hold slack that each repairing stage aims for, in ps above the 8 ps
+# uncertainty. Sign-off must leave 6 ps for the chip's flat timing, and its
+# extraction read hold up to 6.3 ps below the flow's own at the registers
+# and ports that repair pads, so the routed stages aim at 12. The tree stage
+# repairs only real misses: its placement estimates were up to 28 ps
+# optimistic at 1 % of the ends, and the routed stages pad on better wires.
+array set hold_margins {cts 0 global_route 12 eco 12}
 
 # ----------------------------------------------------------------------------
 # Parasitics
