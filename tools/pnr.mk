@@ -41,7 +41,7 @@ $(PNR_DIR)/2_scan_swap.odb: $(call stamp,flow/scan_swap.tcl) $(FLOW_COMMON) $(PN
 $(PNR_DIR)/3_pdn.odb: $(call stamp,flow/pdn.tcl) $(FLOW_COMMON) $(PNR_DIR)/2_scan_swap.odb
 	$(LAYPNR) -log $(PNR_DIR)/3_pdn.log flow/pdn.tcl
 
-$(PNR_DIR)/4_place.odb: $(call stamp,flow/place.tcl flow/scan_stitch.tcl) $(FLOW_COMMON) $(PNR_DIR)/3_pdn.odb
+$(PNR_DIR)/4_place.odb: $(call stamp,flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl) $(FLOW_COMMON) $(PNR_DIR)/3_pdn.odb
 	$(LAYPNR) -log $(PNR_DIR)/4_place.log flow/place.tcl
 
 $(PNR_DIR)/5_cts.odb: $(call stamp,flow/cts.tcl flow/scan_reorder.tcl flow/clock_report.tcl) $(FLOW_COMMON) $(PNR_DIR)/4_place.odb
@@ -166,3 +166,23 @@ CHECK_CHAINS  = $(PNR_DIR)/$(if $(filter 4_place,$(CHECK_STAGE)),chains_4_place.
 check-floorplan:
 	python3 scripts/check_floorplan.py $(PNR_DIR)/$(CHECK_STAGE).def \
 	  --floorplan $(PNR_DIR)/2_scan_swap.def --chains $(CHECK_CHAINS) --platform $(PLATFORM_DIR)
+
+# ----------------------------------------------------------------------------
+# Hold and repair breakdowns
+# ----------------------------------------------------------------------------
+
+# Hold buffers by endpoint class and cause, on a routed stage at the fast
+# corner, and the hold slack of every endpoint under each repairing stage's
+# parasitics against the sign-off command's extraction of its last whole run.
+# Like the checks, these read a stage already built.
+HOLD_STAGE   ?= 7_eco
+SIGNOFF_SPEF ?= $(BUILD)/signoff/psu/parasitics/FF.spef
+
+.PHONY: hold-breakdown hold-models
+hold-breakdown:
+	HOLD_STAGE=$(HOLD_STAGE) $(PNR_ENV) laypnr -no_splash -threads $(PNR_THREADS) -exit \
+	  -log $(PNR_DIR)/reports/$(HOLD_STAGE)_hold_breakdown.log flow/hold_breakdown.tcl
+
+hold-models:
+	HOLD_STAGE=$(HOLD_STAGE) SIGNOFF_SPEF=$(SIGNOFF_SPEF) $(PNR_ENV) laypnr -no_splash -threads $(PNR_THREADS) -exit \
+	  -log $(PNR_DIR)/reports/hold_models.log flow/hold_models.tcl

@@ -5,6 +5,10 @@
 # Tree bounds
 set tree_limits [list -max_skew 30 -max_slew 45]
 
+# Hold repair pads only ends under the margin; by default it also pads
+# ends that meet it narrowly
+set hold_limits [list -hold_missed_only]
+
 # Router time limit and stop file
 set route_limits [list -droute_time_limit 7200 -droute_stop_file $pnr_dir/stop_route]
 
