@@ -612,7 +612,21 @@ logic spread at the same density, is 1.98% on VDD and 1.93% on VSS.
 
 The memories' clock pins are taken off the net before the tree is built and
 hang on the register tree afterwards, each through two buffers of its own
-from the level nearest the registers' mean arrival. The tree uses LVT
+from the level nearest 80 ps ahead of the registers' mean arrival at SS
+(about 47 ps at FF). A memory holds its inputs 50 ps after its clock, and
+the flops that drive them give some 25 ps of clock-to-output and wire at
+FF, so the lead covers that hold with the uncertainty and the routed
+stages' margin. Every memory input had over 170 ps of setup slack at SS to
+pay for it, and the read paths gain the same. No memory hangs on a twin of
+the root or of the level below it, whose input would load the clock pin's
+net or the root's and delay every register. With that bound the memories
+came 16 to 85 ps ahead in release 1.1, and hold repair pads the rest.
+
+The chip balances its tree to the block's mean insertion, so the tree stage
+keeps each clock's mean at SS within 5 ps of release 1.0's as it estimates
+them (256.7 ps for ``clk``, 114.4 ps for ``pclk``). An early clock gets a
+buffer in front of its root, which gave ``pclk`` a BUFx6f in release 1.1.
+A late clock is reported, since the stage cannot take delay out. The tree uses LVT
 buffers from BUFx4 to BUFx12f with a BUFx16f root, clock wires on M5, and a
 skew bound of 30 ps. ``pclk`` has a tree of its own.
 
@@ -634,7 +648,48 @@ to 60 ps at every corner, a little over 5% of the period.
 
 After the tree the port budgets follow the built tree, and setup and hold are
 repaired at SS and FF. Scan chains are reordered by clock leaf after the tree,
-keeping each chain's members and ends.
+keeping each chain's members and ends. The leaves go latest first by their
+mean arrival at FF, and so do the flops of each leaf, so that the capture
+clock of a hop comes no later than its launch clock.
+
+9.7 Hold margins
+----------------
+
+Hold is repaired at FF with the delay cells HB1xp67 to HB4xp67, and each
+repair pads only the ends that miss its margin. The margin is the slack
+aimed for above the 8 ps uncertainty, and it is derived from what the chip
+needs and from how far each stage's parasitics lie from the sign-off's
+extraction. Hold inside the block reads 4 to 6 ps worse in the chip's flat
+timing, so the sign-off must leave 6 ps. On the routed block of release 1.0
+the sign-off's extraction read hold below the flow's own by up to 4.9 ps at
+registers and 6.3 ps at output ports (``make hold-models``). The routed
+stages therefore aim for 12 ps, which covers the registers with 1.1 ps to
+spare and leaves the output ports 0.3 ps short of the allowance in the worst
+case. The tree stage repairs only ends that miss
+hold, because its placement estimates were up to 28.5 ps optimistic at 1%
+of the ends, and the global-route stage pads the rest on better wires. The
+sign-off judges hold at FF against a goal of +6 ps.
+
+=====================  ======  ====================================
+Stage                  Margin  Parasitics
+=====================  ======  ====================================
+Tree                   0 ps    Placement estimate
+Global route           12 ps   Global-route estimate
+ECO                    12 ps   Extraction of the routed design
+=====================  ======  ====================================
+
+9.8 Spare cells
+---------------
+
+48 groups of spare cells lie over the standard-cell area, shared out over a
+grid of 8 by 6 bins in proportion to the cells placed in each, so that a
+small functional change can be made in metal only. Each group holds one
+DFFHQNx1, one AOI22x1, one OAI22x1, two INVx2, two NAND2x1, two NOR2x1 and
+one BUFx4 of the RVT flavour. Every input of a group, the flop's clock
+included, is tied to a TIELOx1 of its own, which makes 11 cells a group and
+528 in all, about 1% of the cells. The outputs are open, and the cells and
+tie nets are kept by every later stage. A group that falls inside a
+placement region joins it. The integration notes list their places.
 
 10 Verification
 ===============
@@ -783,4 +838,39 @@ The second whole sign-off run (F2) failed the crossing check with
 synthesis had built the reset bypass as one AO222 gate with a consensus term,
 so case analysis on ``scan_mode`` could not cut the raw reset pin from the
 logic. The bypass in ``psu_reset_sync`` is now an inverter and an AO22 of the
-kit, instantiated in the wrapper. No other RTL changed.
+kit, instantiated in the wrapper.
+
+For release 1.1 the power breakdown of the release 1.0 workload run
+(``scripts/power_breakdown.py``, logic at 14.84 mW at TT) found register
+banks that are clocked in cycles where their value cannot change. The three
+changes below remove those loads. No result moves by a cycle, and no
+register changes its value in a cycle in which it is read.
+
+The row vector (``row_re``, ``row_im``) and the row candidate
+(``candidate_row``, ``candidate_a``, ``candidate_log_a``) in ``psu_select``
+were loaded for every group of a row, although their sources change only at
+the row's first group. They are now clocked by a gate of their own
+(``u_row_gate``), enabled by the flag ``pipe_first``, which is registered
+beside ``pipe_valid`` and marks the row's first group. ``row_limit`` stays on
+the candidate gate, because the next row's bound arrives in the second group.
+The report estimated the saving at 0.13 mW.
+
+The u operands of the Gram engine (``operand_u_re``, ``operand_u_im``) were
+loaded in every compute step, although the u port moves only every fourth
+step. They are now clocked by ``u_operand_u_gate``, which opens in steps 0,
+4, 8 and 12 of a compute slot. The low half of the next u row reaches the
+hold register in step 15, while port 3 is selected, so it is first taken in
+step 0 as before. The v operands stay on ``u_operand_gate``. The report
+estimated the saving at 0.09 mW.
+
+The bound offsets of pair preparation (``bound_offset``) were on the
+free-running clock and are now on the term pipeline clock. Only the rate
+index of stage 6 reads them, and the pipeline gate is always open in the
+cycle before that load, so the value read is the one that the free-running
+clock gave. Between slots the offsets can hold an older value, which no
+stage reads. The report estimated the saving at 0.04 mW.
+
+A fourth change was tried and not taken: a gate for each copy of the row's
+log along the lane pipeline (``log_a`` of stages 1 to 7 in ``psu_lane``).
+For an estimated 0.2 mW it added 28 clock gates, 28 12-bit compares and
+about 630 cells, and three more control mutants on the new gates survived.
