@@ -539,7 +539,9 @@ foreach entry $memory_pins {
   set y [$box yCenter]
 
   set best {}
-  foreach model [concat [list [lindex $nearest 0]] [lindex $nearest 1]] {
+  # No twin of the root or of the level below it: its input would load the
+  # clock pin's net or the root's, which delays every register of the tree.
+  foreach model [concat [list [lindex $nearest 0]] [lrange [lindex $nearest 1] 0 end-2]] {
     set parts [hang_memory $memory $model $index $x $y]
     estimate_parasitics -placement
     set arrival [slow_arrival [$memory getName]/clk]
@@ -626,6 +628,49 @@ foreach clock {clk pclk} {
 }
 
 # ----------------------------------------------------------------------------
+# Insertion delay against release 1.0
+# ----------------------------------------------------------------------------
+
+# The chip balances its tree to the block's mean insertion, so each clock
+# keeps that of release 1.0 within 10 ps. These are 1.0's means at the slow
+# corner as this stage estimates them. An early clock gets a buffer in front
+# of its root. A late one can only be reported.
+set insertion_targets   {clk 256.7 pclk 114.4}
+set insertion_tolerance 5
+set root_delays         {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+foreach {clock target} $insertion_targets {
+  set mean [mean_register_arrival $clock]
+  if {$mean > $target + $insertion_tolerance} {
+    puts [format "Insertion of %s: %.1f ps, %.1f ps over release 1.0, left" $clock $mean [expr {$mean - $target}]]
+    continue
+  }
+  if {$mean >= $target - $insertion_tolerance} {
+    puts [format "Insertion of %s: %.1f ps, %.1f ps off release 1.0" $clock $mean [expr {$mean - $target}]]
+    continue
+  }
+  set root [[lindex [lindex [tree_buffers $clock] 0] 0] findITerm A]
+  set choice {}
+  set best   $mean
+  foreach master $root_delays {
+    set parts [delay_pin $root $master root_$clock]
+    estimate_parasitics -placement
+    set trial [mean_register_arrival $clock]
+    undelay_pin $root $parts
+    if {abs($trial - $target) < abs($best - $target)} {
+      set best   $trial
+      set choice $master
+    }
+  }
+  if {$choice ne {}} {
+    delay_pin $root $choice root_$clock
+    estimate_parasitics -placement
+  }
+  puts [format "Insertion of %s: %.1f ps, now %.1f behind a %s in front of the root" \
+    $clock $mean $best [expr {$choice eq {} ? "nothing" : $choice}]]
+}
+
+# ----------------------------------------------------------------------------
 # Tree cells without a load
 # ----------------------------------------------------------------------------
 
@@ -691,7 +736,7 @@ write_clock_arrivals $reports/5_cts_tree_arrivals.tsv
 set hold_margin $hold_margins(cts)
 
 repair_design
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap {*}$setup_limits
 repair_timing -hold -hold_margin $hold_margin {*}$hold_limits
 detailed_placement
 check_placement

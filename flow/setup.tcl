@@ -20,6 +20,7 @@ set_thread_count 4
 set tree_limits  {}
 set route_limits {}
 set hold_limits  {}
+set setup_limits {}
 
 proc extra_route_checks {} {
   return 0
