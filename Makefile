@@ -81,20 +81,27 @@ ci:
 # ============================================================================
 
 # The whole build to GDS and hand-off views, the sign-off command, then the
-# project's own checks of what the command does not measure
+# project's own checks of what the command does not measure. SIGNOFF_ARGS
+# passes options such as --record.
+SIGNOFF_ARGS ?=
+
 signoff:
 	$(MAKE) eco views
 	status=0; \
-	signoff run signoff/psu.toml || status=1; \
+	signoff run signoff/psu.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 # Pin list of the integration notes, from the routed DEF of the run named
 PIN_RUN ?= F6
 
-.PHONY: pin-table
+.PHONY: pin-table spare-list
 pin-table:
 	python3 scripts/pin_table.py $(BUILD)/pnr/7_eco.def --run $(PIN_RUN) -o doc/pins.rst
+
+# Spare-cell list of the integration notes, from the same routed DEF
+spare-list:
+	python3 scripts/spare_list.py $(BUILD)/pnr/7_eco.def -o doc/spares.rst
 
 # Small copies of the routed layout and the congestion map for runs/
 .PHONY: run-pictures

@@ -7,7 +7,8 @@ Jonesboro-PSU Design Review Record
 
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was worked through it
-later. Every finding that held is listed below with the fix taken into the
+later. The plan of release 1.1 had a review of its own, whose five cases are
+the rows RR-1 to RR-5. Every finding that held is listed below with the fix taken into the
 specification and the test or run that covers it. Each covering test or run has
 been run; the figures name the run.
 
@@ -153,3 +154,52 @@ fix, and what covers it.
      - Rows in ascending antenna order from antenna 0; any other row makes
        the user unsounded until antenna 0 (section 6.1).
      - Case ``order`` in the test cases, error bits against the model.
+   * - RR-1
+     - A checkout of release 1.0 fails the lock of release 1.1, which holds
+       the testbench as it stands after 1.0.
+     - Medium
+     - The README names release 1.0 by its commit ``cab836a`` and names
+       ``f54619e``, whose RTL, constraints, flow and cases equal those of
+       ``cab836a``, as the commit from which 1.0 builds and signs off
+       against the lock.
+     - ``signoff lock`` in a checkout of ``cab836a`` fails on
+       ``tb/psu_tb.sv`` alone, and passes at ``f54619e`` (run L1).
+   * - RR-2
+     - The locked open list of the bench holds the row ``*``, which would
+       let any failing bench, gate-level, coverage or mutant item stand.
+     - High
+     - The project keeps no ``tb/pending``. A function check that fails is
+       taken back, and the own check ``check-pending`` fails on any row of
+       that list whose reason does not start with ``tool:``.
+     - ``check-pending`` in CI and among the own checks; it fails on the
+       locked row, and the fault ``open_bench_row`` plants that row in
+       every whole run (run F8).
+   * - RR-3
+     - A recovery target that three attempts miss would make the release
+       run fail, since it allows nothing open.
+     - Medium
+     - The target goes into ``signoff/pending`` with its best figure and
+       what limits it. Release 1.1 may go out only if it keeps every bar of
+       1.0 and improves both figures; the release run is recorded as failing
+       on that item and the README says so.
+     - Release run V2 and its record.
+   * - RR-4
+     - A layout that moves the clock insertion or the scan chains is no
+       drop-in: the chip's tree and test patterns were made for 1.0.
+     - High
+     - The target check compares the mean insertion of ``clk`` and ``pclk``
+       at SS and FF with release 1.0's, within 10 ps. The integration notes
+       give the chain table of 1.1 and say that patterns come from the 1.1
+       netlist and chain file.
+     - ``check-targets`` insertion rows and the scan shift check of all 16
+       chains (run F8).
+   * - RR-5
+     - A hold margin cut to the extraction difference alone leaves no room
+       for the 4 to 6 ps by which the chip's flat timing reads hold worse.
+     - High
+     - The routed stages aim for 12 ps: the 6 ps allowance and the measured
+       extraction difference of up to 4.9 ps at registers and 6.3 ps at
+       output ports (specification, section 9.7).
+       The sign-off judges ``hold_slack_ns`` against a goal of +6 ps.
+     - The goals check (run F8) and ``make hold-models`` on the released
+       layout.
