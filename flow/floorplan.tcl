@@ -309,21 +309,12 @@ make_region select_region $select [list [list $prep_east $gap_low $select_east $
 # Pins
 # ----------------------------------------------------------------------------
 
-set west_low   [expr {$core_bottom + 2}]
-set west_top   [expr {$core_top - [macro_height $macro(u_bank0)] - 2 * $halo}]
-set east_low   [expr {$core_bottom + [macro_height $queue] + 2 * $halo}]
-set east_top   [expr {$core_top - 2}]
-set south_west [expr {$core_left + 2}]
-set own_west   [expr {$own_x - $halo}]
-set own_east   [expr {$own_x + [macro_width $own] + $halo}]
-set queue_west [expr {$core_right - [macro_width $queue] - 2 * $halo}]
-
-set_io_pin_constraint -pin_names [get_ports snd_*]                 -region left:$west_low-$west_top
-set_io_pin_constraint -pin_names [get_ports {req_* res_*}]         -region right:$east_low-$east_top
-set_io_pin_constraint -pin_names [get_ports {scan_* rst_n}]        -region bottom:$south_west-[expr {$own_west - 2}]
-set_io_pin_constraint -pin_names [get_ports {clk}]                 -region bottom:$own_east-[expr {$own_east + 8}]
-set_io_pin_constraint -pin_names [get_ports {apb_* irq pclk presetn}] -region bottom:[expr {$own_east + 8}]-$queue_west
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# Every pin stands where release 1.0 placed it, so that a later netlist
+# keeps the chip's pin map: the pin placer orders pins by the logic behind
+# them. Release 1.0 had them placed on the west edge (snd_*), the east edge
+# (req_*, res_*) and the south edge (scan, resets, clocks, APB), on M4 and
+# M5 at least two tracks apart.
+source $flow_dir/psu_pins.tcl
 
 # ----------------------------------------------------------------------------
 # Reserved M7 bands
