@@ -99,9 +99,12 @@ PIN_RUN ?= F6
 pin-table:
 	python3 scripts/pin_table.py $(BUILD)/pnr/7_eco.def --run $(PIN_RUN) -o doc/pins.rst
 
-# Spare-cell list of the integration notes, from the same routed DEF
+# Spare-cell list of the integration notes, from the routed DEF of the run
+# named. The pins have stood still since run F6, so their list keeps its run.
+SPARE_RUN ?= F8
+
 spare-list:
-	python3 scripts/spare_list.py $(BUILD)/pnr/7_eco.def -o doc/spares.rst
+	python3 scripts/spare_list.py $(BUILD)/pnr/7_eco.def --run $(SPARE_RUN) -o doc/spares.rst
 
 # Small copies of the routed layout and the congestion map for runs/
 .PHONY: run-pictures

@@ -182,7 +182,9 @@ fix, and what covers it.
        what limits it. Release 1.1 may go out only if it keeps every bar of
        1.0 and improves both figures; the release run is recorded as failing
        on that item and the README says so.
-     - Release run V2 and its record.
+     - The pending row, judged OPEN in run F8. The release run itself is
+       not made yet, because the candidate of run F8 misses the register
+       skew bar of release 1.0 (README, section 2).
    * - RR-4
      - A layout that moves the clock insertion or the scan chains is no
        drop-in: the chip's tree and test patterns were made for 1.0.

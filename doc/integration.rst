@@ -8,8 +8,11 @@ Jonesboro-PSU Integration Notes
 ``psu`` is one flat hard macro, and the chip holds four instances of it, one
 per carrier. Each instance is closed at 900 MHz on ``clk`` and 200 MHz on
 ``pclk`` at the SS and FF corners with 5% OCV. The figures below come from
-the routed block of run F6 and from the hand-off views built from it, unless
-a section names another run. The ports and registers are described in the
+the routed block of the release 1.1 candidate (run F8) and from the
+hand-off views built from it, unless a section names another run. That
+candidate is not released: its register skew of ``clk`` misses the 60 ps
+that release 1.0 met, and release 1.0's notes hold for the chip until a
+release 1.1 passes. Section 9 lists what changes from release 1.0. The ports and registers are described in the
 Jonesboro-PSU Interface.
 
 1.1 Outline
@@ -129,20 +132,22 @@ Height                          the whole die, y = 0 to 168.48 um
 The chip's tree must drive each clock port so that its edge arrives at the
 pin in step with the chip's own registers of that domain, less the insertion
 delay below. The figures are the register clock pins' arrivals from the
-block's pin, midway between early and late, from the clock report of run F6.
+block's pin, midway between early and late, from the clock report of run F8.
+Release 1.1 keeps each mean within 10 ps of release 1.0's, which the target
+check compares.
 
 ========  ======  ==============  =================  =======  =========
 Clock     Corner  Mean insertion  Range              Skew     Registers
 ========  ======  ==============  =================  =======  =========
-``clk``   SS      250.0 ps        229.3 to 284.0 ps  54.7 ps  11,092
-``clk``   FF      146.6 ps        130.1 to 173.6 ps  43.5 ps  11,092
-``pclk``  SS      115.0 ps        113.8 to 117.5 ps  3.7 ps   109
-``pclk``  FF      67.5 ps         66.5 to 68.8 ps    2.2 ps   109
+``clk``   SS      245.2 ps        225.3 to 291.1 ps  65.8 ps  11,093
+``clk``   FF      144.3 ps        128.0 to 182.3 ps  54.4 ps  11,093
+``pclk``  SS      107.7 ps        106.7 to 108.7 ps  2.0 ps   109
+``pclk``  FF      62.8 ps         61.4 to 64.1 ps    2.7 ps   109
 ========  ======  ==============  =================  =======  =========
 
-The memories hang on the ``clk`` tree near the registers' mean arrival. The
-two clocks are asynchronous, and every crossing between them is inside the
-block.
+The memories hang on the ``clk`` tree 8 to 69 ps ahead of the registers'
+mean arrival at SS. The two clocks are asynchronous, and every crossing
+between them is inside the block.
 
 5 Port Budgets
 ==============
@@ -216,7 +221,10 @@ Chains   Clock     Length (flops)  Inverting
 =======  ========  ==============  =========
 
 The chain order is written by the layout flow after the clock tree and is
-part of the hand-off (``chains.txt``).
+part of the hand-off (``chains.txt``). In release 1.1 each chain keeps the
+members and ends of release 1.0's, but the order within it follows the
+clock arrival, so test patterns must be generated from the 1.1 netlist
+(``psu.v``) and its ``chains.txt``. The 48 spare flops are in no chain.
 
 7 Hand-off
 ==========
@@ -255,7 +263,9 @@ the die, and the supply pins are on M9 only.
 -----------------
 
 Setup and hold needs and clock-to-output delays of ten ports were compared
-between the timing models and the routed block (``make compare-views``).
+between the timing models and the routed block (``make compare-views``) on
+release 1.0 (run F6). The comparison was not repeated on the release 1.1
+candidate.
 Both sides are timed with propagated clocks, ideal sources at the block's
 pins and zero external delay. The block side reads the flow's SPEF, from
 which the models were written, and the sign-off command's own extraction of
@@ -297,12 +307,67 @@ timing views and layouts without content, and are therefore estimates.
 
 - Every path into or out of a memory (the memory cells carry twice the
   library derate).
-- Power (61.27 mW on the workload at TT, 46.43 mW of it in the memories) and
+- Power (60.92 mW on the workload at TT, 46.43 mW of it in the memories) and
   the static IR drop.
 - DRC and LVS around the memories, which are read as their LEF pins.
 
-8 Not Checked
+8 Spare Cells
 =============
+
+The block holds 48 groups of spare cells for metal-only changes, spread over
+the standard-cell area in proportion to the logic placed there. Each group
+holds the cells below, of the RVT flavour. Every input of a group, the
+flop's clock and data included, is tied to the group's own tie-low net
+(``spare_NN_tie_lo``), and every output is open, so a change connects the
+outputs it needs and moves the inputs it uses off the tie net. The cells
+and their tie nets are kept by every stage of the flow.
+
+================  =====  ==============================================
+Cell              Count  Use
+================  =====  ==============================================
+DFFHQNx1          1      Flop, no scan
+AOI22x1           1      And-or-invert
+OAI22x1           1      Or-and-invert
+NAND2x1           2      Two-input gates
+NOR2x1            2
+INVx2             2      Inverters
+BUFx4             1      Buffer, also a driver for a long new wire
+TIELOx1           1      Ties the group's inputs
+================  =====  ==============================================
+
+The 528 cells lie in the groups listed below by place, generated from the
+routed DEF of run F8 (``make spare-list``).
+
+.. include:: spares.rst
+
+9 Changes from Release 1.0
+==========================
+
+Release 1.1 is a drop-in for release 1.0. The outline, every pin's layer,
+shape and place (``doc/pins.rst`` is unchanged), the 41 M7 bands and the M9
+supply straps are those of release 1.0, and the mean clock insertions of
+section 4 lie within 10 ps of release 1.0's. The function is the same cycle
+for cycle. The chip must take the items below again and need not redo the
+others.
+
+==================================  =========================================
+Item                                Release 1.1
+==================================  =========================================
+Abstract ``psu.lef``                Read again: the outline, pins and bands
+                                    are unchanged, the obstructions follow
+                                    the new routing
+Netlist, SPEF, timing models        Read again, new layout
+Constraints of both modes           Unchanged in content
+Test patterns, ``chains.txt``       Generated again from the 1.1 netlist
+Chip floorplan, pin map, bands,     Need not change
+power grid, bumps
+Chip clock tree                     Need not be rebalanced; insertion within
+                                    10 ps of release 1.0's (section 4)
+Flat timing and hold margins        Run again on the new views
+==================================  =========================================
+
+10 Not Checked
+==============
 
 The items below were not run on the block, and the chip must cover them.
 
@@ -310,7 +375,9 @@ The items below were not run on the block, and the chip must cover them.
   GDS's metal and vias to the cells' pins, and the flow's own LVS target
   fails as installed.
 - DRC over the whole die. The sign-off's deck ran on 89 of the die's 442
-  windows.
+  windows, and it left 105,636 markers in 14 rules unjudged as
+  rules that the kit's stock blocks break too (via enclosure rules V2 to V7 of the AUX kind, 96,000 of them, and spacing rules of LIG, LISD, M1, M4, M5, V0 and V1). The chip's
+  DRC must cover them.
 - Antenna rules, which the kit does not have.
 - Crosstalk, electromigration and dynamic IR drop.
 - Flat timing of the chip with four instances, and the chip's clock tree

@@ -112,8 +112,10 @@ A7     A5, RTL power changes, gate moves up to     55,081  1,468  2,947   +20.9 
 A8     A7 with release 1.0's scan order            55,189  1,892  n/a     +22.6  +12.1  n/a
 A9     A7 with moves up to two levels, no memory   55,064  1,503  2,888   +15.7  +12.1  14.50
        on the top two levels, root trim
-A10    A9, setup repair behind the tree a few      54,283  1,507  2,009   +28.8  +12.0  see F8
+A10    A9, setup repair behind the tree a few      54,283  1,507  2,009   +28.8  +12.0  n/a
        cells at a time
+A11    A10 with release 1.0's pins, from a clean   n/a     n/a    n/a     -47.8  n/a    n/a
+       checkout (stopped before routing)
 =====  ==========================================  ======  =====  ======  =====  =====  ======
 
 The cells of A1 to A4 do not count spare cells, which came in A5. Repair
@@ -241,8 +243,8 @@ clocks at their root. The mean insertion came back to release 1.0's: 253.4
 and 153.7 ps for ``clk`` at SS and FF, 114.6 and 66.6 ps for ``pclk``, with
 the register skew of ``clk`` at 51.6 ps at SS. The memories then came 16 to
 85 ps ahead of the registers instead of 80, and hold repair padded their
-inputs where the lead fell short. A8 with three levels of gate moves gave
-the same layout byte for byte, so the moves were left at two.
+inputs where the lead fell short. A copy of A9 with three levels of gate
+moves gave the same layout byte for byte, so the moves were left at two.
 
 A9 still placed 55,064 cells. Its tree stage began setup repair at -34.8
 ps and the buffering pass inserted 1,255 buffers and removed 611 to reach
@@ -259,5 +261,14 @@ cells at a time. The tree stage then inserted no setup buffer and reached
 +25.5 ps, and the layout placed 54,283 cells with a register skew of 56.4
 ps at SS and 43.7 ps at FF, mean insertions of 250.3 and 150.7 ps for
 ``clk`` and 114.9 and 66.7 ps for ``pclk``, setup +28.8 ps and hold +12.0
-ps on the flow's extraction. A10 is the layout of release 1.1, signed off in
-run F8.
+ps on the flow's extraction.
+
+A10's netlist, with the RTL changes, had moved 236 of the 312 pins, since
+the pin placer orders pins by the logic behind them. The floorplan now
+places every pin from a file generated from release 1.0's routed DEF, and a
+floorplan built with it has all 312 pins equal to 1.0's. A11 built that from
+a clean checkout. Its tree stage began setup repair at -75.1 ps, the
+few-cell pass stopped at -55.6 ps, and the routing stage refused global
+routes at -47.8 ps. Setup repair behind the tree and on global routes now
+changes a few cells first and runs the buffering pass only where a miss is
+left. Run F8 is that flow from a clean checkout.

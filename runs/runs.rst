@@ -4,7 +4,7 @@ Run Table
 
 Every run that decided something is listed below, failed ones too. Slack is
 in ps at SS for setup and at FF for hold, from the flow's own analysis for
-R runs and from the sign-off command for F runs. Area is the standard-cell area in um2.
+R and A runs and from the sign-off command for F and V runs. Area is the standard-cell area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -109,3 +109,129 @@ R runs and from the sign-off command for F runs. Area is the standard-cell area 
      - 0
      - 8,916
      - ``v1_release.rst``
+   * - L1
+     - Lock check of release 1.0 checkouts, ``cab836a`` fails, ``f54619e`` passes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``l1_lock_release_1_0.rst``
+   * - A1
+     - ECO, delay cells, memories early, hold margins 0/12/12
+     - +20.2
+     - 0
+     - +13.1
+     - 0
+     - n/a
+     - n/a
+     - ``a_release_1_1_trials.rst``
+   * - A2
+     - ECO, A1 and no placer repair kept
+     - +22.8
+     - 0
+     - +12.8
+     - 0
+     - n/a
+     - n/a
+     - ``a_release_1_1_trials.rst``
+   * - A3
+     - ECO, A1 and hold repair of missed ends only
+     - +29.3
+     - 0
+     - +12.0
+     - 0
+     - n/a
+     - n/a
+     - ``a_release_1_1_trials.rst``
+   * - A4
+     - ECO, A2 and A3
+     - +19.9
+     - 0
+     - +12.1
+     - 0
+     - n/a
+     - n/a
+     - ``a_release_1_1_trials.rst``
+   * - A5
+     - ECO, setup repair on the legal placement, scan order, spares
+     - +23.2
+     - 0
+     - +12.2
+     - 0
+     - n/a
+     - n/a
+     - ``a_release_1_1_trials.rst``
+   * - A6
+     - Tree stage, registers priced in placement, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``a_release_1_1_trials.rst``
+   * - F7
+     - Whole sign-off of A5, FAIL: logic power, skew 60.7 ps
+     - +29.9
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 8,690
+     - ``a_release_1_1_trials.rst``
+   * - A7
+     - ECO, RTL power changes, gate moves up three levels
+     - +20.9
+     - 0
+     - +12.0
+     - 0
+     - n/a
+     - n/a
+     - ``a_release_1_1_trials.rst``
+   * - A8
+     - ECO, A7 with release 1.0's scan order
+     - +22.6
+     - 0
+     - +12.1
+     - 0
+     - n/a
+     - n/a
+     - ``a_release_1_1_trials.rst``
+   * - A9
+     - ECO, no memory on the top two tree levels, root trim
+     - +15.7
+     - 0
+     - +12.1
+     - 0
+     - n/a
+     - n/a
+     - ``a_release_1_1_trials.rst``
+   * - A10
+     - ECO, setup repair behind the tree a few cells at a time
+     - +28.8
+     - 0
+     - +12.0
+     - 0
+     - n/a
+     - n/a
+     - ``a_release_1_1_trials.rst``
+   * - A11
+     - Global routes, release 1.0's pins, clean checkout, refused by the route stage
+     - -47.8
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - ``a_release_1_1_trials.rst``
+   * - F8
+     - Release 1.1 candidate, clean checkout, ``--record``; FAIL on the register skew of ``clk`` (65.8 ps), logic power open
+     - +19.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 8,688
+     - ``f8_release_candidate.rst``

@@ -5,7 +5,7 @@ Release 1.0: Release Run
 1 Run
 =====
 
-Release 1.0 is commit ``cab836a``, tagged ``v1.0``. A clean checkout of that
+Release 1.0 is commit ``cab836a``. A clean checkout of that
 commit, with an empty build folder, was built and signed off by
 ``make signoff``, and the sign-off command then ran with ``--release`` on the
 same build. The final DEF is identical byte for byte to that of run F6, and
@@ -79,3 +79,11 @@ Line and branch coverage        99.6%, 99.0%
 The flow's own LVS target was not run, since it fails as installed. The kit
 has no LVS deck and no antenna rules, so the sign-off traced metal to the
 cells' pins and judged no antenna. DRC ran on a sample of the die's windows.
+
+5 Lock of Release 1.1
+=====================
+
+The lock of release 1.1 holds the bench as it stands at commit ``f54619e``,
+so a checkout of ``cab836a`` now fails the lock check on ``tb/psu_tb.sv``
+alone, and ``f54619e``, whose RTL, constraints, flow and cases equal
+``cab836a``'s, builds and signs off release 1.0 against it (run L1).
