@@ -124,9 +124,25 @@ then through two buffer levels that the tree builder put behind the gate:
 The gate already hangs one level below the root, so none of the tree
 stage's moves (one or two levels up, a nearby leaf, a delay buffer) brings
 its registers earlier. Run A10, whose pins the placer had chosen, had the
-same flow and 56.4 ps. The fix still to be made is a move that takes a
-buffer level out of a late gated branch. Until it is made and a clean
-checkout passes with it, release 1.0 stands.
+same flow and 56.4 ps. The gate is an ICGx1 driving the BUFx16f at the head
+of its branch. A trial session on this run's tree-stage database, with
+placement estimates at SS, swapped that gate for larger sizes:
+
+======================  ==============================
+Gate                    Arrival at ``row_log_q[0]``
+======================  ==============================
+ICGx1 (as built)        292.3 ps
+ICGx2                   265.6 ps
+ICGx3                   259.6 ps
+ICGx4                   258.4 ps
+======================  ==============================
+
+The registers' mean at that stage was 252.6 ps, so an ICGx2 or ICGx3 on the
+late gates would bring them within the gate tolerance. The flow bars every
+ICG cell from repair, and the testbench's models hold ICGx1 alone, so the
+move needs the gate-level runs of the final netlist to be checked with the
+larger gates before it is taken. Until a clean checkout passes with it,
+release 1.0 stands.
 
 6 Not Run
 =========
