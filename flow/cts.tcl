@@ -364,6 +364,27 @@ proc try_delay {pin registers arrival target tolerance} {
   return [list $choice $arrival]
 }
 
+# A late gate that no net brings near the mean is sized up: an ICGx1 drives
+# the large buffer at the head of its branch slowly.
+set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}
+
+proc try_gate_sizes {gate registers arrival target} {
+  set original [$gate getMaster]
+  set choice   {}
+  foreach name $::gate_sizes {
+    $gate swapMaster [$::db findMaster $name]
+    estimate_parasitics -placement
+    set trial [group_arrival $registers]
+    if {abs($trial - $target) < abs($arrival - $target)} {
+      set arrival $trial
+      set choice  $name
+    }
+  }
+  $gate swapMaster [expr {$choice eq {} ? $original : [$::db findMaster $choice]}]
+  estimate_parasitics -placement
+  return [list $choice $arrival]
+}
+
 foreach clock {clk pclk} {
   set tree_nets [list [[$block findBTerm $clock] getNet]]
   foreach entry [tree_buffers $clock] {
@@ -394,6 +415,13 @@ foreach clock {clk pclk} {
         continue
       }
       set best [try_nets $pin $pins [gate_candidates $gate [expr {$arrival > $target}]] $arrival $target]
+      if {[lindex $best 1] > $target + $gate_tolerance && [string match ICGx1_* [[$gate getMaster] getName]]} {
+        lassign [try_gate_sizes $gate $pins [lindex $best 1] $target] choice trial
+        if {$choice ne {}} {
+          set best [list [$pin getNet] $trial]
+          puts "Clock gate [$gate getName]: sized to $choice"
+        }
+      }
       if {[lindex $best 1] < $target - $gate_tolerance} {
         lassign [try_delay $pin $pins [lindex $best 1] $target $gate_tolerance] choice trial
         if {$choice ne {}} {
