@@ -635,7 +635,9 @@ The tree builder leaves the branches behind the 200-odd clock gates some
 passes. A late gate moves its clock pin one or two levels up the tree,
 provided that no other branch of the new net becomes more than 5 ps later by
 it. An early gate moves to a nearby later leaf or gets a buffer of its own in
-front of its clock pin. A move can leave a leaf buffer without a load, and
+front of its clock pin. A late gate that no net brings near the mean is
+sized up from ICGx1 to ICGx2 or ICGx3, since an ICGx1 drives the large
+buffer at the head of its branch slowly. A move can leave a leaf buffer without a load, and
 after each pass such a buffer is removed, as is any buffer above it that
 empties in turn. The stage stops with an error if any cell of either tree
 drives no load.

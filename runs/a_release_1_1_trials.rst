@@ -116,6 +116,7 @@ A10    A9, setup repair behind the tree a few      54,283  1,507  2,009   +28.8 
        cells at a time
 A11    A10 with release 1.0's pins, from a clean   n/a     n/a    n/a     -47.8  n/a    n/a
        checkout (stopped before routing)
+A12    F8's flow, late clock gates sized up        54,528  1,190  2,086   +18.3  +12.1  n/a
 =====  ==========================================  ======  =====  ======  =====  =====  ======
 
 The cells of A1 to A4 do not count spare cells, which came in A5. Repair
@@ -272,3 +273,29 @@ few-cell pass stopped at -55.6 ps, and the routing stage refused global
 routes at -47.8 ps. Setup repair behind the tree and on global routes now
 changes a few cells first and runs the buffering pass only where a miss is
 left. Run F8 is that flow from a clean checkout.
+
+9 Run A12
+=========
+
+Run F8 missed the register skew target (65.8 ps at SS, runs/f8_release_candidate.rst):
+late gates of pair preparation, ICGx1 cells each driving the BUFx16f at the
+head of its branch, stayed some 45 ps after the mean. A12 ran F8's flow with
+one change: a late gate that no net brings within the gate tolerance tries
+ICGx2 and ICGx3 and keeps the size nearest the mean. 44 gates were sized up.
+
+====================================  ==================  ==================
+Figure                                A12                 F8
+====================================  ==================  ==================
+Register skew of ``clk``, SS / FF     44.0 / 40.8 ps      65.8 / 54.4 ps
+Mean insertion ``clk``, SS / FF       251.8 / 147.8 ps    245.2 / 144.3 ps
+Mean insertion ``pclk``, SS / FF      107.3 / 62.5 ps     107.7 / 62.8 ps
+Setup at SS, flow                     +18.3 ps            +11.5 ps
+Hold at FF, flow                      +12.1 ps            +12.1 ps
+Placed cells                          54,528              54,109
+====================================  ==================  ==================
+
+The skew is back under the target, but the tree stage's setup repair now
+left a miss after its few-cell pass, and the buffering pass inserted 1,054
+buffers and removed 490, so the layout placed 28 cells over the 54,500
+target. A12 had no sign-off run. Its final netlist holds ICGx2 and ICGx3
+cells, which the gate-level runs of the sign-off have not yet simulated.

@@ -235,3 +235,12 @@ R and A runs and from the sign-off command for F and V runs. Area is the standar
      - 0
      - 8,688
      - ``f8_release_candidate.rst``
+   * - A12
+     - ECO, F8's flow with late clock gates sized up; clk skew 44.0 ps, 54,528 cells
+     - +18.3
+     - 0
+     - +12.1
+     - 0
+     - n/a
+     - n/a
+     - ``a_release_1_1_trials.rst``
