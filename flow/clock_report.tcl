@@ -37,6 +37,17 @@ proc is_tree_sink {pin} {
   return 1
 }
 
+# Early and late clock arrival at a register's clock pin in one scene, from
+# the first rising edge of the clock named (of any clock by default)
+proc clock_arrival {pin scene {clock {\S+}}} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp -indices "\\($clock \\^\\) r " $text head]
+      || [scan [string range $text [expr {[lindex $head 1] + 1}] end] %f:%f early late] != 2} {
+    error "clock report: no clock arrival at [get_full_name $pin] in $scene"
+  }
+  return [list $early $late]
+}
+
 # One line a register and corner; the slew is the worst over the corners
 proc write_clock_arrivals {file_name} {
   set ports   [port_registers]
@@ -46,7 +57,6 @@ proc write_clock_arrivals {file_name} {
   foreach clock [all_clocks] {
     set name   [get_name $clock]
     set period [get_property $clock period]
-    set head   "($name ^) r "
     foreach pin [all_registers -clock $name -rise_clock $name -edge_triggered -clock_pins] {
       if {![is_tree_sink $pin]} {
         continue
@@ -55,12 +65,7 @@ proc write_clock_arrivals {file_name} {
       set port [dict exists $ports $cell]
       set slew [format %.3f [get_property $pin slew_max]]
       foreach corner $corners {
-        with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-        set start [string first $head $text]
-        if {$start < 0
-            || [scan [string range $text [expr {$start + [string length $head]}] end] %f:%f early late] != 2} {
-          error "clock report: no arrival of $name at [get_full_name $pin] in $corner"
-        }
+        lassign [clock_arrival $pin $corner $name] early late
         puts $handle [join [list $name $corner $period $early $late $slew $port [get_full_name $pin]] \t]
       }
     }

@@ -102,10 +102,7 @@ proc distance {iterm inst} {
 }
 
 proc slow_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 3 [get_pins $pin]]
-  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    error "cts: no clock arrival at $pin"
-  }
+  lassign [clock_arrival [get_pins $pin] slow] early late
   return [expr {($early + $late) / 2}]
 }
 

@@ -36,10 +36,7 @@ close $handle
 # clock of a hop comes no later than its launch clock at the fast corner,
 # where hold is tight.
 proc fast_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene fast -digits 3 [get_pins $pin]]
-  if {![regexp {\(\S+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
-    error "scan reorder: no clock arrival at $pin"
-  }
+  lassign [clock_arrival [get_pins $pin] fast] early late
   return [expr {($early + $late) / 2}]
 }
 
