@@ -760,13 +760,9 @@ write_clock_arrivals $reports/5_cts_tree_arrivals.tsv
 
 set hold_margin $hold_margins(cts)
 
-# Setup repair changes a few cells at a time first, and buffers only where
-# that leaves a miss.
+# Setup repair in steps, the widest moves last (repair_setup, flow setup).
 repair_design
-repair_timing -setup -skip_pin_swap {*}$setup_limits
-if {[worst_slack -max] < 0} {
-  repair_timing -setup -skip_pin_swap
-}
+repair_setup
 repair_timing -hold -hold_margin $hold_margin {*}$hold_limits
 detailed_placement
 check_placement

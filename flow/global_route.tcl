@@ -31,10 +31,7 @@ set hold_margin $hold_margins(global_route)
 
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_pin_swap {*}$setup_limits
-if {[worst_slack -max] < 0} {
-  repair_timing -setup -skip_pin_swap
-}
+repair_setup
 repair_timing -hold -hold_margin $hold_margin {*}$hold_limits
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion.rpt
