@@ -101,7 +101,7 @@ pin-table:
 
 # Spare-cell list of the integration notes, from the routed DEF of the run
 # named. The pins have stood still since run F6, so their list keeps its run.
-SPARE_RUN ?= F8
+SPARE_RUN ?= F9
 
 spare-list:
 	python3 scripts/spare_list.py $(BUILD)/pnr/7_eco.def --run $(SPARE_RUN) -o doc/spares.rst

@@ -1,5 +1,5 @@
 ==========================================
-Runs A1 to A6: Release 1.1 Layout Trials
+Runs A1 to A14: Release 1.1 Layout Trials
 ==========================================
 
 1 Starting Point
@@ -299,3 +299,46 @@ left a miss after its few-cell pass, and the buffering pass inserted 1,054
 buffers and removed 490, so the layout placed 28 cells over the 54,500
 target. A12 had no sign-off run. Its final netlist holds ICGx2 and ICGx3
 cells, which the gate-level runs of the sign-off have not yet simulated.
+
+10 Runs A13 and A14
+===================
+
+A12's tree stage left -59.5 ps after its few-cell setup pass, like F8's
+(-55.6 ps), and the block-wide pass that followed could buffer. In F8 that
+pass took its buffering step back and closed the miss by sizing alone; in
+A12 the step gained 15 ps at first and stood, and sizing then closed the
+rest anyway. Both trials ran A12's flow from its placement with a sizing
+pass between the two: A13 gave it ``-skip_buffering``, A14 named its moves
+(``-sequence size,vt_swap``). The tool's buffering step still ran under
+``-skip_buffering`` and kept 932 buffers (``tools/README.rst``, section 6),
+so A14's form is the flow's.
+
+====================================  ==================  ==================  ==================
+Figure                                A14                 A13                 A12
+====================================  ==================  ==================  ==================
+Setup buffers behind the tree,        0 / 0               932 / 540           1,054 / 490
+inserted / removed
+Second pass behind the tree, end      +16.7 ps            +16.6 ps            +16.6 ps
+Register skew of ``clk``, SS / FF     47.9 / 38.0 ps      50.8 / 37.4 ps      44.0 / 40.8 ps
+Mean insertion ``clk``, SS / FF       253.5 / 149.5 ps    253.9 / 149.5 ps    251.8 / 147.8 ps
+Mean insertion ``pclk``, SS / FF      107.6 / 62.6 ps     107.2 / 62.4 ps     107.3 / 62.5 ps
+Setup at SS, flow                     +14.5 ps            +19.1 ps            +18.3 ps
+Hold at FF, flow                      +12.0 ps            +12.1 ps            +12.1 ps
+Hold buffers inserted                 1,255               1,228               n/a
+Placed cells                          53,992              54,391              54,528
+====================================  ==================  ==================  ==================
+
+A14's tree stage closed setup with 11,323 cells resized (1,352 up, 632
+down, 9,339 to another threshold) and no buffer:
+
+.. code-block:: text
+
+        0 |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -59.499 |    -1283.9 |     76 | ...
+       1s |       0 |    7068 |        0 |      0 |     0 |    +0.1% |  -42.204 |     -881.9 |     78 | ...
+       3f |       0 |   11257 |        0 |      0 |     0 |    +0.1% |  -18.792 |     -328.9 |     57 | ...
+       5c |       0 |   11323 |        0 |      0 |     0 |    +0.1% |   16.687 |        0.0 |      0 | ...
+
+The worst path that the few-cell pass left, in all three, runs from the
+diagonal registers of the first pair-preparation form to their diagonal
+sum. A14 had no sign-off
+run of its own; run F9 is its flow from a clean checkout.

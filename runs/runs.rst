@@ -244,3 +244,30 @@ R and A runs and from the sign-off command for F and V runs. Area is the standar
      - n/a
      - n/a
      - ``a_release_1_1_trials.rst``
+   * - A13
+     - ECO, A12 with a sizing pass under -skip_buffering before buffering; 932 setup buffers still inserted, 54,391 cells
+     - +19.1
+     - 0
+     - +12.1
+     - 0
+     - n/a
+     - n/a
+     - ``a_release_1_1_trials.rst``
+   * - A14
+     - ECO, A12 with a sizing pass by named moves before buffering; no setup buffer behind the tree, 53,992 cells, clk skew 47.9 ps
+     - +14.5
+     - 0
+     - +12.0
+     - 0
+     - n/a
+     - n/a
+     - ``a_release_1_1_trials.rst``
+   * - F9
+     - Release 1.1, clean checkout of ``bba42fa``, ``--record``; OPEN on logic power alone (14.39 mW), 53,992 cells; release run FAIL on that goal alone
+     - +22.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 8,691
+     - ``f9_release_1_1.rst``
