@@ -173,7 +173,7 @@ fix, and what covers it.
        that list whose reason does not start with ``tool:``.
      - ``check-pending`` in CI and among the own checks; it fails on the
        locked row, and the fault ``open_bench_row`` plants that row in
-       every whole run (run F8).
+       every whole run (runs F8 and F9).
    * - RR-3
      - A recovery target that three attempts miss would make the release
        run fail, since it allows nothing open.
@@ -182,9 +182,10 @@ fix, and what covers it.
        what limits it. Release 1.1 may go out only if it keeps every bar of
        1.0 and improves both figures; the release run is recorded as failing
        on that item and the README says so.
-     - The pending row, judged OPEN in run F8. The release run itself is
-       not made yet, because the candidate of run F8 misses the register
-       skew bar of release 1.0 (README, section 2).
+     - The pending row, judged OPEN in run F9, whose release run on the
+       same build ended SIGNOFF FAIL on ``logic_power_mw`` alone; release
+       1.1 keeps every bar of 1.0 and improves both figures, and the README
+       says that it is not signed off at that target (run F9).
    * - RR-4
      - A layout that moves the clock insertion or the scan chains is no
        drop-in: the chip's tree and test patterns were made for 1.0.
@@ -194,7 +195,8 @@ fix, and what covers it.
        give the chain table of 1.1 and say that patterns come from the 1.1
        netlist and chain file.
      - ``check-targets`` insertion rows and the scan shift check of all 16
-       chains (run F8).
+       chains (runs F8 and F9). The chain table of the integration notes
+       is that of run F9.
    * - RR-5
      - A hold margin cut to the extraction difference alone leaves no room
        for the 4 to 6 ps by which the chip's flat timing reads hold worse.
@@ -203,5 +205,6 @@ fix, and what covers it.
        extraction difference of up to 4.9 ps at registers and 6.3 ps at
        output ports (specification, section 9.7).
        The sign-off judges ``hold_slack_ns`` against a goal of +6 ps.
-     - The goals check (run F8) and ``make hold-models`` on the released
-       layout.
+     - The goals check (run F9: +9.4 ps at FF) and ``make hold-models`` on
+       the released layout (run F9: the sign-off reads hold at most 8.1 ps
+       and at 1% of the ends 4.2 ps below the flow's extraction).

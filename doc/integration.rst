@@ -8,11 +8,11 @@ Jonesboro-PSU Integration Notes
 ``psu`` is one flat hard macro, and the chip holds four instances of it, one
 per carrier. Each instance is closed at 900 MHz on ``clk`` and 200 MHz on
 ``pclk`` at the SS and FF corners with 5% OCV. The figures below come from
-the routed block of the release 1.1 candidate (run F8) and from the
-hand-off views built from it, unless a section names another run. That
-candidate is not released: its register skew of ``clk`` misses the 60 ps
-that release 1.0 met, and release 1.0's notes hold for the chip until a
-release 1.1 passes. Section 9 lists what changes from release 1.0. The ports and registers are described in the
+the routed block of release 1.1 (run F9, commit ``bba42fa``) and from the
+hand-off views built from it, unless a section names another run. Release
+1.1 is not signed off at its logic power target (14.39 mW against 13.6 mW),
+which stays open; it keeps every other bar of release 1.0. Section 9 lists
+what changes from release 1.0. The ports and registers are described in the
 Jonesboro-PSU Interface.
 
 1.1 Outline
@@ -132,21 +132,22 @@ Height                          the whole die, y = 0 to 168.48 um
 The chip's tree must drive each clock port so that its edge arrives at the
 pin in step with the chip's own registers of that domain, less the insertion
 delay below. The figures are the register clock pins' arrivals from the
-block's pin, midway between early and late, from the clock report of run F8.
+block's pin, midway between early and late, from the clock report of run F9.
 Release 1.1 keeps each mean within 10 ps of release 1.0's, which the target
 check compares.
 
 ========  ======  ==============  =================  =======  =========
 Clock     Corner  Mean insertion  Range              Skew     Registers
 ========  ======  ==============  =================  =======  =========
-``clk``   SS      245.2 ps        225.3 to 291.1 ps  65.8 ps  11,093
-``clk``   FF      144.3 ps        128.0 to 182.3 ps  54.4 ps  11,093
-``pclk``  SS      107.7 ps        106.7 to 108.7 ps  2.0 ps   109
-``pclk``  FF      62.8 ps         61.4 to 64.1 ps    2.7 ps   109
+``clk``   SS      253.5 ps        235.5 to 283.4 ps  47.9 ps  11,093
+``clk``   FF      149.5 ps        135.3 to 173.3 ps  38.0 ps  11,093
+``pclk``  SS      107.6 ps        106.5 to 108.3 ps  1.8 ps   109
+``pclk``  FF      62.6 ps         61.1 to 63.5 ps    2.4 ps   109
 ========  ======  ==============  =================  =======  =========
 
-The memories hang on the ``clk`` tree 8 to 69 ps ahead of the registers'
-mean arrival at SS. The two clocks are asynchronous, and every crossing
+The memories hang on the ``clk`` tree 15 to 62 ps ahead of the registers'
+mean arrival at SS and 9 to 40 ps ahead at FF (the flow's extraction of
+run F9). The two clocks are asynchronous, and every crossing
 between them is inside the block.
 
 5 Port Budgets
@@ -215,16 +216,21 @@ inverted at ``scan_out``.
 =======  ========  ==============  =========
 Chains   Clock     Length (flops)  Inverting
 =======  ========  ==============  =========
-0 to 4   ``clk``   740 each        no
-5 to 14  ``clk``   739 each        yes
+0 to 5   ``clk``   740 each        no
+6 to 14  ``clk``   739 each        yes
 15       ``pclk``  107             yes
 =======  ========  ==============  =========
 
 The chain order is written by the layout flow after the clock tree and is
-part of the hand-off (``chains.txt``). In release 1.1 each chain keeps the
-members and ends of release 1.0's, but the order within it follows the
-clock arrival, so test patterns must be generated from the 1.1 netlist
-(``psu.v``) and its ``chains.txt``. The 48 spare flops are in no chain.
+part of the hand-off (``chains.txt``). Release 1.1 keeps the 16 chains,
+their ports and their clocks, but the chains are stitched by the 1.1
+placement: every ``clk`` chain holds other flops than in release 1.0,
+chain 5 is one flop longer (740 against 739) and no longer inverting, and
+only ``pclk``'s chain 15 keeps its members. After the clock tree each chain
+keeps its flops, its first and its last flop, and takes the others in
+order of clock arrival. Test patterns must therefore be generated from the
+1.1 netlist (``psu.v``) and its ``chains.txt``. The 48 spare flops are in
+no chain.
 
 7 Hand-off
 ==========
@@ -263,41 +269,50 @@ the die, and the supply pins are on M9 only.
 -----------------
 
 Setup and hold needs and clock-to-output delays of ten ports were compared
-between the timing models and the routed block (``make compare-views``) on
-release 1.0 (run F6). The comparison was not repeated on the release 1.1
-candidate.
-Both sides are timed with propagated clocks, ideal sources at the block's
-pins and zero external delay. The block side reads the flow's SPEF, from
-which the models were written, and the sign-off command's own extraction of
-run F6. The model side is timed as is and with the 5% OCV of the sign-off on
-the model cell. The table below gives the SS corner, in ps.
+between the timing models and the routed block of run F9
+(``make compare-views``). Both sides are timed with propagated clocks, ideal
+sources at the block's pins and zero external delay. The block side reads
+the flow's SPEF, from which the models were written, and the sign-off
+command's own extraction of run F9. The model side is timed as is and with
+the 5% OCV of the sign-off on the model cell. The table below gives the SS
+corner, in ps.
 
 ================  ======  =====  ===========  =====  =========
 Port              Figure  Block  Sign-off RC  Model  Model+OCV
 ================  ======  =====  ===========  =====  =========
-``snd_data[0]``   setup   1.2    1.0          1.2    1.2
-``snd_data[0]``   hold    117.6  118.5        117.6  117.6
-``req_valid``     setup   -16.5  -16.0        -16.4  -16.4
-``req_valid``     hold    150.2  149.7        150.2  150.2
-``apb_addr[0]``   hold    -69.4  -68.2        -69.4  -69.4
-``res_valid``     late    593.9  584.5        565.8  594.1
-``res_valid``     early   478.0  470.7        502.9  477.7
-``req_ready``     late    579.3  570.5        552.1  579.7
-``apb_rdata[0]``  late    449.5  443.9        428.2  449.6
-``apb_rdata[0]``  early   381.3  375.9        401.2  381.2
+``snd_data[0]``   setup   -25.1  -24.3        -25.1  -25.1
+``snd_data[0]``   hold    150.4  150.3        150.4  150.4
+``req_valid``     setup   -21.6  -21.4        -21.6  -21.6
+``req_valid``     hold    159.1  158.6        159.1  159.1
+``res_ready``     setup   -22.5  -21.3        -22.5  -22.5
+``res_ready``     hold    177.0  177.9        177.0  177.0
+``apb_addr[0]``   setup   383.5  380.9        383.5  383.5
+``apb_addr[0]``   hold    -52.3  -48.9        -52.3  -52.3
+``apb_wdata[0]``  setup   374.0  372.7        374.0  374.0
+``apb_wdata[0]``  hold    -42.1  -40.1        -42.1  -42.1
+``res_valid``     late    534.3  529.1        509.3  534.8
+``res_valid``     early   416.7  410.9        438.5  416.6
+``req_ready``     late    534.3  527.6        509.3  534.7
+``req_ready``     early   430.4  422.0        452.8  430.2
+``res_data[0]``   late    446.1  443.1        425.1  446.3
+``res_data[0]``   early   372.1  369.2        391.4  371.9
+``apb_rdata[0]``  late    432.4  428.2        411.8  432.4
+``apb_rdata[0]``  early   368.8  365.3        388.0  368.6
+``apb_ready``     late    612.5  606.2        583.4  612.5
+``apb_ready``     early   371.9  369.4        391.3  371.7
 ================  ======  =====  ===========  =====  =========
 
-The setup and hold needs of the models equal the block's within 0.1 ps on
-its own extraction and within 1.2 ps on the sign-off's. The clock-to-output
-arcs carry no OCV, so the chip must apply its 5% derate to the model cell.
-With it, they lie within 0.7 ps of the block on its own extraction. Against
-the sign-off's extraction they are up to 9.6 ps late at SS and 4.3 ps at FF,
-which is pessimistic for setup, and up to 7.0 ps late at SS and 2.4 ps at FF
-in the early arc, which is optimistic for hold. The chip should keep at
-least 7 ps of hold margin on paths from the block's outputs. Read with ideal
-clocks, the models drop the block's clock insertion from the clock-to-output
-arcs and count it against the setup needs, so they must be read with
-propagated clocks.
+The setup and hold needs of the models equal the block's on its own
+extraction and lie within 3.4 ps of it on the sign-off's. The
+clock-to-output arcs carry no OCV, so the chip must apply its 5% derate to
+the model cell. With it, they lie within 0.5 ps of the block on its own
+extraction. Against the sign-off's extraction they are up to 7.1 ps late at
+SS and 2.9 ps at FF in the late arc, which is pessimistic for setup, and up
+to 8.2 ps late at SS and 3.0 ps at FF in the early arc, which is optimistic
+for hold. The chip should keep at least 9 ps of hold margin on paths from
+the block's outputs. Read with ideal clocks, the models drop the block's
+clock insertion from the clock-to-output arcs and count it against the
+setup needs, so they must be read with propagated clocks.
 
 7.3 Estimates
 -------------
@@ -307,7 +322,7 @@ timing views and layouts without content, and are therefore estimates.
 
 - Every path into or out of a memory (the memory cells carry twice the
   library derate).
-- Power (60.92 mW on the workload at TT, 46.43 mW of it in the memories) and
+- Power (60.81 mW on the workload at TT, 46.43 mW of it in the memories) and
   the static IR drop.
 - DRC and LVS around the memories, which are read as their LEF pins.
 
@@ -336,7 +351,7 @@ TIELOx1           1      Ties the group's inputs
 ================  =====  ==============================================
 
 The 528 cells lie in the groups listed below by place, generated from the
-routed DEF of run F8 (``make spare-list``).
+routed DEF of run F9 (``make spare-list``).
 
 .. include:: spares.rst
 
@@ -363,7 +378,10 @@ Chip floorplan, pin map, bands,     Need not change
 power grid, bumps
 Chip clock tree                     Need not be rebalanced; insertion within
                                     10 ps of release 1.0's (section 4)
-Flat timing and hold margins        Run again on the new views
+Flat timing and hold margins        Run again on the new views; keep 9 ps
+                                    of hold margin on paths from the
+                                    block's outputs (7 ps for 1.0),
+                                    section 7.2
 ==================================  =========================================
 
 10 Not Checked
@@ -375,9 +393,12 @@ The items below were not run on the block, and the chip must cover them.
   GDS's metal and vias to the cells' pins, and the flow's own LVS target
   fails as installed.
 - DRC over the whole die. The sign-off's deck ran on 89 of the die's 442
-  windows, and it left 105,636 markers in 14 rules unjudged as
-  rules that the kit's stock blocks break too (via enclosure rules V2 to V7 of the AUX kind, 96,000 of them, and spacing rules of LIG, LISD, M1, M4, M5, V0 and V1). The chip's
-  DRC must cover them.
+  windows, and it left 105,494 markers in 15 rules unjudged as rules that
+  the kit's stock blocks break too (run F9): via enclosure rules V2 to V7 of
+  the AUX kind, 91,906 of them, spacing rules of LIG, LISD, M1, M4, M5, V0
+  and V1, and GATE.S.1 with 11 markers where a scan flop (SDFHx1) abuts a
+  buffer (BUFx3) at x = 108.6 um, y = 50.2 to 50.5 um. The chip's DRC must
+  cover them.
 - Antenna rules, which the kit does not have.
 - Crosstalk, electromigration and dynamic IR drop.
 - Flat timing of the chip with four instances, and the chip's clock tree

@@ -620,12 +620,13 @@ stages' margin. Every memory input had over 170 ps of setup slack at SS to
 pay for it, and the read paths gain the same. No memory hangs on a twin of
 the root or of the level below it, whose input would load the clock pin's
 net or the root's and delay every register. With that bound the memories
-came 8 to 69 ps ahead in run F8, and hold repair pads the rest.
+came 15 to 62 ps ahead at SS in run F9, and hold repair pads the rest.
 
 The chip balances its tree to the block's mean insertion, so the tree stage
 keeps each clock's mean at SS within 5 ps of release 1.0's as it estimates
 them (256.7 ps for ``clk``, 114.4 ps for ``pclk``). An early clock gets a
-buffer in front of its root, which gave ``pclk`` a BUFx4 in run F8.
+buffer in front of its root, which gave ``clk`` a BUFx6f and ``pclk`` a
+BUFx4 in run F9.
 A late clock is reported, since the stage cannot take delay out. The tree uses LVT
 buffers from BUFx4 to BUFx12f with a BUFx16f root, clock wires on M5, and a
 skew bound of 30 ps. ``pclk`` has a tree of its own.
@@ -746,7 +747,7 @@ results (run F1).
 10.2 Mutants that survive
 -------------------------
 
-The mutant bars are met. In release 1.1 (run F8) the benches catch 29 of
+The mutant bars are met. In release 1.1 (runs F8 and F9) the benches catch 29 of
 the 30 mutants drawn over all modules and 19 of the 20 drawn in control
 logic. The two survivors are listed below with the reason each is still
 alive. Release 1.0 caught all 20 in control logic because the sign-off
