@@ -92,7 +92,8 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-# Pin list of the integration notes, from the routed DEF of the run named
+# Pin list of the integration notes, from the routed DEF of the run named.
+# The pins have stood still since run F6, so their list keeps its run.
 PIN_RUN ?= F6
 
 .PHONY: pin-table spare-list
@@ -100,7 +101,7 @@ pin-table:
 	python3 scripts/pin_table.py $(BUILD)/pnr/7_eco.def --run $(PIN_RUN) -o doc/pins.rst
 
 # Spare-cell list of the integration notes, from the routed DEF of the run
-# named. The pins have stood still since run F6, so their list keeps its run.
+# named
 SPARE_RUN ?= F9
 
 spare-list:
