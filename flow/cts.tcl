@@ -312,7 +312,7 @@ proc remove_unloaded_buffers {port} {
 set delay_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set delay_index   0
 
-proc delay_pin {pin master index} {
+proc delay_pin {pin index master} {
   set home   [$pin getNet]
   set net    [odb::dbNet_create $::block clock_delay_$index]
   set buffer [odb::dbInst_create $::block [$::db findMaster $master] clock_delay_buffer_$index]
@@ -334,27 +334,38 @@ proc undelay_pin {pin parts} {
   odb::dbNet_destroy $net
 }
 
-# Tries each delay buffer in front of a pin, smallest first, and keeps the
-# best one, if it brings the registers nearer the target than the arrival
-# given. A buffer that brings them within the tolerance ends the search:
-# each of these switches every cycle, and a larger one only costs power.
-proc try_delay {pin registers arrival target tolerance} {
+# Tries each choice in turn: the command prefix 'change' makes it and
+# returns what 'restore' needs to take it back, and 'measure' gives the
+# arrival it leads to. Returns the choice that brings the arrival nearest the
+# target, if it is nearer than the arrival given, and that arrival; a trial
+# within the tolerance ends the search. Every trial is taken back.
+proc nearest_choice {choices change restore measure arrival target {tolerance -1}} {
   set choice {}
-  foreach master $::delay_buffers {
-    set parts [delay_pin $pin $master $::delay_index]
+  foreach candidate $choices {
+    set undo [{*}$change $candidate]
     estimate_parasitics -placement
-    set trial [group_arrival $registers]
-    undelay_pin $pin $parts
+    set trial [{*}$measure]
+    {*}$restore $undo
     if {abs($trial - $target) < abs($arrival - $target)} {
       set arrival $trial
-      set choice  $master
+      set choice  $candidate
     }
     if {abs($trial - $target) <= $tolerance} {
       break
     }
   }
+  return [list $choice $arrival]
+}
+
+# Tries each delay buffer in front of a pin, smallest first, and keeps the
+# best one, if it brings the registers nearer the target than the arrival
+# given. A buffer that brings them within the tolerance ends the search:
+# each of these switches every cycle, and a larger one only costs power.
+proc try_delay {pin registers arrival target tolerance} {
+  lassign [nearest_choice $::delay_buffers [list delay_pin $pin $::delay_index] [list undelay_pin $pin] \
+             [list group_arrival $registers] $arrival $target $tolerance] choice arrival
   if {$choice ne {}} {
-    delay_pin $pin $choice $::delay_index
+    delay_pin $pin $::delay_index $choice
     incr ::delay_index
     estimate_parasitics -placement
   }
@@ -365,19 +376,18 @@ proc try_delay {pin registers arrival target tolerance} {
 # the large buffer at the head of its branch slowly.
 set gate_sizes {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}
 
-proc try_gate_sizes {gate registers arrival target} {
+proc swap_gate {gate name} {
   set original [$gate getMaster]
-  set choice   {}
-  foreach name $::gate_sizes {
-    $gate swapMaster [$::db findMaster $name]
-    estimate_parasitics -placement
-    set trial [group_arrival $registers]
-    if {abs($trial - $target) < abs($arrival - $target)} {
-      set arrival $trial
-      set choice  $name
-    }
+  $gate swapMaster [$::db findMaster $name]
+  return $original
+}
+
+proc try_gate_sizes {gate registers arrival target} {
+  lassign [nearest_choice $::gate_sizes [list swap_gate $gate] [list $gate swapMaster] \
+             [list group_arrival $registers] $arrival $target] choice arrival
+  if {$choice ne {}} {
+    swap_gate $gate $choice
   }
-  $gate swapMaster [expr {$choice eq {} ? $original : [$::db findMaster $choice]}]
   estimate_parasitics -placement
   return [list $choice $arrival]
 }
@@ -675,20 +685,10 @@ foreach {clock target} $insertion_targets {
     continue
   }
   set root [[lindex [lindex [tree_buffers $clock] 0] 0] findITerm A]
-  set choice {}
-  set best   $mean
-  foreach master $root_delays {
-    set parts [delay_pin $root $master root_$clock]
-    estimate_parasitics -placement
-    set trial [mean_register_arrival $clock]
-    undelay_pin $root $parts
-    if {abs($trial - $target) < abs($best - $target)} {
-      set best   $trial
-      set choice $master
-    }
-  }
+  lassign [nearest_choice $root_delays [list delay_pin $root root_$clock] [list undelay_pin $root] \
+             [list mean_register_arrival $clock] $mean $target] choice best
   if {$choice ne {}} {
-    delay_pin $root $choice root_$clock
+    delay_pin $root root_$clock $choice
     estimate_parasitics -placement
   }
   puts [format "Insertion of %s: %.1f ps, now %.1f behind a %s in front of the root" \
