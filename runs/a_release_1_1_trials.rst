@@ -1,5 +1,5 @@
 ==========================================
-Runs A1 to A14: Release 1.1 Layout Trials
+Runs A1 to A15: Release 1.1 Layout Trials
 ==========================================
 
 1 Starting Point
@@ -342,3 +342,14 @@ The worst path that the few-cell pass left, in all three, runs from the
 diagonal registers of the first pair-preparation form to their diagonal
 sum. A14 had no sign-off
 run of its own; run F9 is its flow from a clean checkout.
+
+11 Run A15
+==========
+
+A15 rebuilt run F9's flow from its placement after the tree stage's three
+loops that try each choice in turn (a delay buffer before a pin, a larger
+clock gate, a delay buffer before a root) were made one procedure. Its
+tree-stage, final and ECO DEFs are byte-identical to those of run F9, and
+the clock report, the scan shift simulation and the target check passed on
+it. A15 decided only that the change keeps the layout; it had no sign-off
+run.

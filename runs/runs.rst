@@ -271,3 +271,12 @@ R and A runs and from the sign-off command for F and V runs. Area is the standar
      - 0
      - 8,691
      - ``f9_release_1_1.rst``
+   * - A15
+     - ECO, F9's flow with the tree stage's trial loops as one procedure; DEFs byte-identical to F9's
+     - +14.5
+     - 0
+     - +12.0
+     - 0
+     - n/a
+     - n/a
+     - ``a_release_1_1_trials.rst``
