@@ -121,10 +121,11 @@ start.
 ==========  ==============  ======  =====  ==================================================
 Offset      Name            Access  Side   Fields
 ==========  ==============  ======  =====  ==================================================
-``0x000``   ``ID``          RO      APB    ``0x50535501``
+``0x000``   ``ID``          RO      APB    ``0x50535502`` (1.2); ``0x50535501`` in 1.0 and 1.1
 ``0x004``   ``CONFIG``      RW      Core   Bit 0: pruning enable (reset 1)
 ``0x008``   ``NOISE``       RW      Core   Bits 15:0: noise level N, signed (reset 0)
 ``0x00C``   ``STATUS``      RO/W1C  Core   Bit 0: done (write 1 clears); bit 1: batch active;
+                                           bit 2: error (1.2, cleared with done);
                                            bits 31:16: users sounded now
 ``0x010``   ``IRQ_ENABLE``  RW      APB    Bit 0: ``irq`` enable (reset 0)
 ``0x014``   ``APB_STATUS``  RO      APB    Bit 0: core in reset
@@ -136,6 +137,14 @@ Unused bits read as zero and ignore writes. ``done`` is set when the batch's
 last result has been written to the queue, and cleared by a write of 1, by the
 next batch start or by a core reset. ``irq`` is ``done`` and
 ``IRQ_ENABLE[0]`` after synchronisation to ``pclk``.
+
+Release 1.2 adds ``error`` and the new ``ID`` value, and changes nothing
+else. ``error`` is set when a result whose error bit is set is written to the
+queue. It is cleared as ``done`` is: by a write of 1 to bit 0, by the next
+batch start and by a core reset. A result with its error bit that is written
+in the cycle of a clear leaves ``error`` set, so that no error of a batch is
+lost. After a batch with no error result, ``error`` reads 0. It does not
+drive ``irq``. Releases 1.0 and 1.1 read bit 2 as zero.
 
 5 Ordering and Shared Resources
 ===============================

@@ -54,12 +54,50 @@ set views {
     gui::set_display_controls "Heat Maps/Estimated Congestion (RUDY)" visible true
     gui::set_display_controls "Misc/Regions"             visible true
   }
+  eco {
+    foreach layer {M1 M2 M3 M4 M5} {
+      gui::set_display_controls "Layers/$layer"          visible true
+    }
+    gui::set_display_controls "Nets/*"                   visible true
+    gui::set_display_controls "Nets/Power"               visible false
+    gui::set_display_controls "Nets/Ground"              visible false
+    gui::set_display_controls "Shape Types/*"            visible true
+  }
+}
+
+# ECO: the changed nets highlighted over the window that holds them
+set resolution  0.2
+set area_option {}
+if {$image_view eq "eco"} {
+  set handle [open $::env(IMAGE_NETS)]
+  set changed [regexp -all -inline {\S+} [read $handle]]
+  close $handle
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach name $changed {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+  }
+  set margin [expr {2 * $dbu}]
+  set window [list [expr {([tcl::mathfunc::min {*}$xs] - $margin) / double($dbu)}] \
+                   [expr {([tcl::mathfunc::min {*}$ys] - $margin) / double($dbu)}] \
+                   [expr {([tcl::mathfunc::max {*}$xs] + $margin) / double($dbu)}] \
+                   [expr {([tcl::mathfunc::max {*}$ys] + $margin) / double($dbu)}]]
+  set resolution 0.05
+  set highlight [join [lmap name $changed {string cat "select -type Net -name {$name} -highlight 0"}] "\n"]
+  dict append views eco "\n$highlight"
+  set area_option [list -area $window]
 }
 
 if {![dict exists $views $image_view]} {
   error "layout image: no view $image_view, only [dict keys $views]"
 }
-set script "$common\n[dict get $views $image_view]\nsave_image -resolution 0.2 $image_file"
+set script "$common\n[dict get $views $image_view]\nsave_image -resolution $resolution $area_option $image_file"
 
 # The display controls exist only inside the viewer, so the settings run there.
 gui::show $script false

@@ -3,7 +3,8 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-read_db $pnr_dir/7_eco.odb
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "7_eco"}]
+read_db $pnr_dir/$view_stage.odb
 set_flow_parasitics
 
 set views  $pnr_dir/views
@@ -75,7 +76,9 @@ if {$corner eq "slow" && $mode eq "func"} {
       odb::dbObstruction_destroy $obstruction
     }
   }
-  write_abstract_lef $views/psu.lef
+  if {![info exists ::env(VIEW_ABSTRACT)] || $::env(VIEW_ABSTRACT)} {
+    write_abstract_lef $views/psu.lef
+  }
   write_verilog -remove_cells [concat $filler_masters TAPCELL*] $views/psu.v
 }
 

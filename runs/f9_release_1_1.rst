@@ -43,6 +43,16 @@ gates sized to ICGx2 or ICGx3. Release 1.1 keeps every bar of release 1.0
 and improves both recovery figures, so it is released with the logic power
 target open, and it is not signed off at that target.
 
+Release 1.2's metal ECO starts from this run's final DEF
+(``build/pnr/7_eco.def``). Its hash is given below, and make stops ahead of
+the ECO when the rebuilt start has another. The hash was taken on the
+rebuild of run E1 (commit ``efae638``), whose flow gives the layout of this
+run byte for byte (run A15).
+
+.. code-block:: text
+
+   final DEF sha256: ad0dcf231a9d52105c2e5875f4019605f52f1fd3bdb3f3d23d28c88562e16d89
+
 2 Figures
 =========
 

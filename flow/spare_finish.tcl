@@ -1,0 +1,78 @@
+# ============================================================================
+# spare_finish.tcl    Checks, extraction and timing of the ECO layout
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/clock_report.tcl
+
+set reports $pnr_dir/reports
+set stage   psu_1_2
+
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+  read_lef $platform_dir/lef/$master.lef
+}
+read_def $pnr_dir/$stage.def
+read_sdc $sdc_file
+set_flow_parasitics
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+routed_checks $stage "Spare ECO checks"
+
+# Extraction drops the router's patches, so the database is written first
+write_db $pnr_dir/$stage.odb
+write_verilog $pnr_dir/$stage.v
+
+# ----------------------------------------------------------------------------
+# Extraction
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/$stage.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $pnr_dir/$stage.spef
+}
+read_sdc_behind_tree
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+report_corner_slack $reports/${stage}_slack.rpt
+report_checks -path_delay max -group_path_count 5 -digits 1 > $reports/${stage}_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $reports/${stage}_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.rpt
+report_clock_skew -digits 1                                > $reports/${stage}_clock.rpt
+report_clock_latency -digits 1                             >> $reports/${stage}_clock.rpt
+report_design_area                                         > $reports/${stage}_area.rpt
+write_clock_arrivals $reports/${stage}_arrivals.tsv
+
+# Paths through the new logic: into and out of the new register, and into
+# the read-data registers that it changes
+set ends [get_pins {spare_01_dff_1/D u_ctrl.cfg_ack_rdata\[2\]$_DFFE_PP_/D
+                   u_apb.apb_rdata\[0\]$_SDFF_PP0_/D u_apb.apb_rdata\[1\]$_SDFF_PP0_/D
+                   u_ctrl.done$_SDFFE_PP0P_/SI}]
+set handle [open $reports/${stage}_new_paths.rpt w]
+foreach side {max min} {
+  foreach end $ends {
+    foreach corner {slow fast} {
+      set path [lindex [find_timing_paths -to $end -path_delay $side -corner $corner] 0]
+      if {$path eq ""} {
+        puts $handle [format "%-6s %-4s %-40s no path" $corner $side [get_full_name $end]]
+        continue
+      }
+      puts $handle [format "%-6s %-4s %-40s %8.1f ps" $corner $side [get_full_name $end] \
+        [expr {1e12 * [$path slack]}]]
+    }
+  }
+}
+close $handle
+report_checks -from [get_pins spare_01_dff_1/CLK] -path_delay max -digits 1 -fields {cap slew} >> $reports/${stage}_paths.rpt
+report_checks -to $ends -path_delay max -digits 1 -fields {cap slew} >> $reports/${stage}_paths.rpt
+report_checks -to $ends -path_delay min -digits 1 -fields {cap slew} >> $reports/${stage}_paths.rpt

@@ -1,0 +1,62 @@
+#!/usr/bin/env python3
+# ============================================================================
+# eco_copy.py    Patched copy of the design for release 1.2
+# ============================================================================
+
+import argparse
+import json
+import pathlib
+import shutil
+import subprocess
+import sys
+
+COPIED = ["rtl", "tb", "tests/cases"]
+
+
+def main():
+    parser = argparse.ArgumentParser(description="patched copy of rtl/, tb/ and tests/cases/")
+    parser.add_argument("--out", required=True, help="copy folder, relative to the project's root")
+    parser.add_argument("patches", nargs="+", help="patches for patch -p1, applied in order")
+    args = parser.parse_args()
+
+    root = pathlib.Path.cwd()
+    out = pathlib.Path(args.out)
+    if out.is_absolute():
+        sys.exit("eco_copy: --out must be relative to the project's root")
+
+    if out.exists():
+        shutil.rmtree(out)
+    out.mkdir(parents=True)
+    for folder in COPIED:
+        shutil.copytree(root / folder, out / folder)
+
+    for patch in args.patches:
+        result = subprocess.run(
+            ["patch", "-p1", "--forward", "--no-backup-if-mismatch", "--batch", "-d", str(out),
+             "-i", str(root / patch)],
+            capture_output=True, text=True)
+        if result.returncode != 0 or "FAILED" in result.stdout or "fuzz" in result.stdout:
+            sys.stdout.write(result.stdout + result.stderr)
+            sys.exit(f"eco_copy: {patch} does not apply cleanly")
+
+    # Spec, model and flow stay those of the project
+    design = json.loads((root / "design.json").read_text())
+
+    def moved(path):
+        for folder in COPIED:
+            if path == folder or path.startswith(folder + "/"):
+                return f"{out.as_posix()}/{path}"
+        return path
+
+    design["files"] = [moved(p) for p in design["files"]]
+    design["bench"]["files"] = [moved(p) for p in design["bench"]["files"]]
+    design["bench"]["data"] = [moved(p) for p in design["bench"]["data"]]
+    for path in design["files"] + design["bench"]["files"] + design["bench"]["data"]:
+        if not (root / path).exists():
+            sys.exit(f"eco_copy: {path} is missing from the copy")
+    (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+    print(f"eco_copy: {out} made with {', '.join(args.patches)}")
+
+
+if __name__ == "__main__":
+    main()
