@@ -14,20 +14,20 @@
 # ----------------------------------------------------------------------------
 
 # The clock is the leaf of done's flop, and the chain passes through the new
-# flop just before done. The OAI22 inverts the scan data and QN inverts it
+# flop just before done. The AOI22 inverts the scan data and QN inverts it
 # back, so the chain keeps its polarity.
 connect  spare_01_dff_1    CLK  net  u_ctrl.done$_SDFFE_PP0P_               CLK
 connect  spare_01_dff_1    D    new  eco_error_d
 connect  spare_01_dff_1    QN   new  eco_error_n
 connect  spare_01_inv_1    A    net  u_ctrl.cfg_ack_rdata\[5\]$_DFFE_PP_     SE
 connect  spare_01_inv_1    Y    new  eco_shift_n
-connect  spare_01_oai22_1  A1   net  u_ctrl.cfg_ack_rdata\[5\]$_DFFE_PP_     SE
-connect  spare_01_oai22_1  A2   new  eco_error_next_n
-connect  spare_01_oai22_1  B1   new  eco_shift_n
-connect  spare_01_oai22_1  B2   net  u_ctrl.done$_SDFFE_PP0P_               SI
-connect  spare_01_oai22_1  Y    new  eco_error_d
+connect  spare_01_aoi22_1  A1   net  u_ctrl.cfg_ack_rdata\[5\]$_DFFE_PP_     SE
+connect  spare_01_aoi22_1  A2   net  u_ctrl.done$_SDFFE_PP0P_               SI
+connect  spare_01_aoi22_1  B1   new  eco_shift_n
+connect  spare_01_aoi22_1  B2   new  eco_error_next_n
+connect  spare_01_aoi22_1  Y    new  eco_error_d
 connect  u_ctrl.done$_SDFFE_PP0P_  SI  new  eco_error_n
-link     spare_01_dff_1    spare_01_oai22_1
+link     spare_01_dff_1    spare_01_aoi22_1
 
 connect  spare_01_inv_2    A    new  eco_error_n
 connect  spare_01_inv_2    Y    new  eco_error
@@ -36,7 +36,9 @@ connect  spare_01_inv_2    Y    new  eco_error
 # STATUS bit 2 read, group 01
 # ----------------------------------------------------------------------------
 
-# Read data bit 2 becomes the old bit 2 or a STATUS read with error set
+# Read data bit 2 becomes the old bit 2 or a STATUS read with error set.
+# The read term of done's bit has no reset in it, so the OAI22 adds the core
+# reset that the response takes.
 connect  spare_01_nor2_1   A    net  _078417_                               Y
 connect  spare_01_nor2_1   B    net  _054091_                               Y
 connect  spare_01_nor2_1   Y    new  eco_status_read
@@ -46,9 +48,11 @@ connect  spare_01_nand2_2  Y    new  eco_error_read_n
 connect  spare_01_nor2_2   A    net  u_ctrl.cfg_ack_rdata\[2\]$_DFFE_PP_     D
 connect  spare_01_nor2_2   B    net  u_ctrl.cfg_ack_rdata\[2\]$_DFFE_PP_     D
 connect  spare_01_nor2_2   Y    new  eco_read_bit2_n
-connect  spare_01_nand2_1  A    new  eco_error_read_n
-connect  spare_01_nand2_1  B    new  eco_read_bit2_n
-connect  spare_01_nand2_1  Y    new  eco_read_bit2
+connect  spare_01_oai22_1  A1   new  eco_read_bit2_n
+connect  spare_01_oai22_1  A2   new  eco_read_bit2_n
+connect  spare_01_oai22_1  B1   new  eco_error_read_n
+connect  spare_01_oai22_1  B2   net  u_ctrl.core_in_reset$_DFF_P_           D
+connect  spare_01_oai22_1  Y    new  eco_read_bit2
 connect  u_ctrl.cfg_ack_rdata\[2\]$_DFFE_PP_  D  new  eco_read_bit2
 
 # ----------------------------------------------------------------------------
