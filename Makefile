@@ -63,7 +63,8 @@ include $(wildcard tools/*.mk)
 # ============================================================================
 
 # Function checks, then the flow through placement with its own checks, the
-# equivalence of the placed netlist and the early sign-off of the placed DEF
+# equivalence of the placed netlist and the early sign-off of the placed DEF.
+# Release 1.2's patched bench and function checks run last.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci signoff own-checks
@@ -75,14 +76,68 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/pnr/4_place.v EQ_HINTS=
 	signoff run signoff/psu.toml --early $(BUILD)/pnr/4_place.def --out $(BUILD)/signoff/ci-early
+	$(MAKE) bench-1-2
+	signoff run signoff/psu_eco.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function-1-2
+
+# ============================================================================
+# Release 1.2: the change of eco/, made in metal on release 1.1's spare cells
+# ============================================================================
+
+# The patches apply to a copy of rtl/, tb/ and tests/cases/ under the build
+# folder, which also holds the copy's design description. The committed
+# sources stay those of release 1.1.
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+R12         := $(BUILD)/r12
+R12_SYNTH   := $(BUILD)/synth_1_2
+R12_RTL      = $(sort $(wildcard $(R12)/rtl/*.sv))
+R12_SOURCES := $(call stamp,$(ECO_PATCHES) scripts/eco_copy.py design.json $(RTL) \
+                 $(wildcard tb/*.sv tb/models/*.sv) $(sort $(wildcard tests/cases/*/*)))
+
+.PHONY: eco-copy bench-1-2 bench-1-2-run synth-1-2
+
+eco-copy: $(R12)/design.json
+
+$(R12)/design.json: $(R12_SOURCES)
+	python3 scripts/eco_copy.py --out $(R12) $(ECO_PATCHES)
+
+# The patched bench on the patched RTL, every run or one (RUN=name)
+R12_BENCH = BENCH_RTL='$$(sort $$(wildcard $(R12)/rtl/psu*.sv))' \
+            BENCH_FILES='$(R12)/tb/psu_tb_pkg.sv $(R12)/tb/psu_tb.sv' BENCH_DIR=$(BUILD)/tb_1_2
+
+bench-1-2: eco-copy
+	$(MAKE) --no-print-directory bench $(R12_BENCH)
+
+bench-1-2-run: eco-copy
+	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(R12_BENCH)
+
+# One run on the copy as it stands, which a planted fault may have changed
+.PHONY: bench-1-2-as-is
+bench-1-2-as-is:
+	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(R12_BENCH) BENCH_DIR=$(BUILD)/tb_1_2_as_is
+
+# The patched RTL through release 1.1's synthesis script, in a folder of its
+# own because the copy is made afresh
+synth-1-2: eco-copy
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R12_SYNTH) RTL='$$(sort $$(wildcard $(R12)/rtl/*.sv))'
+
+# Masks of the ECO's GDS that differ from release 1.1's, for the run record
+.PHONY: eco-masks
+eco-masks: $(BUILD)/eco/reports/psu_1_2_masks.txt
+
+$(BUILD)/eco/reports/psu_1_2_masks.txt: $(BUILD)/pnr/7_eco.gds $(BUILD)/eco/psu_1_2.gds scripts/mask_diff.py
+	python3 scripts/mask_diff.py $(BUILD)/pnr/7_eco.gds $(BUILD)/eco/psu_1_2.gds \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp -o $@
 
 # ============================================================================
 # Sign-off
 # ============================================================================
 
 # The whole build to GDS and hand-off views, the sign-off command, then the
-# project's own checks of what the command does not measure. SIGNOFF_ARGS
-# passes options such as --record.
+# project's own checks of what the command does not measure. Release 1.1
+# comes first, then release 1.2: its metal change, views and patched
+# synthesis. A failed 1.2 build leaves nothing to sign off, so its sign-off
+# is skipped and the target fails. SIGNOFF_ARGS passes options such as
+# --record.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -90,6 +145,12 @@ signoff:
 	status=0; \
 	signoff run signoff/psu.toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	if $(MAKE) eco-1-2 views-1-2 synth-1-2; then \
+	  signoff run signoff/psu_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) own-checks-1-2 || status=1; \
+	else \
+	  echo "FAIL  release 1.2 build, so it is not signed off"; status=1; \
+	fi; \
 	exit $$status
 
 # Pin list of the integration notes, from the routed DEF of the run named.
@@ -125,3 +186,52 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Own checks of release 1.2
+# ----------------------------------------------------------------------------
+
+# The same checks on the ECO's layout, views and netlist. The chain order and
+# floorplan stay release 1.1's, and the spare map adds what the change
+# connects. Like the 1.1 checks, none of them builds what it reads.
+CHECKS_ECO      ?= $(BUILD)/eco
+CHECKS_1_2_DIR  ?= $(BUILD)/checks_1_2
+CHECKS_1_2_MAP  := eco/spare_map.txt
+CHECKS_1_2_ID   := $(R12)/rtl/psu_apb.sv
+
+.PHONY: own-checks-1-2 clock-report-1-2 scan-shift-1-2 xcheck-1-2 xcheck-rtl-1-2 xcheck-netlist-1-2 \
+        check-targets-1-2 check-lef-1-2
+
+own-checks-1-2:
+	@status=0; \
+	for check in check-pending clock-report-1-2 scan-shift-1-2 xcheck-1-2 check-targets-1-2 check-lef-1-2; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+clock-report-1-2:
+	python3 scripts/clock_report.py $(CHECKS_ECO)/reports/psu_1_2_arrivals.tsv \
+	  --skew-limit 60 --output $(CHECKS_ECO)/reports/psu_1_2_clock_report.txt
+
+scan-shift-1-2:
+	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(CHECKS_ECO)/psu_1_2.def \
+	  CHECKS_SPARE_MAP=$(CHECKS_1_2_MAP) CHECKS_DIR=$(CHECKS_1_2_DIR)
+
+# The patched RTL, and the ECO's netlist in place of a synthesized one
+xcheck-1-2: xcheck-rtl-1-2 xcheck-netlist-1-2
+
+xcheck-rtl-1-2:
+	$(MAKE) --no-print-directory xcheck-rtl XCHECK_DESIGN=$(R12)/design.json \
+	  XCHECK_ID_RTL=$(CHECKS_1_2_ID) CHECKS_DIR=$(CHECKS_1_2_DIR)
+
+xcheck-netlist-1-2:
+	$(MAKE) --no-print-directory xcheck-synth XCHECK_NETLIST=$(CHECKS_ECO)/psu_1_2.v \
+	  XCHECK_ID_RTL=$(CHECKS_1_2_ID) CHECKS_DIR=$(CHECKS_1_2_DIR)
+
+check-targets-1-2:
+	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(CHECKS_ECO)/psu_1_2.def \
+	  TARGETS_SYNTH=$(R12_SYNTH)/psu.v CLOCK_REPORT=$(CHECKS_ECO)/reports/psu_1_2_clock_report.txt \
+	  CHECKS_SPARE_MAP=$(CHECKS_1_2_MAP)
+
+check-lef-1-2:
+	python3 scripts/check_lef.py $(CHECKS_ECO)/views/psu.lef --def $(CHECKS_ECO)/psu_1_2.def

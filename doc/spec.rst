@@ -744,6 +744,42 @@ Run               Purpose
 The workload run measures 35,100 cycles a batch and 256 cycles between
 results (run F1).
 
+Release 1.2 is verified with the same twelve runs, patched as the RTL is
+(section 11.4). The patched bench keeps a model of ``STATUS`` bit 2: low,
+high, or unknown while an error result or a clear may be on its way. Every
+``STATUS`` read whose access falls wholly in a known state compares the bit
+with it, and every run checks that ``irq`` stays low during a batch without
+back-pressure. The cases of the bit are placed in the runs below.
+
+======================================  ==============================================
+Case of ``STATUS`` bit 2                Runs
+======================================  ==============================================
+Set by an error result                  ``corners``, ``start``, ``random`` (x2),
+                                        ``core_reset``, ``apb_reset``, ``crossing``
+Kept over reads, writes of 0 to bit 0   ``corners``, ``apb_reset``
+and an APB reset
+Cleared by a write of 1 to bit 0        ``corners``, ``apb_reset``, ``random`` (x2)
+Cleared by the next batch start         ``corners``, ``start``
+Cleared by a core reset                 ``core_reset``
+A clear and an error result in one      ``crossing``: the clear swept from 8 cycles
+cycle                                   before to 48 after the last request, one
+                                        cycle apart; 10 offsets meet a result
+Reads 0 after a batch with no error     ``workload``, ``prune``, ``corners``,
+                                        ``min_reset``, ``scan_reset``, ``noise``
+Read during a batch                     ``corners``
+``ID`` reads ``0x50535502``             ``min_reset``, ``apb_reset``, ``scan_reset``
+``irq`` not driven by the bit           ``corners``, ``start``, ``core_reset``,
+                                        ``apb_reset``, ``crossing``
+======================================  ==============================================
+
+The ports cannot tell a clear in the cycle of an error result from one a
+cycle earlier, so the RTL holds the order with the assertion ``error_kept``.
+On a copy where the clear wins, it fails the ``crossing`` run at offset 16,
+where the clear meets the batch's first error result. A batch start never
+falls in the cycle of an error result, since every result of a batch is
+written before the next start, so that half of the assertion is not
+exercised.
+
 10.2 Mutants that survive
 -------------------------
 
@@ -881,3 +917,18 @@ A fourth change was tried and not taken: a gate for each copy of the row's
 log along the lane pipeline (``log_a`` of stages 1 to 7 in ``psu_lane``).
 For an estimated 0.2 mW it added 28 clock gates, 28 12-bit compares and
 about 630 cells, and three more control mutants on the new gates survived.
+
+11.4 Release 1.2
+----------------
+
+Release 1.2 adds ``STATUS`` bit 2, ``error``, and the ``ID`` value
+``0x50535502`` (Jonesboro-PSU Interface, section 4), and changes nothing
+else. ``psu_queue`` flags a result with its error bit in the cycle that
+select's write is granted, and ``psu_ctrl`` holds ``error`` beside ``done``,
+with the set ahead of the clears so that an error result in the cycle of a
+clear is kept. The change is kept as patches of the RTL and the testbench
+apart from the sources of release 1.1, which stay as released. It is built
+in metal only on the spare cells of section 9.8, from the routed layout of
+release 1.1: 24 spare cells in groups 01, 07, 08 and 09, the spare flop of
+group 01 as the register, and 49 nets changed on M1 to M5 and V1 to V4.
+

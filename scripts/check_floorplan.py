@@ -380,7 +380,12 @@ def check_routing_layers(checker, flow_dir, layout):
     for path in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))):
         with open(path) as handle:
             settings += re.findall(r"^\s*set_routing_layers .*-signal (\S+)", handle.read(), re.M)
-    checker.expect(bool(settings) and set(settings) == {SIGNAL_LAYERS},
+    # The metal ECO routes its changed nets on a narrower range inside them
+    def inside(setting):
+        match = re.fullmatch(r"M(\d+)-M(\d+)", setting)
+        return bool(match) and 2 <= int(match.group(1)) <= int(match.group(2)) <= 7
+
+    checker.expect(SIGNAL_LAYERS in settings and all(inside(setting) for setting in settings),
                    f"signal routing layers in the flow: {', '.join(sorted(set(settings))) or 'none set'}")
     layers = {layer for _, layer, _ in layout.wiring if layer.startswith("M")}
     checker.expect(all(2 <= layer_number(layer) <= 7 for layer in layers),

@@ -385,6 +385,76 @@ def check_spares(table, options):
         table.notes.append("spare faults: " + "; ".join(faults[:5]))
 
 
+def read_spare_map(path, start):
+    """Net that each pin of the map joins, by name, with nets of the start layout looked up there."""
+    if not os.path.exists(path):
+        raise Unreadable(f"{path} not available")
+    _, start_pin_net = def_nets(start)
+    wanted = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields or (fields[0] == "link" and len(fields) == 3):
+                continue
+            shape = (fields[0], len(fields), fields[3] if len(fields) > 3 else None)
+            if shape == ("connect", 5, "new"):
+                wanted[(fields[1], fields[2])] = fields[4]
+            elif shape == ("connect", 6, "net"):
+                if (fields[4], fields[5]) not in start_pin_net:
+                    raise Unreadable(f"{path}:{number} names {fields[4]}/{fields[5]}, on no net of {start}")
+                wanted[(fields[1], fields[2])] = start_pin_net[(fields[4], fields[5])]
+            else:
+                raise Unreadable(f"{path}:{number} unparsed: {line.strip()}")
+    if not wanted:
+        raise Unreadable(f"{path} connects no pin")
+    return wanted
+
+
+def check_mapped_spares(table, options):
+    name = "spare cells, mapped and tied"
+    limit = (f"{SPARE_GROUPS} groups of {SPARE_GROUP_SIZE}, pins as {os.path.basename(options.spare_map)} gives, "
+             "other inputs on the group's tie-low net")
+    try:
+        masters = def_components(options.layout)
+        net_pins, pin_net = def_nets(options.layout)
+        start_nets, _ = def_nets(options.spare_start)
+        wanted = read_spare_map(options.spare_map, options.spare_start)
+    except Unreadable as reason:
+        table.unreadable(name, limit, str(reason))
+        return
+    spares = {instance for instance in masters if re.match(r"^spare_\d+_", instance)}
+
+    # Release 1.1 places every spare input on its group's tie net and leaves
+    # every output open, so a pin that the map does not name stays as it was
+    expected = {}
+    for net, pins in start_nets.items():
+        for instance, pin in pins:
+            if instance in spares:
+                expected[(instance, pin)] = net
+    expected.update(wanted)
+
+    faults = []
+    for (instance, pin), net in sorted(expected.items()):
+        found = pin_net.get((instance, pin))
+        if found != net:
+            faults.append(f"{instance}/{pin} on {found or 'no net'}, not {net}")
+    for net, pins in net_pins.items():
+        group = re.match(r"^spare_(\d+)_tie_lo$", net)
+        for instance, pin in pins:
+            if instance in spares and (instance, pin) not in expected:
+                faults.append(f"{instance}/{pin} on {net}, which neither the map nor release 1.1 gives it")
+            elif group and not instance.startswith(f"spare_{group.group(1)}_"):
+                faults.append(f"{instance}/{pin} on {net}")
+    tie_nets = [net for net in net_pins if re.match(r"^spare_\d+_tie_lo$", net)]
+    tied = sum(len(net_pins[net]) for net in tie_nets) - len(tie_nets)
+    mapped = sum(instance in spares for instance, _ in wanted)
+    table.add(name, limit, f"{len(spares)} cells, {mapped} pins mapped, {tied} inputs tied on {len(tie_nets)} nets, "
+              f"{len(faults)} faults ({os.path.basename(options.layout)})",
+              len(spares) == SPARE_GROUPS * SPARE_GROUP_SIZE and len(tie_nets) == SPARE_GROUPS and not faults)
+    if faults:
+        table.notes.append("spare faults: " + "; ".join(faults[:5]))
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -410,7 +480,11 @@ def main():
     parser.add_argument("--limits", default="signoff/psu.limits.toml")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--only", default=",".join(TARGETS), help=f"some of {', '.join(TARGETS)}")
+    parser.add_argument("--spare-map", help="spare map of a metal change; spares are then checked against it")
+    parser.add_argument("--spare-start", help="layout before the change, which names the nets of the map")
     options = parser.parse_args()
+    if bool(options.spare_map) != bool(options.spare_start):
+        parser.error("--spare-map and --spare-start go together")
 
     chosen = [name.strip() for name in options.only.split(",") if name.strip()]
     unknown = [name for name in chosen if name not in TARGETS]
@@ -419,6 +493,8 @@ def main():
 
     table = Table()
     for name, check in TARGETS.items():
+        if name == "spares" and options.spare_map:
+            check = check_mapped_spares
         if name in chosen:
             check(table, options)
     table.show()

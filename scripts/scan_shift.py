@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import itertools
 import os
 import re
 import shlex
@@ -23,6 +24,16 @@ SIMULATION_TIMEOUT_S = 900
 # Cells that a trace passes through: their input pin, and whether they invert
 PASS_THROUGH       = {"BUF": ("A", 0), "HB": ("A", 0), "INV": ("A", 1), "CKINV": ("A", 1)}
 CLOCK_PASS_THROUGH = dict(PASS_THROUGH, ICG=("CLK", 0))
+
+# A spare flop has no scan pins, so a spare AOI22 or OAI22 in front of its D
+# selects the chain bit by scan_en. The trace finds the inputs that carry
+# scan_en and the chain bit, and evaluates the gate in both modes.
+LINK_FLOP   = "DFF"
+LINK_INPUTS = ("A1", "A2", "B1", "B2")
+LINK_MUXES  = {
+    "AOI22": lambda pins: not ((pins["A1"] and pins["A2"]) or (pins["B1"] and pins["B2"])),
+    "OAI22": lambda pins: not ((pins["A1"] or pins["A2"]) and (pins["B1"] or pins["B2"])),
+}
 
 
 def fail(message):
@@ -108,7 +119,7 @@ def read_chains(path):
                 chains.append({"number": int(fields[1]), "clock": fields[2], "length": int(fields[3]),
                                "in": fields[4], "out": fields[5], "flops": []})
             elif chains and line.startswith("  "):
-                chains[-1]["flops"].append(re.sub(r"\\(.)", r"\1", line.strip()))
+                chains[-1]["flops"].append(unescape(line.strip()))
             else:
                 fail(f"unparsed chain line: {line.strip()}")
     if [chain["number"] for chain in chains] != list(range(16)):
@@ -120,6 +131,54 @@ def read_chains(path):
     return chains
 
 
+def unescape(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_spare_links(path):
+    """Spare flops that the map links into chains, each with its multiplexer and the flop it precedes."""
+    if not os.path.exists(path):
+        fail(f"spare map {path} is missing")
+    outputs, scan_inputs, links = {}, {}, []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            shape = (fields[0], len(fields), fields[3] if len(fields) > 3 else None)
+            if shape in (("connect", 5, "new"), ("connect", 6, "net")):
+                cell, pin, target = unescape(fields[1]), fields[2], tuple(fields[3:])
+                if pin == "QN":
+                    outputs[cell] = target
+                elif pin == "SI":
+                    scan_inputs[target] = cell
+            elif fields[0] == "link" and len(fields) == 3:
+                links.append((unescape(fields[1]), unescape(fields[2])))
+            else:
+                fail(f"unparsed spare map line {number}: {line.strip()}")
+    joined = {}
+    for flop, mux in links:
+        if flop not in outputs:
+            fail(f"spare map links {flop}, but gives no net for its QN")
+        follower = scan_inputs.get(outputs[flop])
+        if follower is None:
+            fail(f"spare map links {flop}, but no flop takes its SI from {flop}/QN")
+        joined[flop] = {"mux": mux, "before": follower}
+    if not joined:
+        fail(f"spare map {path} links no spare flop into a chain")
+    return joined
+
+
+def join_links(chains, links):
+    """The chains with each linked spare flop in front of the flop that now shifts from it."""
+    for flop, link in links.items():
+        holder = next((chain for chain in chains if link["before"] in chain["flops"]), None)
+        if holder is None:
+            fail(f"{link['before']}, which shifts from {flop}, is in no chain")
+        holder["flops"].insert(holder["flops"].index(link["before"]), flop)
+        holder["length"] += 1
+
+
 def describe(source):
     if source is None:
         return "nothing"
@@ -128,8 +187,54 @@ def describe(source):
     return f"{source[0]}/{source[1]}"
 
 
-def trace_chain(chain, connectivity):
+def trace_link(flop, mux, connections, connectivity, previous, problems):
+    """Inversions from the chain bit before a spare flop to its D, through its multiplexer."""
+    source, inversions = connectivity.source(connections.get("D"))
+    if source != (mux, "Y"):
+        problems.append(f"{flop} takes D from {describe(source)}, not from {mux}/Y")
+        return inversions
+    master, pins = connectivity.instances.get(mux, ("nothing", {}))
+    function = next((function for kind, function in LINK_MUXES.items() if master.startswith(kind)), None)
+    if function is None:
+        problems.append(f"{mux} is a {master}, not one of {', '.join(LINK_MUXES)}")
+        return inversions
+
+    roles = {}
+    for pin in LINK_INPUTS:
+        driver, pin_inversions = connectivity.source(pins.get(pin))
+        if driver == ("port", "scan_en"):
+            roles[pin] = ("enable", pin_inversions % 2)
+        elif previous is not None and driver == previous:
+            roles[pin] = ("chain", pin_inversions % 2)
+        else:
+            roles[pin] = ("other", 0)
+    if not any(role == "chain" for role, _ in roles.values()):
+        problems.append(f"{flop} shifts through {mux} from none of its inputs, not from {describe(previous)}")
+        return inversions
+    others = [pin for pin in LINK_INPUTS if roles[pin][0] == "other"]
+
+    def output(enable, bit, values):
+        levels = {}
+        for pin, (role, inverted) in roles.items():
+            if role == "other":
+                levels[pin] = values[others.index(pin)]
+            else:
+                levels[pin] = bool((enable if role == "enable" else bit) ^ inverted)
+        return int(function(levels))
+
+    settings = list(itertools.product((False, True), repeat=len(others)))
+    shifted = {output(1, bit, values) ^ bit for bit in (0, 1) for values in settings}
+    if len(shifted) != 1:
+        problems.append(f"{mux} does not pass the chain bit alone while scan_en is high")
+        return inversions
+    if any(output(0, 0, values) != output(0, 1, values) for values in settings):
+        problems.append(f"{mux} passes the chain bit while scan_en is low")
+    return inversions + shifted.pop()
+
+
+def trace_chain(chain, connectivity, links=None):
     """Inversions in front of each flop and before scan_out, in the order of the chain file."""
+    links = links or {}
     problems = []
     polarity = []
     inverted = 0
@@ -141,15 +246,20 @@ def trace_chain(chain, connectivity):
             previous = None
             continue
         master, connections = connectivity.instances[flop]
-        if not master.startswith("SDF"):
-            problems.append(f"{flop} is a {master}, not a scan flop")
-        source, inversions = connectivity.source(connections.get("SI"))
-        if source != previous:
-            problems.append(f"{flop} shifts from {describe(source)}, not from {describe(previous)}")
+        if flop in links:
+            if not master.startswith(LINK_FLOP):
+                problems.append(f"{flop} is a {master}, not a spare flop")
+            inversions = trace_link(flop, links[flop]["mux"], connections, connectivity, previous, problems)
+        else:
+            if not master.startswith("SDF"):
+                problems.append(f"{flop} is a {master}, not a scan flop")
+            source, inversions = connectivity.source(connections.get("SI"))
+            if source != previous:
+                problems.append(f"{flop} shifts from {describe(source)}, not from {describe(previous)}")
+            enable, _ = connectivity.source(connections.get("SE"))
+            if enable != ("port", "scan_en"):
+                problems.append(f"{flop} takes its scan enable from {describe(enable)}")
         clock, _ = connectivity.source(connections.get("CLK"), CLOCK_PASS_THROUGH)
-        enable, _ = connectivity.source(connections.get("SE"))
-        if enable != ("port", "scan_en"):
-            problems.append(f"{flop} takes its scan enable from {describe(enable)}")
         if clock != ("port", chain["clock"]):
             problems.append(f"{flop} is clocked from {describe(clock)}, not from {chain['clock']}")
         inverted += inversions + 1
@@ -385,6 +495,7 @@ def main():
     source.add_argument("--def", dest="def_path", help="stitched layout")
     source.add_argument("--netlist", help="stitched netlist, in place of a layout")
     parser.add_argument("--chains", required=True, help="chain order written by the stitch")
+    parser.add_argument("--spare-map", help="spare map of a metal change, whose linked spare flops join chains")
     parser.add_argument("--work", required=True, help="build folder of the run")
     parser.add_argument("--models", default="tb/models", help="memory models")
     parser.add_argument("--seed", default="1")
@@ -415,10 +526,14 @@ def main():
 
     # Chain trace
     chains = read_chains(options.chains)
+    links = {}
+    if options.spare_map:
+        links = read_spare_links(options.spare_map)
+        join_links(chains, links)
     polarities, parities, problems = {}, {}, {}
     for chain in chains:
         polarities[chain["number"]], parities[chain["number"]], problems[chain["number"]] = \
-            trace_chain(chain, connectivity)
+            trace_chain(chain, connectivity, links)
     clocks = [chain["clock"] for chain in chains]
     if clocks != ["clk"] * 15 + ["pclk"]:
         fail(f"chain clocks are {clocks}, not clk for 0 to 14 and pclk for 15")

@@ -170,6 +170,52 @@ def block_band(options):
     print(f"plant: M7 obstruction from x {x1:g} to {x2:g} um in {options.abstract}")
 
 
+def retie_pin(options):
+    group = re.match(r"^spare_(\d+)_", options.cell)
+    if not group:
+        fail(f"{options.cell} is not a spare cell")
+    text = read(options.layout)
+    net = net_of(text, options.cell, options.pin)
+    tie = f"spare_{group.group(1)}_tie_lo"
+    if net == tie:
+        fail(f"{options.cell}/{options.pin} is on {tie} already")
+    span = net_head(text, net)
+    head = re.sub(rf"\s+\( {re.escape(options.cell)} {re.escape(options.pin)} \)", "", text[span[0]:span[1]], count=1)
+    tie_end = net_head(text, tie)[1]
+    write(options.layout, splice(text, [(span, head), ((tie_end, tie_end), f" ( {options.cell} {options.pin} )")]))
+    print(f"plant: {options.cell}/{options.pin} moved from {net} back to {tie}")
+
+
+def cut_link(options):
+    rows = [line.split("#", 1)[0].split() for line in read(options.map).splitlines()]
+    links = [fields[1:] for fields in rows if fields[:1] == ["link"] and len(fields) == 3]
+    if not links:
+        fail(f"{options.map} links no spare flop")
+    text = read(options.layout)
+    for flop, mux in links:
+        inputs = [fields[2] for fields in rows
+                  if len(fields) == 6 and fields[:2] == ["connect", mux] and fields[3] == "net" and fields[5] == "SI"]
+        if len(inputs) != 1:
+            fail(f"{options.map} gives {mux} {len(inputs)} chain inputs")
+        net = net_of(text, mux, inputs[0])
+        span = net_head(text, net)
+        head = re.sub(rf"\s+\( {re.escape(mux)} {re.escape(inputs[0])} \)", "", text[span[0]:span[1]], count=1)
+        text = splice(text, [(span, head)])
+        print(f"plant: {mux}/{inputs[0]}, the chain input of {flop}, is taken off {net}")
+    write(options.layout, text)
+
+
+def set_id(options):
+    text = read(options.rtl)
+    value = int(options.value, 16)
+    literal = f"32'h{value >> 16:04X}_{value & 0xFFFF:04X}"
+    text, count = re.subn(r"(\bID_VALUE\s*=\s*)32'h[0-9A-Fa-f_]+", rf"\g<1>{literal}", text)
+    if count != 1:
+        fail(f"{count} ID_VALUE definitions in {options.rtl}")
+    write(options.rtl, text)
+    print(f"plant: ID_VALUE is {literal} in {options.rtl}")
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -229,6 +275,22 @@ def main():
     fault.add_argument("layout")
     fault.add_argument("--group", type=int, required=True)
     fault.set_defaults(plant=untie_spare)
+
+    fault = faults.add_parser("retie-pin", help="move a spare pin of a metal change back to its group's tie net")
+    fault.add_argument("layout")
+    fault.add_argument("--cell", required=True)
+    fault.add_argument("--pin", required=True)
+    fault.set_defaults(plant=retie_pin)
+
+    fault = faults.add_parser("cut-link", help="cut the chain input of each spare flop's multiplexer in a spare map")
+    fault.add_argument("layout")
+    fault.add_argument("--map", required=True)
+    fault.set_defaults(plant=cut_link)
+
+    fault = faults.add_parser("set-id", help="give the RTL's ID register another value")
+    fault.add_argument("rtl")
+    fault.add_argument("--value", required=True, help="hexadecimal")
+    fault.set_defaults(plant=set_id)
 
     options = parser.parse_args()
     options.plant(options)

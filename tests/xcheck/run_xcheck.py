@@ -6,6 +6,7 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import subprocess
 import sys
@@ -42,6 +43,16 @@ def netlist_files(netlist, work_dir):
     return [library] + MEMORY_MODELS + [netlist]
 
 
+def read_id(path):
+    if not os.path.exists(path):
+        fail(f"{path} is missing")
+    with open(path) as handle:
+        values = re.findall(r"\bID_VALUE\s*=\s*32'h([0-9A-Fa-f_]+)\s*;", handle.read())
+    if len(values) != 1:
+        fail(f"{path} gives {len(values)} values of ID_VALUE, not one")
+    return int(values[0].replace("_", ""), 16)
+
+
 def main():
     parser = argparse.ArgumentParser()
     source = parser.add_mutually_exclusive_group(required=True)
@@ -51,6 +62,7 @@ def main():
     parser.add_argument("--seeds", default="1,2,3")
     parser.add_argument("--simulate", required=True,
                         help="simulator command, with {files}, {top} and {seed} filled in")
+    parser.add_argument("--id-from", help="RTL file whose ID_VALUE the ID reads must return, in place of 1.1's")
     options = parser.parse_args()
 
     work_dir = os.path.abspath(options.work)
@@ -72,13 +84,19 @@ def main():
     with open(file_list, "w") as handle:
         handle.write("\n".join(files) + "\n")
 
+    plusargs = []
+    if options.id_from:
+        value = read_id(options.id_from)
+        plusargs.append(f"+id={value:08x}")
+        print(f"     ID reads count against {value:#010x}, from {os.path.relpath(options.id_from, ROOT)}")
+
     passed = True
     for seed in options.seeds.split(","):
         start = time.time()
         command = options.simulate.format(files=file_list, top="xcheck_tb", seed=seed)
         log_path = os.path.join(work_dir, f"seed{seed}.log")
         try:
-            result = subprocess.run(shlex.split(command), capture_output=True, text=True, cwd=work_dir,
+            result = subprocess.run(shlex.split(command) + plusargs, capture_output=True, text=True, cwd=work_dir,
                                     timeout=RUN_TIMEOUT_S)
             output = result.stdout + result.stderr
             status = result.returncode

@@ -178,6 +178,9 @@ module xcheck_tb;
   // APB accesses
   // ==========================================================================
 
+  // Release 1.1's ID unless +id gives the value of the RTL under test
+  logic [31:0] id_value = 32'h5053_5501;
+
   task automatic apb_idle();
     apb_sel    = 1'b0;
     apb_enable = 1'b0;
@@ -204,7 +207,7 @@ module xcheck_tb;
     if (apb_ready !== 1'b1) begin
       $error("XCHECK APB access to %h did not end", addr);
       failures++;
-    end else if (!write && addr == 12'h000 && apb_rdata === 32'h5053_5501) begin
+    end else if (!write && addr == 12'h000 && apb_rdata === id_value) begin
       id_reads++;
     end
     accesses++;
@@ -297,6 +300,7 @@ module xcheck_tb;
 
   initial begin
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("id=%h", id_value));
     random_state = 32'h9e37_79b9 ^ (seed * 32'h0101_0101);
     void'(random_next());
     // No pclk edge comes within 0.1 ns of the reset release
