@@ -6,10 +6,17 @@ CHECKS_DIR     ?= $(BUILD)/checks
 CHECKS_PNR     ?= $(BUILD)/pnr
 SCAN_DEF       ?= $(firstword $(wildcard $(CHECKS_PNR)/7_eco.def) $(CHECKS_PNR)/4_place.def)
 XCHECK_SEEDS   ?= 1,2,3
+XCHECK_DESIGN  ?= design.json
 XCHECK_NETLIST ?= $(BUILD)/synth/psu.v
 TARGETS_DEF    ?= $(CHECKS_PNR)/7_eco.def
+TARGETS_SYNTH  ?= $(BUILD)/synth/psu.v
 TARGETS_ONLY   ?=
 CLOCK_REPORT   ?= $(CHECKS_PNR)/reports/clock_report.txt
+
+# A metal change gives its spare map, read against release 1.1's layout,
+# and the RTL file whose ID the four-state runs must read
+CHECKS_SPARE_MAP ?=
+XCHECK_ID_RTL    ?=
 
 CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 
@@ -34,20 +41,20 @@ SIMULATE_XCHECK = poppy sim -f {files} --top {top} -nospecify --seed {seed} +see
 
 scan-shift:
 	$(CHECKS_ENV) python3 scripts/scan_shift.py --def $(SCAN_DEF) --chains $(CHECKS_PNR)/chains.txt \
-	  --work $(CHECKS_DIR)/scan_shift --simulate "$(SIMULATE_SCAN)"
+	  --work $(CHECKS_DIR)/scan_shift --simulate "$(SIMULATE_SCAN)"$(if $(CHECKS_SPARE_MAP), --spare-map $(CHECKS_SPARE_MAP))
 
 xcheck: xcheck-rtl xcheck-synth
 
 xcheck-rtl:
-	$(CHECKS_ENV) python3 tests/xcheck/run_xcheck.py --design design.json --seeds $(XCHECK_SEEDS) \
-	  --work $(CHECKS_DIR)/xcheck/rtl --simulate "$(SIMULATE_XCHECK)"
+	$(CHECKS_ENV) python3 tests/xcheck/run_xcheck.py --design $(XCHECK_DESIGN) --seeds $(XCHECK_SEEDS) \
+	  --work $(CHECKS_DIR)/xcheck/rtl --simulate "$(SIMULATE_XCHECK)"$(if $(XCHECK_ID_RTL), --id-from $(XCHECK_ID_RTL))
 
 xcheck-synth:
 	$(CHECKS_ENV) python3 tests/xcheck/run_xcheck.py --netlist $(XCHECK_NETLIST) --seeds $(XCHECK_SEEDS) \
-	  --work $(CHECKS_DIR)/xcheck/synth --simulate "$(SIMULATE_XCHECK)"
+	  --work $(CHECKS_DIR)/xcheck/synth --simulate "$(SIMULATE_XCHECK)"$(if $(XCHECK_ID_RTL), --id-from $(XCHECK_ID_RTL))
 
 check-targets:
 	$(CHECKS_ENV) python3 scripts/check_targets.py --layout $(TARGETS_DEF) \
 	  --floorplan $(CHECKS_PNR)/2_scan_swap.def --chains $(CHECKS_PNR)/chains.txt \
-	  --synth $(BUILD)/synth/psu.v --clock-report $(CLOCK_REPORT) --platform $(PLATFORM_DIR) \
-	  $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY))
+	  --synth $(TARGETS_SYNTH) --clock-report $(CLOCK_REPORT) --platform $(PLATFORM_DIR) \
+	  $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY))$(if $(CHECKS_SPARE_MAP), --spare-map $(CHECKS_SPARE_MAP) --spare-start $(CHECKS_PNR)/7_eco.def)
