@@ -21,7 +21,7 @@ BUILD_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 # Every result: layout, hand-off views, pictures, sign-off and own checks
 .DEFAULT_GOAL := all
 .PHONY: all
-all: signoff pnr-images
+all: signoff pnr-images eco-image eco-masks
 
 # ============================================================================
 # Lint
