@@ -110,10 +110,12 @@ bench-1-2: eco-copy
 bench-1-2-run: eco-copy
 	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(R12_BENCH)
 
-# One run on the copy as it stands, which a planted fault may have changed
+# One run on the copy as it stands, which a planted fault may have changed.
+# A failed run prints its first failure from the log.
 .PHONY: bench-1-2-as-is
 bench-1-2-as-is:
-	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(R12_BENCH) BENCH_DIR=$(BUILD)/tb_1_2_as_is
+	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(R12_BENCH) BENCH_DIR=$(BUILD)/tb_1_2_as_is \
+	  || { grep -m 1 -e 'Assertion failed' -e 'BENCH FAIL' -e '%Error' $(BUILD)/tb_1_2_as_is/logs/$(RUN).log; exit 1; }
 
 # The patched RTL through release 1.1's synthesis script, in a folder of its
 # own because the copy is made afresh
