@@ -8,7 +8,8 @@ Jonesboro-PSU Design Review Record
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was worked through it
 later. The plan of release 1.1 had a review of its own, whose five cases are
-the rows RR-1 to RR-5. Every finding that held is listed below with the fix taken into the
+the rows RR-1 to RR-5, and so did the plan of release 1.2, whose five cases
+are the rows RR-6 to RR-10. Every finding that held is listed below with the fix taken into the
 specification and the test or run that covers it. Each covering test or run has
 been run; the figures name the run.
 
@@ -208,3 +209,57 @@ fix, and what covers it.
      - The goals check (run F9: +9.4 ps at FF) and ``make hold-models`` on
        the released layout (run F9: the sign-off reads hold at most 8.1 ps
        and at 1% of the ends 4.2 ps below the flow's extraction).
+   * - RR-6
+     - The own scan shift, spare and four-state checks were written for 1.1
+       and fail on any 1.2 layout: a spare flop is no scan flop, the used
+       spares leave their tie nets, and the ID differs.
+     - High
+     - Each check takes its 1.2 input from ``eco/``: the spare map gives
+       the connected spare pins and the chain link of the spare flop and its
+       multiplexer, and the four-state check reads the ID from the patched
+       RTL. Their 1.1 behaviour is unchanged.
+     - ``make own-checks-1-2`` on the ECO (run F11); run as 1.1's, the same
+       checks fail on it (chain 7, 48 spare faults, no ID read). The faults
+       ``spare_pin_left_tied``, ``spare_chain_link_cut`` and
+       ``id_of_release_1_1`` of ``psu_eco`` fail them in every whole run.
+   * - RR-7
+     - An incremental route moves neighbouring wires and clock trunks on
+       masks that must stay, and a lower top layer stops at old guides.
+     - High
+     - The changed nets are routed in a session of their own from the DEF,
+       with every other net held as special wiring and M2 to M5 as the only
+       signal layers, and their wiring is spliced into 1.1's DEF. The splice
+       fails on wiring outside M1 to M5 and V1 to V4, on any other net that
+       differs from 1.1's, and on metal outside 1.1's abstract.
+     - The ``frozen`` check of ``psu_eco`` (V5 and above, placement, base
+       layers, pins, outline, clock tree) and its count of 49 rerouted nets,
+       equal to the map's; the mask list of the GDS (runs E3 and F11).
+   * - RR-8
+     - The ECO's configuration cannot include 1.1's, and without its tables
+       the sign-off would judge a different design.
+     - High
+     - The shared tables (modes, macros with the memory model, inserted
+       scan, crossings, allowed structures, power sources, coverage
+       exclusions, scan budgets, 1.1's goals) live in
+       ``signoff/psu_common.toml``, which both configurations include.
+     - 1.1's sign-off before and after the split gave the same items and
+       figures on short runs, its record check passed against run F9's
+       record, and the record that the whole run F11 wrote for it equals
+       F9's line for line; both configurations pass ``signoff validate``.
+   * - RR-9
+     - The bench cannot tell a clear in the cycle of an error result from
+       one a cycle earlier, and the sign-off allows no thirteenth run.
+     - Medium
+     - The new cases go into existing runs. The patched RTL asserts that a
+       set in the cycle of a clear leaves the bit set (``error_kept``), and
+       the ``crossing`` run sweeps the clear around error results.
+     - The sweep meets an error result at 10 offsets; on a copy where the
+       clear wins, the assertion fails the run at offset 16, which the
+       fault ``clear_wins`` repeats in every whole run (run F11).
+   * - RR-10
+     - The pending row of the power goal covers every item of its name, so
+       it would also hide a rise of the ECO's own power.
+     - Medium
+     - The rise is a goal of its own, ``logic_power_rise_mw`` (at most
+       0.05 mW over 1.1's 14.386 mW), with no pending row.
+     - The goals check of ``psu_eco`` (run F11).

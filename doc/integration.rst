@@ -12,8 +12,9 @@ the routed block of release 1.1 (run F9, commit ``bba42fa``) and from the
 hand-off views built from it, unless a section names another run. Release
 1.1 is not signed off at its logic power target (14.39 mW against 13.6 mW),
 which stays open; it keeps every other bar of release 1.0. Section 9 lists
-what changes from release 1.0. The ports and registers are described in the
-Jonesboro-PSU Interface.
+what changes from release 1.0. Release 1.2 changes release 1.1 in metal
+only, and section 10 gives what the chip must take again for it. The ports
+and registers are described in the Jonesboro-PSU Interface.
 
 1.1 Outline
 -----------
@@ -384,7 +385,97 @@ Flat timing and hold margins        Run again on the new views; keep 9 ps
                                     section 7.2
 ==================================  =========================================
 
-10 Not Checked
+10 Release 1.2
+==============
+
+Release 1.2 adds ``STATUS`` bit 2 (``error``) and the ``ID`` value
+``0x50535502`` (Jonesboro-PSU Interface, section 4). Everything else is
+release 1.1's cycle for cycle. The change is made in metal only on the
+spare cells of section 8, from release 1.1's routed layout: no cell is
+added, removed, moved or resized, and only M1 to M5 and V1 to V4 change.
+V5 and every layer above it, the M7 bands and the M8 and M9 supply are
+release 1.1's. The figures of this section come from run F11.
+
+10.1 Spare cells used
+---------------------
+
+The change uses 24 spare cells in four groups, listed below. The other
+cells of those groups, and every cell of the other 44 groups, stay tied
+to their group's tie net.
+
+=====  ==================================================  ===================
+Group  Cells used                                          Function
+=====  ==================================================  ===================
+01     DFFHQNx1, AOI22, OAI22, two INVx2, NAND2, two NOR2  ``error`` register,
+                                                           its scan
+                                                           multiplexer, bit 2
+                                                           of the response
+07     two NAND2, two NOR2, AOI22, OAI22                   Clears and next
+                                                           state of ``error``
+08     two NAND2, two INVx2, NOR2, AOI22, OAI22            ``ID`` bits 0 and 1
+09     two NOR2, NAND2                                     Error result written
+                                                           to the queue
+=====  ==================================================  ===================
+
+The spare flop takes its clock from the leaf of ``u_ctrl.done``'s flop.
+
+10.2 Scan
+---------
+
+The spare flop has no scan pins, so its AOI22 serves as its scan
+multiplexer, on ``scan_en``. It joins chain 7 just before ``u_ctrl.done``,
+and the link does not invert (the AOI22 inverts the scan bit and the flop's
+QN inverts it back). The chains of release 1.2 are listed below.
+
+=======  ========  ==============  =========
+Chains   Clock     Length (flops)  Inverting
+=======  ========  ==============  =========
+0 to 5   ``clk``   740 each        no
+6        ``clk``   739             yes
+7        ``clk``   740             yes
+8 to 14  ``clk``   739 each        yes
+15       ``pclk``  107             yes
+=======  ========  ==============  =========
+
+Test patterns must be generated from the 1.2 netlist (``psu.v`` of the 1.2
+views), in which the spare flop ``spare_01_dff_1`` stands between
+``u_gram.own_left[13]`` and ``u_ctrl.done`` in chain 7.
+
+10.3 What the chip must take again
+----------------------------------
+
+The 1.2 hand-off is built by ``make eco-1-2 views-1-2`` into
+``build/eco``. The table lists each item.
+
+==================================  =========================================
+Item                                Release 1.2
+==================================  =========================================
+Netlist ``psu.v``, SPEF             Read again: 24 spare cells connected,
+                                    49 nets changed
+Timing models ``psu_slow.lib``,     Read again, written from the 1.2
+``psu_fast.lib``                    layout; they were not compared with the
+                                    block as 1.1's were (section 7.2)
+GDS ``psu_1_2.gds``                 Merged again: M1 to M5 and V1 to V4
+                                    differ, every other mask is release 1.1's
+Chain table, test patterns          Generated again from the 1.2 netlist
+                                    (section 10.2)
+Software                            Reads ``ID`` ``0x50535502`` and
+                                    ``STATUS`` bit 2
+Abstract ``psu.lef``                Need not change: it is release 1.1's,
+                                    byte for byte, because the changed nets
+                                    were routed inside its obstructions
+Pins, outline, bands, supply        Need not change (``doc/pins.rst`` is
+                                    unchanged)
+Constraints of both modes           Need not change: the same sources and
+                                    delays. The written files name other
+                                    reference registers for the port
+                                    budgets, picked near the mean arrival,
+                                    which moved by under 0.1 ps
+Chip floorplan, power grid, clock   Need not change; the mean insertions are
+tree                                those of section 4 within 0.1 ps
+==================================  =========================================
+
+11 Not Checked
 ==============
 
 The items below were not run on the block, and the chip must cover them.

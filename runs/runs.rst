@@ -4,7 +4,8 @@ Run Table
 
 Every run that decided something is listed below, failed ones too. Slack is
 in ps at SS for setup and at FF for hold, from the flow's own analysis for
-R and A runs and from the sign-off command for F and V runs. Area is the standard-cell area in um2.
+R, A and E runs (E2's from the sign-off command) and from the sign-off
+command for F and V runs. Area is the standard-cell area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -280,3 +281,58 @@ R and A runs and from the sign-off command for F and V runs. Area is the standar
      - n/a
      - n/a
      - ``a_release_1_1_trials.rst``
+   * - E1
+     - Release 1.2 metal ECO, first route of the 48 changed nets on M2 to M5; abstract would change
+     - +14.5
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - n/a
+     - ``e_release_1_2_eco.rst``
+   * - E2
+     - ECO routed inside 1.1's abstract; sign-off of logic, timing, layout: equiv and rtl fail on read bit 2
+     - +22.7
+     - 0
+     - +9.4
+     - 0
+     - n/a
+     - n/a
+     - ``e_release_1_2_eco.rst``
+   * - E3
+     - ECO with the core reset in read bit 2, 49 nets; sign-off equiv passes, abstract equal to 1.1's
+     - +14.4
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - n/a
+     - ``e_release_1_2_eco.rst``
+   * - E4
+     - Start check on a second checkout: a changed fill line in the ECO stage stops make before the ECO
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``e_release_1_2_eco.rst``
+   * - F10
+     - Releases 1.1 and 1.2, clean checkout of ``183e3fb``, ``--record``; 1.1 OPEN on logic power alone, 1.2 FAIL on the clear_wins fault's output line
+     - +22.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - n/a
+     - ``f11_release_1_2.rst``
+   * - F11
+     - Release 1.2, clean checkout of ``4859f81``, ``--record``; 1.1 and 1.2 OPEN on logic power alone (1.2: 14.39 mW, rise 0.006 mW), 49 nets rerouted; 1.2 release run FAIL on that goal alone
+     - +22.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - n/a
+     - ``f11_release_1_2.rst``
+

@@ -15,3 +15,20 @@ psu,setup_slack_ns,0.0227
 psu,synth_cells,48875
 psu,timed_endpoints,47204
 psu,wire_length_um,418035
+psu_eco,bench_batch_cycles,35100
+psu_eco,bench_pair_cycles,256
+psu_eco,cell_area_um2,8690.92
+psu_eco,core_area_um2,40422.8
+psu_eco,die_area_um2,42214.3
+psu_eco,excepted_endpoints,398
+psu_eco,exceptions,16
+psu_eco,hold_slack_ns,0.00944
+psu_eco,logic_power_mw,14.3924
+psu_eco,logic_power_rise_mw,0.00638042
+psu_eco,max_delays_ns,16.111
+psu_eco,period_ns,1.111
+psu_eco,power_mw,60.819
+psu_eco,setup_slack_ns,0.022567
+psu_eco,synth_cells,49066
+psu_eco,timed_endpoints,47206
+psu_eco,wire_length_um,418829
