@@ -235,6 +235,19 @@ def special_entry(entry, widths, rules):
 # Abstract
 # ============================================================================
 
+def lef_rects(text):
+    """Each RECT of a LEF body with the layer above it, in DEF units."""
+    layer = None
+    for line in text.splitlines():
+        match = re.match(r"\s*LAYER (\S+)", line)
+        if match:
+            layer = match.group(1)
+            continue
+        match = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)
+        if match and layer:
+            yield layer, kdb.Box(*(round(float(value) * 1000) for value in match.groups()))
+
+
 def abstract_obstructions(lef):
     """Obstruction region of each layer of the block's LEF, in DEF units."""
     text = read_text(lef)
@@ -242,16 +255,8 @@ def abstract_obstructions(lef):
     if start < 0:
         fail(f"{lef} has no obstructions")
     regions = {}
-    layer = None
-    for line in text[start:text.index("\n  END", start + 1)].splitlines():
-        match = re.match(r"\s*LAYER (\S+)", line)
-        if match:
-            layer = match.group(1)
-            continue
-        match = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)
-        if match and layer:
-            x1, y1, x2, y2 = (round(float(value) * 1000) for value in match.groups())
-            regions.setdefault(layer, kdb.Region()).insert(kdb.Box(x1, y1, x2, y2))
+    for layer, box in lef_rects(text[start:text.index("\n  END", start + 1)]):
+        regions.setdefault(layer, kdb.Region()).insert(box)
     for region in regions.values():
         region.merge()
     return regions
@@ -268,16 +273,9 @@ def via_shapes(tech_lef, def_text):
     """Metal rectangles of each via about its origin, by layer."""
     shapes = {}
     for name, body in re.findall(r"^VIA (\S+)[^\n]*\n(.*?)^END \1", read_text(tech_lef), re.S | re.M):
-        layer = None
-        for line in body.splitlines():
-            match = re.match(r"\s*LAYER (\S+)", line)
-            if match:
-                layer = match.group(1)
-                continue
-            match = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)
-            if match and layer:
-                box = kdb.Box(*(round(float(value) * 1000) for value in match.groups()))
-                shapes.setdefault(name, []).append((layer, box))
+        rects = list(lef_rects(body))
+        if rects:
+            shapes[name] = rects
     section = re.search(r"^VIAS \d+ ;\n(.*?)^END VIAS", def_text, re.S | re.M)
     if section:
         for name, body in re.findall(r"^\s*- (\S+)(.*?);\s*$", section.group(1), re.S | re.M):
@@ -426,7 +424,7 @@ def splice(options):
     for (name, layer), area in sorted(outside.items()):
         print(f"def_eco: net {name} has {area:.4f} um2 on {layer} outside the abstract's obstructions")
     if outside:
-        fail(f"{len(outside)} changed nets leave the obstructions of {options.abstract}")
+        fail(f"{len({name for name, _ in outside})} changed nets leave the obstructions of {options.abstract}")
 
     # Apart from the changed nets, the result must be the start itself
     start_head, start_nets, start_tail = split_section(start, "NETS")
