@@ -37,7 +37,7 @@ its router could have met the new wires where 1.1's abstract is open.
 The routing session now adds 7,989 blockages on M2 to M5 wherever 1.1's
 abstract leaves the die open, and the splice fails when a changed net has
 metal outside the abstract's obstructions on those layers. On E1's wiring
-that check failed with 29 nets outside, as it should. With the blockages
+that check failed with 29 net and layer pairs outside, as it should. With the blockages
 the router needed six passes (30 violations down to 0), and every new shape
 lies inside 1.1's obstructions. 1.1's abstract is therefore 1.2's, and the
 view stage hands it on unchanged.
