@@ -89,7 +89,6 @@ ci:
 ECO_PATCHES := eco/rtl.patch eco/tb.patch
 R12         := $(BUILD)/r12
 R12_SYNTH   := $(BUILD)/synth_1_2
-R12_RTL      = $(sort $(wildcard $(R12)/rtl/*.sv))
 R12_SOURCES := $(call stamp,$(ECO_PATCHES) scripts/eco_copy.py design.json $(RTL) \
                  $(wildcard tb/*.sv tb/models/*.sv) $(sort $(wildcard tests/cases/*/*)))
 
@@ -212,8 +211,7 @@ own-checks-1-2:
 	exit $$status
 
 clock-report-1-2:
-	python3 scripts/clock_report.py $(CHECKS_ECO)/reports/psu_1_2_arrivals.tsv \
-	  --skew-limit 60 --output $(CHECKS_ECO)/reports/psu_1_2_clock_report.txt
+	$(MAKE) --no-print-directory clock-report PNR_DIR=$(CHECKS_ECO) CLOCK_STAGE=psu_1_2
 
 scan-shift-1-2:
 	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(CHECKS_ECO)/psu_1_2.def \
