@@ -65,9 +65,10 @@ $(PNR_DIR)/7_eco.odb: $(call stamp,flow/eco.tcl flow/clock_report.tcl) $(FLOW_CO
 
 # One session a corner and mode, the slow func one first: it writes the SPEF
 # that the others read, and the abstract and netlist.
+# The arguments are corner, mode, the stage's folder and any more settings.
 VIEW_DIR     = $(PNR_DIR)/views
-view_laypnr  = VIEW_CORNER=$(1) VIEW_MODE=$(2) $(PNR_ENV) PNR_SDC=constraints/psu_$(2).sdc \
-               laypnr -no_splash -threads $(PNR_THREADS) -exit -log $(VIEW_DIR)/views_$(2)_$(1).log flow/views.tcl
+view_laypnr  = VIEW_CORNER=$(1) VIEW_MODE=$(2) $(PNR_ENV) PNR_DIR=$(3) PNR_SDC=constraints/psu_$(2).sdc $(4) \
+               laypnr -no_splash -threads $(PNR_THREADS) -exit -log $(3)/views/views_$(2)_$(1).log flow/views.tcl
 VIEW_SOURCES = $(call stamp,flow/views.tcl constraints/psu_func.sdc constraints/psu_shift.sdc) $(FLOW_COMMON)
 
 .PHONY: views check-lef
@@ -75,13 +76,13 @@ views: $(VIEW_DIR)/psu_fast.lib $(VIEW_DIR)/psu_shift.sdc $(PNR_DIR)/7_eco.gds
 
 $(VIEW_DIR)/psu_slow.lib: $(VIEW_SOURCES) $(PNR_DIR)/7_eco.odb
 	mkdir -p $(VIEW_DIR)
-	$(call view_laypnr,slow,func)
+	$(call view_laypnr,slow,func,$(PNR_DIR))
 
 $(VIEW_DIR)/psu_fast.lib: $(VIEW_SOURCES) $(VIEW_DIR)/psu_slow.lib
-	$(call view_laypnr,fast,func)
+	$(call view_laypnr,fast,func,$(PNR_DIR))
 
 $(VIEW_DIR)/psu_shift.sdc: $(VIEW_SOURCES) $(VIEW_DIR)/psu_slow.lib
-	$(call view_laypnr,slow,shift)
+	$(call view_laypnr,slow,shift,$(PNR_DIR))
 
 # Timing models against the routed block at the same ports, one corner a
 # session on each side. The sign-off command's extraction comes from its
@@ -118,10 +119,13 @@ GDS_CELLS   = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_22012
 
 gds: $(PNR_DIR)/6_final.gds
 
-# The memories have no layout in the kit and stay empty cells
+# The memories have no layout in the kit and stay empty cells. The argument
+# is the DEF to merge.
+gds_merge = $(PYTHON_EXE) scripts/gds_merge.py $(1) --top psu -o $@ \
+            --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '^fakeram'
+
 $(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb scripts/gds_merge.py
-	$(PYTHON_EXE) scripts/gds_merge.py $(PNR_DIR)/$*.def --top psu -o $@ \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '^fakeram'
+	$(call gds_merge,$(PNR_DIR)/$*.def)
 
 # ----------------------------------------------------------------------------
 # Clock report

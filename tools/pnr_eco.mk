@@ -64,17 +64,14 @@ $(ECO_DIR)/$(ECO_STAGE).odb: $(ECO_DIR)/$(ECO_STAGE).def $(call stamp,flow/spare
 	$(PNR_ENV) PNR_DIR=$(ECO_DIR) $(ECO_LAYPNR) -log $(ECO_DIR)/$(ECO_STAGE).log flow/spare_finish.tcl
 
 $(ECO_DIR)/$(ECO_STAGE).gds: $(ECO_DIR)/$(ECO_STAGE).odb scripts/gds_merge.py
-	$(PYTHON_EXE) scripts/gds_merge.py $(ECO_DIR)/$(ECO_STAGE).def --top psu -o $@ \
-	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_CELLS) --allow-empty '^fakeram'
+	$(call gds_merge,$(ECO_DIR)/$(ECO_STAGE).def)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
 ECO_VIEW_DIR = $(ECO_DIR)/views
-eco_view     = VIEW_STAGE=$(ECO_STAGE) VIEW_ABSTRACT=0 VIEW_CORNER=$(1) VIEW_MODE=$(2) $(PNR_ENV) PNR_DIR=$(ECO_DIR) \
-               PNR_SDC=constraints/psu_$(2).sdc \
-               $(ECO_LAYPNR) -log $(ECO_VIEW_DIR)/views_$(2)_$(1).log flow/views.tcl
+eco_view     = $(call view_laypnr,$(1),$(2),$(ECO_DIR),VIEW_STAGE=$(ECO_STAGE) VIEW_ABSTRACT=0)
 
 views-1-2: $(ECO_VIEW_DIR)/psu_fast.lib $(ECO_VIEW_DIR)/psu_shift.sdc $(ECO_VIEW_DIR)/psu.lef
 
