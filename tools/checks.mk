@@ -13,6 +13,12 @@ TARGETS_SYNTH  ?= $(BUILD)/synth/psu.v
 TARGETS_ONLY   ?=
 CLOCK_REPORT   ?= $(CHECKS_PNR)/reports/clock_report.txt
 
+# A grade names its own limits file and SLVT bar. Left empty, they are
+# release 1.1's.
+TARGETS_LIMITS     ?=
+TARGETS_SLVT_LIMIT ?=
+TARGETS_GRADE       = $(if $(TARGETS_LIMITS), --limits $(TARGETS_LIMITS))$(if $(TARGETS_SLVT_LIMIT), --slvt-limit $(TARGETS_SLVT_LIMIT))
+
 # A metal change gives its spare map, read against release 1.1's layout,
 # and the RTL file whose ID the four-state runs must read
 CHECKS_SPARE_MAP ?=
@@ -57,4 +63,4 @@ check-targets:
 	$(CHECKS_ENV) python3 scripts/check_targets.py --layout $(TARGETS_DEF) \
 	  --floorplan $(CHECKS_PNR)/2_scan_swap.def --chains $(CHECKS_PNR)/chains.txt \
 	  --synth $(TARGETS_SYNTH) --clock-report $(CLOCK_REPORT) --platform $(PLATFORM_DIR) \
-	  $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY))$(if $(CHECKS_SPARE_MAP), --spare-map $(CHECKS_SPARE_MAP) --spare-start $(CHECKS_PNR)/7_eco.def)
+	  $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY))$(if $(CHECKS_SPARE_MAP), --spare-map $(CHECKS_SPARE_MAP) --spare-start $(CHECKS_PNR)/7_eco.def)$(TARGETS_GRADE)

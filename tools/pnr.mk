@@ -10,10 +10,14 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 PNR_HOOKS    ?= tools/pnr_hooks.tcl
 PNR_THREADS  := 4
 
-PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS)
+# A grade names its settings file; release 1.1 has none
+PNR_SETTINGS ?=
+
+PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) \
+          $(if $(PNR_SETTINGS),PNR_SETTINGS=$(PNR_SETTINGS))
 LAYPNR  = $(PNR_ENV) laypnr -no_splash -threads $(PNR_THREADS) -exit
 
-FLOW_COMMON = $(call stamp,flow/setup.tcl $(PNR_HOOKS) $(PNR_SDC) $(SHARED_SDC))
+FLOW_COMMON = $(call stamp,flow/setup.tcl $(PNR_HOOKS) $(PNR_SDC) $(SHARED_SDC) $(PNR_SETTINGS))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -66,10 +70,12 @@ $(PNR_DIR)/7_eco.odb: $(call stamp,flow/eco.tcl flow/clock_report.tcl) $(FLOW_CO
 # One session a corner and mode, the slow func one first: it writes the SPEF
 # that the others read, and the abstract and netlist.
 # The arguments are corner, mode, the stage's folder and any more settings.
-VIEW_DIR     = $(PNR_DIR)/views
-view_laypnr  = VIEW_CORNER=$(1) VIEW_MODE=$(2) $(PNR_ENV) PNR_DIR=$(3) PNR_SDC=constraints/psu_$(2).sdc $(4) \
-               laypnr -no_splash -threads $(PNR_THREADS) -exit -log $(3)/views/views_$(2)_$(1).log flow/views.tcl
-VIEW_SOURCES = $(call stamp,flow/views.tcl constraints/psu_func.sdc constraints/psu_shift.sdc) $(FLOW_COMMON)
+# The mode constraints are VIEW_SDC_PREFIX followed by the mode's name.
+VIEW_DIR        = $(PNR_DIR)/views
+VIEW_SDC_PREFIX ?= constraints/psu_
+view_laypnr     = VIEW_CORNER=$(1) VIEW_MODE=$(2) $(PNR_ENV) PNR_DIR=$(3) PNR_SDC=$(VIEW_SDC_PREFIX)$(2).sdc $(4) \
+                  laypnr -no_splash -threads $(PNR_THREADS) -exit -log $(3)/views/views_$(2)_$(1).log flow/views.tcl
+VIEW_SOURCES    = $(call stamp,flow/views.tcl $(VIEW_SDC_PREFIX)func.sdc $(VIEW_SDC_PREFIX)shift.sdc) $(FLOW_COMMON)
 
 .PHONY: views check-lef
 views: $(VIEW_DIR)/psu_fast.lib $(VIEW_DIR)/psu_shift.sdc $(PNR_DIR)/7_eco.gds
@@ -87,17 +93,20 @@ $(VIEW_DIR)/psu_shift.sdc: $(VIEW_SOURCES) $(VIEW_DIR)/psu_slow.lib
 # Timing models against the routed block at the same ports, one corner a
 # session on each side. The sign-off command's extraction comes from its
 # last whole run.
-COMPARE_SPEF ?= $(BUILD)/signoff/psu/parasitics/FF.spef
+COMPARE_SPEF       ?= $(BUILD)/signoff/psu/parasitics/FF.spef
+COMPARE_CLK_PERIOD ?= 1111
 
 .PHONY: compare-views
 compare-views: views
 	for corner in slow fast; do \
 	  for side in block signoff; do \
-	    COMPARE_SIDE=$$side COMPARE_SPEF=$(COMPARE_SPEF) VIEW_CORNER=$$corner $(PNR_ENV) \
+	    COMPARE_SIDE=$$side COMPARE_SPEF=$(COMPARE_SPEF) COMPARE_CLK_PERIOD=$(COMPARE_CLK_PERIOD) \
+	      VIEW_CORNER=$$corner $(PNR_ENV) \
 	      laypnr -no_splash -threads $(PNR_THREADS) -exit -log $(VIEW_DIR)/compare_$${side}_$$corner.log \
 	      flow/compare_views.tcl || exit 1; \
 	  done; \
-	  COMPARE_SIDE=model VIEW_CORNER=$$corner PNR_DIR=$(PNR_DIR) sta -no_splash -exit flow/compare_views.tcl \
+	  COMPARE_SIDE=model COMPARE_CLK_PERIOD=$(COMPARE_CLK_PERIOD) VIEW_CORNER=$$corner PNR_DIR=$(PNR_DIR) \
+	    sta -no_splash -exit flow/compare_views.tcl \
 	    > $(VIEW_DIR)/compare_model_$$corner.log 2>&1 || exit 1; \
 	  cat $(VIEW_DIR)/compare_$$corner.txt; \
 	done
@@ -133,13 +142,14 @@ $(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb scripts/gds_merge.py
 
 CLOCK_STAGE      ?= 6_final
 CLOCK_SKEW_LIMIT ?= 60
+CLOCK_PORT_SHARE ?=
 CLOCK_REPORT_OUT  = $(PNR_DIR)/reports/$(if $(filter 6_final,$(CLOCK_STAGE)),clock_report.txt,$(CLOCK_STAGE)_clock_report.txt)
 
 # The report reads a stage already built and never builds it, so that it can
 # run in a copy of the build that holds no databases.
 clock-report:
 	python3 scripts/clock_report.py $(PNR_DIR)/reports/$(CLOCK_STAGE)_arrivals.tsv \
-	  --skew-limit $(CLOCK_SKEW_LIMIT) --output $(CLOCK_REPORT_OUT)
+	  --skew-limit $(CLOCK_SKEW_LIMIT) --output $(CLOCK_REPORT_OUT)$(if $(CLOCK_PORT_SHARE), --port-share $(CLOCK_PORT_SHARE))
 
 # ----------------------------------------------------------------------------
 # Picture and floorplan check
