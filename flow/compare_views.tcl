@@ -52,7 +52,9 @@ if {$side ne "model"} {
 # Constraints
 # ----------------------------------------------------------------------------
 
-create_clock -name clk  -period 1111 [get_ports clk]
+# The core clock of the build under test: 1111 ps for release 1.1, 1000 for
+# the 1 GHz grade
+create_clock -name clk  -period $::env(COMPARE_CLK_PERIOD) [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 30  [get_clocks clk]
 set_clock_uncertainty -hold  8   [get_clocks clk]

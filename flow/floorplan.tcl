@@ -55,6 +55,11 @@ foreach steps [list [expr {int(floor($exact))}] [expr {int(ceil($exact))}]] {
   }
 }
 
+# A grade keeps the outline of release 1.1 whatever its cell area
+if {[flow_setting core_size {}] ne {}} {
+  lassign [flow_setting core_size {}] core_width core_height
+}
+
 puts [format "Outline: cells %.1f um2, scan swap %.1f um2, macros %.1f um2" $cell_area $swap_area $macro_area]
 puts [format "Outline: %.2f x %.2f um, utilization %.2f %%" $core_width $core_height \
   [expr {100.0 * ($cell_area + $swap_area + $macro_area) / ($core_width * $core_height)}]]

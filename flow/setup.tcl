@@ -31,6 +31,25 @@ if {[info exists ::env(PNR_HOOKS)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Grade settings
+# ----------------------------------------------------------------------------
+
+# A speed grade of the block names, in a file of its own, the values in which
+# its stages differ from release 1.1's. Without the file every stage takes
+# release 1.1's values.
+array set settings {}
+if {[info exists ::env(PNR_SETTINGS)]} {
+  source $::env(PNR_SETTINGS)
+}
+
+proc flow_setting {name default} {
+  if {[info exists ::settings($name)]} {
+    return $::settings($name)
+  }
+  return $default
+}
+
+# ----------------------------------------------------------------------------
 # Timing corners
 # ----------------------------------------------------------------------------
 

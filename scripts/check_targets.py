@@ -237,7 +237,7 @@ def check_floorplan_targets(table, options):
 
 
 def check_slvt(table, options):
-    name, limit = "SLVT share of cells", f"<= {SLVT_SHARE_LIMIT:.0f} %"
+    name, limit = "SLVT share of cells", f"<= {options.slvt_limit:g} %"
     try:
         cells = standard_cells(def_masters(options.layout))
     except Unreadable as reason:
@@ -249,7 +249,7 @@ def check_slvt(table, options):
     slvt = sum(master.endswith("_SL") for master in cells)
     share = 100.0 * slvt / len(cells)
     table.add(name, limit, f"{share:.1f} % ({slvt} of {len(cells)}, {os.path.basename(options.layout)})",
-              share <= SLVT_SHARE_LIMIT)
+              share <= options.slvt_limit)
 
 
 def check_cells(table, options):
@@ -477,7 +477,8 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain order")
     parser.add_argument("--synth", required=True, help="synthesized netlist")
     parser.add_argument("--clock-report", required=True, help="clock skew and insertion delay report")
-    parser.add_argument("--limits", default="signoff/psu.limits.toml")
+    parser.add_argument("--limits", default="signoff/psu.limits.toml", help="limits file, for the cell ceiling")
+    parser.add_argument("--slvt-limit", type=float, default=SLVT_SHARE_LIMIT, help="largest SLVT share, per cent")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--only", default=",".join(TARGETS), help=f"some of {', '.join(TARGETS)}")
     parser.add_argument("--spare-map", help="spare map of a metal change; spares are then checked against it")

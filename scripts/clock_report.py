@@ -34,6 +34,8 @@ def main():
     parser.add_argument("--clocks", nargs="+", default=["clk", "pclk"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
     parser.add_argument("--skew-limit", type=float, default=SKEW_LIMIT_PS, help="largest arrival spread, ps")
+    parser.add_argument("--port-share", type=float, default=PORT_SHARE,
+                        help="largest offset of a port register from the mean, as a share of the period")
     parser.add_argument("--output", help="file that gets a copy of the report")
     options = parser.parse_args()
 
@@ -58,7 +60,7 @@ def main():
             mean = statistics.mean(times)
             low, high = min(times), max(times)
             skew = high - low
-            window = max(PORT_SHARE * entry["period"], PORT_LEAST_PS)
+            window = max(options.port_share * entry["period"], PORT_LEAST_PS)
             offsets = [abs(entry["pins"][pin] - mean) for pin in entry["ports"]]
             port_offset = max(offsets) if offsets else 0.0
             faults = []
@@ -76,7 +78,7 @@ def main():
     lines.append("")
     lines.append(f"Largest slew at a register clock pin over all corners: {', '.join(slews)}")
     lines.append(f"Times in ps at the register clock pins, midway between early and late. Skew limit "
-                 f"{options.skew_limit:g} ps; port registers within {100 * PORT_SHARE:g} % of the period "
+                 f"{options.skew_limit:g} ps; port registers within {100 * options.port_share:g} % of the period "
                  f"or {PORT_LEAST_PS:g} ps of the mean, whichever is more.")
     lines += [f"FAIL {failure}" for failure in failures]
     lines.append("clock report: " + ("FAIL" if failures else "pass"))
