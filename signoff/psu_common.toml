@@ -1,38 +1,6 @@
 # ============================================================================
-# psu_common.toml    Sign-off settings shared by releases 1.1 and 1.2
+# psu_common.toml    Sign-off settings shared by releases 1.1, 1.2 and 2.0
 # ============================================================================
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/psu_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/psu_shift.sdc"]
-
-# ----------------------------------------------------------------------------
-# Release 1.1 targets
-# ----------------------------------------------------------------------------
-
-# Spare cells count among the placed cells (57,958 in release 1.0)
-[[goal]]
-figure = "placed_cells"
-max    = 54500
-
-# Power of the logic alone on the workload (14.84 mW in release 1.0)
-[[goal]]
-figure = "logic_power_mw"
-value  = "power_mw - macro_power_mw"
-max    = 13.6
-
-# Hold inside the block reads 4 to 6 ps worse in the chip's flat timing
-[[goal]]
-figure = "hold_slack_ns"
-min    = 0.006
 
 # ----------------------------------------------------------------------------
 # Scan port budgets

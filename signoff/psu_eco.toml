@@ -17,6 +17,18 @@ def   = "$eco_dir/psu_1_2.def"
 gds   = "$eco_dir/psu_1_2.gds"
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/psu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/psu_shift.sdc"]
+
+# ----------------------------------------------------------------------------
 # Frozen base
 # ----------------------------------------------------------------------------
 
@@ -28,6 +40,26 @@ keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
 except = ["spare_01_dff_1"]
 reason = "the spare flop spare_01_dff_1 becomes the error register, so it joins the clk tree as a new sink on the leaf of done's flop"
+
+# ----------------------------------------------------------------------------
+# Release 1.1 targets, which the change keeps
+# ----------------------------------------------------------------------------
+
+# Spare cells count among the placed cells (57,958 in release 1.0)
+[[goal]]
+figure = "placed_cells"
+max    = 54500
+
+# Power of the logic alone on the workload (14.84 mW in release 1.0)
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 13.6
+
+# Hold inside the block reads 4 to 6 ps worse in the chip's flat timing
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
 
 # ----------------------------------------------------------------------------
 # Release 1.2 targets

@@ -1,0 +1,113 @@
+# ============================================================================
+# psu_1g.toml    Sign-off configuration of release 2.0, the 1 GHz grade
+# ============================================================================
+
+include = ["signoff/psu_1g.limits.toml", "signoff/psu_common.toml"]
+name    = "psu_1g"
+design  = "build/r12/design_1g.json"
+
+# Build folders, which a trial layout may move with -D
+[vars]
+synth_dir = "build/synth_1g"
+pnr_dir   = "build/pnr_1g"
+
+[files]
+synth = "$synth_dir/psu.v"
+def   = "$pnr_dir/7_eco.def"
+gds   = "$pnr_dir/7_eco.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/psu_1g_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/psu_1g_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Release 2.0 targets
+# ----------------------------------------------------------------------------
+
+# Hold inside the block reads 4 to 6 ps worse in the chip's flat timing
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# One fault for each own check of the grade, planted in a copy of the grade's
+# layout, views or patched RTL
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/plant.py break-chain build/pnr_1g/7_eco.def --chains build/pnr_1g/chains.txt --chain 12"
+command = "make scan-shift-1g"
+says    = "FAIL chain 12"
+needs   = ["build/pnr_1g/7_eco.def"]
+
+[[fault]]
+name    = "unloaded_clock_buffer"
+build   = "python3 tests/faults/plant.py unload-clock-buffer build/pnr_1g/7_eco.def"
+command = "make check-targets-1g TARGETS_ONLY=unloaded"
+says    = "failed: unloaded clock-tree buffers, clk"
+needs   = ["build/pnr_1g/7_eco.def"]
+
+[[fault]]
+name    = "slvt_share"
+build   = "python3 tests/faults/plant.py swap-to-slvt build/pnr_1g/7_eco.def --share 40"
+command = "make check-targets-1g TARGETS_ONLY=slvt"
+says    = "failed: SLVT share of cells"
+needs   = ["build/pnr_1g/7_eco.def"]
+
+[[fault]]
+name    = "untied_spare"
+build   = "python3 tests/faults/plant.py untie-spare build/pnr_1g/7_eco.def --group 7"
+command = "make check-targets-1g TARGETS_ONLY=spares"
+says    = "failed: spare cells, tied and unloaded"
+needs   = ["build/pnr_1g/7_eco.def"]
+
+[[fault]]
+name    = "macro_off_edge"
+build   = "python3 tests/faults/plant.py move-macro build/pnr_1g/4_place.def --macro u_queue.u_macro --dx -2.16"
+command = "make check-floorplan-1g"
+says    = "FAIL u_queue flush with the east edge"
+needs   = ["build/pnr_1g/4_place.def", "build/pnr_1g/2_scan_swap.def"]
+
+# The delay alone is over the 60 ps target, so any layout fails with it
+[[fault]]
+name    = "late_register"
+build   = "python3 tests/faults/plant.py late-register build/pnr_1g/reports/6_final_arrivals.tsv --clock clk --corner slow --delay 100"
+command = "make clock-report-1g"
+says    = "FAIL clk at slow: skew over 60 ps"
+needs   = ["build/pnr_1g/reports/6_final_arrivals.tsv"]
+
+# The grade keeps release 1.1's die, so the band from 12.272 to 14.32 um is
+# still the third of the reserved M7 bands
+[[fault]]
+name    = "blocked_m7_band"
+build   = "python3 tests/faults/plant.py block-band build/pnr_1g/views/psu.lef --x 12.5 13.5 --height 168.48"
+command = "make check-lef-1g"
+says    = "FAIL no M7, V6 or V7 obstruction inside a band"
+needs   = ["build/pnr_1g/views/psu.lef", "build/pnr_1g/7_eco.def"]
+
+# A wildcard row in the bench's open list would let any bench failure stand
+[[fault]]
+name    = "open_bench_row"
+build   = "python3 -c \"open('tb/pending', 'w').write('*\\n')\""
+command = "make check-pending"
+says    = "is not a 'tool:' row"
+
+# The patched RTL then names release 1.1's ID, which the grade's netlist
+# does not return
+[[fault]]
+name    = "id_of_release_1_1"
+build   = "python3 tests/faults/plant.py set-id build/r12/rtl/psu_apb.sv --value 0x50535501"
+command = "make xcheck-netlist-1g"
+says    = "0 ID reads"
+needs   = ["build/pnr_1g/views/psu.v"]
