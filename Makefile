@@ -21,7 +21,7 @@ BUILD_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 # Every result: layout, hand-off views, pictures, sign-off and own checks
 .DEFAULT_GOAL := all
 .PHONY: all
-all: signoff pnr-images eco-image eco-masks
+all: signoff pnr-images eco-image eco-masks pnr-images-1g
 
 # ============================================================================
 # Lint
@@ -63,8 +63,10 @@ include $(wildcard tools/*.mk)
 # ============================================================================
 
 # Function checks, then the flow through placement with its own checks, the
-# equivalence of the placed netlist and the early sign-off of the placed DEF.
-# Release 1.2's patched bench and function checks run last.
+# equivalence of the placed netlist and the early sign-off of the placed DEF,
+# which must equal release 1.1's byte for byte. Release 1.2's patched bench
+# and function checks follow, and last the grade's bench at 1.0 ns and its
+# placement through the early sign-off.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci signoff own-checks
@@ -76,8 +78,14 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/pnr/4_place.v EQ_HINTS=
 	signoff run signoff/psu.toml --early $(BUILD)/pnr/4_place.def --out $(BUILD)/signoff/ci-early
+	$(MAKE) check-place-1-1
 	$(MAKE) bench-1-2
 	signoff run signoff/psu_eco.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function-1-2
+	$(MAKE) bench-1g design-1g
+	signoff run signoff/psu_1g.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-1g
+	$(MAKE) place-1g
+	$(MAKE) check-floorplan-1g
+	signoff run signoff/psu_1g.toml --early $(BUILD)/pnr_1g/4_place.def --out $(BUILD)/signoff/ci-early-1g
 
 # ============================================================================
 # Release 1.2: the change of eco/, made in metal on release 1.1's spare cells
@@ -130,29 +138,118 @@ $(BUILD)/eco/reports/psu_1_2_masks.txt: $(BUILD)/pnr/7_eco.gds $(BUILD)/eco/psu_
 	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp -o $@
 
 # ============================================================================
+# Release 2.0: the 1 GHz grade
+# ============================================================================
+
+# Release 1.2's function, laid out anew at a 1.0 ns core clock from the
+# patched copy, with constraints, settings and folders of its own. The
+# crossing and random runs take a period 0.7 % short of 1.0 ns, since at
+# 1.0 ns clk and pclk lock at 5:1 and their phases would never sweep.
+G1_PERIOD     := 1.0
+G1_SWEEP      := 0.993
+G1_DESIGN     := $(R12)/design_1g.json
+G1_SDC        := constraints/psu_1g_
+G1_SHARED_SDC := $(G1_SDC)common.sdc $(G1_SDC)budgets.sdc
+G1_SYNTH      := $(BUILD)/synth_1g
+G1_PNR        := $(BUILD)/pnr_1g
+
+.PHONY: design-1g bench-1g bench-1g-run synth-1g floorplan-1g place-1g cts-1g global-route-1g layout-1g views-1g \
+        compare-views-1g pnr-images-1g
+
+design-1g: $(G1_DESIGN)
+
+$(G1_DESIGN): $(R12)/design.json scripts/grade_design.py
+	python3 scripts/grade_design.py $< --period-ns $(G1_PERIOD) --sweep-ns $(G1_SWEEP) \
+	  --sweep-runs +test=crossing,+test=random --sdc $(G1_SDC)func.sdc -o $@
+
+# The patched bench at the grade's period
+G1_BENCH = $(R12_BENCH) BENCH_DIR=$(BUILD)/tb_1g BENCH_PERIOD=$(G1_PERIOD) \
+           BENCH_ARGS_crossing='+test=crossing +period_ns=$(G1_SWEEP)' \
+           BENCH_ARGS_random='+test=random +seed=1 +period_ns=$(G1_SWEEP)' \
+           BENCH_ARGS_random_2='+test=random +seed=2 +period_ns=$(G1_SWEEP)'
+
+bench-1g: eco-copy
+	$(MAKE) --no-print-directory bench $(G1_BENCH)
+
+bench-1g-run: eco-copy
+	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(G1_BENCH)
+
+# Synthesis and layout of the grade: every stage target of the flow, run
+# with the grade's folders, constraints and settings
+G1_MAKE = $(MAKE) --no-print-directory RTL='$$(sort $$(wildcard $(R12)/rtl/*.sv))' \
+          SYNTH_DIR=$(G1_SYNTH) SYNTH_SDC=$(G1_SDC)func.sdc SHARED_SDC='$(G1_SHARED_SDC)' \
+          PNR_DIR=$(G1_PNR) PNR_NETLIST=$(G1_SYNTH)/psu.v \
+          PNR_SDC=$(G1_SDC)flow.sdc PNR_SETTINGS=flow/grade_1g.tcl VIEW_SDC_PREFIX=$(G1_SDC)
+
+synth-1g: eco-copy
+	$(G1_MAKE) synth
+
+floorplan-1g place-1g cts-1g global-route-1g: %-1g: eco-copy
+	$(G1_MAKE) $*
+
+layout-1g: eco-copy
+	$(G1_MAKE) eco
+
+views-1g: eco-copy
+	$(G1_MAKE) views
+
+pnr-images-1g: eco-copy
+	$(G1_MAKE) pnr-images
+
+# The grade's timing models against its routed block at 1.0 ns, on the
+# extraction of the grade's last whole sign-off run
+compare-views-1g: eco-copy
+	$(G1_MAKE) compare-views COMPARE_CLK_PERIOD=1000 COMPARE_SPEF=$(BUILD)/signoff/psu_1g/parasitics/FF.spef
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
 # The whole build to GDS and hand-off views, the sign-off command, then the
 # project's own checks of what the command does not measure. Release 1.1
 # comes first, then release 1.2: its metal change, views and patched
-# synthesis. A failed 1.2 build leaves nothing to sign off, so its sign-off
-# is skipped and the target fails. SIGNOFF_ARGS passes options such as
-# --record.
+# synthesis, and then the 1 GHz grade. A failed build leaves nothing to sign
+# off, so its sign-off is skipped and the target fails. SIGNOFF_ARGS passes
+# options such as --record to the grade alone: releases 1.1 and 1.2 are
+# judged against their recorded figures and never record anew.
 SIGNOFF_ARGS ?=
 
 signoff:
 	$(MAKE) eco views
 	status=0; \
-	signoff run signoff/psu.toml $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/psu.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	if $(MAKE) eco-1-2 views-1-2 synth-1-2; then \
-	  signoff run signoff/psu_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) check-final-1-2 || status=1; \
+	  signoff run signoff/psu_eco.toml || status=1; \
 	  $(MAKE) own-checks-1-2 || status=1; \
 	else \
 	  echo "FAIL  release 1.2 build, so it is not signed off"; status=1; \
 	fi; \
+	if $(MAKE) layout-1g views-1g design-1g; then \
+	  signoff run signoff/psu_1g.toml $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) own-checks-1g || status=1; \
+	else \
+	  echo "FAIL  release 2.0 build, so it is not signed off"; status=1; \
+	fi; \
 	exit $$status
+
+# A built layout against the hash that a run record gives for it. The
+# arguments are the file, the record and the record's label.
+check_hash = expected=$$(sed -n 's/^.*$(3) sha256: *\([0-9a-f]\{64\}\).*$$/\1/p' $(2)); \
+  actual=$$(sha256sum $(1) | cut -d' ' -f1); \
+  if [ -z "$$expected" ]; then echo "FAIL  $(2) gives no $(3) sha256"; exit 1; fi; \
+  if [ "$$expected" != "$$actual" ]; then echo "FAIL  $(1) has sha256 $$actual, not $$expected ($(2))"; exit 1; fi; \
+  echo "pass  $(1) equals the $(3) of $(2)"
+
+# Release 1.1's placement, which CI builds, and release 1.2's final layout.
+# Like the own checks, these read a layout already built.
+.PHONY: check-place-1-1 check-final-1-2
+check-place-1-1:
+	@$(call check_hash,$(BUILD)/pnr/4_place.def,runs/f9_release_1_1.rst,placed DEF)
+
+check-final-1-2:
+	@$(call check_hash,$(BUILD)/eco/psu_1_2.def,runs/f11_release_1_2.rst,final DEF)
 
 # Pin list of the integration notes, from the routed DEF of the run named.
 # The pins have stood still since run F6, so their list keeps its run.
@@ -235,3 +332,64 @@ check-targets-1-2:
 
 check-lef-1-2:
 	python3 scripts/check_lef.py $(CHECKS_ECO)/views/psu.lef --def $(CHECKS_ECO)/psu_1_2.def
+
+# ----------------------------------------------------------------------------
+# Own checks of release 2.0
+# ----------------------------------------------------------------------------
+
+# The same checks on the grade's layout, views and netlist, with the grade's
+# limits given here. Like the 1.1 checks, none of them builds what it reads.
+G1_CHECKS     ?= $(BUILD)/checks_1g
+G1_ID_RTL     := $(R12)/rtl/psu_apb.sv
+G1_NETLIST    := $(G1_PNR)/views/psu.v
+G1_LIMITS     := signoff/psu_1g.limits.toml
+G1_SKEW_LIMIT := 60
+G1_PORT_SHARE := 0.05
+G1_SLVT_LIMIT := 35
+
+# Mean insertion is held to release 1.0's figures in release 1.1 only. The
+# grade's is reported in its clock report and not bounded.
+G1_TARGETS := floorplan,slvt,cells,clocks,unloaded,spares
+
+.PHONY: own-checks-1g clock-report-1g scan-shift-1g xcheck-1g xcheck-rtl-1g xcheck-netlist-1g \
+        check-targets-1g check-lef-1g check-floorplan-1g
+
+own-checks-1g:
+	@status=0; \
+	for check in check-pending clock-report-1g scan-shift-1g xcheck-1g check-targets-1g check-lef-1g check-floorplan-1g; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+clock-report-1g:
+	$(MAKE) --no-print-directory clock-report PNR_DIR=$(G1_PNR) \
+	  CLOCK_SKEW_LIMIT=$(G1_SKEW_LIMIT) CLOCK_PORT_SHARE=$(G1_PORT_SHARE)
+
+# The DEF is named, so that a missing final stage fails instead of falling
+# back to the placed one
+scan-shift-1g:
+	$(MAKE) --no-print-directory scan-shift CHECKS_PNR=$(G1_PNR) SCAN_DEF=$(G1_PNR)/7_eco.def \
+	  CHECKS_DIR=$(G1_CHECKS)
+
+# The four-state runs take only the file list of the design description, so
+# the RTL run is that of release 1.2 whatever the grade's period. The netlist
+# is the one that the views write from the final stage.
+xcheck-1g: xcheck-rtl-1g xcheck-netlist-1g
+
+xcheck-rtl-1g:
+	$(MAKE) --no-print-directory xcheck-rtl XCHECK_DESIGN=$(G1_DESIGN) \
+	  XCHECK_ID_RTL=$(G1_ID_RTL) CHECKS_DIR=$(G1_CHECKS)
+
+xcheck-netlist-1g:
+	$(MAKE) --no-print-directory xcheck-synth XCHECK_NETLIST=$(G1_NETLIST) \
+	  XCHECK_ID_RTL=$(G1_ID_RTL) CHECKS_DIR=$(G1_CHECKS)
+
+check-targets-1g:
+	$(MAKE) --no-print-directory check-targets CHECKS_PNR=$(G1_PNR) TARGETS_SYNTH=$(G1_SYNTH)/psu.v \
+	  TARGETS_LIMITS=$(G1_LIMITS) TARGETS_SLVT_LIMIT=$(G1_SLVT_LIMIT) TARGETS_ONLY=$(or $(TARGETS_ONLY),$(G1_TARGETS))
+
+check-lef-1g:
+	$(MAKE) --no-print-directory check-lef PNR_DIR=$(G1_PNR)
+
+check-floorplan-1g:
+	$(MAKE) --no-print-directory check-floorplan PNR_DIR=$(G1_PNR)

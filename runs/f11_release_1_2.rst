@@ -59,6 +59,14 @@ the ECO went on. Release 1.2 is open on the logic power goal alone, at
 release 1.1's figure plus 0.006 mW, and its release run, which allows
 nothing open, fails on it alone.
 
+The final DEF of release 1.2 has the hash below. It was taken on the
+rebuild at commit ``b5e66c6``, whose ECO DEF equals this run's byte for
+byte, and make checks every later rebuild of the ECO against it.
+
+.. code-block:: text
+
+   final DEF sha256: 0e6078968142e32390d5afde56305eadff7c21e6e6190c53d5bc869664f9bea7
+
 2 Figures
 =========
 

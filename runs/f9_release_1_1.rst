@@ -53,6 +53,15 @@ run byte for byte (run A15).
 
    final DEF sha256: ad0dcf231a9d52105c2e5875f4019605f52f1fd3bdb3f3d23d28c88562e16d89
 
+Continuous integration builds the flow through placement alone, and checks
+the placed DEF (``build/pnr/4_place.def``) against the hash below, so that a
+change of a flow file shared with the 1 GHz grade cannot move release 1.1
+unseen. It was taken on the build whose final DEF has the hash above.
+
+.. code-block:: text
+
+   placed DEF sha256: 84e1cddb45653711108904e4fd9d9bfc92aab5fccf1f29b7036d5330ebaece5b
+
 2 Figures
 =========
 
