@@ -15,6 +15,22 @@ psu,setup_slack_ns,0.0227
 psu,synth_cells,48875
 psu,timed_endpoints,47204
 psu,wire_length_um,418035
+psu_1g,bench_batch_cycles,35100
+psu_1g,bench_pair_cycles,256
+psu_1g,cell_area_um2,8765.45
+psu_1g,core_area_um2,40422.8
+psu_1g,die_area_um2,42214.3
+psu_1g,excepted_endpoints,400
+psu_1g,exceptions,16
+psu_1g,hold_slack_ns,0.009394
+psu_1g,logic_power_mw,16.3064
+psu_1g,max_delays_ns,16
+psu_1g,period_ns,1
+psu_1g,power_mw,64.9062
+psu_1g,setup_slack_ns,0.011633
+psu_1g,synth_cells,49640
+psu_1g,timed_endpoints,47208
+psu_1g,wire_length_um,421830
 psu_eco,bench_batch_cycles,35100
 psu_eco,bench_pair_cycles,256
 psu_eco,cell_area_um2,8690.92
