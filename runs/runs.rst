@@ -4,7 +4,7 @@ Run Table
 
 Every run that decided something is listed below, failed ones too. Slack is
 in ps at SS for setup and at FF for hold, from the flow's own analysis for
-R, A and E runs (E2's from the sign-off command) and from the sign-off
+R, A, E and G runs (E2's from the sign-off command) and from the sign-off
 command for F and V runs. Area is the standard-cell area in um2.
 
 .. list-table::
@@ -335,4 +335,48 @@ command for F and V runs. Area is the standard-cell area in um2.
      - 0
      - n/a
      - ``f11_release_1_2.rst``
-
+   * - G0
+     - Release 1.1's routed block (F9) timed at 1.0 ns, SS, flow's extraction; 300 register endpoints fail
+     - -96.8
+     - -13,761
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``g0_1_1_at_1_0ns.rst``
+   * - G1
+     - Release 2.0 layout, release 1.1's flow at 1.0 ns; global route -13.6, routed and met; sign-off of layout and timing: setup +11.6, hold +9.4, 16.31 mW
+     - +3.4
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 8,765
+     - ``g_release_2_0_trials.rst``
+   * - C1
+     - Release 1.1 placed with a raised density in a shared flow file: the CI hash check fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``g_release_2_0_trials.rst``
+   * - E5
+     - Early sign-off of the grade's placement: ``clk`` at 1.0 ns from the grade's own constraints
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``g_release_2_0_trials.rst``
+   * - F12
+     - Release 2.0, clean checkout of ``0141264``, grade with ``--record``: 1.1 and 1.2 as F9 and F11, grade SIGNOFF PASS; release run PASS
+     - +11.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 8,765
+     - ``f12_release_2_0.rst``
