@@ -8,8 +8,8 @@ Jonesboro-PSU Design Review Record
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was worked through it
 later. The plan of release 1.1 had a review of its own, whose five cases are
-the rows RR-1 to RR-5, and so did the plan of release 1.2, whose five cases
-are the rows RR-6 to RR-10. Every finding that held is listed below with the fix taken into the
+the rows RR-1 to RR-5, and so did the plans of release 1.2 (rows RR-6 to
+RR-10) and of release 2.0, the 1 GHz grade (rows RR-11 to RR-15). Every finding that held is listed below with the fix taken into the
 specification and the test or run that covers it. Each covering test or run has
 been run; the figures name the run.
 
@@ -245,7 +245,8 @@ fix, and what covers it.
      - 1.1's sign-off before and after the split gave the same items and
        figures on short runs, its record check passed against run F9's
        record, and the record that the whole run F11 wrote for it equals
-       F9's line for line; both configurations pass ``signoff validate``.
+       F9's line for line; both configurations pass ``signoff validate``. The modes and release 1.1's goals later moved into each
+       configuration for release 2.0 (RR-11).
    * - RR-9
      - The bench cannot tell a clear in the cycle of an error result from
        one a cycle earlier, and the sign-off allows no thirteenth run.
@@ -263,3 +264,62 @@ fix, and what covers it.
      - The rise is a goal of its own, ``logic_power_rise_mw`` (at most
        0.05 mW over 1.1's 14.386 mW), with no pending row.
      - The goals check of ``psu_eco`` (run F11).
+   * - RR-11
+     - Modes and goals shared through ``signoff/psu_common.toml`` would
+       time the grade against the 1,111 ps constraints, keep the 13.6 mW
+       bound and drop the grade's hold goal.
+     - High
+     - The modes and release 1.1's goals moved into ``psu.toml`` and
+       ``psu_eco.toml``. ``psu_1g.toml`` has its own modes on
+       ``constraints/psu_1g_*.sdc`` and its own hold goal of +6 ps, and the
+       common file keeps only what all three share.
+     - The early sign-off of the grade timed ``clk`` at 1.0 ns from the
+       grade's files (run E5), and its goals list the 17.0 mW and hold
+       bounds and no 13.6 mW bound. The resolved settings of ``psu`` and
+       ``psu_eco`` are unchanged by the move, and both signed off against
+       their records (run F12).
+   * - RR-12
+     - Scheduled clock skew would meet a balance check that counts every
+       register, and an own check could take a limit of release 1.1 by
+       default.
+     - Medium
+     - Each own check of the grade gets its limits from the grade's section
+       of the Makefile (skew 60 ps, port share 5% of the grade's 1.0 ns
+       period, SLVT 35%, the grade's limits file). No register was
+       scheduled off the balanced tree (run G1 met the period without), so
+       the balance figure counts every register and lists none apart.
+     - The grade's clock report read its period from the grade's arrivals
+       (port window 50.0 ps) and passed at 42.5 ps of skew, and the fault
+       ``late_register`` of ``psu_1g`` fails it at its 60 ps limit (run
+       F12).
+   * - RR-13
+     - The releases' guard ran only at the end of a whole build, and a
+       record run would rewrite the figures that it should judge.
+     - High
+     - CI compares release 1.1's placed DEF with the hash of the F9 record,
+       make checks release 1.2's final DEF against the hash of the F11
+       record, and ``make signoff`` records the grade alone, judging
+       ``psu`` and ``psu_eco`` against their rows.
+     - Run C1: a raised placement density in ``flow/place.tcl`` failed the
+       CI hash check. Run F12: both hashes held, both releases passed
+       their record checks, and only ``psu_1g`` rows were added to
+       ``runs/signoff.csv``.
+   * - RR-14
+     - The grade's power bound rests on release 1.1's measured figure,
+       which missed its own target.
+     - Medium
+     - The bound is release 1.1's energy per cycle plus about 6% (17.0 mW
+       at 1 GHz), since three attempts found 1.1's figure to be this RTL's
+       floor, and the README shows the grade's energy per cycle beside
+       1.1's.
+     - The goals check of ``psu_1g`` (run F12): 16.31 pJ per cycle
+       against 15.98 pJ for release 1.1, 2.0% more.
+   * - RR-15
+     - A release run that allows nothing open could not pass with a miss
+       that the plan allows to stand open.
+     - Medium
+     - A miss of 1.0 ns or of the power bound after three attempts stands
+       in ``signoff/pending`` with its best figure, and the grade is then
+       handed off as not signed off at that target.
+     - Not needed: the grade met every bound, no ``psu_1g`` row stands in
+       ``signoff/pending``, and its release run passed (run F12).

@@ -13,7 +13,9 @@ hand-off views built from it, unless a section names another run. Release
 1.1 is not signed off at its logic power target (14.39 mW against 13.6 mW),
 which stays open; it keeps every other bar of release 1.0. Section 9 lists
 what changes from release 1.0. Release 1.2 changes release 1.1 in metal
-only, and section 10 gives what the chip must take again for it. The ports
+only, and section 10 gives what the chip must take again for it. Release
+2.0 is a 1 GHz grade of release 1.2 laid out anew, and section 11 gives
+what the chip takes anew for it. The ports
 and registers are described in the Jonesboro-PSU Interface.
 
 1.1 Outline
@@ -475,7 +477,111 @@ Chip floorplan, power grid, clock   Need not change; the mean insertions are
 tree                                those of section 4 within 0.1 ps
 ==================================  =========================================
 
-11 Not Checked
+11 Release 2.0, the 1 GHz Grade
+===============================
+
+Release 2.0 is release 1.2's function, cycle for cycle, laid out anew and
+closed with ``clk`` at 1.0 ns (Jonesboro-PSU Specification, section 11.5).
+It drops into the place of releases 1.1 and 1.2: the outline, pins, M7
+bands and M8 and M9 supply are theirs, and ``doc/pins.rst`` regenerated
+from its layout is unchanged. Everything inside the block is new. The
+figures of this section come from run F12.
+
+11.1 Clocks
+-----------
+
+The register clock pins' arrivals of the grade are given below beside
+release 1.1's (section 4), from the clock report of each run.
+
+========  ======  ===============  =================  =======  ===============
+Clock     Corner  Mean, 2.0        Range, 2.0         Skew     Mean, 1.1 (F9)
+========  ======  ===============  =================  =======  ===============
+``clk``   SS      265.2 ps         246.0 to 288.5 ps  42.5 ps  253.5 ps
+``clk``   FF      155.8 ps         143.5 to 174.5 ps  31.0 ps  149.5 ps
+``pclk``  SS      138.9 ps         137.8 to 140.0 ps  2.2 ps   107.6 ps
+``pclk``  FF      81.1 ps          80.3 to 82.1 ps    1.7 ps   62.6 ps
+========  ======  ===============  =================  =======  ===============
+
+The ``clk`` tree is 12 ps later at SS than release 1.1's, and the ``pclk``
+tree 31 ps later. A chip that balanced its trees to release 1.1's
+insertions must balance them again for release 2.0. No register is
+scheduled off the balanced tree, so the skew counts every one of the 11,094
+``clk`` registers.
+
+11.2 Port budgets
+-----------------
+
+The port budgets of section 5 hold unchanged in picoseconds, counted from
+the mean insertion of section 11.1. Only the bound of ``rst_n``, one
+``clk`` period, falls to 1,000 ps. The hand-off constraints of both modes
+carry ``clk`` at 1.0 ns in the functional mode and the 10 ns shift period
+in the shift mode.
+
+11.3 Scan
+---------
+
+The grade's chains are stitched by its own placement. The error register is
+a scan flop of its own here, so the ``clk`` chains hold one flop more than
+release 1.1's. The chains are listed below.
+
+=======  ========  ==============  =========
+Chains   Clock     Length (flops)  Inverting
+=======  ========  ==============  =========
+0 to 6   ``clk``   740 each        no
+7 to 14  ``clk``   739 each        yes
+15       ``pclk``  107             yes
+=======  ========  ==============  =========
+
+Test patterns must be generated from the grade's netlist and its
+``chains.txt``.
+
+11.4 Timing models
+------------------
+
+The grade's timing models were written from its own constraints and
+extraction, one corner a session, and compared with its routed block at
+1.0 ns on the ten ports of section 7.2 (``make compare-views-1g``, on the
+views and sign-off extraction of run G1, whose views run F12 rebuilt byte
+for byte). The
+setup and hold needs of the models equal the block's on its own extraction
+and lie within 6.2 ps of it on the sign-off's. With the 5% OCV on the model
+cell, the clock-to-output arcs lie within 0.9 ps of the block on its own
+extraction. Against the sign-off's extraction the late arcs are up to
+7.7 ps late at SS and 3.0 ps at FF, pessimistic for setup, and the early
+arcs up to 5.0 ps late at SS and 1.4 ps at FF, optimistic for hold. The
+chip should keep at least 6 ps of hold margin on paths from the grade's
+outputs.
+
+11.5 What the chip takes anew
+-----------------------------
+
+The 2.0 hand-off is built by ``make layout-1g views-1g`` into
+``build/pnr_1g``. The table lists each item.
+
+==================================  =========================================
+Item                                Release 2.0
+==================================  =========================================
+Netlist ``psu.v``, SPEF             New: the grade's own synthesis and layout
+Timing models ``psu_slow.lib``,     New, at 1.0 ns, compared with the block
+``psu_fast.lib``                    (section 11.4)
+Constraints of both modes           New: ``clk`` at 1.0 ns and the
+                                    ``rst_n`` bound at 1,000 ps
+GDS ``7_eco.gds``                   New, every layer
+Chain table, test patterns          New (section 11.3)
+Insertion delays                    New (section 11.1): the chip's trees
+                                    must be balanced again
+Abstract ``psu.lef``                Outline, pins, supply pins, M8 and M9
+                                    obstructions and the free M7 bands are
+                                    release 1.1's. The obstructions of M1
+                                    to M7 outside the bands follow the new
+                                    routing, so the file is taken again
+                                    with no change to the chip's floorplan
+Pins, outline, bands, supply        Kept (``doc/pins.rst`` is unchanged)
+Software                            Kept: ``ID`` reads ``0x50535502`` and
+                                    the registers are release 1.2's
+==================================  =========================================
+
+12 Not Checked
 ==============
 
 The items below were not run on the block, and the chip must cover them.

@@ -15,7 +15,8 @@ to 120 pairs.
 The unit is one flat hard macro in ASAP7 with top module ``psu``. The core
 clock ``clk`` runs at 900 MHz (1.111 ns) at SS, 0.63 V, 100 C. Control and
 status registers sit on the APB clock ``pclk`` (200 MHz), which is
-asynchronous to ``clk``.
+asynchronous to ``clk``. Release 2.0 is a grade of the same design at
+1 GHz (1.0 ns, section 11.5).
 
 A batch runs in two phases. The Gram engine first forms the 4x4 Gram matrix of
 every sounded user (the own phase). It then forms the 4x4 cross-Gram of each
@@ -932,3 +933,45 @@ in metal only on the spare cells of section 9.8, from the routed layout of
 release 1.1: 24 spare cells in groups 01, 07, 08 and 09, the spare flop of
 group 01 as the register, and 49 nets changed on M1 to M5 and V1 to V4.
 
+
+11.5 Release 2.0, the 1 GHz grade
+---------------------------------
+
+Release 2.0 is a speed grade of release 1.2: the same RTL, function, ports,
+registers and ``ID``, laid out anew with ``clk`` at 1.0 ns. Every other
+target of the block holds as for 900 MHz, and the port delays keep their
+absolute values (500 ps on sounding, 555 ps on pair requests and results,
+2.5 ns on APB), because the neighbours' wires and launching flops do not
+get faster with the clock. Logic power on the workload at TT may reach
+17.0 mW at 1 GHz, release 1.1's energy per cycle plus about 6%.
+
+The bounds that the constraints take from the ``clk`` period are derived
+again at 1.0 ns, as listed below.
+
+===============================  ============  ============  =====================================
+Bound                            900 MHz       1 GHz         Derivation
+===============================  ============  ============  =====================================
+Held words and toggles, both     1,111 ps      1,000 ps      One ``clk`` period. A word is launched
+directions                                                   no earlier than its toggle and sampled
+                                                             at least two receiving edges after the
+                                                             first stage can take the toggle
+                                                             (section 8.3), so a word that settles
+                                                             within one period of its launch is
+                                                             stable when sampled
+``rst_n`` to its synchroniser    1,111 ps      1,000 ps      One ``clk`` period
+Scan ports, ``scan_en``          10 ns, 7 ns   10 ns, 7 ns   The 100 MHz shift clock, unchanged
+===============================  ============  ============  =====================================
+
+No multicycle path is constrained in either grade. At exactly 1.0 ns the
+two clocks lock at 5:1 and their phases never move, so the ``crossing`` and
+``random`` runs of the testbench take a ``clk`` period of 0.993 ns, which
+divides no multiple of 5 ns within a run and sweeps the phases, while the
+``workload`` run, which gives power, takes 1.0 ns.
+
+The grade keeps release 1.1's core (246.24 x 164.16 um) whatever its cell
+area, and its pins, M7 bands and M8 and M9 supply. Timing is closed by the
+flow of release 1.1 with its own repair at the new period: release 1.1's
+routed block timed at 1.0 ns failed 300 register-to-register endpoints by
+up to 96.8 ps in the Gram multipliers, preparation to selection and
+selection to the lanes (run G0), and the grade's layout met the period with
+1,521 more cells and 1.7 points more SLVT (run G1).
