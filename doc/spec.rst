@@ -964,8 +964,9 @@ Scan ports, ``scan_en``          10 ns, 7 ns   10 ns, 7 ns   The 100 MHz shift c
 
 No multicycle path is constrained in either grade. At exactly 1.0 ns the
 two clocks lock at 5:1 and their phases never move, so the ``crossing`` and
-``random`` runs of the testbench take a ``clk`` period of 0.993 ns, which
-divides no multiple of 5 ns within a run and sweeps the phases, while the
+``random`` runs of the testbench take a ``clk`` period of 0.993 ns. The
+``clk`` phase at each ``pclk`` edge then moves by 35 ps and passes every
+1 ps step of the period once in 993 ``pclk`` cycles (4.965 us). The
 ``workload`` run, which gives power, takes 1.0 ns.
 
 The grade keeps release 1.1's core (246.24 x 164.16 um) whatever its cell
