@@ -146,7 +146,6 @@ $(BUILD)/eco/reports/psu_1_2_masks.txt: $(BUILD)/pnr/7_eco.gds $(BUILD)/eco/psu_
 # crossing and random runs take a period 0.7 % short of 1.0 ns, since at
 # 1.0 ns clk and pclk lock at 5:1 and their phases would never sweep.
 G1_PERIOD     := 1.0
-G1_PERIOD_PS  := 1000
 G1_SWEEP      := 0.993
 G1_DESIGN     := $(R12)/design_1g.json
 G1_SDC        := constraints/psu_1g_
@@ -197,10 +196,10 @@ views-1g: eco-copy
 pnr-images-1g: eco-copy
 	$(G1_MAKE) pnr-images
 
-# The grade's timing models against its routed block at 1.0 ns, on the
-# extraction of the grade's last whole sign-off run
+# The grade's timing models against its routed block at the period of its
+# own constraints, on the extraction of the grade's last whole sign-off run
 compare-views-1g: eco-copy
-	$(G1_MAKE) compare-views COMPARE_CLK_PERIOD=$(G1_PERIOD_PS) COMPARE_SPEF=$(BUILD)/signoff/psu_1g/parasitics/FF.spef
+	$(G1_MAKE) compare-views COMPARE_SPEF=$(BUILD)/signoff/psu_1g/parasitics/FF.spef
 
 # ============================================================================
 # Sign-off

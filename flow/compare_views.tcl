@@ -52,9 +52,14 @@ if {$side ne "model"} {
 # Constraints
 # ----------------------------------------------------------------------------
 
-# The core clock of the build under test: 1111 ps for release 1.1, 1000 for
-# the 1 GHz grade
-create_clock -name clk  -period $::env(COMPARE_CLK_PERIOD) [get_ports clk]
+# The core clock is the one of the hand-off constraints under test, so that
+# each build is compared at its own period
+set handle [open $views/psu_func.sdc]
+if {![regexp {create_clock -name clk -period ([0-9.]+)} [read $handle] -> clock_period]} {
+  error "compare_views: no clk period in $views/psu_func.sdc"
+}
+close $handle
+create_clock -name clk  -period $clock_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 set_clock_uncertainty -setup 30  [get_clocks clk]
 set_clock_uncertainty -hold  8   [get_clocks clk]
