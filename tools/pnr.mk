@@ -93,20 +93,17 @@ $(VIEW_DIR)/psu_shift.sdc: $(VIEW_SOURCES) $(VIEW_DIR)/psu_slow.lib
 # Timing models against the routed block at the same ports, one corner a
 # session on each side. The sign-off command's extraction comes from its
 # last whole run.
-COMPARE_SPEF       ?= $(BUILD)/signoff/psu/parasitics/FF.spef
-COMPARE_CLK_PERIOD ?= 1111
+COMPARE_SPEF ?= $(BUILD)/signoff/psu/parasitics/FF.spef
 
 .PHONY: compare-views
 compare-views: views
 	for corner in slow fast; do \
 	  for side in block signoff; do \
-	    COMPARE_SIDE=$$side COMPARE_SPEF=$(COMPARE_SPEF) COMPARE_CLK_PERIOD=$(COMPARE_CLK_PERIOD) \
-	      VIEW_CORNER=$$corner $(PNR_ENV) \
+	    COMPARE_SIDE=$$side COMPARE_SPEF=$(COMPARE_SPEF) VIEW_CORNER=$$corner $(PNR_ENV) \
 	      laypnr -no_splash -threads $(PNR_THREADS) -exit -log $(VIEW_DIR)/compare_$${side}_$$corner.log \
 	      flow/compare_views.tcl || exit 1; \
 	  done; \
-	  COMPARE_SIDE=model COMPARE_CLK_PERIOD=$(COMPARE_CLK_PERIOD) VIEW_CORNER=$$corner PNR_DIR=$(PNR_DIR) \
-	    sta -no_splash -exit flow/compare_views.tcl \
+	  COMPARE_SIDE=model VIEW_CORNER=$$corner PNR_DIR=$(PNR_DIR) sta -no_splash -exit flow/compare_views.tcl \
 	    > $(VIEW_DIR)/compare_model_$$corner.log 2>&1 || exit 1; \
 	  cat $(VIEW_DIR)/compare_$$corner.txt; \
 	done
