@@ -541,8 +541,8 @@ Test patterns must be generated from the grade's netlist and its
 The grade's timing models were written from its own constraints and
 extraction, one corner a session, and compared with its routed block at
 1.0 ns on the ten ports of section 7.2 (``make compare-views-1g``, on the
-views and sign-off extraction of run G1, whose views run F12 rebuilt byte
-for byte). The
+views and sign-off extraction of run G1, and again on run F12's build with
+the same figures). The
 setup and hold needs of the models equal the block's on its own extraction
 and lie within 6.2 ps of it on the sign-off's. With the 5% OCV on the model
 cell, the clock-to-output arcs lie within 0.9 ps of the block on its own

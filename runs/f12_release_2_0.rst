@@ -117,8 +117,9 @@ stock rules, and GATE.S.1 is not among the grade's.
 
 ``make compare-views-1g`` compared the grade's views with its routed block at
 1.0 ns on the sign-off's extraction of run G1 (integration notes, section
-11.4). This run rebuilt run G1's views byte for byte, and its GDS differs
-from run G1's only in the GDS date fields. The models' setup and hold
+11.4), and again on this run's build and extraction, with the same figures
+to the digit. This run rebuilt run G1's views byte for byte, and its GDS
+differs from run G1's only in the GDS date fields. The models' setup and hold
 needs equal the block's on the flow's extraction and lie within 6.2 ps of
 it on the sign-off's. With the 5% OCV on the model cell, the early
 clock-to-output arcs are up to 5.0 ps later than the block's at SS and
