@@ -9,9 +9,7 @@ set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
 
-proc um {value} {
-  return [expr {double($value) / $::dbu}]
-}
+source $flow_dir/floorplan_procs.tcl
 
 # ----------------------------------------------------------------------------
 # Outline
@@ -89,32 +87,6 @@ source $platform_dir/openRoad/make_tracks.tcl
 set halo          1.08
 set channel_width [expr {14.04 + 2 * $halo}]
 
-proc find_macro {master pattern} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] eq $master && [regexp $pattern [$inst getName]]} {
-      lappend found $inst
-    }
-  }
-  if {[llength $found] != 1} {
-    error "floorplan: [llength $found] instances of $master match $pattern"
-  }
-  return [lindex $found 0]
-}
-
-proc put_macro {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-  $inst setPlacementStatus FIRM
-}
-
-proc macro_width {inst} {
-  return [um [[$inst getMaster] getWidth]]
-}
-
-proc macro_height {inst} {
-  return [um [[$inst getMaster] getHeight]]
-}
-
 # North edge, west to east: banks, then the cross store. Pins are on the
 # west edge of the LEF view, so MY turns them east; each pair faces a channel.
 set north_order {
@@ -172,116 +144,6 @@ tapcell -distance 25 \
 # ----------------------------------------------------------------------------
 # Placement regions
 # ----------------------------------------------------------------------------
-
-proc region_members {pattern} {
-  set members {}
-  foreach inst [$::block getInsts] {
-    if {![[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
-      lappend members $inst
-    }
-  }
-  return $members
-}
-
-proc member_area {members} {
-  set area 0.0
-  foreach inst $members {
-    set master [$inst getMaster]
-    set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
-  }
-  return $area
-}
-
-proc make_region {name members boxes} {
-  if {[llength $members] == 0} {
-    puts "Region $name: no instance matches, so none is made"
-    return
-  }
-  set region [odb::dbRegion_create $::block $name]
-  foreach box $boxes {
-    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $::dbu)}}]
-  }
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  set box_area 0.0
-  foreach box $boxes {
-    lassign $box x1 y1 x2 y2
-    set box_area [expr {$box_area + ($x2 - $x1) * ($y2 - $y1)}]
-  }
-  puts [format "Region %s: %d instances, %.0f um2 of cells in %.0f um2 (%.0f %%): %s" $name [llength $members] \
-    [member_area $members] $box_area [expr {100.0 * [member_area $members] / $box_area}] \
-    [join [lmap box $boxes {lmap value $box {format %.2f $value}}] ", "]]
-}
-
-proc is_boundary {inst} {
-  set master [$inst getMaster]
-  return [expr {[$master isBlock] || [$master isSequential]}]
-}
-
-# Combinational cells that feed the given registers, up to other registers,
-# macros and input ports
-proc logic_cone {sinks} {
-  set found   [dict create]
-  set pending $sinks
-  while {[llength $pending] > 0} {
-    set inst    [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        continue
-      }
-      foreach driver [$net getITerms] {
-        set source [$driver getInst]
-        if {![$driver isOutputSignal] || [is_boundary $source] || [dict exists $found [$source getName]]} {
-          continue
-        }
-        dict set found [$source getName] $source
-        lappend pending $source
-      }
-    }
-  }
-  return $found
-}
-
-# Synthesis keeps the names of registers only, so a region takes its
-# registers by name and, with them, the logic that feeds them and nothing
-# else. Registers fenced without their logic leave it piled against the
-# region's edge, where the wires between the two overflow.
-proc region_logic {pattern} {
-  set own   {}
-  set other {}
-  foreach inst [$::block getInsts] {
-    if {![is_boundary $inst]} {
-      continue
-    }
-    if {[regexp $pattern [$inst getName]]} {
-      lappend own $inst
-    } else {
-      lappend other $inst
-    }
-  }
-  foreach bterm [$::block getBTerms] {
-    set net [$bterm getNet]
-    if {[$bterm getIoType] eq "OUTPUT" && $net ne "NULL"} {
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && ![is_boundary [$iterm getInst]]} {
-          lappend other [$iterm getInst]
-        }
-      }
-    }
-  }
-  set common  [logic_cone $other]
-  set members [region_members $pattern]
-  dict for {name inst} [logic_cone $own] {
-    if {![dict exists $common $name] && ![regexp $pattern $name]} {
-      lappend members $inst
-    }
-  }
-  return $members
-}
 
 # Preparation starts in the gap between the own store and the cross store,
 # about 2,300 um2, and turns north past the east edge of the cross store for
