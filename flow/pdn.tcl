@@ -50,27 +50,35 @@ set m7_spacing    [expr {($band_pitch - $band_width) / 2 - $m7_width}]
 set core_left     [um [[$block getCoreArea] xMin]]
 set m7_offset     [expr {$gap_start - $core_left + ($band_pitch - $band_width - 2 * $m7_width - $m7_spacing) / 2}]
 
-# At the western half's 2 W/mm2 the M5 and M6 straps at 5.4 um add about
-# 1 mV of drop. The M8 and M9 pitch of 8 um puts two straps of each net under
-# every 16 um bump pad; the drop budget alone would allow about 26 um there.
-define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+# A level with a grid of its own names it in its settings
+if {[flow_setting grid_script {}] ne {}} {
+  source [flow_setting grid_script {}]
+} else {
+  # At the western half's 2 W/mm2 the M5 and M6 straps at 5.4 um add about
+  # 1 mV of drop. The M8 and M9 pitch of 8 um puts two straps of each net under
+  # every 16 um bump pad; the drop budget alone would allow about 26 um there.
+  define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 
-add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $band_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.400 -pitch 8.00  -offset 1.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.400 -pitch 8.00  -offset 1.000
+  add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+  add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $band_pitch -offset $m7_offset
+  add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.400 -pitch 8.00  -offset 1.000
+  add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.400 -pitch 8.00  -offset 1.000
 
-# Via pitches above M6 follow the sign-off deck: the default arrays put cuts
-# closer than its V6, V7 and V8 spacing rules allow.
-add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+  # Via pitches above M6 follow the sign-off deck: the default arrays put cuts
+  # closer than its V6, V7 and V8 spacing rules allow.
+  add_pdn_connect -grid core -layers {M1 M2}
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  set hot_half    west
+  set hot_density 2.0e-6
+}
 
 # ----------------------------------------------------------------------------
 # Macro grids
@@ -147,12 +155,10 @@ close $bump_report
 # ----------------------------------------------------------------------------
 
 # Before placement the logic current is spread over the rows through the tap
-# cells, at the western half's planned 2 W/mm2 less its macros.
+# cells, at the planned density of the grid's hot half less its macros.
 set macro_power {fakeram_256x128 3.5e-3 fakeram7_64x256 3.5e-3 fakeram7_256x32 1.5e-3}
-set west_density 2.0e-6
-
-set west_macro_power 0.0
-set west_macro_area  0.0
+set hot_macro_power 0.0
+set hot_macro_area  0.0
 set taps {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -160,16 +166,17 @@ foreach inst [$block getInsts] {
     set power [dict get $macro_power [$master getName]]
     set_pdnsim_inst_power -corner slow -inst [$inst getName] -power $power
     set box [$inst getBBox]
-    if {[um [$box xCenter]] < $die_width / 2} {
-      set west_macro_power [expr {$west_macro_power + $power}]
-      set west_macro_area  [expr {$west_macro_area + [um [$box getDX]] * [um [$box getDY]]}]
+    set in_hot_half [expr {$hot_half eq "west" ? [um [$box xCenter]] < $die_width / 2 : [um [$box yCenter]] > $die_height / 2}]
+    if {$in_hot_half} {
+      set hot_macro_power [expr {$hot_macro_power + $power}]
+      set hot_macro_area  [expr {$hot_macro_area + [um [$box getDX]] * [um [$box getDY]]}]
     }
   } elseif {[$master getType] eq "CORE_WELLTAP"} {
     lappend taps $inst
   }
 }
-set west_area     [expr {$die_width * $die_height / 2}]
-set logic_density [expr {($west_density * $west_area - $west_macro_power) / ($west_area - $west_macro_area)}]
+set hot_area     [expr {$die_width * $die_height / 2}]
+set logic_density [expr {($hot_density * $hot_area - $hot_macro_power) / ($hot_area - $hot_macro_area)}]
 
 set row_area 0.0
 foreach row [$block getRows] {
@@ -179,8 +186,8 @@ set logic_power [expr {$logic_density * $row_area}]
 foreach inst $taps {
   set_pdnsim_inst_power -corner slow -inst [$inst getName] -power [expr {$logic_power / [llength $taps]}]
 }
-puts [format "Drop check: logic %.1f mW over %d taps at %.2f W/mm2, macros in the west %.1f mW" \
-  [expr {$logic_power * 1e3}] [llength $taps] [expr {$logic_density * 1e6}] [expr {$west_macro_power * 1e3}]]
+puts [format "Drop check: logic %.1f mW over %d taps at %.2f W/mm2, macros in the hot half %.1f mW" \
+  [expr {$logic_power * 1e3}] [llength $taps] [expr {$logic_density * 1e6}] [expr {$hot_macro_power * 1e3}]]
 
 set drop_limit 3.0
 set ir_report  [open $pnr_dir/reports/3_pdn_ir.rpt w]

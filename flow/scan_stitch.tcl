@@ -76,13 +76,27 @@ proc first_stage {inst clock} {
 
 # Each chain takes a vertical stripe of equal count and runs north on the
 # stripe's western half and back south on its eastern half, so that both of
-# its ends lie near the scan pins on the south edge.
+# its ends lie near the scan pins on the south edge. With horizontal stripes
+# a chain runs west on the stripe's southern half and back east on its
+# northern half, for scan pins on the east edge.
+set stripes [flow_setting scan_stripes vertical]
+if {$stripes ni {vertical horizontal}} {
+  error "scan stitch: no stripe direction $stripes"
+}
+set across [expr {$stripes eq "vertical" ? 1 : 2}]
+set along  [expr {$stripes eq "vertical" ? 2 : 1}]
+
 proc order_stripe {members} {
-  set members   [lsort -integer -index 1 $members]
+  set members   [lsort -integer -index $::across $members]
   set half      [expr {[llength $members] / 2}]
-  set northward [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
-  set southward [lsort -integer -decreasing -index 2 [lrange $members $half end]]
-  return [concat $northward $southward]
+  if {$::stripes eq "vertical"} {
+    set outward [lsort -integer -index $::along [lrange $members 0 [expr {$half - 1}]]]
+    set back    [lsort -integer -decreasing -index $::along [lrange $members $half end]]
+  } else {
+    set outward [lsort -integer -decreasing -index $::along [lrange $members 0 [expr {$half - 1}]]]
+    set back    [lsort -integer -index $::along [lrange $members $half end]]
+  }
+  return [concat $outward $back]
 }
 
 proc end_off_synchroniser {chain clock} {
@@ -100,7 +114,7 @@ proc end_off_synchroniser {chain clock} {
   return [linsert $chain end $member]
 }
 
-set core_flops [lsort -integer -index 1 $flops(clk)]
+set core_flops [lsort -integer -index $across $flops(clk)]
 set count      [llength $core_flops]
 set start      0
 for {set chain 0} {$chain < $core_chains} {incr chain} {

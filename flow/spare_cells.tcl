@@ -21,8 +21,7 @@ set spare_kinds {
 }
 set tie_master   TIELOx1_ASAP7_75t_R
 set spare_groups 48
-set bin_columns  8
-set bin_rows     6
+lassign [flow_setting spare_bins {8 6}] bin_columns bin_rows
 
 # A later change may only use what the repairs may use too.
 set spare_masters [list $tie_master]
