@@ -10,14 +10,18 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 PNR_HOOKS    ?= tools/pnr_hooks.tcl
 PNR_THREADS  := 4
 
-# A grade names its settings file; release 1.1 has none
-PNR_SETTINGS ?=
+# A grade or derivative names its settings file; release 1.1 has none. A
+# derivative also names its own floorplan script and the files that its
+# settings name, so that their content rebuilds the stages.
+PNR_SETTINGS    ?=
+PNR_FLOORPLAN   ?= flow/floorplan.tcl
+PNR_LEVEL_FILES ?=
 
 PNR_ENV = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) \
           $(if $(PNR_SETTINGS),PNR_SETTINGS=$(PNR_SETTINGS))
 LAYPNR  = $(PNR_ENV) laypnr -no_splash -threads $(PNR_THREADS) -exit
 
-FLOW_COMMON = $(call stamp,flow/setup.tcl $(PNR_HOOKS) $(PNR_SDC) $(SHARED_SDC) $(PNR_SETTINGS))
+FLOW_COMMON = $(call stamp,flow/setup.tcl $(PNR_HOOKS) $(PNR_SDC) $(SHARED_SDC) $(PNR_SETTINGS) $(PNR_LEVEL_FILES))
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -35,9 +39,9 @@ route:        $(PNR_DIR)/6_route.odb
 final:        $(PNR_DIR)/6_final.odb
 eco:          $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.gds
 
-$(PNR_DIR)/1_floorplan.odb: $(call stamp,flow/floorplan.tcl) $(FLOW_COMMON) $(PNR_NETLIST)
+$(PNR_DIR)/1_floorplan.odb: $(call stamp,$(PNR_FLOORPLAN) flow/floorplan_procs.tcl) $(FLOW_COMMON) $(PNR_NETLIST)
 	mkdir -p $(PNR_DIR)
-	$(LAYPNR) -log $(PNR_DIR)/1_floorplan.log flow/floorplan.tcl
+	$(LAYPNR) -log $(PNR_DIR)/1_floorplan.log $(PNR_FLOORPLAN)
 
 $(PNR_DIR)/2_scan_swap.odb: $(call stamp,flow/scan_swap.tcl) $(FLOW_COMMON) $(PNR_DIR)/1_floorplan.odb
 	$(LAYPNR) -log $(PNR_DIR)/2_scan_swap.log flow/scan_swap.tcl
