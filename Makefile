@@ -202,6 +202,45 @@ compare-views-1g: eco-copy
 	$(G1_MAKE) compare-views COMPARE_SPEF=$(BUILD)/signoff/psu_1g/parasitics/FF.spef
 
 # ============================================================================
+# Release 3.0: the tall derivative
+# ============================================================================
+
+# Release 1.2's function at 900 MHz, on the block's own constraints, laid out
+# anew from the patched copy in the upright outline of the column slot, with
+# a floorplan, pins, grid and settings of its own.
+TALL_SETTINGS := flow/tall.tcl
+TALL_SYNTH    := $(BUILD)/synth_tall
+TALL_PNR      := $(BUILD)/pnr_tall
+
+.PHONY: synth-tall floorplan-tall place-tall cts-tall global-route-tall layout-tall views-tall \
+        compare-views-tall pnr-images-tall
+
+TALL_MAKE = $(MAKE) --no-print-directory RTL='$$(sort $$(wildcard $(R12)/rtl/*.sv))' \
+            SYNTH_DIR=$(TALL_SYNTH) PNR_DIR=$(TALL_PNR) PNR_NETLIST=$(TALL_SYNTH)/psu.v \
+            PNR_SETTINGS=$(TALL_SETTINGS) PNR_FLOORPLAN=flow/tall_floorplan.tcl \
+            PNR_LEVEL_FILES='flow/tall_pins.tcl flow/tall_grid.tcl'
+
+synth-tall: eco-copy
+	$(TALL_MAKE) synth
+
+floorplan-tall place-tall cts-tall global-route-tall: %-tall: eco-copy
+	$(TALL_MAKE) $*
+
+layout-tall: eco-copy
+	$(TALL_MAKE) eco
+
+views-tall: eco-copy
+	$(TALL_MAKE) views
+
+pnr-images-tall: eco-copy
+	$(TALL_MAKE) pnr-images
+
+# The derivative's timing models against its routed block, on the extraction
+# of its last whole sign-off run
+compare-views-tall: eco-copy
+	$(TALL_MAKE) compare-views COMPARE_SPEF=$(BUILD)/signoff/psu_tall/parasitics/FF.spef
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 

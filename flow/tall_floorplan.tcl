@@ -1,0 +1,143 @@
+# ============================================================================
+# tall_floorplan.tcl    Outline, macros and regions of the tall derivative
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+read_netlist
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+source $flow_dir/floorplan_procs.tcl
+
+proc required_setting {name} {
+  set value [flow_setting $name {}]
+  if {$value eq {}} {
+    error "floorplan: the settings file sets no $name"
+  }
+  return $value
+}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+lassign [required_setting core_size] core_width core_height
+set margin      [required_setting margin]
+set core_left   $margin
+set core_bottom $margin
+set core_right  [expr {$margin + $core_width}]
+set core_top    [expr {$margin + $core_height}]
+
+initialize_floorplan -die_area  [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
+                     -core_area [list $core_left $core_bottom $core_right $core_top] \
+                     -site      asap7sc7p5t
+source $platform_dir/openRoad/make_tracks.tcl
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area   [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "Outline: %.2f x %.2f um, cells %.1f um2 and macros %.1f um2 before the scan swap" \
+  $core_width $core_height $cell_area $macro_area]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+set halo [required_setting halo]
+foreach {name master orientation x y} [required_setting macros] {
+  if {$orientation ni {R0 MY}} {
+    error "floorplan: $name in $orientation, which takes its pins off the M4 tracks"
+  }
+  set inst [find_macro $master "^${name}\[./\]"]
+  put_macro $inst [expr {$core_left + $x}] [expr {$core_bottom + $y}] $orientation
+  set macro($name) $inst
+}
+
+# ----------------------------------------------------------------------------
+# Keep-outs and taps
+# ----------------------------------------------------------------------------
+
+foreach name [lsort [array names macro]] {
+  set box [$macro($name) getBBox]
+  set x1  [expr {max($core_left, [um [$box xMin]] - $halo)}]
+  set y1  [expr {max($core_bottom, [um [$box yMin]] - $halo)}]
+  set x2  [expr {min($core_right, [um [$box xMax]] + $halo)}]
+  set y2  [expr {min($core_top, [um [$box yMax]] + $halo)}]
+  create_blockage -region [list $x1 $y1 $x2 $y2] -inst [$macro($name) getName]
+}
+
+tapcell -distance 25 \
+        -tapcell_master TAPCELL_ASAP7_75t_L \
+        -endcap_master  TAPCELL_ASAP7_75t_L \
+        -halo_width_x   $halo \
+        -halo_width_y   $halo
+
+# ----------------------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------------------
+
+# Preparation reads the cross store from the mouth of its channel and the own
+# store from its west edge, so its region fills the space between the two and
+# turns east under the own store for the rest. The select unit sits south of
+# it, clear of a strip along the east edge for the port registers. The lanes
+# stay free to gather round the select unit's broadcast.
+set region_density 0.55
+set port_margin    10.8
+set row_box        [$macro(u_bank3) getBBox]
+set own_box        [$macro(u_own) getBBox]
+set prep_west      [expr {[um [$row_box xMin]] - $halo}]
+set prep_east      [expr {[um [$own_box xMin]] - $halo}]
+set prep_top       [expr {[um [$row_box yMin]] - $halo}]
+set prep_middle    [expr {[um [$own_box yMin]] - $halo}]
+set prep           [region_logic {^u_search[./]u_prep[./]}]
+set prep_boxes     [list [list $prep_west $prep_middle $prep_east $prep_top]]
+set turn_east      [expr {$core_right - $port_margin}]
+set turn_area      [expr {[member_area $prep] / $region_density - ($prep_east - $prep_west) * ($prep_top - $prep_middle)}]
+set prep_bottom    $prep_middle
+if {$turn_area > 0} {
+  set prep_bottom [expr {$prep_middle - $turn_area / ($turn_east - $prep_west)}]
+  lappend prep_boxes [list $prep_west $prep_bottom $turn_east $prep_middle]
+}
+set select         [region_logic {^u_search[./]u_select[./]}]
+set select_bottom  [expr {$prep_bottom - [member_area $select] / $region_density / ($turn_east - $prep_west)}]
+make_region prep_region $prep $prep_boxes
+make_region select_region $select [list [list $prep_west $select_bottom $turn_east $prep_bottom]]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+source [required_setting pin_script]
+
+# ----------------------------------------------------------------------------
+# Reserved M7 bands
+# ----------------------------------------------------------------------------
+
+set band_tracks [required_setting band_tracks]
+set band_period [required_setting band_period]
+set m7          [$tech findLayer M7]
+set m7_tracks   [[$block findTrackGrid $m7] getGridX]
+set m7_pitch    [$m7 getPitchX]
+set die_width   [[$block getDieArea] xMax]
+set die_height  [[$block getDieArea] yMax]
+set band_count  0
+for {set first 0} {$first < [llength $m7_tracks]} {incr first $band_period} {
+  set last [expr {min($first + $band_tracks, [llength $m7_tracks]) - 1}]
+  set x1 [expr {max(0, [lindex $m7_tracks $first] - $m7_pitch / 2)}]
+  set x2 [expr {min($die_width, [lindex $m7_tracks $last] + $m7_pitch / 2)}]
+  odb::dbObstruction_create $block $m7 $x1 0 $x2 $die_height
+  incr band_count
+}
+puts "M7 reservation: $band_count bands of $band_tracks tracks every $band_period tracks"
+
+write_stage 1_floorplan
