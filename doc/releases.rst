@@ -1,0 +1,726 @@
+======================
+Jonesboro-PSU Releases
+======================
+
+1 Releases
+==========
+
+Jonesboro-PSU is released as one flat ASAP7 hard macro. A release is named
+by its commit, because the repository carries no tag, and its figures come
+from a whole sign-off run on a clean checkout of that commit with an empty
+build folder. Every run is listed in the Run Table, and its record gives the
+reports behind the figures below. The releases are listed below, newest
+first.
+
+=========================  ===========  ===========  ==================================
+Release                    Commit       Run          Status
+=========================  ===========  ===========  ==================================
+3.0, the tall derivative   none yet     none yet     Open, in layout
+2.0, the 1 GHz grade       ``0141264``  F12          Signed off (SIGNOFF PASS)
+1.2                        ``4859f81``  F11          Not signed off at the logic power
+                                                     target, every other check passed
+1.1                        ``bba42fa``  F9           Not signed off at the logic power
+                                                     target, every other check passed
+1.0                        ``cab836a``  V1           Signed off (SIGNOFF PASS)
+=========================  ===========  ===========  ==================================
+
+2 Release 3.0, the Tall Derivative
+==================================
+
+Release 3.0 is in layout, and its changes, runs and figures are to come.
+
+3 Release 2.0, the 1 GHz Grade
+==============================
+
+3.1 Change
+----------
+
+Release 2.0 is release 1.2's function cycle for cycle (the same RTL, ports,
+registers and ``ID`` ``0x50535502``), laid out anew from the patched copy
+and closed with ``clk`` at 1.0 ns. The outline, pins, M7 bands and M8 and
+M9 supply are those of releases 1.1 and 1.2. The grade has constraints
+(``constraints/psu_1g_*.sdc``), stage settings (``flow/grade_1g.tcl``), a
+design description and a sign-off configuration (``signoff/psu_1g.toml``)
+of its own, and builds in ``build/synth_1g`` and ``build/pnr_1g`` beside
+releases 1.1 and 1.2.
+
+The layout is release 1.1's flow at the new period. Release 1.1's routed
+block missed 300 endpoints at 1.0 ns (run G0), and the flow's own repair
+closed them (run G1), so no further lever was needed. The picture
+``runs/psu_1g_layout.png`` shows the routed layout of run G1, whose final
+DEF run F12 rebuilt byte for byte, and ``runs/psu_1g_congestion.png`` its
+global-route congestion estimate.
+
+The commits between ``4859f81`` and release 2.0 change documents and run
+records, merge copies in the ECO's splice script and make recipes, and add
+the grade. Rebuilt with them, release 1.1's and release 1.2's final DEFs
+keep the hashes of runs F9 and F11, which make checks (run F12).
+
+3.2 Runs
+--------
+
+Run F12 ran ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+``0141264`` with an empty build folder. It signed off releases 1.1 and 1.2
+against their recorded figures, as runs F9 and F11 did, and the grade with
+``signoff/psu_1g.toml`` and ``--record``, which ended SIGNOFF PASS. The
+grade's release run on the same build passed too, so release 2.0 is signed
+off. Its logic energy per cycle is 16.31 pJ, against 15.98 pJ for release
+1.1 at 900 MHz (2.0% more).
+
+Every check of the sign-off command passed in both modes at every corner:
+lock, the design description at 1.0 ns, the patched bench (12 runs, with the
+``crossing`` and ``random`` runs at 0.993 ns so that the clocks' phases
+sweep), coverage (99.6% of lines, 99.0% of branches), mutants (29 of 30 over
+all modules, 20 of 20 in control logic), gate-level simulation, size,
+equivalence with the grade's synthesis and with the RTL, structure,
+crossings, placement, macros, grid, routing, power, IR drop, DRC, LVS,
+corners, parasitics, slack, clocks, electrical, constraints, unconstrained
+paths and exceptions, the nine planted faults of the grade
+(``late_register`` among them) and the goals on throughput, outline, hold at
+FF and logic power.
+
+The project's own checks passed on the grade's build with the grade's
+limits. These are the clock report (skew 60 ps, port window 5% of 1.0 ns),
+the scan shift simulation through all 16 chains, the four-state reset check
+on the patched RTL and on the grade's netlist reading ``0x50535502``, the
+target check (SLVT at most 35%, cells, spares, clock buffers, floorplan),
+the abstract check and the floorplan check. The grade's views were compared
+with its block at 1.0 ns (Jonesboro-PSU Integration Notes, section 11.4).
+
+The measurement, the layout and the checks of the CI guard are recorded in
+runs G0, G1 and F12. CI passed on fresh clones with an empty home folder at
+``8443598`` and at ``704d4cf`` (the documents of release 2.0) in 12 and 13
+minutes, with the grade's bench and placement.
+
+The flow's own LVS target (it fails as installed), device-level LVS,
+antenna rules (the kit has none), crosstalk, electromigration, dynamic IR
+drop and the chip's flat timing were not run, as for releases 1.1 and 1.2.
+
+3.3 Figures
+-----------
+
+The table compares each target of the 1 GHz grade with the measured result
+of release 2.0 and, where they share it, of releases 1.2 and 1.1. Release
+2.0's figures come from run F12 on commit ``0141264``, release 1.2's from
+run F11 on commit ``4859f81`` and release 1.1's from run F9 on commit
+``bba42fa``. Energy per cycle is the logic power divided by the clock
+frequency. The "Met" column judges release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 16 16 16 8
+
+   * - Target
+     - Limit
+     - Release 2.0 (F12)
+     - Release 1.2 (F11)
+     - Release 1.1 (F9)
+     - Met
+   * - Core clock, setup at SS with 5% OCV
+     - 1.0 ns, 30 ps uncertainty (1.111 ns for 1.x)
+     - +11.6 ps
+     - +22.6 ps
+     - +22.7 ps
+     - yes
+   * - Hold at FF after the sign-off's extraction
+     - at least +6 ps above the 8 ps uncertainty
+     - +9.4 ps
+     - +9.4 ps
+     - +9.4 ps
+     - yes
+   * - APB clock
+     - 5.0 ns, 100 ps uncertainty
+     - met
+     - met
+     - met
+     - yes
+   * - Logic power on the workload at TT
+     - at most 17.0 mW at 1 GHz (13.6 mW for 1.x)
+     - 16.31 mW
+     - 14.39 mW
+     - 14.39 mW
+     - yes
+   * - Logic energy per cycle
+     - none
+     - 16.31 pJ
+     - 15.99 pJ
+     - 15.98 pJ
+     - n/a
+   * - Register skew of ``clk`` (own target)
+     - 60 ps at every corner
+     - 42.5 ps (SS), 31.0 ps (FF)
+     - 47.9 ps (SS), 38.0 ps (FF)
+     - 47.9 ps (SS), 38.0 ps (FF)
+     - yes
+   * - Port registers around the mean clock arrival (own target)
+     - 5% of the period (50.0 ps; 55.6 ps for 1.x)
+     - 18.3 ps at SS
+     - 17.2 ps at SS
+     - 17.1 ps at SS
+     - yes
+   * - Clock-tree buffers without a load (own target)
+     - none
+     - none
+     - none
+     - none
+     - yes
+   * - Mean clock insertion, ``clk`` and ``pclk`` at SS and FF
+     - reported (1.x: within 10 ps of 1.0)
+     - 265.2, 155.8, 138.9, 81.1 ps
+     - 253.6, 149.6, 107.6, 62.6 ps
+     - 253.5, 149.5, 107.6, 62.6 ps
+     - n/a
+   * - Pins, outline, bands, supply straps
+     - those of release 1.1
+     - equal (pin list unchanged, abstract check passed)
+     - equal
+     - equal to 1.0's
+     - yes
+   * - Spare cells (own target)
+     - about 1%, inputs tied, kept
+     - 528 in 48 groups, all tied
+     - 24 used in 4 groups, the rest tied
+     - 528 in 48 groups, all tied
+     - yes
+   * - Batch of 16 users and 120 pairs, pruning off
+     - 36,000 cycles
+     - 35,100 cycles
+     - 35,100 cycles
+     - 35,100 cycles
+     - yes
+   * - Longest interval between results
+     - 256 cycles
+     - 256 cycles
+     - 256 cycles
+     - 256 cycles
+     - yes
+   * - SLVT share (own target)
+     - at most 35% of cells
+     - 14.6%
+     - 12.9%
+     - 12.9%
+     - yes
+   * - Static IR drop
+     - 3% per rail
+     - 1.82%, estimate
+     - 1.69%, estimate
+     - 1.69%, estimate
+     - yes
+   * - Placed cells, spare cells included
+     - none (at most 54,500 for 1.x)
+     - 55,513
+     - 53,992
+     - 53,992
+     - n/a
+   * - Total power on the workload at TT (estimate)
+     - none
+     - 64.91 mW
+     - 60.82 mW
+     - 60.81 mW
+     - n/a
+   * - Full scan
+     - 16 chains, 100 MHz shift
+     - 16 chains, shifted
+     - 16 chains, shifted
+     - 16 chains, shifted
+     - yes
+
+The pin list is the one of the Jonesboro-PSU Integration Notes, section 2.3,
+regenerated from each layout.
+
+3.4 What is left
+----------------
+
+The items below are left open for release 2.0, each with its reason.
+
+- The held-back levers (placement regions from the data flow, register
+  cloning for the lane fan-out, synthesis mapped for delay, scheduled clock
+  skew) were not tried, because release 1.1's flow met the period without
+  them. The grade's setup margin is 11.6 ps, and the worst path is still
+  the selection's column phase into a lane's cross product.
+- The sign-off's RTL check rests 756 of 34,821 compare points on random
+  cycles (698 in release 1.2), all in registers fed by products, as for
+  release 1.1. The equivalence with the grade's own synthesis is proved
+  in full.
+- The DRC deck ran on 89 of the die's 442 windows and left 103,465 markers
+  in 14 stock rules unjudged. GATE.S.1 of release 1.1 is not among them.
+- The flow's own LVS target, device-level LVS, antenna rules (the kit has
+  none), crosstalk, electromigration, dynamic IR drop and the chip's flat
+  timing were not run, as for releases 1.1 and 1.2.
+- The memories have typical-only timing views and no layout, so paths
+  through them, power and IR drop are estimates.
+- Some limits of the own checks are still constants shared with release
+  1.1. These are the clock report's 30 ps floor of the port window (the
+  grade's 50 ps binds), the floorplan check's 46% utilization and 1.5
+  aspect ratio (the grade keeps 1.1's core), and the 48 spare groups of 11.
+  The floorplan and abstract checks read the halo and band sizes from
+  ``flow/floorplan.tcl`` alone, so a grade setting of them would not be
+  seen.
+- The bench weaknesses of releases 1.1 and 1.2 stand (sections 4.4 and
+  5.3), since the grade's bench is release 1.2's.
+
+4 Release 1.2
+=============
+
+4.1 Change
+----------
+
+Release 1.2 adds ``STATUS`` bit 2 (``error``) and the ``ID`` value
+``0x50535502`` (Jonesboro-PSU Interface, section 4). The change is made in
+metal only on release 1.1's spare cells. It uses 24 spare cells in four
+groups and changes 49 nets, on M1 to M5 and V1 to V4 alone, and no cell is
+added, removed, moved or resized. The spare cells used, the scan chains and
+what the chip must take again are given in the Jonesboro-PSU Integration
+Notes, section 10.
+
+The change is kept in ``eco/`` as patches of the RTL and the bench and a
+map onto named spare cells, which make applies to a copy under ``build/``,
+so ``rtl/``, ``tb/`` and ``tests/cases/`` stay release 1.1's. The picture
+``runs/psu_1_2_changed.png`` draws the changed region (run F11).
+
+4.2 Runs
+--------
+
+Run F11 ran ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+``4859f81`` with an empty build folder. It rebuilt and signed off release
+1.1 as run F9 did, then built the ECO from release 1.1's final DEF, whose
+hash make checks against the F9 record, and signed it off with
+``signoff/psu_eco.toml``. Its shared tables come from
+``signoff/psu_common.toml``, as release 1.1's do. The ECO ended SIGNOFF
+OPEN, with the goals open on ``logic_power_mw`` alone, which stands at
+release 1.1's 14.39 mW in ``signoff/pending``. The change adds 0.006 mW,
+against the 0.05 mW of the goal ``logic_power_rise_mw``.
+
+Every other check passed in both modes at every corner: the patched bench
+(12 runs), coverage and mutants on the patched RTL, gate-level simulation,
+the equivalence of the ECO's netlist with the patched RTL synthesized by
+1.1's script and with the patched RTL, structure, crossings, the frozen
+comparison with release 1.1's final DEF (ports, placement, base layers,
+pins, pin order, outline and clock tree, with the new flop as the one
+allowed change, and no wire or via on V5 and above), placement, macros,
+grid, routing, power, IR drop, DRC, LVS, timing, the four planted faults of
+the ECO and the goals on placed cells, hold at FF and the power rise. The
+frozen comparison counted 49 nets rerouted, the nets of the map.
+
+The project's own checks passed on both builds. On the ECO these are the
+clock report, the scan shift simulation through all 16 chains with the
+spare flop in chain 7, the four-state reset check on the patched RTL and on
+the ECO's netlist reading ``0x50535502``, the target check with the mapped
+spares connected and the rest tied, and the abstract check. The hand-off
+abstract is release 1.1's byte for byte, and the pin list regenerated from
+the ECO is unchanged.
+
+The release run on the same build, which allows nothing open, ended SIGNOFF
+FAIL on ``logic_power_mw`` alone, with 30 checks passed, the record among
+them (19 of 19 figures). The run before it, F10 at ``183e3fb``, failed the
+fault ``clear_wins`` only because the fault's command did not print the
+assertion's line, and the command was mended for F11. The runs, the masks,
+the new paths and the picture are recorded in runs F10 and F11, and the
+trials before them in runs E1 to E4. CI passed on fresh clones with an
+empty home folder at ``96cd4f1``, ``6df09f1`` and ``b5e66c6`` in 9 minutes
+each, with the patched bench and release 1.2's function checks.
+
+4.3 Figures
+-----------
+
+The table compares each target of the 900 MHz block with the measured
+result of releases 1.2, 1.1 and 1.0. Release 1.2's figures come from run
+F11 on commit ``4859f81``, release 1.1's from run F9 on commit ``bba42fa``
+and release 1.0's from run V1 on commit ``cab836a``. The "Met" column
+judges release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 16 16 16 10
+
+   * - Target
+     - Limit
+     - Release 1.2 (F11)
+     - Release 1.1 (F9)
+     - Release 1.0 (V1)
+     - Met
+   * - Placed cells, spare cells included
+     - at most 54,500
+     - 53,992
+     - 53,992
+     - 57,958
+     - yes
+   * - Logic power on the workload at TT
+     - at most 13.6 mW
+     - 14.39 mW
+     - 14.39 mW
+     - 14.84 mW
+     - no, listed open
+   * - Core clock, setup at SS with 5% OCV
+     - 1.111 ns, 30 ps uncertainty
+     - +22.6 ps
+     - +22.7 ps
+     - +29.7 ps
+     - yes
+   * - Hold at FF after the sign-off's extraction
+     - at least +6 ps above the 8 ps uncertainty
+     - +9.4 ps
+     - +9.4 ps
+     - +10.3 ps
+     - yes
+   * - APB clock
+     - 5.0 ns, 100 ps uncertainty
+     - met
+     - met (every ``slack`` item passed)
+     - met
+     - yes
+   * - Register skew of ``clk`` (own target)
+     - 60 ps at every corner
+     - 47.9 ps (SS), 38.0 ps (FF)
+     - 47.9 ps (SS), 38.0 ps (FF)
+     - 54.7 ps (SS), 43.5 ps (FF)
+     - yes
+   * - Mean clock insertion against release 1.0 (own target)
+     - within 10 ps, ``clk`` and ``pclk`` at SS and FF
+     - 253.6, 149.6, 107.6, 62.6 ps
+     - 253.5, 149.5, 107.6, 62.6 ps
+     - 250.0, 146.6, 115.0, 67.5 ps
+     - yes
+   * - Port registers around the mean clock arrival
+     - 5% of the period (55.6 ps)
+     - 17.2 ps at SS
+     - 17.1 ps at SS
+     - 14.0 ps at SS
+     - yes
+   * - Clock-tree buffers without a load (own target)
+     - none
+     - none
+     - none
+     - none
+     - yes
+   * - Pins, outline, bands, supply straps
+     - those of release 1.0
+     - equal (abstract is 1.1's)
+     - equal (pin list unchanged, abstract check passed)
+     - n/a
+     - yes
+   * - Spare cells (own target)
+     - about 1%, inputs tied, kept
+     - 24 used in 4 groups, the rest tied
+     - 528 in 48 groups, all tied
+     - none
+     - yes
+   * - Batch of 16 users and 120 pairs, pruning off
+     - 36,000 cycles
+     - 35,100 cycles
+     - 35,100 cycles
+     - 35,100 cycles
+     - yes
+   * - Longest interval between results
+     - 256 cycles
+     - 256 cycles
+     - 256 cycles
+     - 256 cycles
+     - yes
+   * - Outline fixed at RTL freeze
+     - die of 42,214 to 42,215 um2
+     - the same
+     - 250.56 x 168.48 um
+     - the same
+     - yes
+   * - SLVT share (own target)
+     - at most 35% of cells
+     - 12.9%
+     - 12.9% of the placed cells
+     - 12.6%
+     - yes
+   * - Static IR drop
+     - 3% per rail
+     - 1.69%, estimate
+     - 1.69%, estimate
+     - 1.75%
+     - yes
+   * - Total power on the workload at TT (estimate)
+     - none
+     - 60.82 mW
+     - 60.81 mW
+     - 61.27 mW
+     - n/a
+   * - Logic power rise of the change
+     - at most 0.05 mW
+     - 0.006 mW
+     - n/a
+     - n/a
+     - yes
+   * - Masks of the change
+     - M1 to M5 and V1 to V4 only
+     - those alone, cells the same
+     - n/a
+     - n/a
+     - yes
+   * - Nets rerouted by the change
+     - the nets of the map
+     - 49 of 49
+     - n/a
+     - n/a
+     - yes
+
+4.4 What is left
+----------------
+
+The items below are left open for release 1.2, each with its reason.
+
+- Logic power stays at release 1.1's figure, open in ``signoff/pending``. A
+  metal change keeps the cells, tree and placement, so it can recover
+  nothing.
+- Four pins of cells outside the spare groups moved onto nets that spare
+  cells drive (``D`` of three read-data flops, ``SI`` of ``u_ctrl.done``),
+  since a function can only change where an existing input is moved.
+- The bench cannot see a clear in the cycle of an error result. The
+  assertion ``error_kept`` holds it, and a batch start in that cycle cannot
+  occur, so that half of the assertion is never exercised. The bit is left
+  unchecked during batches with back-pressure.
+- The project's own equivalence job was undecided on the ECO's netlist
+  (Jonesboro-PSU Tools, section 6), and the sign-off's checks stand for it.
+  The sign-off's RTL check rests 698 of 34,821 compare points on random
+  cycles, as for release 1.1.
+- The sign-off's DRC deck left 105,498 markers in stock rules unjudged,
+  four more than release 1.1. These are zero-area M4.S.5 points where new
+  M4 wires end near old ones (run F11).
+- The 1.2 timing models were not compared with the block as release 1.1's
+  were (``make compare-views``).
+- Everything open for release 1.1 (section 5.3) holds for release 1.2 too.
+
+5 Release 1.1
+=============
+
+5.1 Change
+----------
+
+Release 1.1 is a drop-in for release 1.0, with the same function cycle for
+cycle, the same outline, pins, M7 bands and supply straps, fewer cells, less
+power and 48 spare-cell groups. It changes release 1.0 as listed below, and
+the causes and the trials are recorded in runs A1 to A15, F8 and F9.
+
+- Hold repair pads only the ends that miss its margin, uses the kit's delay
+  cells, and aims for 12 ps on the routed stages (6 ps for the chip's flat
+  timing and up to 6.3 ps of extraction difference). The memories are
+  clocked ahead of their flops. Hold buffers fell from 4,545 to 1,210.
+- Placement keeps none of the placer's own repair and repairs setup on the
+  legal placement. Setup repair behind the tree and on global routes changes
+  a few cells at a time first, then sizes and changes thresholds alone, and
+  buffers only where both leave a miss. Repair buffers fell from 3,835 to
+  2,316.
+- Three RTL changes clock-gate register banks that were loaded while they
+  held their value (Jonesboro-PSU Precoder Selection Unit: Specification,
+  section 11.3), chosen from the power breakdown
+  (``scripts/power_breakdown.py``).
+- 48 spare-cell groups (528 cells) lie over the logic, listed in the
+  Jonesboro-PSU Integration Notes, section 8.
+- Pins are placed from a file generated from release 1.0's layout, and the
+  tree stage holds each clock's mean insertion to release 1.0's. Late clock
+  gates that no move brings near the mean are sized up to ICGx2 or ICGx3,
+  which brought the register skew of ``clk`` from 65.8 ps (run F8, the
+  candidate that was not released) to 47.9 ps at SS.
+
+Release 1.1 still builds and signs off from this tree with the same layout
+and figures, because the flow gives its final DEF byte for byte (runs A15,
+E1 and F11). The pictures ``runs/psu_layout.png`` and
+``runs/psu_congestion.png`` show its routed layout and congestion estimate
+(run F9). Its figures stand beside release 1.2's and 1.0's in section 4.3.
+
+5.2 Runs
+--------
+
+The whole sign-off command ran on a clean checkout of commit ``bba42fa``
+with ``--record`` (run F9). It ended SIGNOFF OPEN with 28 checks passed and
+the goals open on ``logic_power_mw`` alone (14.39 mW against 13.6 mW).
+These passed: lock, design, bench (12 runs), coverage (99.6% of lines, 99.0%
+of branches), mutants (29 of 30 over all modules, 19 of 20 in control
+logic), gate-level simulation (the netlist's ICGx2 and ICGx3 clock gates
+among the cells), size, equivalence with the synthesized netlist and with
+the RTL, structure, crossings, placement, macros, grid, routing, power, IR
+drop, DRC, LVS, corners, parasitics, slack in both modes at SS, TT and FF,
+clocks, electrical, constraints, unconstrained paths and exceptions, the
+faults (each of the nine planted faults failed its check, ``late_register``
+among them) and the goals on placed cells, hold at FF, outline and
+throughput. Antenna, frozen, rebuilt, levels and the record (written by this
+run) had nothing to judge.
+
+The project's own checks passed on the same build: the bench's open list,
+the clock report, the scan shift simulation through all 16 chains, the
+four-state reset check on the RTL and the synthesized netlist, the target
+check (16 of 16 items) and the abstract check. The release run on the same
+build then ended SIGNOFF FAIL on ``logic_power_mw`` alone, with 29 checks
+passed, the record check among them (all 16 figures within its bounds of
+those written by run F9), so release 1.1 is not signed off at that target.
+``make compare-views`` ran on the same views (Jonesboro-PSU Integration
+Notes, section 7.2). CI (``make ci``) passed on fresh clones with an empty
+home folder at ``bba42fa`` in 9 minutes, at ``17016e2`` in 8 minutes and at
+``37c6f6a`` in 8 minutes.
+
+5.3 What is left
+----------------
+
+The items below are left open for release 1.1, each with its reason.
+
+- Logic power is 14.39 mW against the 13.6 mW target, after three attempts.
+  These were fewer hold and repair buffers (14.69 mW in run A4), power
+  recovery by sizing and threshold (the repair recovered nothing), and
+  clock gates on register banks that hold (14.50 mW in run A9). Run F9's
+  fewer repair cells brought it to 14.39 mW. In run F9 the registers take
+  5.69 mW and the clock tree 3.15 mW for the 11,202 flops that the function
+  needs, and the hold buffers 0.02 mW. A fourth RTL change (gating the
+  lanes' log copies) was estimated at 0.2 mW for 630 more cells and was not
+  taken. The target stands open in ``signoff/pending``, and release 1.1 is
+  not signed off at it.
+- The sign-off's RTL equivalence proves every output, clock, reset and
+  memory input, but 703 of its 34,818 compare points rest on 20,000 random
+  cycles and are not proved, among them the outputs of Gram multiplier 0.
+  Synthesis builds the complex multipliers with radix-4 digits, which the
+  check's reference does not share, and no setting of the synthesis script
+  changed that form (keeping ``psu_cmul`` whole was tried and left 585
+  points). The project's own equivalence run (``make equivalence``) proves
+  the synthesized netlist equal to the RTL, and the sign-off proves the
+  layout's netlist equal to the synthesized one in full.
+- DRC ran on 89 of the die's 442 windows, and 105,494 markers in 15 rules
+  were left unjudged as rules that the kit's stock blocks break too (99,590
+  in 13 rules in release 1.0). The rule new since run F8 is GATE.S.1, with
+  11 markers where a scan flop (SDFHx1) abuts a buffer (BUFx3) at
+  x = 108.6 um, y = 50.2 to 50.5 um. The chip's DRC has to cover them
+  (Jonesboro-PSU Integration Notes, section 12).
+- The mutant bars are met. The survivors and their reasons are given in the
+  Jonesboro-PSU Precoder Selection Unit: Specification, section 10.2.
+- The bench checks the offer cycle of every result in the ``workload``,
+  ``prune``, ``corners`` and ``scan_reset`` runs, not in the runs with
+  back-pressure or with a batch start while sounding is pending. The ports
+  cannot tell a best-score lag of 13, 14 or 15 cycles apart in the cases,
+  and the limit of 24 error slots in a row is derived, not simulated.
+- Setup repair's ``-skip_buffering`` did not stop its buffering step (run
+  A13, Jonesboro-PSU Tools, section 6), so the flow names its sizing moves
+  instead.
+- The flow's own LVS target, which fails as installed, device-level LVS,
+  antenna rules (the kit has none), crosstalk, electromigration, dynamic IR
+  drop and the chip's flat timing were not run (Jonesboro-PSU Integration
+  Notes, section 12).
+- The timing models' clock-to-output arcs carry no OCV. The chip applies its
+  derate and keeps 9 ps of hold margin on the block's outputs
+  (Jonesboro-PSU Integration Notes, section 7.2).
+- The memories have typical-only timing views and no layout, so paths
+  through them, power and IR drop are estimates.
+
+6 Release 1.0
+=============
+
+Release 1.0 is commit ``cab836a``, signed off in run V1 (SIGNOFF PASS in
+the whole run and in its release run). Its figures stand beside those of
+releases 1.2 and 1.1 in section 4.3. The testbench and cases are locked as
+they stand at commit ``f54619e``, so a checkout of ``cab836a`` fails the
+lock check on ``tb/psu_tb.sv`` alone (run L1). Commit ``f54619e`` has the
+RTL, constraints, flow and cases of ``cab836a`` and builds and signs off
+release 1.0 against the lock.
+
+7 Build Targets
+===============
+
+7.1 Continuous integration
+--------------------------
+
+``make ci`` runs the sign-off command on the lock, the design description,
+the bench, coverage and the mutants, then synthesis and the layout flow
+through placement with the floorplan check, the equivalence of the placed
+netlist with the RTL, and the early sign-off of the placed design. It then
+makes the release 1.2 copy, runs the patched bench, and runs the same
+function checks of the sign-off on release 1.2. Release 1.1's placed DEF
+must equal the hash of the F9 record, so that an edit of a shared flow file
+for the grade fails CI (run C1). Last, it runs the grade's bench at 1.0 ns
+and the sign-off's lock, design and bench checks on it, and lays the grade
+out through placement with the floorplan check and the early sign-off. On a
+fresh clone with an empty home folder it took 12 minutes at commit
+``8443598`` and 13 at ``704d4cf`` (9 minutes at ``bba42fa``, before the
+grade).
+
+7.2 Sign-off
+------------
+
+``make signoff`` rebuilds the block to GDS, the ECO stage included, runs the
+whole sign-off and then the project's own checks (clock report, scan shift
+simulation, four-state reset check, targets that the command does not
+measure, the abstract check). It signs off release 1.1, release 1.2 and then
+the grade, each followed by its own checks. ``SIGNOFF_ARGS`` reaches the
+grade alone, so releases 1.1 and 1.2 are always judged against their
+recorded figures, and make checks release 1.2's final DEF against the hash
+of the F11 record. ``make`` alone does all of that and draws the layout
+pictures, and ``make run-pictures`` copies them, reduced, to ``runs/``.
+
+7.3 Release 1.1
+---------------
+
+The targets of release 1.1, the default build, are listed below.
+
+================================  ==========================================
+Target                            Result
+================================  ==========================================
+``make views``                    Hand-off views of the routed block in
+                                  ``build/pnr/views/``: the abstract
+                                  ``psu.lef`` with the M7 bands open, the
+                                  netlist ``psu.v``, the parasitics
+                                  ``psu.spef``, the constraints
+                                  ``psu_func.sdc`` and ``psu_shift.sdc`` of
+                                  both modes, and the timing models
+                                  ``psu_slow.lib`` and ``psu_fast.lib``. The
+                                  models and constraints leave out the
+                                  block's own input driver, which the top's
+                                  cells replace
+``make eco``                      The GDS ``build/pnr/7_eco.gds``
+``make check-lef``                Checks the abstract against the bands, the
+                                  die and the supply layer
+``make compare-views``            Times the models against the routed block
+                                  at ten ports
+``make pin-table``,               Regenerate the pin and spare lists of the
+``make spare-list``               integration notes from the routed DEF
+``make hold-breakdown``,          Break the hold buffers down by class and
+``make hold-models``              cause, and compare each stage's parasitics
+                                  with the sign-off's extraction
+``scripts/power_breakdown.py``    Breaks the sign-off's logic power down by
+                                  group and unit
+================================  ==========================================
+
+7.4 Release 1.2
+---------------
+
+Release 1.2 is built beside release 1.1, with the targets below.
+
+===========================  ===============================================
+Target                       Result
+===========================  ===============================================
+``make eco-copy``            Patched copy of ``rtl/``, ``tb/``,
+                             ``tests/cases/`` and the design description in
+                             ``build/r12``
+``make bench-1-2``           Patched bench on that copy
+``make synth-1-2``           Synthesis of the copy with release 1.1's script
+``make eco-1-2``             Checks release 1.1's final DEF against the hash
+                             of the F9 record, makes the connections of
+                             ``eco/spare_map.txt``, routes the changed nets
+                             alone and splices them into
+                             ``build/eco/psu_1_2.def``, with its GDS
+``make views-1-2``           The 1.2 hand-off views in ``build/eco/views/``
+``make own-checks-1-2``      The own checks on the ECO
+``make eco-masks``           Lists the masks that differ from release 1.1's
+``make eco-image``           Draws the changed region
+===========================  ===============================================
+
+7.5 Release 2.0
+---------------
+
+The 1 GHz grade is built beside them from the same patched copy, with
+``constraints/psu_1g_*.sdc`` and ``flow/grade_1g.tcl``.
+
+===========================  ===============================================
+Target                       Result
+===========================  ===============================================
+``make design-1g``           Design description in
+                             ``build/r12/design_1g.json``
+``make bench-1g``            Patched bench at 1.0 ns, with the ``crossing``
+                             and ``random`` runs at 0.993 ns
+``make synth-1g``            Synthesis into ``build/synth_1g``
+``make layout-1g``           Layout into ``build/pnr_1g``
+``make views-1g``            The grade's hand-off views
+``make compare-views-1g``    Compares the views with the block at 1.0 ns
+``make own-checks-1g``       The own checks with the grade's limits
+===========================  ===============================================
