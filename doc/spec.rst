@@ -976,3 +976,199 @@ routed block timed at 1.0 ns failed 300 register-to-register endpoints by
 up to 96.8 ps in the Gram multipliers, preparation to selection and
 selection to the lanes (run G0), and the grade's layout met the period with
 1,521 more cells and 1.7 points more SLVT (run G1).
+
+12 Tall Derivative
+==================
+
+12.1 Slot
+---------
+
+Release 3.0 is release 1.2's function, cycle for cycle, in the slot of a
+second SoC. That SoC has four instances, one per carrier, in four columns
+side by side. Each column holds the carrier's channel estimator abutting
+the block's north edge and the scheduler's port logic south of the block at
+the distance of the first SoC, and the fronthaul buses run north to south
+over the columns. Every neighbour therefore sits where it sat for release
+1.x, and the port budgets of section 8 and the constraints of the block hold
+unchanged at 900 MHz. They hold only under this placement of the
+neighbours. Four instances stacked in one column would give the farthest
+one three block heights of chip wire on its sounding ports, some 360 ps
+with repeaters against the 500 ps that the estimator side keeps.
+
+12.2 Outline
+------------
+
+The outline is the block's core turned upright, so the area, the starting
+utilization and the die-area bound stay those of release 1.1.
+
+=============================  ==========================
+Item                           Value
+=============================  ==========================
+Core                           164.16 x 246.24 um
+Die                            168.48 x 250.56 um
+Margin, core to die            2.16 um on every side
+Starting utilization           46.02%
+Aspect, width to height        1 to 1.5
+=============================  ==========================
+
+12.3 Data Flow and Macros
+-------------------------
+
+Sounding enters on the north edge and results leave on the south edge, so
+the data flow runs down the long side, along M3, M5 and M7. A 256x128 macro
+is 84 um tall and 16.72 um wide. Two rows of them would leave 78 um of the
+height for all logic, but one row of six with three shared channels is
+148.92 um wide and fits the 164.16 um core. The six therefore stand in one
+row across the north, in the order of release 1.1: the four banks, which
+the sounding register writes and the Gram engine reads, then the cross
+store, which the Gram engine writes and preparation reads. The Gram engine
+is placed under the banks, preparation under the cross store, and select,
+the lanes and the queue logic further south toward the scheduler pins.
+
+A 256x128 macro has its read data on the lowest 37 um of its pin edge, its
+write data from 39 to 76 um and its address and controls at the top. The
+row is held 6.48 um (24 rows) below the north edge, so that the sounding
+register, about 150 flops behind 140 pins, sits between the pins and the
+write-data pins, while the read data leave the channels at their south
+mouths toward the Gram engine. The own store is written by the Gram engine
+and read by preparation, so it stands at the east edge with its pins west,
+its top 6.48 um below the row so that the mouth of the cross channel stays
+open. The queue store is in the south-east corner by the pair ports.
+
+Every macro is placed N or FN. The pins lie on M4 along one edge, at
+0.060 um plus a multiple of 0.288 um from the macro's origin, and the M4
+tracks lie at 0.012 um plus a multiple of 0.048 um, so a macro whose origin
+is a multiple of 0.048 um puts every pin centre on a track. S or FS would
+put every pin 0.024 um off. Positions are from the core's lower left
+corner.
+
+==============  ==========  ===========  ===========  ===============
+Instance        Side        x (um)       y (um)       Orientation
+==============  ==========  ===========  ===========  ===============
+``u_bank0``     North row   0.00         155.76       FN, pins east
+``u_bank1``     North row   32.92        155.76       N, pins west
+``u_bank2``     North row   49.64        155.76       FN
+``u_bank3``     North row   82.56        155.76       N
+``u_cross0``    North row   99.28        155.76       FN
+``u_cross1``    North row   132.20       155.76       N
+``u_own``       East        130.91       102.48       N, pins west
+``u_queue``     South-east  155.80       0.00         N, pins west
+==============  ==========  ===========  ===========  ===============
+
+Each channel is 16.2 um wide, 14.04 um of rows and a 1.08 um keep-out on
+either side, as in release 1.1. Its two macros bring 2 x 269 pins, and
+about 400 wires leave it vertically: 256 read-data bits from the south
+mouth, the 128 write-data bits that both macros share from the north mouth
+and some 20 address and control bits. M3, M5 and the open M7 give 59 tracks
+per um, 828 across the channel, so half of them carry these wires and the
+rest are left for the hold buffers of the memory inputs and their wiring.
+
+12.4 Regions
+------------
+
+Preparation takes a region between the cross store's channel mouth and the
+own store, from the keep-out of ``u_bank3``'s west edge to that of ``u_own``
+and from the keep-out of the row down to that of ``u_own``, and turns east
+under ``u_own`` for the rest of its logic, 55% full. Select takes a band of
+the same width south of it, at the same density. The regions hold each
+unit's registers and the logic that feeds only them. In run T1 they came to
+2,053 um2 of cells in 3,733 um2 and 657 um2 in 1,194 um2. The Gram engine
+and the lanes are placed freely, and a strip of 10.8 um along the east edge
+is left outside the regions for the port registers.
+
+12.5 Pins
+---------
+
+Pins lie on M5 on the north and south edges and on M4 on the east edge, on
+tracks and at least two tracks apart, in the order listed below from the
+start given.
+
+=============  ======================================================  ============  ==========
+Edge           Pins in order                                           Start (um)    Pitch (um)
+=============  ======================================================  ============  ==========
+North          ``snd_data[0]`` to ``[127]``, ``snd_user``,             x 20.0        0.48
+               ``snd_antenna``, ``snd_valid``, ``snd_ready``
+South          ``req_valid``, ``req_ready``, ``req_data``,             x 128.0       0.48
+               ``res_valid``, ``res_ready``, ``res_data``
+East           ``apb_addr``, ``apb_sel``, ``apb_enable``,              y 50.0        0.192
+               ``apb_write``, ``apb_wdata``, ``apb_rdata``,
+               ``apb_ready``, ``apb_slverr``, ``irq``, ``pclk``,
+               ``presetn``
+East           ``clk``, ``rst_n``                                      y 98.0        0.192
+East           ``scan_en``, ``scan_mode``, then ``scan_in[k]`` and     y 170.0       0.192
+               ``scan_out[k]`` for k from 0 to 15
+=============  ======================================================  ============  ==========
+
+The sounding pins spread over both bank channels, because every bank takes
+every write-data bit. ``clk`` enters the east edge level with the middle of
+the register area, between the own store and the queue store, and its tree
+starts there. The scan chains run in horizontal stripes, west and back east,
+so that both ends of each chain lie near the east edge.
+
+12.6 Routing Layers
+-------------------
+
+One third of the M7 tracks is reserved for the chip's fronthaul buses, as
+28 vertical bands of 32 tracks (2.048 um) every 96 tracks (6.144 um) from
+the die's west edge, 896 of 2,633 tracks (34.0%). Band k spans x from
+6.144k - 0.016 um to 6.144k + 2.032 um. The bands run along the block's
+long side, as the buses run along the column, and no block metal lies in
+them.
+
+12.7 Power Grid
+---------------
+
+The chip's bumps sit on a 40 um grid centred on each instance, so the
+column pitch of the chip must be a whole number of bump pitches (200 um at
+least), and every instance then sees the same bump map. On the upright die
+the map has four columns at x = 24.24, 64.24, 104.24 and 144.24 um and six
+rows at y = 25.28 um and every 40 um up to 225.28 um. VDD is where the sum
+of column and row numbers is even and VSS elsewhere, 12 of each, and the
+first VDD bump is at (24.24, 25.28) um. Each 16 um pad is modelled by four
+points on every M9 strap of its net under it, and every such point lies
+inside the die.
+
+The northern half now carries the seven 3.5 mW macros and the Gram engine
+at about 2 W/mm2, and each bump still feeds some 10.2 mA over 3,200 um2.
+The derivation of section 9.5 holds as it stands: half of the 3% budget on
+M8 and M9 allows a strap pitch of about 26 um, and two straps of each net
+under every pad set 8 um. The grid keeps release 1.1's layers, widths and
+pitches, with M9 along the long side. The drop on the floorplan's grid was
+1.71% on VDD and 1.56% on VSS (run T1).
+
+12.8 Clock Trees
+----------------
+
+The trees are built as in section 9.6, with the memories on the register
+tree and the gated branches balanced. The second SoC balances its trees to
+this block, so the tree stage holds no insertion target and the insertion
+delays are only reported (Jonesboro-PSU Integration Notes, section 13).
+
+12.9 Routing Demand
+-------------------
+
+Before placement, the demand of the floorplan was estimated from its buses
+(``scripts/route_estimate.py``): each bus of the data flow as its bit count
+times the horizontal and vertical distance between the pins or regions it
+joins, the rest of the wiring as release 1.1's, and the change in bus wire
+added to release 1.1's first global route in each direction. The buses come
+to 145 mm horizontal and 129 mm vertical in release 1.1's floorplan and 88
+mm and 115 mm in this one. The table compares the estimate with the first
+global route of run T1.
+
+=======  ==============  ==========  ============
+Layer    Release 1.1 %   Estimate %  Run T1 %
+=======  ==============  ==========  ============
+M2       6.07            4.67        5.67
+M3       13.52           12.83       13.35
+M4       14.30           10.99       14.24
+M5       10.79           10.23       10.25
+M6       11.90           9.14        11.38
+M7       7.16            6.79        6.80
+=======  ==============  ==========  ============
+
+The vertical layers came out as estimated. The horizontal ones kept release
+1.1's usage, 3 to 4 points over the estimate. The estimate takes the
+logic's own wiring as release 1.1's, so that difference lies in the logic's
+wiring in the narrower and taller cluster, which gained about what the
+buses lost. No layer overflowed.
