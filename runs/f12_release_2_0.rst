@@ -45,9 +45,22 @@ open on logic power alone, and both record checks passed against the rows
 of those runs, which this run left as they were. The diff of
 ``runs/signoff.csv`` adds the 16 rows of ``psu_1g`` alone. Release 1.1's
 final DEF kept run F9's hash, so release 1.2's change went on, and its final
-DEF kept run F11's hash. The grade's final DEF has the hash of run G1's
-(``57adaddd...``), and its placed DEF that of the early run E5
-(``ee8d1497...``).
+DEF kept run F11's hash. The grade's final DEF has the hash of run G1's,
+and its placed DEF that of the early run E5.
+
+The hashes below are those of the grade's placed and final DEFs
+(``build/pnr_1g/4_place.def`` and ``build/pnr_1g/7_eco.def``) in run F12's
+rebuild of ``0141264`` from a clean checkout. Continuous integration checks
+the placed DEF against the first, and ``make signoff`` checks the final DEF
+against the second before the grade's sign-off.
+
+.. code-block:: text
+
+   placed DEF sha256: ee8d14971d40b3cd2304b55a92e79e7e505a834f86b6da63eb388fdfd5e20c42
+
+.. code-block:: text
+
+   final DEF sha256: 57adadddc758d478aafeb1d25ee1c2146ffcdc622533ba1feeefec34eef12499
 
 The grade passed every check in both modes at every corner, and its
 release run, which allows nothing open, passed with 30 checks, the record
