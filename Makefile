@@ -66,7 +66,8 @@ include $(wildcard tools/*.mk)
 # equivalence of the placed netlist and the early sign-off of the placed DEF,
 # which must equal release 1.1's byte for byte. Release 1.2's patched bench
 # and function checks follow, and last the grade's bench at 1.0 ns and its
-# placement through the early sign-off.
+# placement, which must equal release 2.0's byte for byte, through the early
+# sign-off.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci signoff own-checks
@@ -84,6 +85,7 @@ ci:
 	$(MAKE) bench-1g design-1g
 	signoff run signoff/psu_1g.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-1g
 	$(MAKE) place-1g
+	$(MAKE) check-place-2-0
 	$(MAKE) check-floorplan-1g
 	signoff run signoff/psu_1g.toml --early $(BUILD)/pnr_1g/4_place.def --out $(BUILD)/signoff/ci-early-1g
 
@@ -208,10 +210,12 @@ compare-views-1g: eco-copy
 # The whole build to GDS and hand-off views, the sign-off command, then the
 # project's own checks of what the command does not measure. Release 1.1
 # comes first, then release 1.2: its metal change, views and patched
-# synthesis, and then the 1 GHz grade. A failed build leaves nothing to sign
-# off, so its sign-off is skipped and the target fails. SIGNOFF_ARGS passes
-# options such as --record to the grade alone: releases 1.1 and 1.2 are
-# judged against their recorded figures and never record anew.
+# synthesis, and then the 1 GHz grade. The final DEFs of release 1.2 and of
+# the grade are checked against their records ahead of their sign-off. A
+# failed build leaves nothing to sign off, so its sign-off is skipped and the
+# target fails. SIGNOFF_ARGS passes options such as --record to the grade
+# alone: releases 1.1 and 1.2 are judged against their recorded figures and
+# never record anew.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -227,6 +231,7 @@ signoff:
 	  echo "FAIL  release 1.2 build, so it is not signed off"; status=1; \
 	fi; \
 	if $(MAKE) layout-1g views-1g design-1g; then \
+	  $(MAKE) check-final-2-0 || status=1; \
 	  signoff run signoff/psu_1g.toml $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) own-checks-1g || status=1; \
 	else \
@@ -242,14 +247,21 @@ check_hash = expected=$$(sed -n 's/^.*$(3) sha256: *\([0-9a-f]\{64\}\).*$$/\1/p'
   if [ "$$expected" != "$$actual" ]; then echo "FAIL  $(1) has sha256 $$actual, not $$expected ($(2))"; exit 1; fi; \
   echo "pass  $(1) equals the $(3) of $(2)"
 
-# Release 1.1's placement, which CI builds, and release 1.2's final layout.
-# Like the own checks, these read a layout already built.
-.PHONY: check-place-1-1 check-final-1-2
+# Release 1.1's and release 2.0's placements, which CI builds, and the
+# final layouts of releases 1.2 and 2.0. Like the own checks, these read a
+# layout already built.
+.PHONY: check-place-1-1 check-final-1-2 check-place-2-0 check-final-2-0
 check-place-1-1:
 	@$(call check_hash,$(BUILD)/pnr/4_place.def,runs/f9_release_1_1.rst,placed DEF)
 
 check-final-1-2:
 	@$(call check_hash,$(BUILD)/eco/psu_1_2.def,runs/f11_release_1_2.rst,final DEF)
+
+check-place-2-0:
+	@$(call check_hash,$(G1_PNR)/4_place.def,runs/f12_release_2_0.rst,placed DEF)
+
+check-final-2-0:
+	@$(call check_hash,$(G1_PNR)/7_eco.def,runs/f12_release_2_0.rst,final DEF)
 
 # Pin list of the integration notes, from the routed DEF of the run named.
 # The pins have stood still since run F6, so their list keeps its run.
