@@ -667,12 +667,20 @@ foreach clock {clk pclk} {
 # ----------------------------------------------------------------------------
 
 # The chip balances its tree to the block's mean insertion, so each clock
-# keeps that of release 1.0 within 10 ps. These are 1.0's means at the slow
-# corner as this stage estimates them. An early clock gets a buffer in front
-# of its root. A late one can only be reported.
-set insertion_targets   {clk 256.7 pclk 114.4}
+# keeps that of release 1.0 within 10 ps. The default targets are 1.0's
+# means at the slow corner as this stage estimates them. An early clock gets
+# a buffer in front of its root. A late one can only be reported. A grade
+# whose chip takes its insertion anew sets an empty list, and its means are
+# then only reported.
+set insertion_targets   [flow_setting insertion_targets {clk 256.7 pclk 114.4}]
 set insertion_tolerance 5
 set root_delays         {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+
+if {[llength $insertion_targets] == 0} {
+  foreach clock {clk pclk} {
+    puts [format "Insertion of %s: %.1f ps at the slow corner, no target" $clock [mean_register_arrival $clock]]
+  }
+}
 
 foreach {clock target} $insertion_targets {
   set mean [mean_register_arrival $clock]
