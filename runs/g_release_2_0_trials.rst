@@ -1,6 +1,6 @@
-=============================================
-Runs G1, C1 and E5: Release 2.0 at 1.0 ns
-=============================================
+=================================================
+Runs G1, C1, C2 and E5: Release 2.0 at 1.0 ns
+=================================================
 
 1 Plan From Run G0
 ==================
@@ -168,7 +168,100 @@ separate build folder), which shows that the grade's changes to
 ``flow/setup.tcl`` and ``flow/floorplan.tcl`` leave release 1.1 byte for
 byte.
 
-5 Run E5: Early Sign-off of the Grade
+5 Run C2: An Edited Tree Stage
+==============================
+
+Release 2.0 shares the tree stage (``flow/cts.tcl``) with release 1.1, so a
+grade's setting written into that stage moves release 2.0's layout after
+placement, where the placed DEF check of CI cannot see it. The grade's final
+DEF is therefore checked against the hash of the F12 record
+(``make check-final-2-0``, run by ``make signoff`` ahead of the grade's
+sign-off). Run C2 showed that check failing. A second checkout of
+``ef4282b``, whose build folder held the grade's netlist, the patched copy
+and the stage databases through placement from a build of the same commit,
+had the smallest buffer taken out of the tree's clock buffer list, as a
+faster grade's choice of stronger tree buffers written into the shared stage
+would do:
+
+.. code-block:: text
+
+   set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+``make layout-1g`` rebuilt the grade from the tree stage on (387 s at four
+threads, beside another layout run), and ``make check-final-2-0`` then
+failed. The placed DEF, built before the edited stage, still passed
+``make check-place-2-0``:
+
+.. code-block:: text
+
+   FAIL  build/pnr_1g/7_eco.def has sha256 c57b5cd3e88ddfdaf6af0a64b8ec6779fb1d3e773ed1b298cdaa478ac8fd8928, not 57adadddc758d478aafeb1d25ee1c2146ffcdc622533ba1feeefec34eef12499 (runs/f12_release_2_0.rst)
+   make: *** [Makefile:264: check-final-2-0] Error 1
+   pass  build/pnr_1g/4_place.def equals the placed DEF of runs/f12_release_2_0.rst
+
+The table compares the edited layout with the clean rebuild below, whose
+figures are run F12's. Insertion and skew are from the project's clock
+report of the final stage, and slack is from the flow's own report of the
+ECO stage.
+
+==============================  ==============  ==============
+Figure                          C2              Clean rebuild
+==============================  ==============  ==============
+Mean insertion ``clk``, SS      281.6 ps        265.2 ps
+Mean insertion ``pclk``, SS     148.4 ps        138.9 ps
+Register skew of ``clk``, SS    50.0 ps         42.5 ps
+Setup at SS, worst / total      -3.7 / -3.7 ps  +3.4 / 0 ps
+Hold at FF                      +12.0 ps        +12.1 ps
+==============================  ==============  ==============
+
+The same commit without the edit, in a build folder emptied first, rebuilt
+release 1.1 (``make eco views``, 446 s with synthesis and views), release
+1.2's metal change (``make eco-1-2``, 103 s) and release 2.0
+(``make layout-1g``, 368 s with synthesis). The flows of releases 1.1 and
+2.0 ran side by side at four threads each. The ECO's start check passed on
+release 1.1's final DEF, and every hash check passed:
+
+.. code-block:: text
+
+   pass  build/pnr/4_place.def equals the placed DEF of runs/f9_release_1_1.rst
+   pass  build/eco/psu_1_2.def equals the final DEF of runs/f11_release_1_2.rst
+   pass  build/pnr_1g/4_place.def equals the placed DEF of runs/f12_release_2_0.rst
+   pass  build/pnr_1g/7_eco.def equals the final DEF of runs/f12_release_2_0.rst
+
+Release 1.1's final DEF kept run F9's hash, and the grade's clock report is
+run F12's to the digit. The tree stage of both releases printed the
+insertion lines of run F12:
+
+.. code-block:: text
+
+   release 1.1:
+   Insertion of clk: 248.3 ps, now 261.8 behind a BUFx6f_ASAP7_75t_L in front of the root
+   Insertion of pclk: 84.3 ps, now 108.1 behind a BUFx4_ASAP7_75t_L in front of the root
+   release 2.0:
+   Insertion of clk: 274.1 ps, 17.4 ps over release 1.0, left
+   Insertion of pclk: 140.8 ps, 26.4 ps over release 1.0, left
+
+The tree stage was also run alone on both releases' placements from this
+build, with a settings file that sets ``insertion_targets`` to an empty
+list. Neither tree got a delay cell in front of its root, and the stage
+printed only each clock's mean:
+
+.. code-block:: text
+
+   release 1.1:
+   Insertion of clk: 248.3 ps at the slow corner, no target
+   Insertion of pclk: 84.3 ps at the slow corner, no target
+   release 2.0:
+   Insertion of clk: 274.1 ps at the slow corner, no target
+   Insertion of pclk: 140.8 ps at the slow corner, no target
+
+Release 1.1's tree thus lost its two root delay cells. Release 2.0's tree
+stage DEF was the same byte for byte as with the default targets, because
+both of the grade's clocks arrive later than release 1.0's figures and the
+default targets leave a late clock as it is. The edited layout was not
+signed off, and the empty list was run through the tree stage alone, since
+no release sets it.
+
+6 Run E5: Early Sign-off of the Grade
 =====================================
 
 ``signoff run signoff/psu_1g.toml --early build/pnr_1g/4_place.def`` on run
@@ -187,7 +280,7 @@ The goals of ``psu_1g`` resolve to the bench's cycle bounds, the die area,
 logic power at most 17.0 mW and hold slack at least +6 ps. No 13.6 mW bound
 and no placed-cell bound is among them.
 
-6 Not Run
+7 Not Run
 =========
 
 Run G1's block was not timed against the sign-off's extraction before the

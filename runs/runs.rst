@@ -4,7 +4,7 @@ Run Table
 
 Every run that decided something is listed below, failed ones too. Slack is
 in ps at SS for setup and at FF for hold, from the flow's own analysis for
-R, A, E and G runs (E2's from the sign-off command) and from the sign-off
+R, A, C, E and G runs (E2's from the sign-off command) and from the sign-off
 command for F and V runs. Area is the standard-cell area in um2.
 
 .. list-table::
@@ -360,6 +360,15 @@ command for F and V runs. Area is the standard-cell area in um2.
      - n/a
      - n/a
      - n/a
+     - n/a
+     - ``g_release_2_0_trials.rst``
+   * - C2
+     - Release 2.0 rebuilt from the tree stage with a shorter clock buffer list: the final DEF hash check fails; a clean rebuild passes the checks of releases 1.1, 1.2 and 2.0
+     - -3.7
+     - -3.7
+     - +12.0
+     - n/a
+     - 0
      - n/a
      - ``g_release_2_0_trials.rst``
    * - E5
