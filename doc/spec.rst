@@ -627,7 +627,12 @@ The chip balances its tree to the block's mean insertion, so the tree stage
 keeps each clock's mean at SS within 5 ps of release 1.0's as it estimates
 them (256.7 ps for ``clk``, 114.4 ps for ``pclk``). An early clock gets a
 buffer in front of its root, which gave ``clk`` a BUFx6f and ``pclk`` a
-BUFx4 in run F9.
+BUFx4 in run F9. The targets are a setting of the stage
+(``insertion_targets``). A grade whose settings file gives an empty list
+gets no delay cell in front of a root, and the stage only reports each
+clock's mean. Releases 1.1 and 2.0 keep 1.0's targets, and both of release
+2.0's clocks come later than them (274.1 ps and 140.8 ps, run F12), so its
+roots get no delay cell.
 A late clock is reported, since the stage cannot take delay out. The tree uses LVT
 buffers from BUFx4 to BUFx12f with a BUFx16f root, clock wires on M5, and a
 skew bound of 30 ps. ``pclk`` has a tree of its own.
