@@ -9,9 +9,11 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was worked through it
 later. The plan of release 1.1 had a review of its own, whose five cases are
 the rows RR-1 to RR-5, and so did the plans of release 1.2 (rows RR-6 to
-RR-10) and of release 2.0, the 1 GHz grade (rows RR-11 to RR-15). Every finding that held is listed below with the fix taken into the
-specification and the test or run that covers it. Each covering test or run has
-been run; the figures name the run.
+RR-10) and of release 2.0, the 1 GHz grade (rows RR-11 to RR-15). Row RR-16
+was found after release 2.0 was signed off. Every finding that held is
+listed below with the fix taken into the specification and the test or run
+that covers it. Each covering test or run has been run; the figures name the
+run.
 
 2 Findings
 ==========
@@ -323,3 +325,20 @@ fix, and what covers it.
        handed off as not signed off at that target.
      - Not needed: the grade met every bound, no ``psu_1g`` row stands in
        ``signoff/pending``, and its release run passed (run F12).
+   * - RR-16
+     - Release 2.0 had no hash guard, and its records gave only the first
+       digits of its DEF hashes, so a change of a shared stage could move
+       its layout unseen. The tree stage also held every layout to release
+       1.0's insertion delays, and a grade had no way to drop them.
+     - High
+     - The F12 record gives the grade's placed and final DEF hashes in full.
+       CI checks the placed DEF (``make check-place-2-0``), and
+       ``make signoff`` checks the final DEF before the grade's sign-off
+       (``make check-final-2-0``). The insertion targets are a stage setting
+       (``insertion_targets``) with release 1.0's figures as default, and an
+       empty list leaves only a report of each clock's mean.
+     - Run C2: a shorter clock buffer list in ``flow/cts.tcl`` failed
+       ``make check-final-2-0``. A clean rebuild with the setting in kept
+       the hashes of runs F9, F11 and F12 (release 1.1's placed and final
+       DEFs, release 1.2's final DEF, release 2.0's placed and final DEFs),
+       and an empty list left both releases' roots without a delay cell.
