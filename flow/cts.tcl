@@ -48,6 +48,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 set root_buffer   BUFx16f_ASAP7_75t_L
 
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $root_buffer {*}$tree_limits
+join_region_groups
 
 # ----------------------------------------------------------------------------
 # Tree arrivals
@@ -749,6 +750,7 @@ foreach clock {clk pclk} {
 source $flow_dir/scan_reorder.tcl
 
 global_connect
+join_region_groups
 detailed_placement
 estimate_parasitics -placement
 
@@ -772,6 +774,7 @@ set hold_margin $hold_margins(cts)
 repair_design
 repair_setup
 repair_timing -hold -hold_margin $hold_margin {*}$hold_limits
+join_region_groups
 detailed_placement
 check_placement
 

@@ -43,6 +43,7 @@ if {$violated} {
   repair_design
   repair_timing -setup -skip_pin_swap
   repair_timing -hold -hold_margin $hold_margin {*}$hold_limits
+  join_region_groups
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/7_eco_congestion.rpt
 

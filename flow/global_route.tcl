@@ -33,6 +33,7 @@ global_route -start_incremental
 repair_design
 repair_setup
 repair_timing -hold -hold_margin $hold_margin {*}$hold_limits
+join_region_groups
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion.rpt
 

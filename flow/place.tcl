@@ -45,12 +45,14 @@ source $flow_dir/spare_cells.tcl
 # improve_placement after it took back some 50 ps.
 estimate_parasitics -placement
 repair_design
+join_region_groups
 detailed_placement
 improve_placement
 report_worst_slack -max -digits 1
 
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap
+join_region_groups
 detailed_placement
 check_placement
 

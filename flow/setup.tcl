@@ -122,6 +122,79 @@ proc repair_setup {} {
 }
 
 # ----------------------------------------------------------------------------
+# Added cells in placement regions
+# ----------------------------------------------------------------------------
+
+proc move_to_loads {inst} {
+  set x 0.0
+  set y 0.0
+  set count 0
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {![$load isOutputSignal]} {
+      set box [$load getBBox]
+      set x [expr {$x + [$box xCenter]}]
+      set y [expr {$y + [$box yCenter]}]
+      incr count
+    }
+  }
+  $inst setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
+}
+
+# The tree builder's and the repairs' buffers join no placement group, and a
+# region keeps every cell that is not a member out, so the tree builder and
+# legalisation put them past the region's edge, away from the logic they
+# serve: a leaf buffer of preparation's registers ended 40 um from its far
+# loads (run T1). A level may have each buffer, inverter or delay cell whose
+# loads are all members of one group join that group ahead of legalisation,
+# and each tree buffer among them start again from its loads' centre.
+proc join_region_groups {} {
+  if {![flow_setting join_regions 0]} {
+    return
+  }
+  set block   [ord::get_db_block]
+  set joined  0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[$inst getGroup] ne "NULL" || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set group  NULL
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+          continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+          set inside 0
+        }
+        foreach load [$net getITerms] {
+          if {[$load isOutputSignal]} {
+            continue
+          }
+          set load_group [[$load getInst] getGroup]
+          if {$load_group eq "NULL" || ($group ne "NULL" && $load_group ne $group)} {
+            set inside 0
+          }
+          set group $load_group
+        }
+      }
+      if {$inside && $group ne "NULL"} {
+        $group addInst $inst
+        incr joined
+        set changed 1
+        if {[string match clkbuf_* [$inst getName]]} {
+          move_to_loads $inst
+        }
+      }
+    }
+  }
+  puts "Cells joined to placement regions: $joined"
+}
+
+# ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
 
