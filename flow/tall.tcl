@@ -66,6 +66,9 @@ set settings(scan_stripes) horizontal
 # Spare groups over 6 columns and 8 rows of the upright core
 set settings(spare_bins) {6 8}
 
+# Buffers that the repairs and the tree add inside a region join its group
+set settings(join_regions) 1
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
