@@ -21,7 +21,7 @@ BUILD_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 # Every result: layout, hand-off views, pictures, sign-off and own checks
 .DEFAULT_GOAL := all
 .PHONY: all
-all: signoff pnr-images eco-image eco-masks pnr-images-1g
+all: signoff pnr-images eco-image eco-masks pnr-images-1g pnr-images-tall
 
 # ============================================================================
 # Lint
@@ -65,9 +65,10 @@ include $(wildcard tools/*.mk)
 # Function checks, then the flow through placement with its own checks, the
 # equivalence of the placed netlist and the early sign-off of the placed DEF,
 # which must equal release 1.1's byte for byte. Release 1.2's patched bench
-# and function checks follow, and last the grade's bench at 1.0 ns and its
+# and function checks follow, then the grade's bench at 1.0 ns and its
 # placement, which must equal release 2.0's byte for byte, through the early
-# sign-off.
+# sign-off, and last the derivative's placement with its floorplan check and
+# early sign-off.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci signoff own-checks
@@ -88,6 +89,9 @@ ci:
 	$(MAKE) check-place-2-0
 	$(MAKE) check-floorplan-1g
 	signoff run signoff/psu_1g.toml --early $(BUILD)/pnr_1g/4_place.def --out $(BUILD)/signoff/ci-early-1g
+	$(MAKE) place-tall
+	$(MAKE) check-floorplan-tall
+	signoff run signoff/psu_tall.toml --early $(BUILD)/pnr_tall/4_place.def --out $(BUILD)/signoff/ci-early-tall
 
 # ============================================================================
 # Release 1.2: the change of eco/, made in metal on release 1.1's spare cells
@@ -249,12 +253,12 @@ compare-views-tall: eco-copy
 # The whole build to GDS and hand-off views, the sign-off command, then the
 # project's own checks of what the command does not measure. Release 1.1
 # comes first, then release 1.2: its metal change, views and patched
-# synthesis, and then the 1 GHz grade. The final DEFs of release 1.2 and of
-# the grade are checked against their records ahead of their sign-off. A
-# failed build leaves nothing to sign off, so its sign-off is skipped and the
-# target fails. SIGNOFF_ARGS passes options such as --record to the grade
-# alone: releases 1.1 and 1.2 are judged against their recorded figures and
-# never record anew.
+# synthesis, then the 1 GHz grade and last the tall derivative. The final
+# DEFs of release 1.2 and of the grade are checked against their records
+# ahead of their sign-off. A failed build leaves nothing to sign off, so its
+# sign-off is skipped and the target fails. SIGNOFF_ARGS passes options such as --record to the tall
+# derivative alone: releases 1.1, 1.2 and 2.0 are judged against their
+# recorded figures and never record anew.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -271,10 +275,16 @@ signoff:
 	fi; \
 	if $(MAKE) layout-1g views-1g design-1g; then \
 	  $(MAKE) check-final-2-0 || status=1; \
-	  signoff run signoff/psu_1g.toml $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/psu_1g.toml || status=1; \
 	  $(MAKE) own-checks-1g || status=1; \
 	else \
 	  echo "FAIL  release 2.0 build, so it is not signed off"; status=1; \
+	fi; \
+	if $(MAKE) layout-tall views-tall; then \
+	  signoff run signoff/psu_tall.toml $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) own-checks-tall || status=1; \
+	else \
+	  echo "FAIL  release 3.0 build, so it is not signed off"; status=1; \
 	fi; \
 	exit $$status
 
@@ -309,6 +319,13 @@ PIN_RUN ?= F6
 .PHONY: pin-table spare-list
 pin-table:
 	python3 scripts/pin_table.py $(BUILD)/pnr/7_eco.def --run $(PIN_RUN) -o doc/pins.rst
+
+# The derivative's pins, placed by its own pin script since run T1
+TALL_PIN_RUN ?= T2
+
+.PHONY: pin-table-tall
+pin-table-tall:
+	python3 scripts/pin_table.py $(TALL_PNR)/7_eco.def --run $(TALL_PIN_RUN) -o doc/pins_tall.rst
 
 # Spare-cell list of the integration notes, from the routed DEF of the run
 # named
