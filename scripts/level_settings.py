@@ -1,0 +1,133 @@
+#!/usr/bin/env python3
+# ============================================================================
+# level_settings.py    Reader of a level's stage settings file
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+SET_LINE = re.compile(r"^set\s+settings\((\w+)\)\s+(.*?)\s*$")
+WORD     = re.compile(r"^[^\s{}\[\]\"$;\\]+$")
+
+
+class SettingsError(Exception):
+    pass
+
+
+class Settings:
+    """The settings(NAME) values of a settings file, each a word or a list of words."""
+
+    def __init__(self, path):
+        self.path = path
+        self.values = {}
+        self.lines = {}
+        try:
+            with open(path) as handle:
+                lines = handle.read().splitlines()
+        except OSError as error:
+            raise SettingsError(f"{path} can't be read: {error.strerror}") from None
+
+        number = 0
+        while number < len(lines):
+            number += 1
+            text = lines[number - 1].strip()
+            if not text or text.startswith("#"):
+                continue
+            match = SET_LINE.match(text)
+            if not match:
+                raise SettingsError(f"{path}:{number}: unparsed line: {text}")
+            name, value = match.groups()
+            first = number
+            if value.startswith("{"):
+                body = value[1:]
+                # A list may run over several lines up to its closing brace
+                while "}" not in body and number < len(lines):
+                    number += 1
+                    body += "\n" + lines[number - 1]
+                if "}" not in body:
+                    raise SettingsError(f"{path}:{first}: the list of {name} is never closed")
+                inside, _, after = body.partition("}")
+                if "{" in inside or after.strip():
+                    raise SettingsError(f"{path}:{number}: unparsed list of {name}")
+                words = inside.split()
+                if any(not WORD.match(word) for word in words):
+                    raise SettingsError(f"{path}:{first}: unparsed list of {name}")
+                parsed = words
+            elif WORD.match(value):
+                parsed = value
+            else:
+                raise SettingsError(f"{path}:{number}: unparsed value of {name}: {value}")
+            if name in self.values:
+                raise SettingsError(f"{path}:{first}: {name} is set again, after line {self.lines[name]}")
+            self.values[name] = parsed
+            self.lines[name] = first
+
+    # ------------------------------------------------------------------------
+    # Typed access
+    # ------------------------------------------------------------------------
+
+    def raw(self, name):
+        if name not in self.values:
+            raise SettingsError(f"{self.path} sets no {name}")
+        return self.values[name]
+
+    def word(self, name):
+        value = self.raw(name)
+        if isinstance(value, list):
+            raise SettingsError(f"{self.path}:{self.lines[name]}: {name} is a list, not a single value")
+        return value
+
+    def number(self, name):
+        value = self.word(name)
+        try:
+            return float(value)
+        except ValueError:
+            raise SettingsError(f"{self.path}:{self.lines[name]}: {name} is {value}, not a number") from None
+
+    def integer(self, name):
+        value = self.number(name)
+        if value != int(value):
+            raise SettingsError(f"{self.path}:{self.lines[name]}: {name} is {value:g}, not a whole number")
+        return int(value)
+
+    def words(self, name):
+        value = self.raw(name)
+        return value if isinstance(value, list) else [value]
+
+    def numbers(self, name, count):
+        values = self.words(name)
+        if len(values) != count:
+            raise SettingsError(f"{self.path}:{self.lines[name]}: {name} holds {len(values)} values, not {count}")
+        try:
+            return [float(value) for value in values]
+        except ValueError:
+            raise SettingsError(f"{self.path}:{self.lines[name]}: {name} holds a value that is not a number") from None
+
+    def rows(self, name, columns):
+        values = self.words(name)
+        if len(values) % columns:
+            raise SettingsError(f"{self.path}:{self.lines[name]}: {name} holds {len(values)} words, "
+                                f"not rows of {columns}")
+        return [tuple(values[start:start + columns]) for start in range(0, len(values), columns)]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("settings", help="stage settings file of a level")
+    parser.add_argument("names", nargs="*", help="settings that must be present")
+    options = parser.parse_args()
+    try:
+        settings = Settings(options.settings)
+        for name in options.names:
+            settings.raw(name)
+    except SettingsError as error:
+        print(f"FAIL {error}")
+        return 1
+    for name, value in settings.values.items():
+        print(f"{name:18} {' '.join(value) if isinstance(value, list) else value}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
