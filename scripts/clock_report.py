@@ -8,6 +8,8 @@ import csv
 import statistics
 import sys
 
+from level_settings import Settings, SettingsError
+
 SKEW_LIMIT_PS = 60.0
 PORT_SHARE = 0.05
 PORT_LEAST_PS = 30.0
@@ -33,11 +35,28 @@ def main():
     parser.add_argument("arrivals", help="arrival table written by flow/clock_report.tcl")
     parser.add_argument("--clocks", nargs="+", default=["clk", "pclk"])
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"])
-    parser.add_argument("--skew-limit", type=float, default=SKEW_LIMIT_PS, help="largest arrival spread, ps")
-    parser.add_argument("--port-share", type=float, default=PORT_SHARE,
+    parser.add_argument("--skew-limit", type=float, help="largest arrival spread, ps")
+    parser.add_argument("--port-share", type=float,
                         help="largest offset of a port register from the mean, as a share of the period")
+    parser.add_argument("--settings", help="settings file of a level, which gives skew_limit and port_share")
     parser.add_argument("--output", help="file that gets a copy of the report")
     options = parser.parse_args()
+
+    # Limits
+    if options.settings:
+        if options.skew_limit is not None or options.port_share is not None:
+            parser.error("--settings gives the skew limit and port share, so --skew-limit and --port-share go without it")
+        try:
+            settings = Settings(options.settings)
+            options.skew_limit = settings.number("skew_limit")
+            options.port_share = settings.number("port_share")
+        except SettingsError as error:
+            print(f"FAIL {error}")
+            print("clock report: FAIL")
+            return 1
+    else:
+        options.skew_limit = SKEW_LIMIT_PS if options.skew_limit is None else options.skew_limit
+        options.port_share = PORT_SHARE if options.port_share is None else options.port_share
 
     try:
         arrivals = read_arrivals(options.arrivals)
