@@ -12,6 +12,8 @@ import subprocess
 import sys
 import time
 
+from level_settings import Settings, SettingsError
+
 PLATFORM_DIR         = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
 MACRO_MASTERS        = ["fakeram_256x128", "fakeram7_64x256", "fakeram7_256x32"]
 CELL_FLAVOURS        = ["L", "SL", "R"]
@@ -20,6 +22,7 @@ PHYSICAL_ONLY        = r"^(TAPCELL|FILLER|DECAP)"
 SHIFT_PERIOD_NS      = 10.0
 MARGIN_CYCLES        = 8
 SIMULATION_TIMEOUT_S = 900
+RELEASE_CHAINS       = 16
 
 # Cells that a trace passes through: their input pin, and whether they invert
 PASS_THROUGH       = {"BUF": ("A", 0), "HB": ("A", 0), "INV": ("A", 1), "CKINV": ("A", 1)}
@@ -104,7 +107,7 @@ class Connectivity:
 # Chains
 # ============================================================================
 
-def read_chains(path):
+def read_chains(path, count):
     if not os.path.exists(path):
         fail(f"chain file {path} is missing")
     chains = []
@@ -122,8 +125,8 @@ def read_chains(path):
                 chains[-1]["flops"].append(unescape(line.strip()))
             else:
                 fail(f"unparsed chain line: {line.strip()}")
-    if [chain["number"] for chain in chains] != list(range(16)):
-        fail(f"{path} lists chains {[chain['number'] for chain in chains]}, not 0 to 15")
+    if [chain["number"] for chain in chains] != list(range(count)):
+        fail(f"{path} lists chains {[chain['number'] for chain in chains]}, not 0 to {count - 1}")
     for chain in chains:
         if len(chain["flops"]) != chain["length"]:
             fail(f"chain {chain['number']} lists {len(chain['flops'])} flops "
@@ -338,6 +341,7 @@ def cell_library(masters, path):
 
 def harness(chains, stream, reads, path):
     longest = max(chain["length"] for chain in chains)
+    width = len(chains)
     half = SHIFT_PERIOD_NS / 2
     bits = "".join(str(bit) for bit in reversed(stream))
     lines = [
@@ -350,8 +354,8 @@ def harness(chains, stream, reads, path):
         "",
         "  logic        clk     = 1'b0;",
         "  logic        pclk    = 1'b0;",
-        "  logic [15:0] scan_in = '0;",
-        "  wire  [15:0] scan_out;",
+        f"  logic [{width - 1}:0] scan_in = '0;",
+        f"  wire  [{width - 1}:0] scan_out;",
         "",
         "  psu dut (",
         "    .clk (clk), .rst_n (1'b1), .pclk (pclk), .presetn (1'b1),",
@@ -385,7 +389,7 @@ def harness(chains, stream, reads, path):
         "",
         "  initial begin",
         "    for (int cycle = 1; cycle <= CYCLES; cycle++) begin",
-        "      scan_in = {16{STREAM[cycle - 1]}};",
+        f"      scan_in = {{{width}{{STREAM[cycle - 1]}}}};",
         f"      #{half};",
         "      clk  = 1'b1;",
         "      pclk = 1'b1;",
@@ -432,7 +436,7 @@ def judge(chains, polarities, parities, problems, stream, log_text):
 
         wrong = []
         for cycle in range(length, len(stream) + 1):
-            seen = outputs[cycle][15 - number]
+            seen = outputs[cycle][len(chains) - 1 - number]
             expected = str(stream[cycle - length] ^ parities[number])
             if seen != expected:
                 wrong.append(cycle)
@@ -499,9 +503,18 @@ def main():
     parser.add_argument("--work", required=True, help="build folder of the run")
     parser.add_argument("--models", default="tb/models", help="memory models")
     parser.add_argument("--seed", default="1")
+    parser.add_argument("--settings", help="settings file of a level, which gives scan_chains")
     parser.add_argument("--simulate", required=True,
                         help="simulator command, with {files}, {top} and {seed} filled in")
     options = parser.parse_args()
+
+    # The last chain is pclk's and the others are clk's
+    count = RELEASE_CHAINS
+    if options.settings:
+        try:
+            count = Settings(options.settings).integer("scan_chains")
+        except SettingsError as error:
+            fail(str(error))
 
     start = time.time()
     work_dir = os.path.abspath(options.work)
@@ -525,7 +538,7 @@ def main():
     netlist_time = time.time() - start
 
     # Chain trace
-    chains = read_chains(options.chains)
+    chains = read_chains(options.chains, count)
     links = {}
     if options.spare_map:
         links = read_spare_links(options.spare_map)
@@ -535,8 +548,8 @@ def main():
         polarities[chain["number"]], parities[chain["number"]], problems[chain["number"]] = \
             trace_chain(chain, connectivity, links)
     clocks = [chain["clock"] for chain in chains]
-    if clocks != ["clk"] * 15 + ["pclk"]:
-        fail(f"chain clocks are {clocks}, not clk for 0 to 14 and pclk for 15")
+    if clocks != ["clk"] * (count - 1) + ["pclk"]:
+        fail(f"chain clocks are {clocks}, not clk for 0 to {count - 2} and pclk for {count - 1}")
 
     # Simulation files
     stream, reads = shift_stream(max(chain["length"] for chain in chains))
