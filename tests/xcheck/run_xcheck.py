@@ -16,6 +16,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
 import scan_shift  # noqa: E402
+from level_settings import Settings, SettingsError  # noqa: E402
 
 HARNESS          = os.path.join(ROOT, "tests", "xcheck", "xcheck_tb.sv")
 MEMORY_MODELS    = [os.path.join(ROOT, "tb", "models", f"{master}.sv") for master in scan_shift.MACRO_MASTERS]
@@ -43,6 +44,27 @@ def netlist_files(netlist, work_dir):
     return [library] + MEMORY_MODELS + [netlist]
 
 
+# The harness sizes its scan ports from this package, which each run writes
+def level_package(path, chains):
+    with open(path, "w") as handle:
+        handle.write(f"package xcheck_level;\n  localparam int SCAN_CHAINS = {chains};\nendpackage\n")
+
+
+def scan_widths(paths):
+    """Widths of scan_in and scan_out on module psu, from the first file that holds it."""
+    for path in paths:
+        with open(path) as handle:
+            module = re.search(r"^\s*module\s+psu\b(.*?)^\s*endmodule", handle.read(), re.S | re.M)
+        if not module:
+            continue
+        widths = []
+        for direction, port in (("input", "scan_in"), ("output", "scan_out")):
+            match = re.search(rf"\b{direction}\s+(?:logic\s+|wire\s+)?\[(\d+):0\]\s*{port}\b", module.group(1))
+            widths.append(int(match.group(1)) + 1 if match else None)
+        return widths
+    return [None, None]
+
+
 def read_id(path):
     if not os.path.exists(path):
         fail(f"{path} is missing")
@@ -63,7 +85,15 @@ def main():
     parser.add_argument("--simulate", required=True,
                         help="simulator command, with {files}, {top} and {seed} filled in")
     parser.add_argument("--id-from", help="RTL file whose ID_VALUE the ID reads must return, in place of 1.1's")
+    parser.add_argument("--settings", help="settings file of a level, which gives scan_chains")
     options = parser.parse_args()
+
+    chains = scan_shift.RELEASE_CHAINS
+    if options.settings:
+        try:
+            chains = Settings(options.settings).integer("scan_chains")
+        except SettingsError as error:
+            fail(str(error))
 
     work_dir = os.path.abspath(options.work)
     os.makedirs(work_dir, exist_ok=True)
@@ -76,10 +106,20 @@ def main():
             fail(f"{netlist} is missing")
         files = netlist_files(netlist, work_dir)
         label = os.path.relpath(netlist, ROOT)
-    files.append(HARNESS)
     for path in files:
         if not os.path.exists(path):
             fail(f"{path} is missing")
+    if options.settings:
+        widths = scan_widths(files)
+        passed = widths == [chains, chains]
+        print(f"{'PASS' if passed else 'FAIL'} scan ports of {label}: scan_in and scan_out of "
+              f"{' and '.join(str(width or 'no') for width in widths)} bits for the {chains} chains "
+              f"of {options.settings}")
+        if not passed:
+            return 1
+    package = os.path.join(work_dir, "xcheck_level.sv")
+    level_package(package, chains)
+    files += [package, HARNESS]
     file_list = os.path.join(work_dir, "files.f")
     with open(file_list, "w") as handle:
         handle.write("\n".join(files) + "\n")

@@ -7,6 +7,8 @@ module xcheck_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+  import xcheck_level::*;
+
   localparam real CLK_PERIOD    = 1.111;
   localparam real PCLK_PERIOD   = 5.0;
   localparam int  RESET_CYCLES  = 6;
@@ -80,8 +82,8 @@ module xcheck_tb;
   logic         apb_ready;
   logic         apb_slverr;
   logic         irq;
-  logic [15:0]  scan_in;
-  logic [15:0]  scan_out;
+  logic [SCAN_CHAINS-1:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   psu dut (
     .clk         (clk),
