@@ -4,11 +4,14 @@
 # ============================================================================
 
 import argparse
+import fnmatch
 import glob
 import os
 import re
 import sys
 from collections import defaultdict
+
+from level_settings import Settings, SettingsError
 
 TARGET_UTILIZATION = 46.0
 UTILIZATION_TOLERANCE = 1.0
@@ -262,6 +265,11 @@ def check_outline(checker, floorplan, layout, sizes):
     die_x_min, die_y_min, die_x_max, die_y_max = layout.die
     checker.expect(die_x_min < x_min and die_y_min < y_min and die_x_max > x_max and die_y_max > y_max,
                    f"die {die_x_max - die_x_min:.2f} x {die_y_max - die_y_min:.2f} um around the core")
+    check_inside_die(checker, layout)
+
+
+def check_inside_die(checker, layout):
+    die_x_min, die_y_min, die_x_max, die_y_max = layout.die
     outside = [(net, layer, shape) for net, layer, shape in layout.special_shapes
                if shape[0] < die_x_min - 1e-4 or shape[1] < die_y_min - 1e-4
                or shape[2] > die_x_max + 1e-4 or shape[3] > die_y_max + 1e-4]
@@ -300,7 +308,11 @@ def check_macros(checker, layout, sizes, halo):
     own_center = (boxes["u_own"][3][0] + boxes["u_own"][3][2]) / 2
     checker.expect(cross_west <= own_center <= cross_east, "u_own under the cross store")
     checker.expect(boxes["u_queue"][3][0] > boxes["u_own"][3][2], "u_queue east of u_own")
+    check_keepouts(checker, layout, sizes, boxes, halo, MACRO_MASTERS.values())
 
+
+def check_keepouts(checker, layout, sizes, boxes, halo, macro_masters):
+    x_min, y_min, x_max, y_max = core_area(layout, sizes)
     for prefix, (name, master, orientation, (x1, y1, x2, y2)) in sorted(boxes.items()):
         wanted = (max(x_min, x1 - halo), max(y_min, y1 - halo), min(x_max, x2 + halo), min(y_max, y2 + halo))
         covered = any(owner == name and r[0] <= wanted[0] + 1e-3 and r[1] <= wanted[1] + 1e-3
@@ -308,7 +320,7 @@ def check_macros(checker, layout, sizes, halo):
                       for owner, r in layout.placement_blockages)
         checker.expect(covered, f"{name} keep-out of {halo} um")
         inside = [cell for cell, (cell_master, location) in layout.components.items()
-                  if location and cell_master in sizes and cell_master not in MACRO_MASTERS.values()
+                  if location and cell_master in sizes and cell_master not in macro_masters
                   and wanted[0] + 1e-3 < location[0] + sizes[cell_master][0] and location[0] < wanted[2] - 1e-3
                   and wanted[1] + 1e-3 < location[1] + sizes[cell_master][1] and location[1] < wanted[3] - 1e-3]
         checker.expect(not inside, f"{name} keep-out holds no cell"
@@ -399,7 +411,7 @@ def rule_input(master):
     return None
 
 
-def check_chains(checker, layout, chain_path):
+def check_chains(checker, layout, chain_path, count=CORE_CHAINS + 1):
     if not os.path.exists(chain_path):
         checker.expect(False, f"chain file {chain_path} exists")
         return
@@ -415,12 +427,13 @@ def check_chains(checker, layout, chain_path):
                 chains[current] = {"clock": clock, "length": int(length), "in": scan_in, "out": scan_out, "flops": []}
             else:
                 chains[current]["flops"].append(line.strip())
-    checker.expect(sorted(chains) == list(range(CORE_CHAINS + 1)), f"{len(chains)} chains")
-    if sorted(chains) != list(range(CORE_CHAINS + 1)):
+    last = count - 1
+    checker.expect(sorted(chains) == list(range(count)), f"{len(chains)} chains")
+    if sorted(chains) != list(range(count)):
         return
-    checker.expect(all(chains[k]["clock"] == "clk" for k in range(CORE_CHAINS))
-                   and chains[CORE_CHAINS]["clock"] == "pclk", "chains 0 to 14 on clk and 15 on pclk")
-    lengths = [len(chains[k]["flops"]) for k in range(CORE_CHAINS)]
+    checker.expect(all(chains[k]["clock"] == "clk" for k in range(last))
+                   and chains[last]["clock"] == "pclk", f"chains 0 to {last - 1} on clk and {last} on pclk")
+    lengths = [len(chains[k]["flops"]) for k in range(last)]
     checker.expect(max(lengths) - min(lengths) <= 1, f"clk chains balanced ({min(lengths)} to {max(lengths)} flops)")
     checker.expect(all(len(c["flops"]) == c["length"] for c in chains.values()), "chain lengths match their lists")
 
@@ -483,6 +496,211 @@ def check_chains(checker, layout, chain_path):
 
 
 # ----------------------------------------------------------------------------
+# Checks of a level that gives its floorplan in a settings file
+# ----------------------------------------------------------------------------
+
+TABLE_ORIENTATIONS = {"R0": "N", "MY": "FN"}
+EDGES = ("north", "south", "east", "west")
+
+
+def read_level(path):
+    """Every setting that the level's checks use, so that a missing one fails before any check."""
+    settings = Settings(path)
+    level = {
+        "core_size":   settings.numbers("core_size", 2),
+        "margin":      settings.number("margin"),
+        "utilization": settings.number("utilization"),
+        "aspect":      settings.number("aspect"),
+        "halo":        settings.number("halo"),
+        "macros":      settings.rows("macros", 5),
+        "pin_edges":   settings.rows("pin_edges", 2),
+        "band_tracks": settings.integer("band_tracks"),
+        "band_period": settings.integer("band_period"),
+        "scan_chains": settings.integer("scan_chains"),
+    }
+    for row in level["macros"]:
+        try:
+            float(row[3]), float(row[4])
+        except ValueError:
+            raise SettingsError(f"{path}: macro {row[0]} has no numeric position") from None
+    return level
+
+
+def read_lef_macros(platform_dir):
+    """Block masters of the kit and the centre of each signal pin, from the lower left corner."""
+    macros = {}
+    for path in glob.glob(os.path.join(platform_dir, "lef", "*.lef")):
+        with open(path) as handle:
+            text = handle.read()
+        for name, body in re.findall(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            if not re.search(r"^\s*CLASS BLOCK\b", body, re.M):
+                continue
+            pins = {}
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)(.*?)^\s*END \1", body, re.S | re.M):
+                if re.search(r"USE (POWER|GROUND)", pin_body):
+                    continue
+                rects = [tuple(map(float, rect)) for rect in
+                         re.findall(r"RECT ([\d.-]+) ([\d.-]+) ([\d.-]+) ([\d.-]+)", pin_body)]
+                if rects:
+                    pins[pin] = ((min(r[0] for r in rects) + max(r[2] for r in rects)) / 2,
+                                 (min(r[1] for r in rects) + max(r[3] for r in rects)) / 2)
+            macros[name] = pins
+    if not macros:
+        raise SystemExit(f"FAIL no block LEF views found under {platform_dir}")
+    return macros
+
+
+def close(first, second):
+    return all(abs(a - b) < 1e-3 for a, b in zip(first, second))
+
+
+def check_level_outline(checker, floorplan, layout, sizes, level):
+    core_width, core_height = level["core_size"]
+    margin = level["margin"]
+    die = (0.0, 0.0, core_width + 2 * margin, core_height + 2 * margin)
+    checker.expect(close(layout.die, die),
+                   f"die {layout.die[2] - layout.die[0]:.2f} x {layout.die[3] - layout.die[1]:.2f} um "
+                   f"(settings {die[2]:.2f} x {die[3]:.2f})")
+
+    core = core_area(layout, sizes)
+    width, height = core[2] - core[0], core[3] - core[1]
+    checker.expect(close(core, (margin, margin, margin + core_width, margin + core_height)),
+                   f"core {width:.2f} x {height:.2f} um from ({core[0]:.2f}, {core[1]:.2f}) "
+                   f"(settings {core_width:.2f} x {core_height:.2f} um from a {margin:g} um margin)")
+
+    target = 100.0 * level["utilization"]
+    value = utilization(floorplan, sizes)
+    checker.expect(abs(value - target) <= UTILIZATION_TOLERANCE,
+                   f"utilization after the scan swap {value:.2f} % (target {target:.1f} +- {UTILIZATION_TOLERANCE})")
+    checker.expect(abs(width / height - level["aspect"]) <= ASPECT_TOLERANCE,
+                   f"core ratio {width / height:.4f} (target {level['aspect']:g} +- {ASPECT_TOLERANCE})")
+    check_inside_die(checker, layout)
+
+
+def check_level_macros(checker, layout, sizes, level, lef_macros):
+    margin = level["margin"]
+    placed = {name: (master, location) for name, (master, location) in layout.components.items()
+              if master in lef_macros}
+    owners = {name: [row[0] for row in level["macros"] if re.match(rf"{re.escape(row[0])}[./]", name)]
+              for name in placed}
+    rows = {row[0]: [name for name, owner in owners.items() if owner == [row[0]]] for row in level["macros"]}
+    matched = all(len(owner) == 1 for owner in owners.values()) and all(len(names) == 1 for names in rows.values())
+    checker.expect(matched, f"macros found: {', '.join(sorted(placed))} (table {', '.join(rows)})")
+    if not matched:
+        return
+
+    boxes = {}
+    pins_checked = 0
+    off_track = []
+    m4_tracks = {round(y * layout.dbu) for y in layout.tracks.get(("Y", "M4"), [])}
+    for prefix, master, orientation, x, y in level["macros"]:
+        name = rows[prefix][0]
+        placed_master, location = placed[name]
+        checker.expect(placed_master == master, f"{name} is a {placed_master} (table {master})")
+        if location is None:
+            checker.expect(False, f"{name} is placed")
+            continue
+        wanted = TABLE_ORIENTATIONS.get(orientation)
+        checker.expect(wanted is not None, f"{prefix} table orientation {orientation} (R0 or MY)")
+        core_x, core_y = location[0] - margin, location[1] - margin
+        checker.expect(close((core_x, core_y), (float(x), float(y))) and location[2] == wanted,
+                       f"{prefix} at its table position and orientation (x {core_x:.3f} y {core_y:.3f} "
+                       f"{location[2]} in the core, table x {float(x):.3f} y {float(y):.3f} {wanted or orientation})")
+        width, height = sizes[placed_master]
+        boxes[prefix] = (name, placed_master, location[2], (location[0], location[1],
+                                                             location[0] + width, location[1] + height))
+
+        # Only N and FN keep a pin's height, so only they are measured
+        if location[2] not in ("N", "FN"):
+            off_track.append(f"{name} in {location[2]}")
+            continue
+        for pin, (_, pin_y) in sorted(lef_macros[placed_master].items()):
+            pins_checked += 1
+            if round((location[1] + pin_y) * layout.dbu) not in m4_tracks:
+                off_track.append(f"{name}/{pin} at y {location[1] + pin_y:.4f}")
+
+    orientations = sorted({location[2] for _, location in placed.values() if location})
+    checker.expect(set(orientations) <= {"N", "FN"}, f"macro orientations {', '.join(orientations)} (N or FN only)")
+    checker.expect(bool(m4_tracks) and pins_checked > 0 and not off_track,
+                   f"{pins_checked} macro pin centres on the {len(m4_tracks)} M4 tracks"
+                   + (f": {len(off_track)} not, such as {off_track[0]}" if off_track else ""))
+    check_keepouts(checker, layout, sizes, boxes, level["halo"], set(lef_macros))
+
+
+def check_level_pins(checker, layout, level):
+    unknown = sorted({edge for _, edge in level["pin_edges"] if edge not in EDGES})
+    checker.expect(not unknown, f"pin edges of the settings among {', '.join(EDGES)}"
+                   + (f": not {', '.join(unknown)}" if unknown else ""))
+    x_min, y_min, x_max, y_max = layout.die
+    wrong = []
+    unplaced = []
+    unmatched = []
+    signal_pins = 0
+    for name, (layer, location, supply) in sorted(layout.pins.items()):
+        if supply:
+            continue
+        signal_pins += 1
+        base = re.sub(r"\[\d+\]$", "", name)
+        edges = {edge for pattern, edge in level["pin_edges"] if fnmatch.fnmatchcase(base, pattern)}
+        if len(edges) != 1:
+            unmatched.append(name)
+            continue
+        if location is None:
+            unplaced.append(name)
+            continue
+        x, y = location
+        distances = {"west": x - x_min, "east": x_max - x, "south": y - y_min, "north": y_max - y}
+        actual = min(distances, key=distances.get)
+        wanted = edges.pop()
+        if actual != wanted or distances[actual] > 0.5:
+            wrong.append(f"{name} on {actual} (settings: {wanted})")
+    checker.expect(not unmatched, f"every signal pin has one edge in the settings"
+                   + (f": not {unmatched[:5]}" if unmatched else ""))
+    checker.expect(not unplaced, "every signal pin is placed" + (f": not {unplaced[:5]}" if unplaced else ""))
+    checker.expect(signal_pins > 0 and not wrong, f"signal pins on their edges"
+                   + (f": {'; '.join(wrong[:5])}" if wrong else f" ({signal_pins})"))
+    layers = sorted({layer for layer, _, supply in layout.pins.values() if not supply and layer})
+    checker.expect(all(layer_number(layer) in range(2, 8) for layer in layers),
+                   f"signal pins on {', '.join(layers)}")
+
+
+def check_level_bands(checker, layout, level):
+    x_min, y_min, x_max, y_max = layout.die
+    band_tracks, band_period = level["band_tracks"], level["band_period"]
+    tracks = sorted(set(layout.tracks.get(("X", "M7"), [])))
+    checker.expect(len(tracks) > 1, f"{len(tracks)} vertical M7 tracks")
+    if len(tracks) < 2:
+        return
+    pitch = tracks[1] - tracks[0]
+    expected = []
+    for first in range(0, len(tracks), band_period):
+        last = min(first + band_tracks, len(tracks)) - 1
+        expected.append((max(x_min, tracks[first] - pitch / 2), min(x_max, tracks[last] + pitch / 2)))
+    bands = sorted((r[0], r[2]) for layer, r in layout.layer_blockages
+                   if layer == "M7" and r[1] <= y_min + 1e-3 and r[3] >= y_max - 1e-3)
+
+    reserved = sum(1 for x in tracks if any(b[0] < x < b[1] for b in expected))
+    checker.expect(band_period * reserved >= band_tracks * len(tracks),
+                   f"M7 bands reserve {reserved} of {len(tracks)} tracks ({100.0 * reserved / len(tracks):.1f} %)")
+    missing = [band for band in expected if not any(close(band, found) for found in bands)]
+    extra = [band for band in bands if not any(close(band, wanted) for wanted in expected)]
+    checker.expect(not missing and not extra,
+                   f"{len(bands)} M7 bands of {band_tracks} tracks every {band_period} tracks from the west edge "
+                   f"({len(expected)} expected)"
+                   + (f": missing {missing[0][0]:.3f} to {missing[0][1]:.3f} um" if missing else "")
+                   + (f": extra {extra[0][0]:.3f} to {extra[0][1]:.3f} um" if extra else ""))
+
+    intruders = [(net, layer, shape) for net, layer, shape in layout.special_shapes + layout.wiring
+                 if layer in ("M7", "V6", "V7") and any(shape[0] < b[1] - 1e-4 and shape[2] > b[0] + 1e-4
+                                                        for b in expected)]
+    pins = [name for name, (layer, location, _) in layout.pins.items() if layer == "M7"]
+    checker.expect(not intruders and not pins,
+                   "no block metal in the M7 bands"
+                   + (f": {len(intruders)} shapes, such as {intruders[0]}" if intruders else "")
+                   + (f": pins {pins[:3]}" if pins else ""))
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -501,6 +719,8 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain order")
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
+    parser.add_argument("--settings", help="settings file of a level, which gives its outline, macros, pins, "
+                                           "bands and chains in place of release 1.1's")
     options = parser.parse_args()
 
     for path in (options.placed, options.floorplan):
@@ -509,9 +729,29 @@ def main():
             print("0 passed, 1 failed")
             return 1
 
+    if options.settings:
+        try:
+            level = read_level(options.settings)
+        except SettingsError as error:
+            print(f"FAIL {error}")
+            print("0 passed, 1 failed")
+            return 1
+
     sizes = read_lef_sizes(options.platform)
     layout = Def(options.placed)
     floorplan = Def(options.floorplan)
+
+    if options.settings:
+        checker = Checker()
+        check_level_outline(checker, floorplan, layout, sizes, level)
+        check_level_macros(checker, layout, sizes, level, read_lef_macros(options.platform))
+        check_level_pins(checker, layout, level)
+        check_level_bands(checker, layout, level)
+        check_routing_layers(checker, options.flow, layout)
+        check_chains(checker, layout, options.chains, level["scan_chains"])
+        print(f"{checker.passes} passed, {checker.failures} failed")
+        return 1 if checker.failures else 0
+
     halo = flow_setting(options.flow, "halo")
     band_tracks = int(flow_setting(options.flow, "band_tracks"))
 
