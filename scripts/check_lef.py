@@ -9,6 +9,7 @@ import re
 import sys
 
 from check_floorplan import flow_setting
+from level_settings import Settings, SettingsError
 
 BAND_LAYERS  = ("V6", "M7", "V7")
 SUPPLY_LAYER = "M9"
@@ -80,10 +81,11 @@ def read_def(path):
     return die, tracks, step / units
 
 
-# Bands of band_tracks tracks every third band, as the floorplan reserves them
-def reserved_bands(die, tracks, pitch, band_tracks):
+# Bands of band_tracks tracks every band_period tracks, as the floorplan
+# reserves them
+def reserved_bands(die, tracks, pitch, band_tracks, band_period):
     bands = []
-    for first in range(0, len(tracks), 3 * band_tracks):
+    for first in range(0, len(tracks), band_period):
         last = min(first + band_tracks, len(tracks)) - 1
         bands.append((max(die[0], tracks[first] - pitch / 2), min(die[2], tracks[last] + pitch / 2)))
     return bands
@@ -102,7 +104,18 @@ def main():
     parser.add_argument("lef", help="abstract of the routed block")
     parser.add_argument("--def", dest="layout", required=True, help="routed DEF")
     parser.add_argument("--flow", default="flow", help="folder of the layout scripts")
+    parser.add_argument("--settings", help="settings file of a level, which gives its outline and bands")
     options = parser.parse_args()
+
+    level = None
+    if options.settings:
+        try:
+            settings = Settings(options.settings)
+            level = {"core_size": settings.numbers("core_size", 2), "margin": settings.number("margin"),
+                     "band_tracks": settings.integer("band_tracks"), "band_period": settings.integer("band_period")}
+        except SettingsError as error:
+            print(f"FAIL {error}")
+            return 1
 
     for path in (options.lef, options.layout):
         if not os.path.exists(path):
@@ -111,7 +124,12 @@ def main():
 
     abstract = read_lef(options.lef)
     die, tracks, pitch = read_def(options.layout)
-    bands = reserved_bands(die, tracks, pitch, int(flow_setting(options.flow, "band_tracks")))
+    if level:
+        band_tracks, band_period = level["band_tracks"], level["band_period"]
+    else:
+        band_tracks = int(flow_setting(options.flow, "band_tracks"))
+        band_period = 3 * band_tracks
+    bands = reserved_bands(die, tracks, pitch, band_tracks, band_period)
     failures = 0
 
     def expect(condition, message):
@@ -123,6 +141,12 @@ def main():
            + (f", such as line {abstract.unknown[0][0]}: {abstract.unknown[0][1]}" if abstract.unknown else "") + ")")
 
     width, height = die[2] - die[0], die[3] - die[1]
+    if level:
+        core_width, core_height = level["core_size"]
+        margin = level["margin"]
+        expect(abs(width - core_width - 2 * margin) < TOLERANCE and abs(height - core_height - 2 * margin) < TOLERANCE,
+               f"die {width:.3f} x {height:.3f} um from the settings' core {core_width:g} x {core_height:g} um "
+               f"and {margin:g} um margin")
     expect(abstract.size is not None and abs(abstract.size[0] - width) < TOLERANCE
            and abs(abstract.size[1] - height) < TOLERANCE,
            f"SIZE {abstract.size} equals the die {width:.3f} x {height:.3f} um")
@@ -134,7 +158,8 @@ def main():
            + (f" ({len(off_layer)} shapes elsewhere, such as {off_layer[0]})" if off_layer else ""))
 
     share = band_share(bands, tracks)
-    expect(3 * share >= 1 - TOLERANCE, f"{len(bands)} reserved M7 bands hold {100 * share:.1f} % of the tracks")
+    expect(band_period * share >= band_tracks * (1 - TOLERANCE),
+           f"{len(bands)} reserved M7 bands hold {100 * share:.1f} % of the tracks")
     blocking = [(layer, rect) for layer, rect in abstract.obs if layer in BAND_LAYERS and in_band(rect, bands)]
     expect(not blocking, f"no M7, V6 or V7 obstruction inside a band ({len(blocking)}"
            + (f", such as {blocking[0][1]}" if blocking else "") + ")")
