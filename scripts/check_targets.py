@@ -11,6 +11,8 @@ import subprocess
 import sys
 import tomllib
 
+from level_settings import Settings, SettingsError
+
 SCRIPT_DIR          = os.path.dirname(os.path.abspath(__file__))
 SLVT_SHARE_LIMIT    = 35.0
 M7_FREE_SHARE       = 100.0 / 3
@@ -152,9 +154,11 @@ def standard_cells(masters):
             if master not in MACRO_MASTERS and not re.match(PHYSICAL_ONLY, master)]
 
 
-def floorplan_check(layout, floorplan, chains, platform):
+def floorplan_check(layout, floorplan, chains, platform, settings=None):
     command = [sys.executable, os.path.join(SCRIPT_DIR, "check_floorplan.py"), layout,
                "--floorplan", floorplan, "--chains", chains, "--platform", platform]
+    if settings:
+        command += ["--settings", settings]
     try:
         result = subprocess.run(command, capture_output=True, text=True, timeout=FLOORPLAN_TIMEOUT_S)
     except subprocess.TimeoutExpired:
@@ -208,13 +212,15 @@ def clock_rows(path):
 
 def check_floorplan_targets(table, options):
     names = ("starting utilization", "M7 tracks free of block metal")
-    limits = ["46 %, after the scan swap", f">= {M7_FREE_SHARE:.1f} % of tracks, nothing in them"]
+    limits = [f"{options.utilization:g} %, after the scan swap",
+              f">= {options.m7_free_share:.1f} % of tracks, nothing in them"]
     try:
         for path in (options.layout, options.floorplan):
             def_text(path)
         if not os.path.exists(options.chains):
             raise Unreadable(f"{options.chains} not available")
-        lines = floorplan_check(options.layout, options.floorplan, options.chains, options.platform)
+        lines = floorplan_check(options.layout, options.floorplan, options.chains, options.platform,
+                                options.settings)
         match, passed = find_line(
             lines, r"^utilization after the scan swap ([\d.]+) % \(target ([\d.]+) \+- ([\d.]+)\)")
         value, target, tolerance = map(float, match.groups())
@@ -231,7 +237,7 @@ def check_floorplan_targets(table, options):
         share = 100.0 * reserved / tracks
         table.add(names[1], limits[1],
                   f"{share:.1f} % ({reserved} of {tracks}), " + ("no metal in them" if clear else "metal in them"),
-                  reserved_ok and clear and share >= M7_FREE_SHARE)
+                  reserved_ok and clear and share >= options.m7_free_share)
     except Unreadable as reason:
         table.unreadable(names[1], limits[1], str(reason))
 
@@ -325,6 +331,11 @@ def check_clocks(table, options):
     except Unreadable as reason:
         table.unreadable(name, "from the clock report", str(reason))
         return
+    if options.skew_limit is not None and skew_limit != options.skew_limit:
+        table.unreadable(name, f"skew <= {options.skew_limit:g} ps",
+                         f"{options.clock_report} is judged at {skew_limit:g} ps, not at the settings' "
+                         f"{options.skew_limit:g} ps")
+        return
     for row in rows:
         table.add(f"clock skew and insertion, {row['clock']} {row['corner']}",
                   f"skew <= {skew_limit:g} ps, ports within {row['window']:g} ps of the mean",
@@ -341,7 +352,7 @@ def check_insertion(table, options):
         table.unreadable(name, "from the clock report", str(reason))
         return
     found = {(row["clock"], row["corner"]): row["mean"] for row in rows}
-    for key, reference in RELEASE_INSERTION.items():
+    for key, reference in options.insertion.items():
         label = f"mean insertion, {key[0]} {key[1]}"
         limit = f"{reference:.1f} +/- {INSERTION_TOLERANCE:g} ps"
         if key not in found:
@@ -353,7 +364,7 @@ def check_insertion(table, options):
 
 def check_spares(table, options):
     name = "spare cells, tied and unloaded"
-    limit = f"{SPARE_GROUPS} groups of {SPARE_GROUP_SIZE}, every input on its group's tie-low net"
+    limit = f"{options.spare_groups} groups of {SPARE_GROUP_SIZE}, every input on its group's tie-low net"
     try:
         masters = def_components(options.layout)
         net_pins, _ = def_nets(options.layout)
@@ -377,10 +388,10 @@ def check_spares(table, options):
             faults.append(f"net {net} holds {len(pins)} pins")
     connected = {instance for pins in net_pins.values() for instance, _ in pins if instance in spares}
     faults += [f"{instance} unconnected" for instance in sorted(spares - connected)]
-    expected = SPARE_GROUPS * SPARE_GROUP_SIZE
+    expected = options.spare_groups * SPARE_GROUP_SIZE
     table.add(name, limit, f"{len(spares)} cells on {tie_nets} tie nets, {len(faults)} faults "
               f"({os.path.basename(options.layout)})",
-              len(spares) == expected and tie_nets == SPARE_GROUPS and not faults)
+              len(spares) == expected and tie_nets == options.spare_groups and not faults)
     if faults:
         table.notes.append("spare faults: " + "; ".join(faults[:5]))
 
@@ -412,7 +423,7 @@ def read_spare_map(path, start):
 
 def check_mapped_spares(table, options):
     name = "spare cells, mapped and tied"
-    limit = (f"{SPARE_GROUPS} groups of {SPARE_GROUP_SIZE}, pins as {os.path.basename(options.spare_map)} gives, "
+    limit = (f"{options.spare_groups} groups of {SPARE_GROUP_SIZE}, pins as {os.path.basename(options.spare_map)} gives, "
              "other inputs on the group's tie-low net")
     try:
         masters = def_components(options.layout)
@@ -450,7 +461,8 @@ def check_mapped_spares(table, options):
     mapped = sum(instance in spares for instance, _ in wanted)
     table.add(name, limit, f"{len(spares)} cells, {mapped} pins mapped, {tied} inputs tied on {len(tie_nets)} nets, "
               f"{len(faults)} faults ({os.path.basename(options.layout)})",
-              len(spares) == SPARE_GROUPS * SPARE_GROUP_SIZE and len(tie_nets) == SPARE_GROUPS and not faults)
+              len(spares) == options.spare_groups * SPARE_GROUP_SIZE and len(tie_nets) == options.spare_groups
+              and not faults)
     if faults:
         table.notes.append("spare faults: " + "; ".join(faults[:5]))
 
@@ -478,21 +490,54 @@ def main():
     parser.add_argument("--synth", required=True, help="synthesized netlist")
     parser.add_argument("--clock-report", required=True, help="clock skew and insertion delay report")
     parser.add_argument("--limits", default="signoff/psu.limits.toml", help="limits file, for the cell ceiling")
-    parser.add_argument("--slvt-limit", type=float, default=SLVT_SHARE_LIMIT, help="largest SLVT share, per cent")
+    parser.add_argument("--slvt-limit", type=float, help="largest SLVT share, per cent")
+    parser.add_argument("--settings", help="settings file of a level, which gives its floorplan and limits "
+                                           "in place of release 1.1's")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
-    parser.add_argument("--only", default=",".join(TARGETS), help=f"some of {', '.join(TARGETS)}")
+    parser.add_argument("--only", help=f"some of {', '.join(TARGETS)}")
     parser.add_argument("--spare-map", help="spare map of a metal change; spares are then checked against it")
     parser.add_argument("--spare-start", help="layout before the change, which names the nets of the map")
     options = parser.parse_args()
     if bool(options.spare_map) != bool(options.spare_start):
         parser.error("--spare-map and --spare-start go together")
 
-    chosen = [name.strip() for name in options.only.split(",") if name.strip()]
+    # Limits, from the level's settings or release 1.1's
+    defaults = list(TARGETS)
+    table = Table()
+    if options.settings:
+        if options.slvt_limit is not None:
+            parser.error("--settings gives the SLVT bar, so --slvt-limit goes without it")
+        try:
+            settings = Settings(options.settings)
+            options.slvt_limit = settings.number("slvt_limit")
+            options.spare_groups = settings.integer("spare_groups")
+            options.skew_limit = settings.number("skew_limit")
+            options.utilization = 100.0 * settings.number("utilization")
+            options.m7_free_share = 100.0 * settings.integer("band_tracks") / settings.integer("band_period")
+            options.insertion = {(clock, corner): float(mean)
+                                 for clock, corner, mean in settings.rows("insertion_targets", 3)}
+        except (SettingsError, ValueError) as error:
+            print(f"FAIL {error}")
+            print("0 passed, 1 failed: settings")
+            return 1
+        if not options.insertion:
+            defaults.remove("insertion")
+            table.notes.append(f"mean clock insertion is not bounded: {options.settings} sets no insertion targets")
+    else:
+        options.slvt_limit = SLVT_SHARE_LIMIT if options.slvt_limit is None else options.slvt_limit
+        options.spare_groups = SPARE_GROUPS
+        options.skew_limit = None
+        options.utilization = 46.0
+        options.m7_free_share = M7_FREE_SHARE
+        options.insertion = RELEASE_INSERTION
+
+    chosen = [name.strip() for name in (options.only or ",".join(defaults)).split(",") if name.strip()]
     unknown = [name for name in chosen if name not in TARGETS]
     if unknown or not chosen:
         parser.error(f"--only takes some of {', '.join(TARGETS)}, not {options.only!r}")
+    if "insertion" in chosen and not options.insertion:
+        parser.error(f"--only names insertion, but {options.settings} sets no insertion targets")
 
-    table = Table()
     for name, check in TARGETS.items():
         if name == "spares" and options.spare_map:
             check = check_mapped_spares
