@@ -141,6 +141,26 @@ def move_macro(options):
     print(f"plant: {options.macro} moved by {options.dx:g} um in x")
 
 
+def move_pin(options):
+    text = read(options.layout)
+    start, end = section_span(text, "PINS")
+    place = re.compile(rf"^\s*- {re.escape(options.pin)} \+ NET [^;]*?\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", re.M)
+    match = place.search(text, start, end)
+    if not match:
+        fail(f"no placed pin {options.pin}")
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    x, y = int(match.group(1)), int(match.group(2))
+
+    # The pin keeps its depth from the edge that it leaves
+    depth = min(x - die[0], die[2] - x, y - die[1], die[3] - y)
+    along = round(options.at * units)
+    x, y = {"west": (die[0] + depth, along), "east": (die[2] - depth, along),
+            "south": (along, die[1] + depth), "north": (along, die[3] - depth)}[options.edge]
+    write(options.layout, text[:match.start(1)] + f"{x} {y}" + text[match.end(2):])
+    print(f"plant: {options.pin} moved to the {options.edge} edge at {options.at:g} um")
+
+
 def late_register(options):
     with open(options.arrivals, newline="") as handle:
         reader = csv.DictReader(handle, delimiter="\t")
@@ -257,6 +277,13 @@ def main():
     fault.add_argument("--macro", required=True)
     fault.add_argument("--dx", type=float, required=True, help="um")
     fault.set_defaults(plant=move_macro)
+
+    fault = faults.add_parser("move-pin", help="move a signal pin to another edge of the die")
+    fault.add_argument("layout")
+    fault.add_argument("--pin", required=True)
+    fault.add_argument("--edge", required=True, choices=("north", "south", "east", "west"))
+    fault.add_argument("--at", type=float, required=True, help="um along the edge")
+    fault.set_defaults(plant=move_pin)
 
     fault = faults.add_parser("late-register", help="delay the latest register of a clock and corner")
     fault.add_argument("arrivals")
