@@ -24,6 +24,11 @@ TARGETS_GRADE       = $(if $(TARGETS_LIMITS), --limits $(TARGETS_LIMITS))$(if $(
 CHECKS_SPARE_MAP ?=
 XCHECK_ID_RTL    ?=
 
+# A level whose own checks read its outline and limits from its settings
+# file names it here. Left empty, every check keeps release 1.1's values.
+CHECKS_SETTINGS ?=
+CHECKS_LEVEL     = $(if $(CHECKS_SETTINGS), --settings $(CHECKS_SETTINGS))
+
 CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 
 # ============================================================================
@@ -47,20 +52,20 @@ SIMULATE_XCHECK = poppy sim -f {files} --top {top} -nospecify --seed {seed} +see
 
 scan-shift:
 	$(CHECKS_ENV) python3 scripts/scan_shift.py --def $(SCAN_DEF) --chains $(CHECKS_PNR)/chains.txt \
-	  --work $(CHECKS_DIR)/scan_shift --simulate "$(SIMULATE_SCAN)"$(if $(CHECKS_SPARE_MAP), --spare-map $(CHECKS_SPARE_MAP))
+	  --work $(CHECKS_DIR)/scan_shift --simulate "$(SIMULATE_SCAN)"$(if $(CHECKS_SPARE_MAP), --spare-map $(CHECKS_SPARE_MAP))$(CHECKS_LEVEL)
 
 xcheck: xcheck-rtl xcheck-synth
 
 xcheck-rtl:
 	$(CHECKS_ENV) python3 tests/xcheck/run_xcheck.py --design $(XCHECK_DESIGN) --seeds $(XCHECK_SEEDS) \
-	  --work $(CHECKS_DIR)/xcheck/rtl --simulate "$(SIMULATE_XCHECK)"$(if $(XCHECK_ID_RTL), --id-from $(XCHECK_ID_RTL))
+	  --work $(CHECKS_DIR)/xcheck/rtl --simulate "$(SIMULATE_XCHECK)"$(if $(XCHECK_ID_RTL), --id-from $(XCHECK_ID_RTL))$(CHECKS_LEVEL)
 
 xcheck-synth:
 	$(CHECKS_ENV) python3 tests/xcheck/run_xcheck.py --netlist $(XCHECK_NETLIST) --seeds $(XCHECK_SEEDS) \
-	  --work $(CHECKS_DIR)/xcheck/synth --simulate "$(SIMULATE_XCHECK)"$(if $(XCHECK_ID_RTL), --id-from $(XCHECK_ID_RTL))
+	  --work $(CHECKS_DIR)/xcheck/synth --simulate "$(SIMULATE_XCHECK)"$(if $(XCHECK_ID_RTL), --id-from $(XCHECK_ID_RTL))$(CHECKS_LEVEL)
 
 check-targets:
 	$(CHECKS_ENV) python3 scripts/check_targets.py --layout $(TARGETS_DEF) \
 	  --floorplan $(CHECKS_PNR)/2_scan_swap.def --chains $(CHECKS_PNR)/chains.txt \
 	  --synth $(TARGETS_SYNTH) --clock-report $(CLOCK_REPORT) --platform $(PLATFORM_DIR) \
-	  $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY))$(if $(CHECKS_SPARE_MAP), --spare-map $(CHECKS_SPARE_MAP) --spare-start $(CHECKS_PNR)/7_eco.def)$(TARGETS_GRADE)
+	  $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY))$(if $(CHECKS_SPARE_MAP), --spare-map $(CHECKS_SPARE_MAP) --spare-start $(CHECKS_PNR)/7_eco.def)$(TARGETS_GRADE)$(CHECKS_LEVEL)

@@ -113,9 +113,9 @@ compare-views: views
 	done
 
 # Reads the abstract already written and never builds it, like the checks
-# below
+# below. A level's settings file gives its outline and bands.
 check-lef:
-	python3 scripts/check_lef.py $(VIEW_DIR)/psu.lef --def $(PNR_DIR)/7_eco.def
+	python3 scripts/check_lef.py $(VIEW_DIR)/psu.lef --def $(PNR_DIR)/7_eco.def$(CHECKS_LEVEL)
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -147,10 +147,13 @@ CLOCK_PORT_SHARE ?=
 CLOCK_REPORT_OUT  = $(PNR_DIR)/reports/$(if $(filter 6_final,$(CLOCK_STAGE)),clock_report.txt,$(CLOCK_STAGE)_clock_report.txt)
 
 # The report reads a stage already built and never builds it, so that it can
-# run in a copy of the build that holds no databases.
+# run in a copy of the build that holds no databases. A level's settings file
+# (CHECKS_SETTINGS of checks.mk) gives its limits in place of the options.
+CLOCK_LIMITS = $(if $(CHECKS_SETTINGS),--settings $(CHECKS_SETTINGS),--skew-limit $(CLOCK_SKEW_LIMIT))
+
 clock-report:
 	python3 scripts/clock_report.py $(PNR_DIR)/reports/$(CLOCK_STAGE)_arrivals.tsv \
-	  --skew-limit $(CLOCK_SKEW_LIMIT) --output $(CLOCK_REPORT_OUT)$(if $(CLOCK_PORT_SHARE), --port-share $(CLOCK_PORT_SHARE))
+	  $(CLOCK_LIMITS) --output $(CLOCK_REPORT_OUT)$(if $(CLOCK_PORT_SHARE), --port-share $(CLOCK_PORT_SHARE))
 
 # ----------------------------------------------------------------------------
 # Picture and floorplan check
@@ -174,13 +177,13 @@ $(PNR_DIR)/5_grt_congestion.png: $(PNR_DIR)/5_grt.odb flow/layout_image.tcl
 
 # Any later stage may be checked too: CHECK_STAGE=6_final. The chains are
 # regrouped behind the clock tree. Like the clock report, the check never
-# builds its stage.
+# builds its stage. A level's settings file gives its floorplan.
 CHECK_STAGE  ?= 4_place
 CHECK_CHAINS  = $(PNR_DIR)/$(if $(filter 4_place,$(CHECK_STAGE)),chains_4_place.txt,chains.txt)
 
 check-floorplan:
 	python3 scripts/check_floorplan.py $(PNR_DIR)/$(CHECK_STAGE).def \
-	  --floorplan $(PNR_DIR)/2_scan_swap.def --chains $(CHECK_CHAINS) --platform $(PLATFORM_DIR)
+	  --floorplan $(PNR_DIR)/2_scan_swap.def --chains $(CHECK_CHAINS) --platform $(PLATFORM_DIR)$(CHECKS_LEVEL)
 
 # ----------------------------------------------------------------------------
 # Hold and repair breakdowns
