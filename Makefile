@@ -432,3 +432,61 @@ check-lef-1g:
 
 check-floorplan-1g:
 	$(MAKE) --no-print-directory check-floorplan PNR_DIR=$(G1_PNR)
+
+# ----------------------------------------------------------------------------
+# Own checks of release 3.0
+# ----------------------------------------------------------------------------
+
+# The same checks on the derivative's layout, views and netlist. Its outline,
+# pins, bands, chain count and limits come from its settings file and none
+# from release 1.1's values. Like the 1.1 checks, none of them builds what it
+# reads.
+TALL_CHECKS  ?= $(BUILD)/checks_tall
+TALL_ID_RTL  := $(R12)/rtl/psu_apb.sv
+TALL_NETLIST := $(TALL_PNR)/views/psu.v
+TALL_LIMITS  := signoff/psu_tall.limits.toml
+TALL_LEVEL   := CHECKS_SETTINGS=$(TALL_SETTINGS)
+
+.PHONY: own-checks-tall clock-report-tall scan-shift-tall xcheck-tall xcheck-rtl-tall xcheck-netlist-tall \
+        check-targets-tall check-lef-tall check-floorplan-tall
+
+own-checks-tall:
+	@status=0; \
+	for check in check-pending clock-report-tall scan-shift-tall xcheck-tall check-targets-tall check-lef-tall \
+	             check-floorplan-tall; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+clock-report-tall:
+	$(MAKE) --no-print-directory clock-report PNR_DIR=$(TALL_PNR) $(TALL_LEVEL)
+
+# The DEF is named, so that a missing final stage fails instead of falling
+# back to the placed one
+scan-shift-tall:
+	$(MAKE) --no-print-directory scan-shift CHECKS_PNR=$(TALL_PNR) SCAN_DEF=$(TALL_PNR)/7_eco.def \
+	  CHECKS_DIR=$(TALL_CHECKS) $(TALL_LEVEL)
+
+# The RTL run is that of release 1.2's patched copy, and the netlist is the
+# one that the views write from the final stage
+xcheck-tall: xcheck-rtl-tall xcheck-netlist-tall
+
+xcheck-rtl-tall:
+	$(MAKE) --no-print-directory xcheck-rtl XCHECK_DESIGN=$(R12)/design.json \
+	  XCHECK_ID_RTL=$(TALL_ID_RTL) CHECKS_DIR=$(TALL_CHECKS) $(TALL_LEVEL)
+
+xcheck-netlist-tall:
+	$(MAKE) --no-print-directory xcheck-synth XCHECK_NETLIST=$(TALL_NETLIST) \
+	  XCHECK_ID_RTL=$(TALL_ID_RTL) CHECKS_DIR=$(TALL_CHECKS) $(TALL_LEVEL)
+
+# The settings set no insertion targets, so the target check leaves mean
+# insertion out and says so
+check-targets-tall:
+	$(MAKE) --no-print-directory check-targets CHECKS_PNR=$(TALL_PNR) TARGETS_SYNTH=$(TALL_SYNTH)/psu.v \
+	  TARGETS_LIMITS=$(TALL_LIMITS) $(TALL_LEVEL)
+
+check-lef-tall:
+	$(MAKE) --no-print-directory check-lef PNR_DIR=$(TALL_PNR) $(TALL_LEVEL)
+
+check-floorplan-tall:
+	$(MAKE) --no-print-directory check-floorplan PNR_DIR=$(TALL_PNR) $(TALL_LEVEL)
