@@ -1,0 +1,118 @@
+# ============================================================================
+# psu_tall.toml    Sign-off configuration of release 3.0, the tall derivative
+# ============================================================================
+
+include = ["signoff/psu_tall.limits.toml", "signoff/psu_common.toml"]
+name    = "psu_tall"
+design  = "build/r12/design.json"
+
+# Build folders, which a trial layout may move with -D
+[vars]
+synth_dir = "build/synth_tall"
+pnr_dir   = "build/pnr_tall"
+
+[files]
+synth = "$synth_dir/psu.v"
+def   = "$pnr_dir/7_eco.def"
+gds   = "$pnr_dir/7_eco.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/psu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/psu_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Bump sources
+# ----------------------------------------------------------------------------
+
+# The chip's 40 um bump grid centred on the upright die, VDD where column and
+# row add up to an even number and VSS elsewhere, each 16 um pad taken as
+# four points on every M9 strap of its net under it. Regenerate the table
+# after a change of the grid with
+#   python3 scripts/bump_sources.py build/pnr_tall --into signoff/psu_tall.toml
+
+# Written by scripts/bump_sources.py from the bump reports in
+# build/pnr_tall/reports, every point on an M9 strap of its net in
+# build/pnr_tall/3_pdn.def. Bumps in 4 columns at x 24.24 to 144.24 um
+# and 6 rows at y 25.28 to 225.28 um.
+
+[power]
+sources.VDD = [
+  ["M9", 27.160, 19.280], ["M9", 27.160, 23.280], ["M9", 27.160, 27.280], ["M9", 27.160, 31.280],
+  ["M9", 19.160, 19.280], ["M9", 19.160, 23.280], ["M9", 19.160, 27.280], ["M9", 19.160, 31.280],
+  ["M9", 27.160, 99.280], ["M9", 27.160, 103.280], ["M9", 27.160, 107.280], ["M9", 27.160, 111.280],
+  ["M9", 19.160, 99.280], ["M9", 19.160, 103.280], ["M9", 19.160, 107.280], ["M9", 19.160, 111.280],
+  ["M9", 27.160, 179.280], ["M9", 27.160, 183.280], ["M9", 27.160, 187.280], ["M9", 27.160, 191.280],
+  ["M9", 19.160, 179.280], ["M9", 19.160, 183.280], ["M9", 19.160, 187.280], ["M9", 19.160, 191.280],
+  ["M9", 67.160, 59.280], ["M9", 67.160, 63.280], ["M9", 67.160, 67.280], ["M9", 67.160, 71.280],
+  ["M9", 59.160, 59.280], ["M9", 59.160, 63.280], ["M9", 59.160, 67.280], ["M9", 59.160, 71.280],
+  ["M9", 67.160, 139.280], ["M9", 67.160, 143.280], ["M9", 67.160, 147.280], ["M9", 67.160, 151.280],
+  ["M9", 59.160, 139.280], ["M9", 59.160, 143.280], ["M9", 59.160, 147.280], ["M9", 59.160, 151.280],
+  ["M9", 67.160, 219.280], ["M9", 67.160, 223.280], ["M9", 67.160, 227.280], ["M9", 67.160, 231.280],
+  ["M9", 59.160, 219.280], ["M9", 59.160, 223.280], ["M9", 59.160, 227.280], ["M9", 59.160, 231.280],
+  ["M9", 107.160, 19.280], ["M9", 107.160, 23.280], ["M9", 107.160, 27.280], ["M9", 107.160, 31.280],
+  ["M9", 99.160, 19.280], ["M9", 99.160, 23.280], ["M9", 99.160, 27.280], ["M9", 99.160, 31.280],
+  ["M9", 107.160, 99.280], ["M9", 107.160, 103.280], ["M9", 107.160, 107.280], ["M9", 107.160, 111.280],
+  ["M9", 99.160, 99.280], ["M9", 99.160, 103.280], ["M9", 99.160, 107.280], ["M9", 99.160, 111.280],
+  ["M9", 107.160, 179.280], ["M9", 107.160, 183.280], ["M9", 107.160, 187.280], ["M9", 107.160, 191.280],
+  ["M9", 99.160, 179.280], ["M9", 99.160, 183.280], ["M9", 99.160, 187.280], ["M9", 99.160, 191.280],
+  ["M9", 147.160, 59.280], ["M9", 147.160, 63.280], ["M9", 147.160, 67.280], ["M9", 147.160, 71.280],
+  ["M9", 139.160, 59.280], ["M9", 139.160, 63.280], ["M9", 139.160, 67.280], ["M9", 139.160, 71.280],
+  ["M9", 147.160, 139.280], ["M9", 147.160, 143.280], ["M9", 147.160, 147.280], ["M9", 147.160, 151.280],
+  ["M9", 139.160, 139.280], ["M9", 139.160, 143.280], ["M9", 139.160, 147.280], ["M9", 139.160, 151.280],
+  ["M9", 147.160, 219.280], ["M9", 147.160, 223.280], ["M9", 147.160, 227.280], ["M9", 147.160, 231.280],
+  ["M9", 139.160, 219.280], ["M9", 139.160, 223.280], ["M9", 139.160, 227.280], ["M9", 139.160, 231.280],
+]
+sources.VSS = [
+  ["M9", 31.160, 59.280], ["M9", 31.160, 63.280], ["M9", 31.160, 67.280], ["M9", 31.160, 71.280],
+  ["M9", 23.160, 59.280], ["M9", 23.160, 63.280], ["M9", 23.160, 67.280], ["M9", 23.160, 71.280],
+  ["M9", 31.160, 139.280], ["M9", 31.160, 143.280], ["M9", 31.160, 147.280], ["M9", 31.160, 151.280],
+  ["M9", 23.160, 139.280], ["M9", 23.160, 143.280], ["M9", 23.160, 147.280], ["M9", 23.160, 151.280],
+  ["M9", 31.160, 219.280], ["M9", 31.160, 223.280], ["M9", 31.160, 227.280], ["M9", 31.160, 231.280],
+  ["M9", 23.160, 219.280], ["M9", 23.160, 223.280], ["M9", 23.160, 227.280], ["M9", 23.160, 231.280],
+  ["M9", 71.160, 19.280], ["M9", 71.160, 23.280], ["M9", 71.160, 27.280], ["M9", 71.160, 31.280],
+  ["M9", 63.160, 19.280], ["M9", 63.160, 23.280], ["M9", 63.160, 27.280], ["M9", 63.160, 31.280],
+  ["M9", 71.160, 99.280], ["M9", 71.160, 103.280], ["M9", 71.160, 107.280], ["M9", 71.160, 111.280],
+  ["M9", 63.160, 99.280], ["M9", 63.160, 103.280], ["M9", 63.160, 107.280], ["M9", 63.160, 111.280],
+  ["M9", 71.160, 179.280], ["M9", 71.160, 183.280], ["M9", 71.160, 187.280], ["M9", 71.160, 191.280],
+  ["M9", 63.160, 179.280], ["M9", 63.160, 183.280], ["M9", 63.160, 187.280], ["M9", 63.160, 191.280],
+  ["M9", 111.160, 59.280], ["M9", 111.160, 63.280], ["M9", 111.160, 67.280], ["M9", 111.160, 71.280],
+  ["M9", 103.160, 59.280], ["M9", 103.160, 63.280], ["M9", 103.160, 67.280], ["M9", 103.160, 71.280],
+  ["M9", 111.160, 139.280], ["M9", 111.160, 143.280], ["M9", 111.160, 147.280], ["M9", 111.160, 151.280],
+  ["M9", 103.160, 139.280], ["M9", 103.160, 143.280], ["M9", 103.160, 147.280], ["M9", 103.160, 151.280],
+  ["M9", 111.160, 219.280], ["M9", 111.160, 223.280], ["M9", 111.160, 227.280], ["M9", 111.160, 231.280],
+  ["M9", 103.160, 219.280], ["M9", 103.160, 223.280], ["M9", 103.160, 227.280], ["M9", 103.160, 231.280],
+  ["M9", 151.160, 19.280], ["M9", 151.160, 23.280], ["M9", 151.160, 27.280], ["M9", 151.160, 31.280],
+  ["M9", 143.160, 19.280], ["M9", 143.160, 23.280], ["M9", 143.160, 27.280], ["M9", 143.160, 31.280],
+  ["M9", 151.160, 99.280], ["M9", 151.160, 103.280], ["M9", 151.160, 107.280], ["M9", 151.160, 111.280],
+  ["M9", 143.160, 99.280], ["M9", 143.160, 103.280], ["M9", 143.160, 107.280], ["M9", 143.160, 111.280],
+  ["M9", 151.160, 179.280], ["M9", 151.160, 183.280], ["M9", 151.160, 187.280], ["M9", 151.160, 191.280],
+  ["M9", 143.160, 179.280], ["M9", 143.160, 183.280], ["M9", 143.160, 187.280], ["M9", 143.160, 191.280],
+]
+
+# ----------------------------------------------------------------------------
+# Release 3.0 targets
+# ----------------------------------------------------------------------------
+
+# Hold inside the block reads 4 to 6 ps worse in the chip's flat timing
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
+# Release 1.1's 14.39 mW (run F9) and 3 % for the wiring of the new outline
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 14.8
+
+# Release 1.1's 53,992 placed cells (run F9) and 3 %
+[[goal]]
+figure = "placed_cells"
+max    = 55600
