@@ -116,3 +116,95 @@ max    = 14.8
 [[goal]]
 figure = "placed_cells"
 max    = 55600
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# One fault for each own check of the derivative, planted in a copy of its
+# layout, views or patched RTL
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/plant.py break-chain build/pnr_tall/7_eco.def --chains build/pnr_tall/chains.txt --chain 12"
+command = "make scan-shift-tall"
+says    = "FAIL chain 12"
+needs   = ["build/pnr_tall/7_eco.def"]
+
+[[fault]]
+name    = "unloaded_clock_buffer"
+build   = "python3 tests/faults/plant.py unload-clock-buffer build/pnr_tall/7_eco.def"
+command = "make check-targets-tall TARGETS_ONLY=unloaded"
+says    = "failed: unloaded clock-tree buffers, clk"
+needs   = ["build/pnr_tall/7_eco.def"]
+
+[[fault]]
+name    = "slvt_share"
+build   = "python3 tests/faults/plant.py swap-to-slvt build/pnr_tall/7_eco.def --share 40"
+command = "make check-targets-tall TARGETS_ONLY=slvt"
+says    = "failed: SLVT share of cells"
+needs   = ["build/pnr_tall/7_eco.def"]
+
+[[fault]]
+name    = "untied_spare"
+build   = "python3 tests/faults/plant.py untie-spare build/pnr_tall/7_eco.def --group 7"
+command = "make check-targets-tall TARGETS_ONLY=spares"
+says    = "failed: spare cells, tied and unloaded"
+needs   = ["build/pnr_tall/7_eco.def"]
+
+# The queue store sits at x 155.80 um in the core, flush with the east edge
+[[fault]]
+name    = "macro_off_position"
+build   = "python3 tests/faults/plant.py move-macro build/pnr_tall/4_place.def --macro u_queue.u_macro --dx -2.16"
+command = "make check-floorplan-tall"
+says    = "FAIL u_queue at its table position and orientation"
+needs   = ["build/pnr_tall/4_place.def", "build/pnr_tall/2_scan_swap.def"]
+
+# Every sounding pin belongs on the north edge
+[[fault]]
+name    = "pin_off_edge"
+build   = "python3 tests/faults/plant.py move-pin build/pnr_tall/4_place.def --pin snd_valid --edge east --at 80"
+command = "make check-floorplan-tall"
+says    = "FAIL signal pins on their edges: snd_valid on east (settings: north)"
+needs   = ["build/pnr_tall/4_place.def", "build/pnr_tall/2_scan_swap.def"]
+
+# The delay alone is over the 60 ps target, so any layout fails with it
+[[fault]]
+name    = "late_register"
+build   = "python3 tests/faults/plant.py late-register build/pnr_tall/reports/6_final_arrivals.tsv --clock clk --corner slow --delay 100"
+command = "make clock-report-tall"
+says    = "FAIL clk at slow: skew over 60 ps"
+needs   = ["build/pnr_tall/reports/6_final_arrivals.tsv"]
+
+# M7 tracks 864 to 895 of the upright die, from 55.28 to 57.328 um, form its
+# tenth band
+[[fault]]
+name    = "blocked_m7_band"
+build   = "python3 tests/faults/plant.py block-band build/pnr_tall/views/psu.lef --x 55.5 56.5 --height 250.56"
+command = "make check-lef-tall"
+says    = "FAIL no M7, V6 or V7 obstruction inside a band"
+needs   = ["build/pnr_tall/views/psu.lef", "build/pnr_tall/7_eco.def"]
+
+# A wildcard row in the bench's open list would let any bench failure stand
+[[fault]]
+name    = "open_bench_row"
+build   = "python3 -c \"open('tb/pending', 'w').write('*\\n')\""
+command = "make check-pending"
+says    = "is not a 'tool:' row"
+
+# The patched RTL then names release 1.1's ID, which the derivative's
+# netlist does not return
+[[fault]]
+name    = "id_of_release_1_1"
+build   = "python3 tests/faults/plant.py set-id build/r12/rtl/psu_apb.sv --value 0x50535501"
+command = "make xcheck-netlist-tall"
+says    = "0 ID reads"
+needs   = ["build/pnr_tall/views/psu.v"]
+
+# The patched copy's APB state loses its reset, so apb_ready is unknown
+# after reset in the four-state run of the RTL
+[[fault]]
+name    = "apb_state_without_reset"
+build   = "patch build/r12/rtl/psu_apb.sv tests/faults/apb_state_without_reset.patch"
+command = "make xcheck-rtl-tall"
+says    = "FAIL four-state check of RTL"
