@@ -541,6 +541,7 @@ def read_lef_macros(platform_dir):
                     continue
                 rects = [tuple(map(float, rect)) for rect in
                          re.findall(r"RECT ([\d.-]+) ([\d.-]+) ([\d.-]+) ([\d.-]+)", pin_body)]
+                pins[pin] = None
                 if rects:
                     pins[pin] = ((min(r[0] for r in rects) + max(r[2] for r in rects)) / 2,
                                  (min(r[1] for r in rects) + max(r[3] for r in rects)) / 2)
@@ -614,10 +615,12 @@ def check_level_macros(checker, layout, sizes, level, lef_macros):
         if location[2] not in ("N", "FN"):
             off_track.append(f"{name} in {location[2]}")
             continue
-        for pin, (_, pin_y) in sorted(lef_macros[placed_master].items()):
+        for pin, centre in sorted(lef_macros[placed_master].items()):
             pins_checked += 1
-            if round((location[1] + pin_y) * layout.dbu) not in m4_tracks:
-                off_track.append(f"{name}/{pin} at y {location[1] + pin_y:.4f}")
+            if centre is None:
+                off_track.append(f"{name}/{pin} with no rectangle in its LEF view")
+            elif round((location[1] + centre[1]) * layout.dbu) not in m4_tracks:
+                off_track.append(f"{name}/{pin} at y {location[1] + centre[1]:.4f}")
 
     orientations = sorted({location[2] for _, location in placed.values() if location})
     checker.expect(set(orientations) <= {"N", "FN"}, f"macro orientations {', '.join(orientations)} (N or FN only)")
