@@ -321,7 +321,7 @@ pin-table:
 	python3 scripts/pin_table.py $(BUILD)/pnr/7_eco.def --run $(PIN_RUN) -o doc/pins.rst
 
 # The derivative's pins, placed by its own pin script since run T1
-TALL_PIN_RUN ?= T2
+TALL_PIN_RUN ?= T3
 
 .PHONY: pin-table-tall
 pin-table-tall:
@@ -339,6 +339,11 @@ spare-list:
 run-pictures: pnr-images
 	convert $(BUILD)/pnr/6_final_routed.png -resize 640x -colors 256 PNG8:runs/psu_layout.png
 	convert $(BUILD)/pnr/5_grt_congestion.png -resize 640x -colors 256 PNG8:runs/psu_congestion.png
+
+.PHONY: run-pictures-tall
+run-pictures-tall: pnr-images-tall
+	convert $(TALL_PNR)/6_final_routed.png -resize 420x -colors 256 PNG8:runs/psu_tall_layout.png
+	convert $(TALL_PNR)/5_grt_congestion.png -resize 420x -colors 256 PNG8:runs/psu_tall_congestion.png
 
 # The bench's open list may hold only rows of tool faults
 .PHONY: check-pending
