@@ -15,7 +15,8 @@ which stays open; it keeps every other bar of release 1.0. Section 9 lists
 what changes from release 1.0. Release 1.2 changes release 1.1 in metal
 only, and section 10 gives what the chip must take again for it. Release
 2.0 is a 1 GHz grade of release 1.2 laid out anew, and section 11 gives
-what the chip takes anew for it. The ports
+what the chip takes anew for it. Release 3.0 is release 1.2's function in
+an upright outline for a column slot, and section 12 describes it. The ports
 and registers are described in the Jonesboro-PSU Interface.
 
 1.1 Outline
@@ -581,7 +582,194 @@ Software                            Kept: ``ID`` reads ``0x50535502`` and
                                     the registers are release 1.2's
 ==================================  =========================================
 
-12 Not Checked
+12 Release 3.0, the Tall Derivative
+===================================
+
+Release 3.0 is release 1.2's function, cycle for cycle, for the column slot
+of a second SoC (Jonesboro-PSU Specification, section 12). It keeps release
+1.2's ports, registers, ``ID`` and constraints, at 900 MHz, and is laid out
+anew in an upright outline. The figures of this section come from run T3.
+
+12.1 Slot and outline
+---------------------
+
+Each of the four instances has a column of its own, side by side with the
+others. The carrier's channel estimator abuts the instance's north edge,
+the scheduler's port logic lies south of it at the distance of the first
+SoC, and the fronthaul buses run north to south over the columns in the M7
+bands. The port budgets of section 5 hold only with every neighbour placed
+so. Four instances stacked in one column would not meet them.
+
+=================  ==========================================================
+Item               Value
+=================  ==========================================================
+Die                168.48 um wide and 250.56 um tall (42,214.3 um2), origin
+                   (0, 0)
+Core               164.16 x 246.24 um, from (2.16, 2.16) to (166.32, 248.40)
+Rows               ``asap7sc7p5t`` sites of 0.054 x 0.27 um, 912 rows
+Memories           8 macros inside the core, the six 256x128 in one row
+                   across the north
+Routing            Signals on M2 to M7, supply on M8 and M9
+=================  ==========================================================
+
+The track grids of section 1.2 hold as they stand. The chip's 40 um bump
+grid must be centred on each instance as it is on the block (section
+12.4), so the column pitch must be a whole number of bump pitches. With
+the 1.728 um grid of section 1.2 as well, the pitch must be a multiple of
+1,080 um for every instance to see both the same bump map and the same
+tracks. A chip with a narrower pitch must give each instance its own bump
+map and repeat the IR analysis.
+
+12.2 Pins
+---------
+
+Sounding enters on the north edge, pair requests and results leave on the
+south edge, and APB, clocks, resets and scan are on the east edge. The
+west edge has no pins. Every pin is placed by the derivative's own pin
+script, in bit order within each group, and section 12.3 lists each one.
+
+=======  =====  =====  ==============================================================
+Edge     Layer  Pins   Contents, in order along the edge
+=======  =====  =====  ==============================================================
+North    M5     140    ``snd_data[0]`` to ``[127]``, ``snd_user``, ``snd_antenna``,
+                       ``snd_valid`` and ``snd_ready`` every 0.48 um from x = 19.980
+                       to 86.700 um
+South    M5     52     ``req_valid``, ``req_ready``, ``req_data``, ``res_valid``,
+                       ``res_ready`` and ``res_data`` every 0.48 um from x = 127.980
+                       to 152.460 um
+East     M4     120    The APB group with ``irq``, ``pclk`` and ``presetn`` every
+                       0.192 um from y = 49.980 to 65.916 um, ``clk`` (97.980) and
+                       ``rst_n`` (98.172), then ``scan_en``, ``scan_mode`` and each
+                       ``scan_in[k]`` with its ``scan_out[k]`` from y = 169.980 to
+                       176.316 um
+=======  =====  =====  ==============================================================
+
+12.3 Pin list
+-------------
+
+.. include:: pins_tall.rst
+
+12.4 Supply and bumps
+---------------------
+
+``VDD`` and ``VSS`` are pins on M9 only, as straps 1.6 um wide over the
+height of the core. Each net has a strap every 8 um, ``VDD`` at
+x = 3.16 + 8 k um and ``VSS`` 4 um east of it, as in release 1.1. The IR
+analysis assumed the chip's bumps on a 40 um grid centred on the die,
+``VDD`` where the sum of column and row numbers is even, each a 16 um pad
+over two straps of its net. The bump centres are listed below in block
+coordinates. The static drop with them was 1.11% on the workload of the
+testbench (run T1), an estimate because the memories' power comes from
+their typical views.
+
+======  ==========================================================================
+Net     Bump centres (um)
+======  ==========================================================================
+VDD     x = 24.24 and 104.24 at y = 25.28, 105.28 and 185.28; x = 64.24 and
+        144.24 at y = 65.28, 145.28 and 225.28
+VSS     x = 24.24 and 104.24 at y = 65.28, 145.28 and 225.28; x = 64.24 and
+        144.24 at y = 25.28, 105.28 and 185.28
+======  ==========================================================================
+
+12.5 Reserved M7 bands
+----------------------
+
+The bands run along the block's long side, as the buses run along the
+column. They are listed below.
+
+==============================  ===========================================
+Item                            Value
+==============================  ===========================================
+Bands                           28, each of 32 M7 tracks
+Pitch                           96 tracks (6.144 um), from the die's west edge
+Band k                          x = 6.144 k - 0.016 to 6.144 k + 2.032 um,
+                                band 0 from x = 0
+Last band                       x = 165.872 to 167.920 um
+Tracks reserved                 896 of 2,633 (34.0%)
+Height                          the whole die, y = 0 to 250.56 um
+==============================  ===========================================
+
+12.6 Clocks
+-----------
+
+The derivative's tree holds no insertion target, because the second SoC
+balances its trees to this block. The register clock pins' arrivals are
+given below from the project's clock report.
+
+========  ======  ==========  =================  =======
+Clock     Corner  Mean        Range              Skew
+========  ======  ==========  =================  =======
+``clk``   SS      266.6 ps    251.4 to 300.1 ps  48.7 ps
+``clk``   FF      153.9 ps    143.2 to 173.4 ps  30.2 ps
+``pclk``  SS      97.1 ps     91.2 to 101.0 ps   9.8 ps
+``pclk``  FF      56.7 ps     52.9 to 59.2 ps    6.3 ps
+========  ======  ==========  =================  =======
+
+``clk`` enters on the east edge at y = 98 um, level with the middle of the
+register area. The port registers lie within 16.1 ps of the mean (55.6 ps
+allowed). The port budgets of section 5 count from the means above.
+
+12.7 Scan
+---------
+
+The chains are stitched by the derivative's placement in horizontal
+stripes, each running west and back east, so that both ends lie near the
+scan pins on the east edge. They are listed below.
+
+=======  ========  ==============
+Chains   Clock     Length (flops)
+=======  ========  ==============
+0 to 6   ``clk``   740 each
+7 to 14  ``clk``   739 each
+15       ``pclk``  107
+=======  ========  ==============
+
+Test patterns must be generated from the derivative's netlist and its
+``chains.txt``.
+
+12.8 Timing models
+------------------
+
+The derivative's timing models were written from the block's own
+constraints and its extraction, one corner a session, and compared with its
+routed block on the ten ports of section 7.2 (``make compare-views-tall``,
+on the views and the sign-off extraction of run T3). The setup and hold
+needs of the models equal the block's on its own extraction and lie within
+4.4 ps of it on the sign-off's. With the 5% OCV on the model cell, the
+clock-to-output arcs lie within 0.6 ps of the block on its own extraction.
+Against the sign-off's extraction the late arcs are up to 8.2 ps late at SS
+and 4.0 ps at FF, pessimistic for setup, and the early arcs up to 3.5 ps
+late at SS and 1.2 ps at FF, optimistic for hold. The chip should keep at
+least 4 ps of hold margin on paths from the derivative's outputs.
+
+12.9 What the chip takes anew
+-----------------------------
+
+The hand-off is built by ``make layout-tall views-tall`` into
+``build/pnr_tall``. The table lists each item.
+
+==================================  =========================================
+Item                                Release 3.0
+==================================  =========================================
+Outline, pins, bands, supply pins   New (sections 12.1 to 12.5)
+Abstract ``psu.lef``                New, with the M7 bands open
+Netlist ``psu.v``, SPEF             New: the derivative's own layout of
+                                    release 1.2's synthesis
+Constraints of both modes           The block's, unchanged; the written
+                                    files name the derivative's reference
+                                    registers
+Timing models ``psu_slow.lib``,     New, compared with the block (section
+``psu_fast.lib``                    12.8)
+GDS ``7_eco.gds``                   New, every layer
+Insertion delays                    New (section 12.6)
+Chain table, test patterns          New (section 12.7)
+Chip floorplan, bump map, power     New for the column slot (sections 12.1
+grid, clock tree                    and 12.4)
+Software                            Kept: ``ID`` reads ``0x50535502`` and
+                                    the registers are release 1.2's
+==================================  =========================================
+
+13 Not Checked
 ==============
 
 The items below were not run on the block, and the chip must cover them.

@@ -858,6 +858,13 @@ Abstract             No M7, V6 or V7 obstruction or pin shape  An M7 obstruction
                      die, supply pins on M9 only
 ===================  ========================================  ==================================
 
+The tall derivative runs the same checks with the outline, pin edges, band
+positions, keep-outs, utilization, aspect, macro table, chain count and
+limits of its own settings file. Its floorplan check adds each macro at its
+table position, the N or FN orientations, every macro pin centre on an M4
+track and every signal pin on its edge, and its faults add a sounding pin
+moved to the east edge and an M7 obstruction in its tenth band.
+
 11 Implementation Record
 ========================
 
@@ -981,6 +988,20 @@ routed block timed at 1.0 ns failed 300 register-to-register endpoints by
 up to 96.8 ps in the Gram multipliers, preparation to selection and
 selection to the lanes (run G0), and the grade's layout met the period with
 1,521 more cells and 1.7 points more SLVT (run G1).
+
+11.6 Release 3.0, the tall derivative
+-------------------------------------
+
+Release 3.0 is release 1.2's function at 900 MHz, on the block's own
+constraints, in the upright outline of section 12. Its stages are release
+1.1's with two settings of its own: the tree stage holds no insertion
+target, and the buffers that the tree and the repairs add join the
+placement region of their loads ahead of each legalisation, with tree
+buffers starting from their loads' centre. Without the second setting the
+tree builder and legalisation put 233 of the 890 ``clk`` tree buffers that
+serve only a region's registers outside it, and one leaf net of
+preparation reached 65.9 ps of clock slew at TT against 60 ps (run T1).
+With it the largest clock slew at a register was 33.4 ps (run T3).
 
 12 Tall Derivative
 ==================
@@ -1147,7 +1168,7 @@ pitches, with M9 along the long side. The drop on the floorplan's grid was
 The trees are built as in section 9.6, with the memories on the register
 tree and the gated branches balanced. The second SoC balances its trees to
 this block, so the tree stage holds no insertion target and the insertion
-delays are only reported (Jonesboro-PSU Integration Notes, section 13).
+delays are only reported (Jonesboro-PSU Integration Notes, section 12.6).
 
 12.9 Routing Demand
 -------------------

@@ -138,4 +138,4 @@ picture shows the 49 changed nets over the cells of the region, from group
 
 The 1.2 timing models were not compared with the block
 (``make compare-views`` was not run on them). The rest of what went
-unchecked is as for release 1.1 (integration notes, section 12).
+unchecked is as for release 1.1 (integration notes, section 13, Not Checked).
