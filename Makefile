@@ -74,7 +74,7 @@ CI_FUNCTION := lock,design,bench,coverage,mutants
 .PHONY: ci signoff own-checks
 
 ci:
-	$(MAKE) check-pending
+	$(MAKE) check-pending check-readme
 	signoff run signoff/psu.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function
 	$(MAKE) place
 	$(MAKE) check-floorplan
@@ -344,6 +344,14 @@ run-pictures: pnr-images
 run-pictures-tall: pnr-images-tall
 	convert $(TALL_PNR)/6_final_routed.png -resize 420x -colors 256 PNG8:runs/psu_tall_layout.png
 	convert $(TALL_PNR)/5_grt_congestion.png -resize 420x -colors 256 PNG8:runs/psu_tall_congestion.png
+
+# The README must say, for each current release, what was run and what was
+# not
+CURRENT_RELEASES := 3.0,2.0,1.2,1.1
+
+.PHONY: check-readme
+check-readme:
+	python3 scripts/check_readme.py README.rst --releases $(CURRENT_RELEASES)
 
 # The bench's open list may hold only rows of tool faults
 .PHONY: check-pending
