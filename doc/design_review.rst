@@ -9,8 +9,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was worked through it
 later. The plan of release 1.1 had a review of its own, whose five cases are
 the rows RR-1 to RR-5, and so did the plans of release 1.2 (rows RR-6 to
-RR-10) and of release 2.0, the 1 GHz grade (rows RR-11 to RR-15). Row RR-16
-was found after release 2.0 was signed off. Every finding that held is
+RR-10), of release 2.0, the 1 GHz grade (rows RR-11 to RR-15), and of
+release 3.0, the tall derivative (rows RR-16 to RR-20). Every finding that held is
 listed below with the fix taken into the specification and the test or run
 that covers it. Each covering test or run has been run; the figures name the
 run.
@@ -342,3 +342,54 @@ fix, and what covers it.
        the hashes of runs F9, F11 and F12 (release 1.1's placed and final
        DEFs, release 1.2's final DEF, release 2.0's placed and final DEFs),
        and an empty list left both releases' roots without a delay cell.
+   * - RR-17
+     - The port budgets assume neighbours that abut, which a column of four
+       stacked instances would not give: the farthest instance would see
+       three block heights of chip wire on its sounding ports, some 360 ps
+       with repeaters against 500 ps.
+     - High
+     - The slot is one column per carrier, with the channel estimator
+       abutting the north edge and the scheduler's port logic south of it
+       at the first SoC's distance, and the specification (section 12.1)
+       and the integration notes (section 12.1) state that placement as the
+       condition under which the budgets hold.
+     - Run F13: the derivative signed off on the locked 900 MHz
+       constraints unchanged, with its port registers within 16.1 ps of
+       the mean clock arrival against 55.6 ps.
+   * - RR-18
+     - The IR analysis would take release 1.x's bump points, a third of
+       which lie past the upright die's east edge, from a common table that
+       an including configuration cannot override.
+     - High
+     - The bump table moved from the common settings into each of
+       ``psu``, ``psu_eco`` and ``psu_1g`` unchanged. ``psu_tall`` has the
+       upright die's map (specification, section 12.7), written by
+       ``scripts/bump_sources.py`` from the grid stage's reports, which
+       checks that every point lies on an M9 strap of its net inside the
+       die and gives release 1.1's table exactly from 1.1's reports.
+     - The three earlier configurations resolved to byte-identical
+       settings before and after the move, and passed their record checks
+       in run F13. The IR check of ``psu_tall`` in run F13 used the 96
+       points of each rail: 1.11% on VDD.
+   * - RR-19
+     - Macros of the S family put every pin 0.024 um off the M4 tracks.
+     - Medium
+     - Macros are placed N or FN only. The derivative's floorplan script
+       refuses any other orientation, and its floorplan check tests every
+       macro's orientation and table position and that every macro pin
+       centre lies on an M4 track.
+     - The check passed on run F13's build (2,198 pin centres on tracks).
+       With ``u_bank1`` turned to FS in a copy of run T3's placed DEF it
+       failed three tests: the table position and orientation, the N or FN
+       orientations, and the pin centres on tracks (``u_bank1`` in FS).
+   * - RR-20
+     - A short README would drop what was run and what was not.
+     - Medium
+     - The README keeps a paragraph for each current release on what was
+       run and what was not, and ``scripts/check_readme.py``
+       (``make check-readme``, in CI) checks that each current release has
+       one naming the seven items that were not run.
+     - The check passes on the README of release 3.0. On the README
+       before this change it failed for release 3.0 (a placeholder
+       paragraph) and for release 1.2 (no paragraph of its own).
+

@@ -15,7 +15,7 @@ first.
 =========================  ===========  ===========  ==================================
 Release                    Commit       Run          Status
 =========================  ===========  ===========  ==================================
-3.0, the tall derivative   none yet     none yet     Open, in layout
+3.0, the tall derivative   ``20e00e6``  F13          Signed off (SIGNOFF PASS)
 2.0, the 1 GHz grade       ``0141264``  F12          Signed off (SIGNOFF PASS)
 1.2                        ``4859f81``  F11          Not signed off at the logic power
                                                      target, every other check passed
@@ -27,7 +27,120 @@ Release                    Commit       Run          Status
 2 Release 3.0, the Tall Derivative
 ==================================
 
-Release 3.0 is in layout, and its changes, runs and figures are to come.
+2.1 Change
+----------
+
+Release 3.0 is release 1.2's function cycle for cycle (the same RTL, ports,
+registers, testbench, model and ``ID`` ``0x50535502``) for the column slot
+of a second SoC, laid out anew at 900 MHz on the block's own constraints
+(``constraints/psu_func.sdc`` and ``constraints/psu_shift.sdc``) in an
+upright outline: a die 168.48 um wide and 250.56 um tall, sounding pins on
+the north edge, pair requests and results on the south edge, and APB,
+clocks, resets and scan on the east edge. The floorplan, derived from the
+north-to-south data flow, is given in the Jonesboro-PSU Precoder Selection
+Unit: Specification, section 12, and the hand-off in the Jonesboro-PSU
+Integration Notes, section 12. The derivative has its own settings
+(``flow/tall.tcl``), floorplan, pin and grid scripts, sign-off
+configuration (``signoff/psu_tall.toml``, with the bump map of the upright
+die and eleven planted faults) and build folders, and its own checks read
+its outline, pins, bands, chain count and limits from its settings file.
+
+Two stage settings were added for it, and both leave the earlier releases
+byte for byte. The tree stage's insertion targets are a setting whose
+default is release 1.0's figures, and the derivative sets none. Buffers
+that the tree and the repairs add join the placement region of their loads
+ahead of each legalisation, and tree buffers start from their loads' centre
+(runs T1 to T3). The bump sources of release 1.x's die moved from the
+common sign-off settings into each configuration, with the settings that
+``psu``, ``psu_eco`` and ``psu_1g`` resolve to unchanged.
+
+2.2 Runs
+--------
+
+Run T1 judged the floorplan and failed only on the clock slew of one leaf
+net, whose buffer legalisation had pushed to the edge of preparation's
+region. Run T2 joined the added buffers to their regions, and run T3 also
+moved the tree buffers to their loads, which closed every target. Run F13
+ran ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+``20e00e6`` with an empty build folder. It signed off releases 1.1, 1.2 and
+2.0 against their recorded figures, after make had checked release 1.2's
+and release 2.0's final DEFs against their records, and the derivative with
+``--record``, which ended SIGNOFF PASS. The derivative's release run on the
+same build passed too, so release 3.0 is signed off. Its final DEF equals
+run T3's byte for byte.
+
+The sign-off command's checks passed in both modes at every corner, as for
+release 2.0, with the IR analysis on the 96 points a rail of the upright
+die's bump map and the eleven planted faults of the derivative (a pin on
+the wrong edge and a blocked M7 band among them). The project's own checks
+passed with the derivative's settings. Its timing models were compared with
+the block (Jonesboro-PSU Integration Notes, section 12.8). Continuous
+integration builds its placement through the floorplan check and the early
+sign-off.
+
+The flow's own LVS target (it fails as installed), device-level LVS,
+antenna rules (the kit has none), crosstalk, electromigration, dynamic IR
+drop and the chip's flat timing were not run, as for the earlier releases.
+
+2.3 Figures
+-----------
+
+The table compares release 3.0 (run F13) with release 1.1 (run F9), whose
+targets it takes at the same clock.
+
+====================================  ================  ================
+Figure                                3.0 (F13)         1.1 (F9)
+====================================  ================  ================
+Die, width x height                   168.48 x 250.56   250.56 x 168.48
+Setup at SS                           +37.7 ps          +22.7 ps
+Hold at FF                            +7.7 ps           +9.4 ps
+Placed cells                          53,926            53,992
+SLVT share                            7.6%              12.9%
+Logic power on the workload, TT       14.06 mW          14.39 mW
+Clock tree power                      2.97 mW           3.15 mW
+Total power, TT (estimate)            60.51 mW          60.81 mW
+Static IR drop                        1.11%             1.69%
+Wire length                           408 mm            418 mm
+Register skew of ``clk``, SS / FF     48.7 / 30.2 ps    47.9 / 38.0 ps
+Mean insertion ``clk``, SS / FF       266.6 / 153.9 ps  253.5 / 149.5 ps
+Mean insertion ``pclk``, SS / FF      97.1 / 56.7 ps    107.6 / 62.6 ps
+Mutants, all / control                29 of 30, 20/20   29 of 30, 19/20
+====================================  ================  ================
+
+The worst setup path runs from select's row term into a lane's cross
+product, the class that binds every release, and the worst hold end is the
+Gram engine's write data into the cross store. The logic power is below
+release 1.1's, mostly in the clock tree (2.97 against 3.15 mW), with 2%
+less wire and fewer SLVT cells.
+
+2.4 What is left
+----------------
+
+The items below are left open for release 3.0, each with its reason.
+
+- The hold margin is +7.7 ps against the +6 ps goal, at the write data of
+  ``u_cross0``. The memories' inputs are padded by the routed stages to
+  12 ps on the flow's parasitics, and the sign-off's extraction reads a few
+  picoseconds less there.
+- The logic fills about two thirds of the core. The southern third holds
+  the queue store, its logic and the pair ports' registers, because the die
+  is the block's fixed area turned upright.
+- A chip column pitch that gives every instance the same bump map and the
+  same tracks must be a multiple of both 40 um and the 1.728 um track grid,
+  that is of 1,080 um. With a narrower pitch each instance needs its own
+  bump map and IR analysis (Jonesboro-PSU Integration Notes, section 12.1).
+- The sign-off's RTL check rests 699 of 34,821 compare points on random
+  cycles, in registers fed by products, as for the earlier releases.
+- The DRC deck ran on 89 of the die's 442 windows and left 107,206 markers
+  in 15 stock rules unjudged.
+- The own checks' tolerances are still written in the checks: one point of
+  starting utilization, 0.02 of aspect, the clock report's 30 ps floor of
+  the port window (55.6 ps binds), 11 cells a spare group, and signal
+  layers M2 to M7.
+- The memories have typical-only timing views and no layout, so paths
+  through them, power and IR drop are estimates.
+- The bench weaknesses of releases 1.1 and 1.2 stand (sections 4.4 and
+  5.3), since the derivative's bench is release 1.2's.
 
 3 Release 2.0, the 1 GHz Grade
 ==============================
@@ -583,7 +696,7 @@ The items below are left open for release 1.1, each with its reason.
   in 13 rules in release 1.0). The rule new since run F8 is GATE.S.1, with
   11 markers where a scan flop (SDFHx1) abuts a buffer (BUFx3) at
   x = 108.6 um, y = 50.2 to 50.5 um. The chip's DRC has to cover them
-  (Jonesboro-PSU Integration Notes, section 12).
+  (Jonesboro-PSU Integration Notes, section 13).
 - The mutant bars are met. The survivors and their reasons are given in the
   Jonesboro-PSU Precoder Selection Unit: Specification, section 10.2.
 - The bench checks the offer cycle of every result in the ``workload``,
@@ -723,4 +836,22 @@ Target                       Result
 ``make views-1g``            The grade's hand-off views
 ``make compare-views-1g``    Compares the views with the block at 1.0 ns
 ``make own-checks-1g``       The own checks with the grade's limits
+===========================  ===============================================
+
+7.6 Release 3.0
+---------------
+
+The tall derivative is built beside them from the same patched copy, on
+the block's own constraints and with ``flow/tall.tcl``.
+
+===========================  ===============================================
+Target                       Result
+===========================  ===============================================
+``make synth-tall``          Synthesis into ``build/synth_tall``
+``make layout-tall``         Layout into ``build/pnr_tall``
+``make views-tall``          The derivative's hand-off views
+``make compare-views-tall``  Compares the views with the block
+``make own-checks-tall``     The own checks with the derivative's settings
+``make pin-table-tall``      Its pin list in ``doc/pins_tall.rst``
+``make run-pictures-tall``   Its pictures in ``runs/``
 ===========================  ===============================================

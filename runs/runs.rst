@@ -4,7 +4,7 @@ Run Table
 
 Every run that decided something is listed below, failed ones too. Slack is
 in ps at SS for setup and at FF for hold, from the flow's own analysis for
-R, A, C, E and G runs (E2's from the sign-off command) and from the sign-off
+R, A, C, E, G and T runs (E2's from the sign-off command) and from the sign-off
 command for F and V runs. Area is the standard-cell area in um2.
 
 .. list-table::
@@ -389,3 +389,39 @@ command for F and V runs. Area is the standard-cell area in um2.
      - 0
      - 8,765
      - ``f12_release_2_0.rst``
+   * - T1
+     - Release 3.0 layout in the upright floorplan; trial sign-off fails only on the clock slew of one leaf net pushed to a region's edge (65.9 ps at TT); setup +33.8, hold +10.4, 14.22 mW
+     - +18.9
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 8,689
+     - ``t_release_3_0_trials.rst``
+   * - T2
+     - T1 with the added buffers joined to their regions: the leaf buffers stay at the region's edges, clock report 52.0 ps skew at SS, slow pins kept
+     - +22.6
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - n/a
+     - ``t_release_3_0_trials.rst``
+   * - T3
+     - T2 with the tree buffers moved to their loads: largest clock slew 33.4 ps, skew 48.7 ps; sign-off of every check passes but the record (no row yet): setup +37.7, hold +7.7, 14.06 mW
+     - +26.2
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 8,678
+     - ``t_release_3_0_trials.rst``
+   * - F13
+     - Release 3.0, clean checkout of ``20e00e6``, derivative with ``--record``: 1.1, 1.2 and 2.0 as F9, F11 and F12 with their DEF hashes, derivative SIGNOFF PASS; release run PASS
+     - +37.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 8,678
+     - ``f13_release_3_0.rst``

@@ -48,3 +48,19 @@ psu_eco,setup_slack_ns,0.022567
 psu_eco,synth_cells,49066
 psu_eco,timed_endpoints,47206
 psu_eco,wire_length_um,418829
+psu_tall,bench_batch_cycles,35100
+psu_tall,bench_pair_cycles,256
+psu_tall,cell_area_um2,8677.65
+psu_tall,core_area_um2,40422.8
+psu_tall,die_area_um2,42214.3
+psu_tall,excepted_endpoints,400
+psu_tall,exceptions,16
+psu_tall,hold_slack_ns,0.007719
+psu_tall,logic_power_mw,14.0647
+psu_tall,max_delays_ns,16.111
+psu_tall,period_ns,1.111
+psu_tall,power_mw,60.5054
+psu_tall,setup_slack_ns,0.037678
+psu_tall,synth_cells,49066
+psu_tall,timed_endpoints,47208
+psu_tall,wire_length_um,408423
