@@ -126,20 +126,8 @@ set macro(u_queue) $queue
 # Keep-outs and taps
 # ----------------------------------------------------------------------------
 
-foreach name [lsort [array names macro]] {
-  set box [$macro($name) getBBox]
-  set x1  [expr {max($core_left, [um [$box xMin]] - $halo)}]
-  set y1  [expr {max($core_bottom, [um [$box yMin]] - $halo)}]
-  set x2  [expr {min($core_right, [um [$box xMax]] + $halo)}]
-  set y2  [expr {min($core_top, [um [$box yMax]] + $halo)}]
-  create_blockage -region [list $x1 $y1 $x2 $y2] -inst [$macro($name) getName]
-}
-
-tapcell -distance 25 \
-        -tapcell_master TAPCELL_ASAP7_75t_L \
-        -endcap_master  TAPCELL_ASAP7_75t_L \
-        -halo_width_x   $halo \
-        -halo_width_y   $halo
+keep_out_macros [lmap name [lsort [array names macro]] {set macro($name)}] $halo \
+  $core_left $core_bottom $core_right $core_top
 
 # ----------------------------------------------------------------------------
 # Placement regions
@@ -190,19 +178,6 @@ source $flow_dir/psu_pins.tcl
 # One third of the M7 tracks belongs to the chip's buses: bands of
 # band_tracks tracks start every 3 * band_tracks tracks from the west edge.
 set band_tracks 32
-set m7          [$tech findLayer M7]
-set m7_tracks   [[$block findTrackGrid $m7] getGridX]
-set m7_pitch    [$m7 getPitchX]
-set die_width   [[$block getDieArea] xMax]
-set die_height  [[$block getDieArea] yMax]
-set band_count  0
-for {set first 0} {$first < [llength $m7_tracks]} {incr first [expr {3 * $band_tracks}]} {
-  set last [expr {min($first + $band_tracks, [llength $m7_tracks]) - 1}]
-  set x1 [expr {max(0, [lindex $m7_tracks $first] - $m7_pitch / 2)}]
-  set x2 [expr {min($die_width, [lindex $m7_tracks $last] + $m7_pitch / 2)}]
-  odb::dbObstruction_create $block $m7 $x1 0 $x2 $die_height
-  incr band_count
-}
-puts "M7 reservation: $band_count bands of $band_tracks tracks every [expr {3 * $band_tracks}] tracks"
+reserve_m7_bands $band_tracks [expr {3 * $band_tracks}]
 
 write_stage 1_floorplan

@@ -37,6 +37,48 @@ proc macro_height {inst} {
 }
 
 # ----------------------------------------------------------------------------
+# Keep-outs, taps and bands
+# ----------------------------------------------------------------------------
+
+# A keep-out of halo around each macro, clipped to the core, then tap cells
+# clear of the same halo
+proc keep_out_macros {instances halo core_left core_bottom core_right core_top} {
+  foreach inst $instances {
+    set box [$inst getBBox]
+    set x1  [expr {max($core_left, [um [$box xMin]] - $halo)}]
+    set y1  [expr {max($core_bottom, [um [$box yMin]] - $halo)}]
+    set x2  [expr {min($core_right, [um [$box xMax]] + $halo)}]
+    set y2  [expr {min($core_top, [um [$box yMax]] + $halo)}]
+    create_blockage -region [list $x1 $y1 $x2 $y2] -inst [$inst getName]
+  }
+
+  tapcell -distance 25 \
+          -tapcell_master TAPCELL_ASAP7_75t_L \
+          -endcap_master  TAPCELL_ASAP7_75t_L \
+          -halo_width_x   $halo \
+          -halo_width_y   $halo
+}
+
+# Bands of band_tracks M7 tracks every band_period tracks from the die's
+# west edge, over the whole height, with no block metal in them
+proc reserve_m7_bands {band_tracks band_period} {
+  set m7         [[ord::get_db_tech] findLayer M7]
+  set m7_tracks  [[$::block findTrackGrid $m7] getGridX]
+  set m7_pitch   [$m7 getPitchX]
+  set die_width  [[$::block getDieArea] xMax]
+  set die_height [[$::block getDieArea] yMax]
+  set band_count 0
+  for {set first 0} {$first < [llength $m7_tracks]} {incr first $band_period} {
+    set last [expr {min($first + $band_tracks, [llength $m7_tracks]) - 1}]
+    set x1 [expr {max(0, [lindex $m7_tracks $first] - $m7_pitch / 2)}]
+    set x2 [expr {min($die_width, [lindex $m7_tracks $last] + $m7_pitch / 2)}]
+    odb::dbObstruction_create $::block $m7 $x1 0 $x2 $die_height
+    incr band_count
+  }
+  puts "M7 reservation: $band_count bands of $band_tracks tracks every $band_period tracks"
+}
+
+# ----------------------------------------------------------------------------
 # Placement regions
 # ----------------------------------------------------------------------------
 
