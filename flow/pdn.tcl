@@ -50,34 +50,39 @@ set m7_spacing    [expr {($band_pitch - $band_width) / 2 - $m7_width}]
 set core_left     [um [[$block getCoreArea] xMin]]
 set m7_offset     [expr {$gap_start - $core_left + ($band_pitch - $band_width - 2 * $m7_width - $m7_spacing) / 2}]
 
-# A level with a grid of its own names it in its settings
-if {[flow_setting grid_script {}] ne {}} {
-  source [flow_setting grid_script {}]
-} else {
-  # At the western half's 2 W/mm2 the M5 and M6 straps at 5.4 um add about
-  # 1 mV of drop. The M8 and M9 pitch of 8 um puts two straps of each net under
-  # every 16 um bump pad; the drop budget alone would allow about 26 um there.
+# At the western half's 2 W/mm2 the M5 and M6 straps at 5.4 um add about
+# 1 mV of drop. The M8 and M9 pitch of 8 um puts two straps of each net under
+# every 16 um bump pad; the drop budget alone would allow about 26 um there.
+proc add_core_grid {} {
   define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 
   add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
-  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $band_pitch -offset $m7_offset
+  add_pdn_stripe -grid core -layer M7 -width $::m7_width -spacing $::m7_spacing -pitch $::band_pitch \
+    -offset $::m7_offset
   add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 2.400 -pitch 8.00  -offset 1.000
   add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 2.400 -pitch 8.00  -offset 1.000
 
-  # Via pitches above M6 follow the sign-off deck: the default arrays put cuts
-  # closer than its V6, V7 and V8 spacing rules allow.
+  # Via pitches above M6 follow the sign-off deck: the default arrays put
+  # cuts closer than its V6, V7 and V8 spacing rules allow.
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+}
 
-  set hot_half    west
-  set hot_density 2.0e-6
+# The drop check spreads the logic current at the planned density of the
+# grid's hot half. A level with a grid of its own names it in its settings.
+set hot_half    west
+set hot_density 2.0e-6
+if {[flow_setting grid_script {}] ne {}} {
+  source [flow_setting grid_script {}]
+} else {
+  add_core_grid
 }
 
 # ----------------------------------------------------------------------------
