@@ -327,17 +327,19 @@ def check_keepouts(checker, layout, sizes, boxes, halo, macro_masters):
                        + (f" ({len(inside)}, such as {inside[0]})" if inside else ""))
 
 
-def check_pins(checker, layout):
+def pin_edges(layout, edge_of):
+    """Signal pins against the edge that edge_of gives for a pin's bus name."""
     x_min, y_min, x_max, y_max = layout.die
+    count = 0
     wrong = []
     unplaced = []
     unmatched = []
     for name, (layer, location, supply) in sorted(layout.pins.items()):
         if supply:
             continue
-        base = re.sub(r"\[\d+\]$", "", name)
-        sides = [side for pattern, side in PIN_SIDES if re.search(pattern, base)]
-        if len(sides) != 1:
+        count += 1
+        edges = edge_of(re.sub(r"\[\d+\]$", "", name))
+        if len(edges) != 1:
             unmatched.append(name)
             continue
         if location is None:
@@ -346,19 +348,42 @@ def check_pins(checker, layout):
         x, y = location
         distances = {"west": x - x_min, "east": x_max - x, "south": y - y_min, "north": y_max - y}
         actual = min(distances, key=distances.get)
-        if actual != sides[0] or distances[actual] > 0.5:
-            wrong.append(f"{name} on {actual} (expected {sides[0]})")
-    checker.expect(not unmatched, "every port has a side" + (f": missing {unmatched[:5]}" if unmatched else ""))
-    checker.expect(not unplaced, "every port is placed" + (f": missing {unplaced[:5]}" if unplaced else ""))
-    checker.expect(not wrong, "ports on their sides" + (f": {'; '.join(wrong[:5])}" if wrong else ""))
+        if actual != edges[0] or distances[actual] > 0.5:
+            wrong.append((name, actual, edges[0]))
+    return count, wrong, unplaced, unmatched
+
+
+def check_pin_layers(checker, layout):
     layers = sorted({layer for layer, _, supply in layout.pins.values() if not supply and layer})
     checker.expect(all(layer_number(layer) in range(2, 8) for layer in layers),
                    f"signal pins on {', '.join(layers)}")
 
 
+def check_pins(checker, layout):
+    _, wrong, unplaced, unmatched = pin_edges(
+        layout, lambda base: [side for pattern, side in PIN_SIDES if re.search(pattern, base)])
+    wrong = [f"{name} on {actual} (expected {wanted})" for name, actual, wanted in wrong]
+    checker.expect(not unmatched, "every port has a side" + (f": missing {unmatched[:5]}" if unmatched else ""))
+    checker.expect(not unplaced, "every port is placed" + (f": missing {unplaced[:5]}" if unplaced else ""))
+    checker.expect(not wrong, "ports on their sides" + (f": {'; '.join(wrong[:5])}" if wrong else ""))
+    check_pin_layers(checker, layout)
+
+
 def layer_number(layer):
     match = re.match(r"M(\d+)$", layer or "")
     return int(match.group(1)) if match else -1
+
+
+def check_band_metal(checker, layout, bands):
+    """No M7, V6 or V7 shape and no M7 pin across any band, each band an x range."""
+    intruders = [(net, layer, shape) for net, layer, shape in layout.special_shapes + layout.wiring
+                 if layer in ("M7", "V6", "V7") and any(shape[0] < b[1] - 1e-4 and shape[2] > b[0] + 1e-4
+                                                        for b in bands)]
+    pins = [name for name, (layer, location, _) in layout.pins.items() if layer == "M7"]
+    checker.expect(not intruders and not pins,
+                   "no block metal in the M7 bands"
+                   + (f": {len(intruders)} shapes, such as {intruders[0]}" if intruders else "")
+                   + (f": pins {pins[:3]}" if pins else ""))
 
 
 def check_m7_bands(checker, layout, band_tracks):
@@ -377,14 +402,7 @@ def check_m7_bands(checker, layout, band_tracks):
     checker.expect(len(pitches) == 1, f"M7 bands at a fixed pitch ({', '.join(map(str, sorted(pitches)))} um)")
     widths = {sum(1 for x in tracks if b[0] < x < b[2]) for b in bands[1:-1]}
     checker.expect(widths == {band_tracks}, f"M7 bands of {band_tracks} tracks ({sorted(widths)})")
-    intruders = [(net, layer, shape) for net, layer, shape in layout.special_shapes + layout.wiring
-                 if layer in ("M7", "V6", "V7") and any(shape[0] < b[2] - 1e-4 and shape[2] > b[0] + 1e-4
-                                                        for b in bands)]
-    pins = [name for name, (layer, location, _) in layout.pins.items() if layer == "M7"]
-    checker.expect(not intruders and not pins,
-                   "no block metal in the M7 bands"
-                   + (f": {len(intruders)} shapes, such as {intruders[0]}" if intruders else "")
-                   + (f": pins {pins[:3]}" if pins else ""))
+    check_band_metal(checker, layout, [(b[0], b[2]) for b in bands])
 
 
 def check_routing_layers(checker, flow_dir, layout):
@@ -634,37 +652,16 @@ def check_level_pins(checker, layout, level):
     unknown = sorted({edge for _, edge in level["pin_edges"] if edge not in EDGES})
     checker.expect(not unknown, f"pin edges of the settings among {', '.join(EDGES)}"
                    + (f": not {', '.join(unknown)}" if unknown else ""))
-    x_min, y_min, x_max, y_max = layout.die
-    wrong = []
-    unplaced = []
-    unmatched = []
-    signal_pins = 0
-    for name, (layer, location, supply) in sorted(layout.pins.items()):
-        if supply:
-            continue
-        signal_pins += 1
-        base = re.sub(r"\[\d+\]$", "", name)
-        edges = {edge for pattern, edge in level["pin_edges"] if fnmatch.fnmatchcase(base, pattern)}
-        if len(edges) != 1:
-            unmatched.append(name)
-            continue
-        if location is None:
-            unplaced.append(name)
-            continue
-        x, y = location
-        distances = {"west": x - x_min, "east": x_max - x, "south": y - y_min, "north": y_max - y}
-        actual = min(distances, key=distances.get)
-        wanted = edges.pop()
-        if actual != wanted or distances[actual] > 0.5:
-            wrong.append(f"{name} on {actual} (settings: {wanted})")
+    signal_pins, wrong, unplaced, unmatched = pin_edges(
+        layout, lambda base: sorted({edge for pattern, edge in level["pin_edges"]
+                                     if fnmatch.fnmatchcase(base, pattern)}))
+    wrong = [f"{name} on {actual} (settings: {wanted})" for name, actual, wanted in wrong]
     checker.expect(not unmatched, f"every signal pin has one edge in the settings"
                    + (f": not {unmatched[:5]}" if unmatched else ""))
     checker.expect(not unplaced, "every signal pin is placed" + (f": not {unplaced[:5]}" if unplaced else ""))
     checker.expect(signal_pins > 0 and not wrong, f"signal pins on their edges"
                    + (f": {'; '.join(wrong[:5])}" if wrong else f" ({signal_pins})"))
-    layers = sorted({layer for layer, _, supply in layout.pins.values() if not supply and layer})
-    checker.expect(all(layer_number(layer) in range(2, 8) for layer in layers),
-                   f"signal pins on {', '.join(layers)}")
+    check_pin_layers(checker, layout)
 
 
 def check_level_bands(checker, layout, level):
@@ -693,14 +690,7 @@ def check_level_bands(checker, layout, level):
                    + (f": missing {missing[0][0]:.3f} to {missing[0][1]:.3f} um" if missing else "")
                    + (f": extra {extra[0][0]:.3f} to {extra[0][1]:.3f} um" if extra else ""))
 
-    intruders = [(net, layer, shape) for net, layer, shape in layout.special_shapes + layout.wiring
-                 if layer in ("M7", "V6", "V7") and any(shape[0] < b[1] - 1e-4 and shape[2] > b[0] + 1e-4
-                                                        for b in expected)]
-    pins = [name for name, (layer, location, _) in layout.pins.items() if layer == "M7"]
-    checker.expect(not intruders and not pins,
-                   "no block metal in the M7 bands"
-                   + (f": {len(intruders)} shapes, such as {intruders[0]}" if intruders else "")
-                   + (f": pins {pins[:3]}" if pins else ""))
+    check_band_metal(checker, layout, expected)
 
 
 # ----------------------------------------------------------------------------
