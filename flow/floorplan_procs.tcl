@@ -1,5 +1,5 @@
 # ============================================================================
-# floorplan_procs.tcl    Macro, region and cone helpers of the floorplans
+# floorplan_procs.tcl    Macro, band, region and cone procedures of floorplans
 # ============================================================================
 
 # ----------------------------------------------------------------------------
