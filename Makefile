@@ -247,6 +247,29 @@ compare-views-tall: eco-copy
 	$(TALL_MAKE) compare-views COMPARE_SPEF=$(BUILD)/signoff/psu_tall/parasitics/FF.spef
 
 # ============================================================================
+# Release 4.0: the seven-SRAM derivative
+# ============================================================================
+
+# Release 1.2's function with the cross-Gram store in one 256x256 macro. Its
+# copy takes release 1.2's patches, then the release's own, the new macro's
+# model and the many-error case.
+SRAM7_PATCHES := $(ECO_PATCHES) sram7/rtl.patch sram7/tb.patch
+SRAM7_MACROS  := fakeram_256x128 fakeram7_64x256 fakeram7_256x32 fakeram7_256x256
+SRAM7_ADDED   := sram7/fakeram7_256x256.sv=tb/models/fakeram7_256x256.sv \
+                 sram7/cases/many_errors=tests/cases/many_errors
+R40           := $(BUILD)/r40
+R40_SOURCES   := $(R12_SOURCES) $(call stamp,$(SRAM7_PATCHES) sram7/fakeram7_256x256.sv \
+                   $(sort $(wildcard sram7/cases/*/*)))
+
+.PHONY: copy-7sram
+
+copy-7sram: $(R40)/design.json
+
+$(R40)/design.json: $(R40_SOURCES)
+	python3 scripts/eco_copy.py --out $(R40) $(addprefix --add ,$(SRAM7_ADDED)) \
+	  --macros $$(echo $(SRAM7_MACROS) | tr " " ,) $(SRAM7_PATCHES)
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 

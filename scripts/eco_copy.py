@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# eco_copy.py    Patched copy of the design for release 1.2
+# eco_copy.py    Patched copy of the design for a release
 # ============================================================================
 
 import argparse
@@ -16,6 +16,9 @@ COPIED = ["rtl", "tb", "tests/cases"]
 def main():
     parser = argparse.ArgumentParser(description="patched copy of rtl/, tb/ and tests/cases/")
     parser.add_argument("--out", required=True, help="copy folder, relative to the project's root")
+    parser.add_argument("--add", action="append", default=[], metavar="SOURCE=TARGET",
+                        help="file or folder copied into the copy after the patches")
+    parser.add_argument("--macros", help="comma-separated macro list of the copy's design description")
     parser.add_argument("patches", nargs="+", help="patches for patch -p1, applied in order")
     args = parser.parse_args()
 
@@ -39,6 +42,20 @@ def main():
             sys.stdout.write(result.stdout + result.stderr)
             sys.exit(f"eco_copy: {patch} does not apply cleanly")
 
+    for item in args.add:
+        source, _, target = item.partition("=")
+        if not target or pathlib.Path(target).is_absolute() or ".." in pathlib.Path(target).parts:
+            sys.exit(f"eco_copy: --add {item} needs SOURCE=TARGET inside the copy")
+        if (out / target).exists():
+            sys.exit(f"eco_copy: --add {item} would replace {target} of the copy")
+        if (root / source).is_dir():
+            shutil.copytree(root / source, out / target)
+        elif (root / source).is_file():
+            (out / target).parent.mkdir(parents=True, exist_ok=True)
+            shutil.copyfile(root / source, out / target)
+        else:
+            sys.exit(f"eco_copy: --add {item}: {source} is missing")
+
     # Spec, model and flow stay those of the project
     design = json.loads((root / "design.json").read_text())
 
@@ -51,11 +68,14 @@ def main():
     design["files"] = [moved(p) for p in design["files"]]
     design["bench"]["files"] = [moved(p) for p in design["bench"]["files"]]
     design["bench"]["data"] = [moved(p) for p in design["bench"]["data"]]
+    if args.macros:
+        design["macros"] = args.macros.split(",")
     for path in design["files"] + design["bench"]["files"] + design["bench"]["data"]:
         if not (root / path).exists():
             sys.exit(f"eco_copy: {path} is missing from the copy")
     (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
-    print(f"eco_copy: {out} made with {', '.join(args.patches)}")
+    added = "".join(f", {item.partition('=')[0]}" for item in args.add)
+    print(f"eco_copy: {out} made with {', '.join(args.patches)}{added}")
 
 
 if __name__ == "__main__":
