@@ -1198,3 +1198,87 @@ The vertical layers came out as estimated. The horizontal ones kept release
 logic's own wiring as release 1.1's, so that difference lies in the logic's
 wiring in the narrower and taller cluster, which gained about what the
 buses lost. No layer overflowed.
+
+13 Seven-SRAM Derivative
+========================
+
+13.1 Memories
+-------------
+
+Release 4.0 is release 1.2's function, cycle for cycle at every port, with
+the cross-Gram store in one ``fakeram7_256x256`` macro in place of the two
+256x128 macros of section 3. Every SRAM instance costs the chip a test
+collar and a repair fuse set, and every macro's clock pin draws its clock
+energy in every cycle, so one macro fewer saves both. The new macro is a
+single-port 256-word, 256-bit memory with the same one-cycle registered
+read and no write mask. The sounding banks stay four 256x128 macros,
+because pairing two antennas in one word without a write mask would need a
+held row for each of the 16 users (2,048 flops).
+
+=================  ====================  ==================  ============================================
+Instance           Macro                 Size (um)           Contents
+=================  ====================  ==================  ============================================
+``u_cross``        ``fakeram7_256x256``  33.25 x 84.00       Cross-Gram of every slot, two rows a word
+=================  ====================  ==================  ============================================
+
+A word holds two rows of one slot's cross-Gram block, in the field layout
+of section 3.1.
+
+===========================  ========================================================
+Address                      Word
+===========================  ========================================================
+``{k[6:0], h}``              Fields 0 to 3: ``C[2h][q]``; fields 4 to 7: ``C[2h+1][q]``
+===========================  ========================================================
+
+Slots 0 to 119 use words 0 to 239, and words 240 to 255 are never
+accessed.
+
+13.2 Access Cycles
+------------------
+
+The engine completes the rows of a cross block four cycles apart, row r in
+cycle ``B + 280 + 4r`` of the block that starts in cycle B (section 6.5).
+Rows 0 and 2 wait in a 128-bit register, and the engine writes word 0 in
+the cycle of row 1 and word 1 in the cycle of row 3. The slot is still
+counted as written six cycles after row 3, so ``W_k`` keeps its value.
+Preparation's load of slot k keeps the four steps of release 1.2, cycles
+``L_k + 1`` to ``L_k + 4``, and reads its two words in the first two of
+them in which the engine does not write. The table lists every access of
+one slot.
+
+====================  ========================  ==========================================
+Access                Cycle                     Port use
+====================  ========================  ==========================================
+Hold row 0            ``B + 280``               None
+Write word 0          ``B + 284``               Write ``{k, 0}``, rows 0 and 1
+Hold row 2            ``B + 288``               None
+Write word 1          ``B + 292``               Write ``{k, 1}``, rows 2 and 3
+Slot written          ``W_k = B + 298``         None
+Read word 0           ``L_k + 1``, or one later Read ``{k, 0}``, rows 0 and 1 loaded next
+Read word 1           Next free step            Read ``{k, 1}``, rows 2 and 3 loaded next
+Load ends             ``L_k + 7``               None, issue may start (section 6.5)
+====================  ========================  ==========================================
+
+13.3 Load and Write in One Cycle
+--------------------------------
+
+Preparation loads slot k when the engine has written it and no lane holds a
+candidate of slot k-1. The engine never waits for preparation, so after a
+run of error slots preparation falls behind, and the load of slot k can
+fall in a cycle in which the engine writes a word of a later slot. The
+engine then takes the port and the load's read waits one cycle.
+
+The wait moves no port cycle. The engine writes at most once in eight
+cycles, because its two writes of a block are eight cycles apart and
+blocks are 256 cycles apart, so at most one of the load's four steps meets
+a write. The two words are then read by ``L_k + 3`` and loaded by
+``L_k + 4``. The load's end, ``L_k + 7``, the exponent fetch and every later
+event of section 6.5 stay where they were, and no other access of the
+block changes its cycle. An assertion in preparation checks that both
+words are read within the four steps, and the engine's assertion checks
+that the macro never sees a read and a write in one cycle.
+
+In release 1.2 the same meeting falls on the two-macro store whenever the
+later slot has the parity of slot k. The write then takes the macro, the
+engine's assertion names the cycle, and preparation loads the old contents
+of the written word in place of its row (section 10.4).
