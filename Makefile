@@ -266,7 +266,7 @@ R40_SOURCES   := $(R12_SOURCES) $(call stamp,$(SRAM7_PATCHES) sram7/fakeram7_256
 copy-7sram: $(R40)/design.json
 
 $(R40)/design.json: $(R40_SOURCES)
-	python3 scripts/eco_copy.py --out $(R40) $(addprefix --add ,$(SRAM7_ADDED)) \
+	python3 scripts/eco_copy.py --out $(R40) $(addprefix --add ,$(SRAM7_ADDED)) --source rtl/psu_sram_256x256.sv \
 	  --macros $$(echo $(SRAM7_MACROS) | tr " " ,) $(SRAM7_PATCHES)
 
 # ============================================================================

@@ -18,6 +18,8 @@ def main():
     parser.add_argument("--out", required=True, help="copy folder, relative to the project's root")
     parser.add_argument("--add", action="append", default=[], metavar="SOURCE=TARGET",
                         help="file or folder copied into the copy after the patches")
+    parser.add_argument("--source", action="append", default=[], metavar="PATH",
+                        help="source file that the patches add, listed after the memory wrappers")
     parser.add_argument("--macros", help="comma-separated macro list of the copy's design description")
     parser.add_argument("patches", nargs="+", help="patches for patch -p1, applied in order")
     args = parser.parse_args()
@@ -66,6 +68,9 @@ def main():
         return path
 
     design["files"] = [moved(p) for p in design["files"]]
+    for path in args.source:
+        wrappers = [n for n, p in enumerate(design["files"]) if "/psu_sram_" in p]
+        design["files"].insert(wrappers[-1] + 1 if wrappers else 0, moved(path))
     design["bench"]["files"] = [moved(p) for p in design["bench"]["files"]]
     design["bench"]["data"] = [moved(p) for p in design["bench"]["data"]]
     if args.macros:
