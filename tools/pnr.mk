@@ -124,7 +124,7 @@ check-lef:
 PYTHON_EXE ?= python3
 GDS_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
               $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-              $(foreach macro,fakeram_256x128 fakeram7_64x256 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)
+              $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 GDS_CELLS   = $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 gds: $(PNR_DIR)/6_final.gds
@@ -160,7 +160,7 @@ clock-report:
 # ----------------------------------------------------------------------------
 
 PNR_IMAGE_STAGE ?= 4_place
-OPENROAD_IMAGE   = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) \
+OPENROAD_IMAGE   = QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) IMAGE_MACROS="$(MACROS)" \
                    openroad -no_init -no_splash -threads $(PNR_THREADS) -exit flow/layout_image.tcl
 
 pnr-image: $(PNR_DIR)/$(PNR_IMAGE_STAGE).png

@@ -15,7 +15,8 @@ SYNTH_NETLIST := $(SYNTH_DIR)/psu.v
 LIB_DIR    := $(PLATFORM_DIR)/lib/NLDM
 CELL_LIBS  := $(foreach flavour,LVT SLVT RVT,$(foreach group,INVBUF SIMPLE AO OA SEQ, \
                 $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*)))
-MACRO_LIBS := $(addprefix $(LIB_DIR)/,fakeram_256x128.lib fakeram7_64x256.lib fakeram7_256x32.lib)
+MACROS     ?= fakeram_256x128 fakeram7_64x256 fakeram7_256x32
+MACRO_LIBS := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 SYNTH_LIBS := $(CELL_LIBS) $(MACRO_LIBS)
 
 # eqcheck refuses paths through the build link, so its folders are resolved
@@ -39,7 +40,7 @@ $(SYNTH_DIR)/lanes.txt: FORCE
 	@echo $(LANES) | cmp -s - $@ || echo $(LANES) > $@
 
 SYNTH_ENV = SYNTH_DIR=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(THREADS) LANES=$(LANES) \
-            SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_RTL="$(RTL)" PLATFORM_DIR=$(PLATFORM_DIR)
+            SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_MACROS="$(MACROS)" SYNTH_RTL="$(RTL)" PLATFORM_DIR=$(PLATFORM_DIR)
 
 $(SYNTH_NETLIST): $(call stamp,$(RTL) $(SYNTH_SDC) $(SHARED_SDC) tools/synth.tcl tools/synth.mk) $(SYNTH_DIR)/lanes.txt
 	rm -rf $@ $(SYNTH_DIR)/stages $(SYNTH_DIR)/reports

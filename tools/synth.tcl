@@ -22,9 +22,9 @@ read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x128.lef
-read_lef $platform/lef/fakeram7_64x256.lef
-read_lef $platform/lef/fakeram7_256x32.lef
+foreach macro $::env(SYNTH_MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
 
 flow_source $platform/setRC.tcl
 
