@@ -11,7 +11,8 @@ read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L SL R} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach master {fakeram_256x128 fakeram7_64x256 fakeram7_256x32} {
+set macro_masters [expr {[info exists ::env(IMAGE_MACROS)] ? $::env(IMAGE_MACROS) : {fakeram_256x128 fakeram7_64x256 fakeram7_256x32}}]
+foreach master $macro_masters {
   read_lef $platform_dir/lef/$master.lef
 }
 read_def $def_file

@@ -161,7 +161,7 @@ close $bump_report
 
 # Before placement the logic current is spread over the rows through the tap
 # cells, at the planned density of the grid's hot half less its macros.
-set macro_power {fakeram_256x128 3.5e-3 fakeram7_64x256 3.5e-3 fakeram7_256x32 1.5e-3}
+set macro_power [flow_setting macro_power {fakeram_256x128 3.5e-3 fakeram7_64x256 3.5e-3 fakeram7_256x32 1.5e-3}]
 set hot_macro_power 0.0
 set hot_macro_area  0.0
 set taps {}

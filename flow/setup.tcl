@@ -53,7 +53,7 @@ proc flow_setting {name default} {
 # Timing corners
 # ----------------------------------------------------------------------------
 
-set macro_masters {fakeram_256x128 fakeram7_64x256 fakeram7_256x32}
+set macro_masters [flow_setting macro_masters {fakeram_256x128 fakeram7_64x256 fakeram7_256x32}]
 
 # A timing view is written with its own corner alone: with both loaded, the
 # fast view takes the slow corner's clock-to-output.
