@@ -269,6 +269,42 @@ $(R40)/design.json: $(R40_SOURCES)
 	python3 scripts/eco_copy.py --out $(R40) $(addprefix --add ,$(SRAM7_ADDED)) --source rtl/psu_sram_256x256.sv \
 	  --macros $$(echo $(SRAM7_MACROS) | tr " " ,) $(SRAM7_PATCHES)
 
+# Synthesis and layout: release 1.1's stages and floorplan script on the
+# derivative's constraints and settings, in folders of its own
+SRAM7_SETTINGS   := flow/sram7.tcl
+SRAM7_SDC        := constraints/psu_7sram_
+SRAM7_SHARED_SDC := $(SRAM7_SDC)common.sdc $(SRAM7_SDC)budgets.sdc
+SRAM7_SYNTH      := $(BUILD)/synth_7sram
+SRAM7_PNR        := $(BUILD)/pnr_7sram
+
+.PHONY: synth-7sram floorplan-7sram place-7sram cts-7sram global-route-7sram layout-7sram views-7sram \
+        compare-views-7sram pnr-images-7sram
+
+SRAM7_MAKE = $(MAKE) --no-print-directory RTL='$$(sort $$(wildcard $(R40)/rtl/*.sv))' MACROS='$(SRAM7_MACROS)' \
+             SYNTH_DIR=$(SRAM7_SYNTH) SYNTH_SDC=$(SRAM7_SDC)func.sdc SHARED_SDC='$(SRAM7_SHARED_SDC)' \
+             PNR_DIR=$(SRAM7_PNR) PNR_NETLIST=$(SRAM7_SYNTH)/psu.v PNR_SDC=$(SRAM7_SDC)flow.sdc \
+             PNR_SETTINGS=$(SRAM7_SETTINGS) VIEW_SDC_PREFIX=$(SRAM7_SDC)
+
+synth-7sram: copy-7sram
+	$(SRAM7_MAKE) synth
+
+floorplan-7sram place-7sram cts-7sram global-route-7sram: %-7sram: copy-7sram
+	$(SRAM7_MAKE) $*
+
+layout-7sram: copy-7sram
+	$(SRAM7_MAKE) eco
+
+views-7sram: copy-7sram
+	$(SRAM7_MAKE) views
+
+pnr-images-7sram: copy-7sram
+	$(SRAM7_MAKE) pnr-images
+
+# The derivative's timing models against its routed block, on the extraction
+# of its last whole sign-off run
+compare-views-7sram: copy-7sram
+	$(SRAM7_MAKE) compare-views COMPARE_SPEF=$(BUILD)/signoff/psu_7sram/parasitics/FF.spef
+
 # ============================================================================
 # Sign-off
 # ============================================================================

@@ -1282,3 +1282,37 @@ In release 1.2 the same meeting falls on the two-macro store whenever the
 later slot has the parity of slot k. The write then takes the macro, the
 engine's assertion names the cycle, and preparation loads the old contents
 of the written word in place of its row (section 10.4).
+
+13.4 Floorplan
+--------------
+
+The derivative keeps release 1.1's outline, pins, M7 bands, grid, M9 supply
+pins and bump map (sections 9.1, 9.3 to 9.5), so the chip takes it into the
+same footprint. The banks, the own store and the queue keep their places.
+The new macro is 33.25 um wide, against the 49.64 um from the west edge of
+``u_cross0`` to the east edge of ``u_cross1``, and stands at the west end of
+that span.
+
+==============  ======  ===========  ======================================
+Instance        Side    x (um)       Orientation
+==============  ======  ===========  ======================================
+``u_cross``     North   99.28        FN, pins east toward preparation
+==============  ======  ===========  ======================================
+
+Its 523 signal pins (256 read data, 256 write data, 8 address, enable,
+write enable and clock) lie on M4 along its east edge, and their wires turn
+onto the vertical layers in the rows in front of it. M3, M5 and the two
+thirds of M7 outside the bands give 27.8, 20.8 and 10.4 tracks per um, 59.0
+in all. At half of them, as in the channels of section 9.2, the 523 wires
+need 17.7 um of rows, so the channel is 329 sites (17.766 um) wide beside
+the macro's 1.08 um keep-out and ends 150.30 um from the core's west edge,
+1.38 um east of where ``u_cross1`` ended.
+
+Preparation's region keeps release 1.1's rule: 2,300 um2 between the own
+store and the cross store from the own store's west edge, and an arm north
+for the rest of its logic, which now starts east of the channel. The
+floorplan gives it 3,734 um2 (release 1.1: 3,748 um2), from 109.62 to 183.33
+um between 50.04 and 81.24 um and, for the arm, from 153.54 to 183.33 um up
+to 129.37 um (die coordinates). The grid's drop on the floorplan, with the
+new macro at 7.0 mW, is 2.13% on VDD and 1.97% on VSS against 2.04% and
+1.89% for release 1.1.

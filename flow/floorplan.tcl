@@ -98,29 +98,51 @@ set north_order {
   u_cross1 fakeram_256x128 R0  end
 }
 
-set x $core_left
-foreach {name master orientation gap} $north_order {
-  set inst [find_macro $master "^${name}\[./\]"]
-  put_macro $inst $x [expr {$core_top - [macro_height $inst]}] $orientation
-  set macro($name) $inst
-  set x [expr {$x + [macro_width $inst]}]
-  if {$gap eq "channel"} {
-    set x [expr {$x + $channel_width}]
+# A derivative with other memories lists every macro with its place in its
+# settings, from the core's lower left corner.
+if {[flow_setting macros {}] ne {}} {
+  foreach {name master orientation x y} [flow_setting macros {}] {
+    if {$orientation ni {R0 MY}} {
+      error "floorplan: $name in $orientation, which takes its pins off the M4 tracks"
+    }
+    set inst [find_macro $master "^${name}\[./\]"]
+    put_macro $inst [expr {$core_left + $x}] [expr {$core_bottom + $y}] $orientation
+    set macro($name) $inst
+  }
+  set own   $macro(u_own)
+  set own_x [um [[$own getBBox] xMin]]
+} else {
+  set x $core_left
+  foreach {name master orientation gap} $north_order {
+    set inst [find_macro $master "^${name}\[./\]"]
+    put_macro $inst $x [expr {$core_top - [macro_height $inst]}] $orientation
+    set macro($name) $inst
+    set x [expr {$x + [macro_width $inst]}]
+    if {$gap eq "channel"} {
+      set x [expr {$x + $channel_width}]
+    }
   }
 }
 
+# The cross store spans its macros and, where its pins face open rows, the
+# channel in front of them.
+set cross_macros [lmap name [lsort [array names macro u_cross*]] {set macro($name)}]
+set cross_west   [tcl::mathfunc::min {*}[lmap inst $cross_macros {um [[$inst getBBox] xMin]}]]
+set cross_east   [expr {[tcl::mathfunc::max {*}[lmap inst $cross_macros {um [[$inst getBBox] xMax]}]]
+                        + [flow_setting cross_channel 0.0]}]
+
 # South edge: the own store under the cross store with its pins toward
 # preparation in the east, and the queue in the corner by the scheduler pins.
-set cross_west [um [[$macro(u_cross0) getBBox] xMin]]
-set cross_east [um [[$macro(u_cross1) getBBox] xMax]]
-set own        [find_macro fakeram7_64x256 {^u_own[./]}]
-set own_x      [expr {0.054 * round((($cross_west + $cross_east - [macro_width $own]) / 2) / 0.054)}]
-put_macro $own $own_x $core_bottom MY
-set macro(u_own) $own
+if {![info exists macro(u_own)]} {
+  set own   [find_macro fakeram7_64x256 {^u_own[./]}]
+  set own_x [expr {0.054 * round((($cross_west + $cross_east - [macro_width $own]) / 2) / 0.054)}]
+  put_macro $own $own_x $core_bottom MY
+  set macro(u_own) $own
 
-set queue [find_macro fakeram7_256x32 {^u_queue[./]}]
-put_macro $queue [expr {$core_right - [macro_width $queue]}] $core_bottom R0
-set macro(u_queue) $queue
+  set queue [find_macro fakeram7_256x32 {^u_queue[./]}]
+  put_macro $queue [expr {$core_right - [macro_width $queue]}] $core_bottom R0
+  set macro(u_queue) $queue
+}
 
 # ----------------------------------------------------------------------------
 # Keep-outs and taps
@@ -144,7 +166,7 @@ keep_out_macros [lmap name [lsort [array names macro]] {set macro($name)}] $halo
 set region_density 0.55
 set own_box        [$own getBBox]
 set gap_low        [expr {[um [$own_box yMax]] + $halo}]
-set gap_high       [expr {$core_top - [macro_height $macro(u_cross0)] - $halo}]
+set gap_high       [expr {$core_top - [macro_height [lindex $cross_macros 0]] - $halo}]
 set prep_east      [expr {0.054 * round(($own_x + 2300.0 / ($gap_high - $gap_low)) / 0.054)}]
 set prep           [region_logic {^u_search[./]u_prep[./]}]
 set prep_boxes     [list [list $own_x $gap_low $prep_east $gap_high]]

@@ -1,0 +1,74 @@
+# ============================================================================
+# sram7.tcl    Stage settings of the seven-SRAM derivative
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+set settings(macro_masters) {fakeram_256x128 fakeram7_64x256 fakeram7_256x32 fakeram7_256x256}
+
+# Static power of each memory for the grid's drop estimate, in W
+set settings(macro_power) {
+  fakeram_256x128  3.5e-3
+  fakeram7_64x256  3.5e-3
+  fakeram7_256x32  1.5e-3
+  fakeram7_256x256 7.0e-3
+}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Release 1.1's core, so that the die stays 250.56 x 168.48 um
+set settings(core_size)   {246.24 164.16}
+set settings(margin)      2.16
+set settings(utilization) 0.46
+set settings(aspect)      1.5
+set settings(halo)        1.08
+
+# Macros from the core's lower left corner: name, master, orientation, x, y.
+# MY turns the pins of the LEF view from its west edge to its east edge. The
+# banks, own store and queue stand where release 1.1 has them, and the cross
+# store takes the west end of the two 256x128 macros' span.
+set settings(macros) {
+  u_bank0  fakeram_256x128  MY   0.00 80.16
+  u_bank1  fakeram_256x128  R0  32.92 80.16
+  u_bank2  fakeram_256x128  MY  49.64 80.16
+  u_bank3  fakeram_256x128  R0  82.56 80.16
+  u_cross  fakeram7_256x256 MY  99.28 80.16
+  u_own    fakeram7_64x256  MY 107.46  0.00
+  u_queue  fakeram7_256x32  R0 237.88  0.00
+}
+
+# Rows in front of the cross store's 523 pins, east of its keep-out
+set settings(cross_channel) 17.766
+
+# Signal pins by edge, as release 1.1 places them
+set settings(pin_edges) {
+  snd_*     west
+  req_*     east
+  res_*     east
+  apb_*     south
+  irq       south
+  clk       south
+  pclk      south
+  rst_n     south
+  presetn   south
+  scan_*    south
+}
+
+# One third of the M7 tracks for the chip's buses: bands of 32 tracks every
+# 96 tracks from the die's west edge
+set settings(band_tracks) 32
+set settings(band_period) 96
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+set settings(skew_limit)   60
+set settings(port_share)   0.05
+set settings(slvt_limit)   35
+set settings(scan_chains)  16
+set settings(spare_groups) 48
