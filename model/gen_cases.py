@@ -529,21 +529,47 @@ def case_nulling():
     return case
 
 
+# Pruning is off, so that preparation of a valid slot and its three error
+# slots takes longer than the engine's 256-cycle block and falls further
+# behind the engine with each repeat. The engine writes only the valid
+# slots, so the cross block written after slot k is that of slot k + 4, in
+# the same macro of release 1.2's ping-pong store.
+def case_many_errors():
+    rng = np.random.default_rng(909)
+    case = Case("many_errors", 909, "16 users sounded, one valid pair and three pairs of a user "
+                "with itself repeated 30 times, 120 requests, pruning off")
+    users = random_users(rng, range(model.USERS))
+    beats = [(u, a, users[u][a]) for a in range(model.ANTENNAS) for u in range(model.USERS)]
+    chosen = [int(u) for u in rng.choice(model.USERS, 5, replace=False)]
+    group = [(chosen[0], chosen[1])] + [(u, u) for u in chosen[2:]]
+    case.batch(beats, group * 30, prune=0)
+    case.notes.append(f"valid pair ({chosen[0]}, {chosen[1]}) in slots 4m, error users "
+                      f"{chosen[2]}, {chosen[3]} and {chosen[4]} in slots 4m + 1 to 4m + 3")
+    return case
+
+
 CASES = {
     "workload": case_workload, "prune": case_prune, "random": case_random,
     "saturate": case_saturate, "order": case_order, "short": case_short, "ties": case_ties,
     "ceiling": case_ceiling, "colocated": case_colocated, "nulling": case_nulling,
+    "many_errors": case_many_errors,
 }
+
+# Cases of a later release go to that release's folder, since tests/cases
+# is locked to release 1.1's sources
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASE_FOLDERS = {"many_errors": os.path.join(ROOT, "sram7", "cases")}
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes tests/cases from the model")
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(
-        os.path.dirname(os.path.abspath(__file__))), "tests", "cases"))
+    parser = argparse.ArgumentParser(description="Writes the cases from the model")
+    parser.add_argument("--out", help="folder for every case named (default tests/cases, "
+                        "or sram7/cases for many_errors)")
     parser.add_argument("names", nargs="*", default=list(CASES))
     args = parser.parse_args()
     for name in args.names:
-        CASES[name]().write(args.out)
+        folder = args.out or CASE_FOLDERS.get(name, os.path.join(ROOT, "tests", "cases"))
+        CASES[name]().write(folder)
     return 0
 
 
