@@ -533,18 +533,38 @@ def case_nulling():
 # slots takes longer than the engine's 256-cycle block and falls further
 # behind the engine with each repeat. The engine writes only the valid
 # slots, so the cross block written after slot k is that of slot k + 4, in
-# the same macro of release 1.2's ping-pong store.
+# the same macro of release 1.2's ping-pong store. The valid pair is
+# co-located, so that a wrong row of its cross block changes the result.
 def case_many_errors():
     rng = np.random.default_rng(909)
-    case = Case("many_errors", 909, "16 users sounded, one valid pair and three pairs of a user "
-                "with itself repeated 30 times, 120 requests, pruning off")
+    case = Case("many_errors", 909, "16 users sounded, one co-located valid pair and three pairs "
+                "of a user with itself repeated 30 times, 120 requests, pruning off")
     users = random_users(rng, range(model.USERS))
-    beats = [(u, a, users[u][a]) for a in range(model.ANTENNAS) for u in range(model.USERS)]
     chosen = [int(u) for u in rng.choice(model.USERS, 5, replace=False)]
+    users.update(colocated_users(rng, chosen[:2], -20))
+    beats = [(u, a, users[u][a]) for a in range(model.ANTENNAS) for u in range(model.USERS)]
     group = [(chosen[0], chosen[1])] + [(u, u) for u in chosen[2:]]
     case.batch(beats, group * 30, prune=0)
-    case.notes.append(f"valid pair ({chosen[0]}, {chosen[1]}) in slots 4m, error users "
-                      f"{chosen[2]}, {chosen[3]} and {chosen[4]} in slots 4m + 1 to 4m + 3")
+
+    unit = model.Unit()
+    for beat in beats:
+        unit.sound(*beat)
+    u, v = chosen[:2]
+    own_u = model.normalize_block(model.gram_block(unit.rows(u), unit.rows(u)))
+    own_v = model.normalize_block(model.gram_block(unit.rows(v), unit.rows(v)))
+    entries, exponent = model.normalize_block(model.gram_block(unit.rows(u), unit.rows(v)))
+    noise = model.to_signed(case.batches[0]["noise"], 16)
+    winners = []
+    for row in range(model.PORTS):
+        cleared = list(entries)
+        cleared[model.PORTS * row: model.PORTS * row + model.PORTS] = [(0, 0)] * model.PORTS
+        winners.append(model.search_pair(own_u, own_v, (cleared, exponent), noise, False))
+    case.notes.append(f"valid pair ({u}, {v}) in slots 4m, own parts 20 dB below the shared "
+                      f"direction; error users {chosen[2]}, {chosen[3]} and {chosen[4]} in slots "
+                      f"4m + 1 to 4m + 3")
+    case.notes.append(f"winner {model.search_pair(own_u, own_v, (entries, exponent), noise, False)}"
+                      f"; with cross row 0, 1, 2 or 3 read as zero: "
+                      + ", ".join(str(w) for w in winners))
     return case
 
 
