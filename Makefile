@@ -269,6 +269,91 @@ $(R40)/design.json: $(R40_SOURCES)
 	python3 scripts/eco_copy.py --out $(R40) $(addprefix --add ,$(SRAM7_ADDED)) --source rtl/psu_sram_256x256.sv \
 	  --macros $$(echo $(SRAM7_MACROS) | tr " " ,) $(SRAM7_PATCHES)
 
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+# Release 1.2's twelve runs, the many-error case judged as the workload is,
+# and runs with random gaps and back-pressure over the timed cases and over
+# the many-error case
+BENCH_ARGS_many_errors   := +test=many_errors
+BENCH_ARGS_gaps_1        := +test=gaps +seed=1
+BENCH_ARGS_gaps_2        := +test=gaps +seed=2
+BENCH_ARGS_gaps_3        := +test=gaps +seed=3
+BENCH_ARGS_gaps_4        := +test=gaps +seed=4
+BENCH_ARGS_errors_gaps_1 := +test=gaps +seed=5 +cases=many_errors
+BENCH_ARGS_errors_gaps_2 := +test=gaps +seed=6 +cases=many_errors
+
+GAP_RUNS    := gaps_1 gaps_2 gaps_3 gaps_4
+SRAM7_RUNS  := $(BENCH_RUNS) many_errors $(GAP_RUNS) errors_gaps_1 errors_gaps_2
+SRAM7_BENCH := $(BUILD)/tb_7sram
+
+# Release 1.2's RTL under the derivative's bench, with the many-error case
+R12_TB7       := $(BUILD)/r12_tb7
+R12_TB7_BENCH := $(BUILD)/tb_1_2_tb7
+
+$(R12_TB7)/design.json: $(R12_SOURCES) $(call stamp,sram7/tb.patch $(sort $(wildcard sram7/cases/*/*)))
+	python3 scripts/eco_copy.py --out $(R12_TB7) --add sram7/cases/many_errors=tests/cases/many_errors \
+	  $(ECO_PATCHES) sram7/tb.patch
+
+# Bench settings of a copy: its folder, the bench folder and, for traced
+# runs, the trace folder. Every run reads the cases of its own copy.
+copy_bench = BENCH_RTL='$$(sort $$(wildcard $(1)/rtl/psu*.sv))' \
+             BENCH_MODELS='$$(sort $$(wildcard $(1)/tb/models/*.sv))' \
+             BENCH_FILES='$(1)/tb/psu_tb_pkg.sv $(1)/tb/psu_tb.sv' BENCH_DIR=$(2) BENCH_RUNS='$(SRAM7_RUNS)' \
+             $(foreach run,$(SRAM7_RUNS),BENCH_ARGS_$(run)='$(BENCH_ARGS_$(run)) +case_root=$(1)/tests/cases/$(if $(3), +trace=$(3)/$(run).trace)')
+
+# Prints the first failing line of a run's log
+first_failure = grep -m 1 -e 'Assertion failed' -e 'BENCH FAIL' -e '%Error' $(1)
+
+.PHONY: bench-7sram bench-7sram-run bench-1-2-many-errors trace-compare-7sram trace-compare-7sram-run \
+        trace-compare-7sram-short trace-compare-7sram-fault
+
+bench-7sram: copy-7sram
+	$(MAKE) --no-print-directory bench $(call copy_bench,$(R40),$(SRAM7_BENCH))
+
+bench-7sram-run: copy-7sram
+	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(call copy_bench,$(R40),$(SRAM7_BENCH))
+
+# Release 1.2 lets preparation's cross load meet the engine's write of a
+# later slot in the same macro, so this run fails on it and is kept as a
+# listed miss of releases 1.0 to 3.0
+bench-1-2-many-errors: $(R12_TB7)/design.json
+	$(MAKE) --no-print-directory bench-run RUN=many_errors $(call copy_bench,$(R12_TB7),$(R12_TB7_BENCH)) \
+	  || { $(call first_failure,$(R12_TB7_BENCH)/logs/many_errors.log); exit 1; }
+
+# Every output port in every cycle of release 1.2 and of the derivative on
+# the same stimulus: each run that release 1.2 passes, and the gap runs
+TRACE_RUNS      := $(BENCH_RUNS) $(GAP_RUNS)
+TRACE_SHORT_RUN := gaps_1
+TRACE_DIR       := $(BUILD)/trace_7sram
+
+trace-compare-7sram: copy-7sram $(R12_TB7)/design.json
+	@status=0; for run in $(TRACE_RUNS); do \
+	  $(MAKE) --no-print-directory trace-compare-7sram-run RUN=$$run || status=1; \
+	done; exit $$status
+
+trace-compare-7sram-short: copy-7sram $(R12_TB7)/design.json
+	$(MAKE) --no-print-directory trace-compare-7sram-run RUN=$(TRACE_SHORT_RUN)
+
+# One run on both copies, then the comparison, which runs even when a bench
+# run fails. TRACE_COPY and TRACE_BENCH name the copy compared with 1.2.
+TRACE_COPY  ?= $(R40)
+TRACE_BENCH ?= $(SRAM7_BENCH)
+TRACE_NAME  ?= r40
+
+trace-compare-7sram-run: copy-7sram $(R12_TB7)/design.json
+	@mkdir -p $(TRACE_DIR)/r12 $(TRACE_DIR)/$(TRACE_NAME)
+	@rm -f $(TRACE_DIR)/r12/$(RUN).trace $(TRACE_DIR)/$(TRACE_NAME)/$(RUN).trace
+	@status=0; \
+	$(MAKE) --no-print-directory bench-run RUN=$(RUN) \
+	  $(call copy_bench,$(R12_TB7),$(R12_TB7_BENCH),$(TRACE_DIR)/r12) || status=1; \
+	$(MAKE) --no-print-directory bench-run RUN=$(RUN) \
+	  $(call copy_bench,$(TRACE_COPY),$(TRACE_BENCH),$(TRACE_DIR)/$(TRACE_NAME)) || status=1; \
+	python3 scripts/port_trace.py $(TRACE_DIR)/r12/$(RUN).trace $(TRACE_DIR)/$(TRACE_NAME)/$(RUN).trace \
+	  || status=1; \
+	exit $$status
+
 # Synthesis and layout: release 1.1's stages and floorplan script on the
 # derivative's constraints and settings, in folders of its own
 SRAM7_SETTINGS   := flow/sram7.tcl
