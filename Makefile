@@ -390,6 +390,28 @@ pnr-images-7sram: copy-7sram
 compare-views-7sram: copy-7sram
 	$(SRAM7_MAKE) compare-views COMPARE_SPEF=$(BUILD)/signoff/psu_7sram/parasitics/FF.spef
 
+# ----------------------------------------------------------------------------
+# Memory derate
+# ----------------------------------------------------------------------------
+
+# The derivative's constraints must give every macro of its netlist twice the
+# library derate, the 256x256 store included. The check times each macro's
+# outputs with and without the derates and reads a netlist already built: the
+# synthesized one, or the views' netlist after layout.
+SRAM7_CHECKS ?= $(BUILD)/checks_7sram
+
+DERATE_NETLIST ?= $(SRAM7_SYNTH)/psu.v
+DERATE_SDC     ?= $(SRAM7_SDC)func.sdc
+
+.PHONY: check-derate-7sram check-derate-views-7sram
+
+check-derate-7sram:
+	python3 scripts/check_derate.py $(DERATE_NETLIST) --sdc $(DERATE_SDC) --platform $(PLATFORM_DIR) \
+	  --work $(SRAM7_CHECKS)/derate
+
+check-derate-views-7sram:
+	$(MAKE) --no-print-directory check-derate-7sram DERATE_NETLIST=$(SRAM7_PNR)/views/psu.v
+
 # ============================================================================
 # Sign-off
 # ============================================================================
