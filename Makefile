@@ -67,8 +67,8 @@ include $(wildcard tools/*.mk)
 # which must equal release 1.1's byte for byte. Release 1.2's patched bench
 # and function checks follow, then the grade's bench at 1.0 ns and its
 # placement, which must equal release 2.0's byte for byte, through the early
-# sign-off, and last the derivative's placement with its floorplan check and
-# early sign-off.
+# sign-off, and last the derivative's placement, which must equal release
+# 3.0's byte for byte, with its floorplan check and early sign-off.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci signoff own-checks
@@ -90,6 +90,7 @@ ci:
 	$(MAKE) check-floorplan-1g
 	signoff run signoff/psu_1g.toml --early $(BUILD)/pnr_1g/4_place.def --out $(BUILD)/signoff/ci-early-1g
 	$(MAKE) place-tall
+	$(MAKE) check-place-3-0
 	$(MAKE) check-floorplan-tall
 	signoff run signoff/psu_tall.toml --early $(BUILD)/pnr_tall/4_place.def --out $(BUILD)/signoff/ci-early-tall
 
@@ -420,9 +421,9 @@ check-derate-views-7sram:
 # project's own checks of what the command does not measure. Release 1.1
 # comes first, then release 1.2: its metal change, views and patched
 # synthesis, then the 1 GHz grade and last the tall derivative. The final
-# DEFs of release 1.2 and of the grade are checked against their records
-# ahead of their sign-off. A failed build leaves nothing to sign off, so its
-# sign-off is skipped and the target fails. SIGNOFF_ARGS passes options such as --record to the tall
+# DEFs of release 1.2, the grade and the derivative are checked against their
+# records ahead of their sign-off. A failed build leaves nothing to sign
+# off, so its sign-off is skipped and the target fails. SIGNOFF_ARGS passes options such as --record to the tall
 # derivative alone: releases 1.1, 1.2 and 2.0 are judged against their
 # recorded figures and never record anew.
 SIGNOFF_ARGS ?=
@@ -447,6 +448,7 @@ signoff:
 	  echo "FAIL  release 2.0 build, so it is not signed off"; status=1; \
 	fi; \
 	if $(MAKE) layout-tall views-tall; then \
+	  $(MAKE) check-final-3-0 || status=1; \
 	  signoff run signoff/psu_tall.toml $(SIGNOFF_ARGS) || status=1; \
 	  $(MAKE) own-checks-tall || status=1; \
 	else \
@@ -456,16 +458,12 @@ signoff:
 
 # A built layout against the hash that a run record gives for it. The
 # arguments are the file, the record and the record's label.
-check_hash = expected=$$(sed -n 's/^.*$(3) sha256: *\([0-9a-f]\{64\}\).*$$/\1/p' $(2)); \
-  actual=$$(sha256sum $(1) | cut -d' ' -f1); \
-  if [ -z "$$expected" ]; then echo "FAIL  $(2) gives no $(3) sha256"; exit 1; fi; \
-  if [ "$$expected" != "$$actual" ]; then echo "FAIL  $(1) has sha256 $$actual, not $$expected ($(2))"; exit 1; fi; \
-  echo "pass  $(1) equals the $(3) of $(2)"
+check_hash = python3 scripts/check_hash.py $(1) $(2) '$(3)'
 
-# Release 1.1's and release 2.0's placements, which CI builds, and the
-# final layouts of releases 1.2 and 2.0. Like the own checks, these read a
-# layout already built.
-.PHONY: check-place-1-1 check-final-1-2 check-place-2-0 check-final-2-0
+# The placements of releases 1.1, 2.0 and 3.0, which CI builds, and the
+# final layouts of releases 1.2, 2.0 and 3.0. Like the own checks, these read
+# a layout already built.
+.PHONY: check-place-1-1 check-final-1-2 check-place-2-0 check-final-2-0 check-place-3-0 check-final-3-0
 check-place-1-1:
 	@$(call check_hash,$(BUILD)/pnr/4_place.def,runs/f9_release_1_1.rst,placed DEF)
 
@@ -477,6 +475,12 @@ check-place-2-0:
 
 check-final-2-0:
 	@$(call check_hash,$(G1_PNR)/7_eco.def,runs/f12_release_2_0.rst,final DEF)
+
+check-place-3-0:
+	@$(call check_hash,$(TALL_PNR)/4_place.def,runs/f13_release_3_0.rst,placed DEF)
+
+check-final-3-0:
+	@$(call check_hash,$(TALL_PNR)/7_eco.def,runs/f13_release_3_0.rst,final DEF)
 
 # Pin list of the integration notes, from the routed DEF of the run named.
 # The pins have stood still since run F6, so their list keeps its run.
