@@ -26,13 +26,7 @@ eco-1-2: $(ECO_DIR)/$(ECO_STAGE).odb $(ECO_DIR)/$(ECO_STAGE).gds
 # is rewritten only when the hash changes, so an equal rebuild redoes nothing.
 $(ECO_DIR)/start.sha: $(PNR_DIR)/7_eco.odb FORCE
 	@mkdir -p $(@D)
-	@expected=$$(sed -n 's/^.*final DEF sha256: *\([0-9a-f]\{64\}\).*$$/\1/p' $(F9_RECORD)); \
-	actual=$$(sha256sum $(PNR_DIR)/7_eco.def | cut -d' ' -f1); \
-	if [ -z "$$expected" ]; then echo "ECO start: $(F9_RECORD) gives no final DEF sha256"; exit 1; fi; \
-	if [ "$$expected" != "$$actual" ]; then \
-	  echo "ECO start: $(PNR_DIR)/7_eco.def has sha256 $$actual, not run F9's $$expected"; exit 1; \
-	fi; \
-	echo "$$actual" | cmp -s - $@ || echo "$$actual" > $@
+	@python3 scripts/check_hash.py $(PNR_DIR)/7_eco.def $(F9_RECORD) 'final DEF' --stamp $@
 
 eco-start: $(ECO_DIR)/start.sha
 
