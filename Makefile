@@ -21,7 +21,7 @@ BUILD_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 # Every result: layout, hand-off views, pictures, sign-off and own checks
 .DEFAULT_GOAL := all
 .PHONY: all
-all: signoff pnr-images eco-image eco-masks pnr-images-1g pnr-images-tall
+all: signoff pnr-images eco-image eco-masks pnr-images-1g pnr-images-tall pnr-images-7sram
 
 # ============================================================================
 # Lint
@@ -420,12 +420,13 @@ check-derate-views-7sram:
 # The whole build to GDS and hand-off views, the sign-off command, then the
 # project's own checks of what the command does not measure. Release 1.1
 # comes first, then release 1.2: its metal change, views and patched
-# synthesis, then the 1 GHz grade and last the tall derivative. The final
-# DEFs of release 1.2, the grade and the derivative are checked against their
-# records ahead of their sign-off. A failed build leaves nothing to sign
-# off, so its sign-off is skipped and the target fails. SIGNOFF_ARGS passes options such as --record to the tall
-# derivative alone: releases 1.1, 1.2 and 2.0 are judged against their
-# recorded figures and never record anew.
+# synthesis, then the 1 GHz grade, the tall derivative and last the
+# seven-SRAM derivative. The final DEFs of releases 1.2, 2.0 and 3.0 are
+# checked against their records ahead of their sign-off. A failed build
+# leaves nothing to sign off, so its sign-off is skipped and the target
+# fails. SIGNOFF_ARGS passes options such as --record to the seven-SRAM
+# derivative alone: releases 1.1 to 3.0 are judged against their recorded
+# figures and never record anew.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -449,10 +450,16 @@ signoff:
 	fi; \
 	if $(MAKE) layout-tall views-tall; then \
 	  $(MAKE) check-final-3-0 || status=1; \
-	  signoff run signoff/psu_tall.toml $(SIGNOFF_ARGS) || status=1; \
+	  signoff run signoff/psu_tall.toml || status=1; \
 	  $(MAKE) own-checks-tall || status=1; \
 	else \
 	  echo "FAIL  release 3.0 build, so it is not signed off"; status=1; \
+	fi; \
+	if $(MAKE) layout-7sram views-7sram; then \
+	  signoff run signoff/psu_7sram.toml $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) own-checks-7sram || status=1; \
+	else \
+	  echo "FAIL  release 4.0 build, so it is not signed off"; status=1; \
 	fi; \
 	exit $$status
 
