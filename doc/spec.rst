@@ -1316,3 +1316,29 @@ um between 50.04 and 81.24 um and, for the arm, from 153.54 to 183.33 um up
 to 129.37 um (die coordinates). The grid's drop on the floorplan, with the
 new macro at 7.0 mW, is 2.13% on VDD and 1.97% on VSS against 2.04% and
 1.89% for release 1.1.
+
+13.5 Routing Demand
+-------------------
+
+The floorplan was judged at placement and at the first global route against
+release 1.1's build of run F13 (section 9), layer by layer. The table gives
+the usage of each layer in percent.
+
+=======  ==============  ============  ==============  ============
+Layer    1.1 placement   4.0 placement 1.1 global      4.0 global
+=======  ==============  ============  ==============  ============
+M2       5.55            5.52          6.07            6.30
+M3       11.14           11.61         13.52           14.71
+M4       12.66           13.10         14.30           14.65
+M5       7.83            8.15          10.79           11.38
+M6       10.68           10.17         11.90           11.15
+M7       6.21            6.12          7.16            7.43
+=======  ==============  ============  ==============  ============
+
+The vertical layers M3 and M5 carry about one point more, from the 256 read
+and 256 write wires that now leave one pin edge and turn south in the
+channel, and M6 about half a point less, since the two stores' buses no
+longer cross between two macros. No layer overflowed, and the tightest
+global-route cell (113% of what detailed routing can fill, at the mouth of
+preparation's region by select) lies where release 1.1 has its own (107%).
+Total wire at global route is 540 mm against 527 mm.
