@@ -355,6 +355,26 @@ trace-compare-7sram-run: copy-7sram $(R12_TB7)/design.json
 	  || status=1; \
 	exit $$status
 
+# Planted fault: the derivative's copy with its cross load started one cycle
+# late, made afresh each time. The target passes only when the comparison
+# finds a port that differs, and prints the difference.
+SRAM7_FAULT := sram7/faults/cross_load_delay.patch
+R40_FAULT   := $(BUILD)/r40_fault
+
+trace-compare-7sram-fault: copy-7sram $(R12_TB7)/design.json
+	python3 scripts/eco_copy.py --out $(R40_FAULT) $(addprefix --add ,$(SRAM7_ADDED)) --source rtl/psu_sram_256x256.sv \
+	  --macros $$(echo $(SRAM7_MACROS) | tr " " ,) $(SRAM7_PATCHES) $(SRAM7_FAULT)
+	@mkdir -p $(TRACE_DIR)
+	@$(MAKE) --no-print-directory trace-compare-7sram-run RUN=$(TRACE_SHORT_RUN) TRACE_COPY=$(R40_FAULT) \
+	  TRACE_BENCH=$(BUILD)/tb_7sram_fault TRACE_NAME=r40_fault > $(TRACE_DIR)/fault.log 2>&1; \
+	if grep -q '^FAIL  cycle .* differs' $(TRACE_DIR)/fault.log; then \
+	  grep -e '^FAIL' -e '^pass' $(TRACE_DIR)/fault.log; \
+	  echo "pass  trace comparison fails on $(SRAM7_FAULT)"; \
+	else \
+	  tail -n 20 $(TRACE_DIR)/fault.log; \
+	  echo "FAIL  trace comparison finds no port difference on $(SRAM7_FAULT)"; exit 1; \
+	fi
+
 # Synthesis and layout: release 1.1's stages and floorplan script on the
 # derivative's constraints and settings, in folders of its own
 SRAM7_SETTINGS   := flow/sram7.tcl
