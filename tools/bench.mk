@@ -31,10 +31,11 @@ BENCH_ARGS_crossing   := +test=crossing
 BENCH_ARGS_random_2   := +test=random +seed=2
 BENCH_ARGS_scan_reset := +test=scan_reset
 
-# A log passes when its last bench line is BENCH PASS and nothing failed
+# A log passes when its last bench line is BENCH PASS and nothing failed.
+# Port-trace lines of a traced run are not bench lines.
 define bench_verdict
   if grep -q -e 'BENCH FAIL' -e '%Error' -e 'ERROR:' -e 'Assertion failed' $(1) \
-     || [ "$$(grep -v -e '^- ' -e '^%Warning' $(1) | tail -n 1)" != "BENCH PASS" ]; then \
+     || [ "$$(grep -v -e '^- ' -e '^%Warning' -e '^TRACE ' $(1) | tail -n 1)" != "BENCH PASS" ]; then \
     echo "FAIL  $(2)"; exit 1; \
   else \
     echo "pass  $(2)"; \
