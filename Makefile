@@ -259,6 +259,9 @@ SRAM7_MACROS  := fakeram_256x128 fakeram7_64x256 fakeram7_256x32 fakeram7_256x25
 SRAM7_ADDED   := sram7/fakeram7_256x256.sv=tb/models/fakeram7_256x256.sv \
                  sram7/cases/many_errors=tests/cases/many_errors
 R40           := $(BUILD)/r40
+
+# Runs that the sign-off command adds to release 1.2's twelve
+SRAM7_SIGNOFF_RUNS := +test=many_errors; +test=gaps +seed=1; +test=gaps +seed=5 +cases=many_errors
 R40_SOURCES   := $(R12_SOURCES) $(call stamp,$(SRAM7_PATCHES) sram7/fakeram7_256x256.sv \
                    $(sort $(wildcard sram7/cases/*/*)))
 
@@ -268,7 +271,8 @@ copy-7sram: $(R40)/design.json
 
 $(R40)/design.json: $(R40_SOURCES)
 	python3 scripts/eco_copy.py --out $(R40) $(addprefix --add ,$(SRAM7_ADDED)) --source rtl/psu_sram_256x256.sv \
-	  --macros $$(echo $(SRAM7_MACROS) | tr " " ,) $(SRAM7_PATCHES)
+	  --macros $$(echo $(SRAM7_MACROS) | tr " " ,) --bench-runs '$(SRAM7_SIGNOFF_RUNS)' \
+	  $(SRAM7_PATCHES)
 
 # ----------------------------------------------------------------------------
 # Function
@@ -297,12 +301,13 @@ $(R12_TB7)/design.json: $(R12_SOURCES) $(call stamp,sram7/tb.patch $(sort $(wild
 	python3 scripts/eco_copy.py --out $(R12_TB7) --add sram7/cases/many_errors=tests/cases/many_errors \
 	  $(ECO_PATCHES) sram7/tb.patch
 
-# Bench settings of a copy: its folder, the bench folder and, for traced
-# runs, the trace folder. Every run reads the cases of its own copy.
+# Bench settings of a copy: its folder, the bench folder and, for a traced
+# run, any third argument. Every run reads the cases of its own copy, and a
+# traced run writes its port trace into its log.
 copy_bench = BENCH_RTL='$$(sort $$(wildcard $(1)/rtl/psu*.sv))' \
              BENCH_MODELS='$$(sort $$(wildcard $(1)/tb/models/*.sv))' \
              BENCH_FILES='$(1)/tb/psu_tb_pkg.sv $(1)/tb/psu_tb.sv' BENCH_DIR=$(2) BENCH_RUNS='$(SRAM7_RUNS)' \
-             $(foreach run,$(SRAM7_RUNS),BENCH_ARGS_$(run)='$(BENCH_ARGS_$(run)) +case_root=$(1)/tests/cases/$(if $(3), +trace=$(3)/$(run).trace)')
+             $(foreach run,$(SRAM7_RUNS),BENCH_ARGS_$(run)='$(BENCH_ARGS_$(run)) +case_root=$(1)/tests/cases/$(if $(3), +trace)')
 
 # Prints the first failing line of a run's log
 first_failure = grep -m 1 -e 'Assertion failed' -e 'BENCH FAIL' -e '%Error' $(1)
@@ -340,18 +345,17 @@ trace-compare-7sram-short: copy-7sram $(R12_TB7)/design.json
 # One run on both copies, then the comparison, which runs even when a bench
 # run fails. TRACE_COPY and TRACE_BENCH name the copy compared with 1.2.
 TRACE_COPY  ?= $(R40)
-TRACE_BENCH ?= $(SRAM7_BENCH)
-TRACE_NAME  ?= r40
+TRACE_BENCH ?= $(BUILD)/tb_7sram_trace
+R12_TRACE   := $(BUILD)/tb_1_2_trace
 
 trace-compare-7sram-run: copy-7sram $(R12_TB7)/design.json
-	@mkdir -p $(TRACE_DIR)/r12 $(TRACE_DIR)/$(TRACE_NAME)
-	@rm -f $(TRACE_DIR)/r12/$(RUN).trace $(TRACE_DIR)/$(TRACE_NAME)/$(RUN).trace
+	@rm -f $(R12_TRACE)/logs/$(RUN).log $(TRACE_BENCH)/logs/$(RUN).log
 	@status=0; \
 	$(MAKE) --no-print-directory bench-run RUN=$(RUN) \
-	  $(call copy_bench,$(R12_TB7),$(R12_TB7_BENCH),$(TRACE_DIR)/r12) || status=1; \
+	  $(call copy_bench,$(R12_TB7),$(R12_TRACE),trace) || status=1; \
 	$(MAKE) --no-print-directory bench-run RUN=$(RUN) \
-	  $(call copy_bench,$(TRACE_COPY),$(TRACE_BENCH),$(TRACE_DIR)/$(TRACE_NAME)) || status=1; \
-	python3 scripts/port_trace.py $(TRACE_DIR)/r12/$(RUN).trace $(TRACE_DIR)/$(TRACE_NAME)/$(RUN).trace \
+	  $(call copy_bench,$(TRACE_COPY),$(TRACE_BENCH),trace) || status=1; \
+	python3 scripts/port_trace.py $(R12_TRACE)/logs/$(RUN).log $(TRACE_BENCH)/logs/$(RUN).log \
 	  || status=1; \
 	exit $$status
 
@@ -366,7 +370,7 @@ trace-compare-7sram-fault: copy-7sram $(R12_TB7)/design.json
 	  --macros $$(echo $(SRAM7_MACROS) | tr " " ,) $(SRAM7_PATCHES) $(SRAM7_FAULT)
 	@mkdir -p $(TRACE_DIR)
 	@$(MAKE) --no-print-directory trace-compare-7sram-run RUN=$(TRACE_SHORT_RUN) TRACE_COPY=$(R40_FAULT) \
-	  TRACE_BENCH=$(BUILD)/tb_7sram_fault TRACE_NAME=r40_fault > $(TRACE_DIR)/fault.log 2>&1; \
+	  TRACE_BENCH=$(BUILD)/tb_7sram_fault > $(TRACE_DIR)/fault.log 2>&1; \
 	if grep -q '^FAIL  cycle .* differs' $(TRACE_DIR)/fault.log; then \
 	  grep -e '^FAIL' -e '^pass' $(TRACE_DIR)/fault.log; \
 	  echo "pass  trace comparison fails on $(SRAM7_FAULT)"; \

@@ -5,9 +5,9 @@
 
 """Fails at the first cycle in which two port traces differ.
 
-Each trace holds a header naming the ports, one line for each clk cycle with
-the cycle and the port values in hex, and an end line that the bench writes
-when the run finishes. A missing or unreadable line, a gap in the cycles or
+A trace is the lines of a bench log that start with TRACE: a header naming
+the ports, one line for each clk cycle with the cycle and the port values in
+hex, and an end line that the bench writes when the run finishes. A missing or unreadable line, a gap in the cycles or
 a missing end line fails as a difference does.
 """
 
@@ -15,7 +15,8 @@ import argparse
 import re
 import sys
 
-VALUE = re.compile(r"^[0-9a-fA-FxXzZ]+$")
+VALUE  = re.compile(r"^[0-9a-fA-FxXzZ]+$")
+PREFIX = "TRACE "
 
 
 class TraceError(Exception):
@@ -23,44 +24,49 @@ class TraceError(Exception):
 
 
 def read_trace(path):
-    """Yields (cycle, values) and checks the header, the order and the end line."""
+    """Yields the ports, then (cycle, values), from the TRACE lines of a bench log."""
     try:
         handle = open(path)
     except OSError as error:
         raise TraceError(f"{path} cannot be read ({error.strerror})")
 
     with handle:
-        header = handle.readline().split()
-        if len(header) < 3 or header[:2] != ["#", "cycle"]:
-            raise TraceError(f"{path}:1: no header line '# cycle <ports>'")
-        ports = header[2:]
-        yield ports
+        lines = [(number, line[len(PREFIX):]) for number, line in enumerate(handle, 1) if line.startswith(PREFIX)]
+    if not lines:
+        raise TraceError(f"{path}: no {PREFIX.strip()} lines")
 
-        expected = None
-        ended = None
-        for number, line in enumerate(handle, 2):
-            fields = line.split()
-            if ended is not None:
-                raise TraceError(f"{path}:{number}: line after the end line")
-            if fields[:2] == ["#", "end"]:
-                if len(fields) != 3 or not fields[2].isdigit():
-                    raise TraceError(f"{path}:{number}: unreadable end line '{line.strip()}'")
-                ended = int(fields[2])
-                if expected is not None and ended != expected - 1:
-                    raise TraceError(f"{path}:{number}: end line names cycle {ended}, "
-                                     f"last line is cycle {expected - 1}")
-                continue
-            if (len(fields) != len(ports) + 1 or not fields[0].isdigit()
-                    or not all(VALUE.match(value) for value in fields[1:])):
-                raise TraceError(f"{path}:{number}: unreadable line '{line.strip()}'")
-            cycle = int(fields[0])
-            if expected is not None and cycle != expected:
-                raise TraceError(f"{path}:{number}: cycle {cycle} follows cycle {expected - 1}")
-            expected = cycle + 1
-            yield cycle, [value.lower() for value in fields[1:]]
+    number, line = lines[0]
+    header = line.split()
+    if len(header) < 3 or header[:2] != ["#", "cycle"]:
+        raise TraceError(f"{path}:{number}: no header line '# cycle <ports>'")
+    ports = header[2:]
+    yield ports
 
-        if ended is None:
-            raise TraceError(f"{path}: no end line, so the run was cut short")
+    expected = None
+    ended = None
+    for number, line in lines[1:]:
+        fields = line.split()
+        if ended is not None:
+            raise TraceError(f"{path}:{number}: line after the end line")
+        if fields[:2] == ["#", "end"]:
+            if len(fields) != 3 or not fields[2].isdigit():
+                raise TraceError(f"{path}:{number}: unreadable end line '{line.strip()}'")
+            ended = int(fields[2])
+            if expected is not None and ended != expected - 1:
+                raise TraceError(f"{path}:{number}: end line names cycle {ended}, "
+                                 f"last line is cycle {expected - 1}")
+            continue
+        if (len(fields) != len(ports) + 1 or not fields[0].isdigit()
+                or not all(VALUE.match(value) for value in fields[1:])):
+            raise TraceError(f"{path}:{number}: unreadable line '{line.strip()}'")
+        cycle = int(fields[0])
+        if expected is not None and cycle != expected:
+            raise TraceError(f"{path}:{number}: cycle {cycle} follows cycle {expected - 1}")
+        expected = cycle + 1
+        yield cycle, [value.lower() for value in fields[1:]]
+
+    if ended is None:
+        raise TraceError(f"{path}: no end line, so the run was cut short")
 
 
 def compare(first_path, second_path):
