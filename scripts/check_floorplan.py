@@ -11,23 +11,14 @@ import re
 import sys
 from collections import defaultdict
 
-from level_settings import Settings, SettingsError
+from level_settings import SettingsError, check_settings
 
 TARGET_UTILIZATION = 46.0
-UTILIZATION_TOLERANCE = 1.0
 TARGET_ASPECT = 1.5
-ASPECT_TOLERANCE = 0.02
-SIGNAL_LAYERS = "M2-M7"
 CORE_CHAINS = 15
 
 NORTH_ORDER = ["u_bank0", "u_bank1", "u_bank2", "u_bank3", "u_cross0", "u_cross1"]
 SOUTH_MACROS = ["u_own", "u_queue"]
-MACRO_MASTERS = {
-    "u_bank": "fakeram_256x128",
-    "u_cross": "fakeram_256x128",
-    "u_own": "fakeram7_64x256",
-    "u_queue": "fakeram7_256x32",
-}
 
 PIN_SIDES = [
     (r"^snd_", "west"),
@@ -239,10 +230,10 @@ def utilization(layout, sizes):
     return 100.0 * used / (width * height)
 
 
-def macro_boxes(layout, sizes):
+def macro_boxes(layout, sizes, macro_masters):
     boxes = {}
     for name, (master, location) in layout.components.items():
-        if master not in MACRO_MASTERS.values():
+        if master not in macro_masters:
             continue
         prefix = re.match(r"(u_[a-z]+\d*)[./]", name)
         if not prefix or location is None:
@@ -253,15 +244,17 @@ def macro_boxes(layout, sizes):
     return boxes
 
 
-def check_outline(checker, floorplan, layout, sizes):
+def check_outline(checker, floorplan, layout, sizes, limits):
     value = utilization(floorplan, sizes)
-    checker.expect(abs(value - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                   f"utilization after the scan swap {value:.2f} % (target {TARGET_UTILIZATION} +- {UTILIZATION_TOLERANCE})")
+    tolerance = limits["utilization_tolerance"]
+    checker.expect(abs(value - TARGET_UTILIZATION) <= tolerance,
+                   f"utilization after the scan swap {value:.2f} % (target {TARGET_UTILIZATION} +- {tolerance})")
     x_min, y_min, x_max, y_max = core_area(layout, sizes)
     width = x_max - x_min
     height = y_max - y_min
-    checker.expect(abs(width / height - TARGET_ASPECT) <= ASPECT_TOLERANCE,
-                   f"core {width:.2f} x {height:.2f} um, ratio {width / height:.3f} (target {TARGET_ASPECT} +- {ASPECT_TOLERANCE})")
+    tolerance = limits["aspect_tolerance"]
+    checker.expect(abs(width / height - TARGET_ASPECT) <= tolerance,
+                   f"core {width:.2f} x {height:.2f} um, ratio {width / height:.3f} (target {TARGET_ASPECT} +- {tolerance})")
     die_x_min, die_y_min, die_x_max, die_y_max = layout.die
     checker.expect(die_x_min < x_min and die_y_min < y_min and die_x_max > x_max and die_y_max > y_max,
                    f"die {die_x_max - die_x_min:.2f} x {die_y_max - die_y_min:.2f} um around the core")
@@ -283,8 +276,9 @@ def check_inside_die(checker, layout):
                    + (f": {len(outside)} not, such as {outside[0]}" if outside else ""))
 
 
-def check_macros(checker, layout, sizes, halo):
-    boxes = macro_boxes(layout, sizes)
+def check_macros(checker, layout, sizes, halo, limits):
+    kinds = limits["macro_kinds"]
+    boxes = macro_boxes(layout, sizes, kinds.values())
     expected = NORTH_ORDER + SOUTH_MACROS
     checker.expect(sorted(boxes) == sorted(expected),
                    f"macros found: {', '.join(sorted(boxes))}")
@@ -292,7 +286,7 @@ def check_macros(checker, layout, sizes, halo):
         return
     x_min, y_min, x_max, y_max = core_area(layout, sizes)
     for prefix, (name, master, orientation, box) in sorted(boxes.items()):
-        wanted = MACRO_MASTERS[re.sub(r"\d+$", "", prefix)]
+        wanted = kinds.get(re.sub(r"\d+$", "", prefix))
         checker.expect(master == wanted, f"{name} is a {master} (expected {wanted})")
         checker.expect(orientation in ("N", "FN"), f"{name} orientation {orientation}")
     north = sorted(NORTH_ORDER, key=lambda p: boxes[p][3][0])
@@ -308,7 +302,7 @@ def check_macros(checker, layout, sizes, halo):
     own_center = (boxes["u_own"][3][0] + boxes["u_own"][3][2]) / 2
     checker.expect(cross_west <= own_center <= cross_east, "u_own under the cross store")
     checker.expect(boxes["u_queue"][3][0] > boxes["u_own"][3][2], "u_queue east of u_own")
-    check_keepouts(checker, layout, sizes, boxes, halo, MACRO_MASTERS.values())
+    check_keepouts(checker, layout, sizes, boxes, halo, kinds.values())
 
 
 def check_keepouts(checker, layout, sizes, boxes, halo, macro_masters):
@@ -353,20 +347,21 @@ def pin_edges(layout, edge_of):
     return count, wrong, unplaced, unmatched
 
 
-def check_pin_layers(checker, layout):
+def check_pin_layers(checker, layout, limits):
+    lowest, highest = limits["layer_range"]
     layers = sorted({layer for layer, _, supply in layout.pins.values() if not supply and layer})
-    checker.expect(all(layer_number(layer) in range(2, 8) for layer in layers),
+    checker.expect(all(lowest <= layer_number(layer) <= highest for layer in layers),
                    f"signal pins on {', '.join(layers)}")
 
 
-def check_pins(checker, layout):
+def check_pins(checker, layout, limits):
     _, wrong, unplaced, unmatched = pin_edges(
         layout, lambda base: [side for pattern, side in PIN_SIDES if re.search(pattern, base)])
     wrong = [f"{name} on {actual} (expected {wanted})" for name, actual, wanted in wrong]
     checker.expect(not unmatched, "every port has a side" + (f": missing {unmatched[:5]}" if unmatched else ""))
     checker.expect(not unplaced, "every port is placed" + (f": missing {unplaced[:5]}" if unplaced else ""))
     checker.expect(not wrong, "ports on their sides" + (f": {'; '.join(wrong[:5])}" if wrong else ""))
-    check_pin_layers(checker, layout)
+    check_pin_layers(checker, layout, limits)
 
 
 def layer_number(layer):
@@ -405,20 +400,21 @@ def check_m7_bands(checker, layout, band_tracks):
     check_band_metal(checker, layout, [(b[0], b[2]) for b in bands])
 
 
-def check_routing_layers(checker, flow_dir, layout):
-    settings = []
+def check_routing_layers(checker, flow_dir, layout, limits):
+    lowest, highest = limits["layer_range"]
+    ranges = []
     for path in sorted(glob.glob(os.path.join(flow_dir, "*.tcl"))):
         with open(path) as handle:
-            settings += re.findall(r"^\s*set_routing_layers .*-signal (\S+)", handle.read(), re.M)
+            ranges += re.findall(r"^\s*set_routing_layers .*-signal (\S+)", handle.read(), re.M)
     # The metal ECO routes its changed nets on a narrower range inside them
     def inside(setting):
         match = re.fullmatch(r"M(\d+)-M(\d+)", setting)
-        return bool(match) and 2 <= int(match.group(1)) <= int(match.group(2)) <= 7
+        return bool(match) and lowest <= int(match.group(1)) <= int(match.group(2)) <= highest
 
-    checker.expect(SIGNAL_LAYERS in settings and all(inside(setting) for setting in settings),
-                   f"signal routing layers in the flow: {', '.join(sorted(set(settings))) or 'none set'}")
+    checker.expect(limits["signal_layers"] in ranges and all(inside(setting) for setting in ranges),
+                   f"signal routing layers in the flow: {', '.join(sorted(set(ranges))) or 'none set'}")
     layers = {layer for _, layer, _ in layout.wiring if layer.startswith("M")}
-    checker.expect(all(2 <= layer_number(layer) <= 7 for layer in layers),
+    checker.expect(all(lowest <= layer_number(layer) <= highest for layer in layers),
                    f"signal wiring on {', '.join(sorted(layers)) or 'no layer yet'}")
 
 
@@ -521,9 +517,21 @@ TABLE_ORIENTATIONS = {"R0": "N", "MY": "FN"}
 EDGES = ("north", "south", "east", "west")
 
 
+def read_limits(settings):
+    """Tolerances, signal layers and macro masters of the checks, from a level's settings or release 1.1's."""
+    return {
+        "utilization_tolerance": settings.number("utilization_tolerance"),
+        "aspect_tolerance":      settings.number("aspect_tolerance"),
+        "signal_layers":         settings.word("signal_layers"),
+        "layer_range":           settings.layer_range("signal_layers"),
+        "macro_kinds":           dict(settings.rows("macro_kinds", 2)),
+        "macro_masters":         settings.words("macro_masters"),
+    }
+
+
 def read_level(path):
     """Every setting that the level's checks use, so that a missing one fails before any check."""
-    settings = Settings(path)
+    settings = check_settings(path)
     level = {
         "core_size":   settings.numbers("core_size", 2),
         "margin":      settings.number("margin"),
@@ -535,6 +543,7 @@ def read_level(path):
         "band_tracks": settings.integer("band_tracks"),
         "band_period": settings.integer("band_period"),
         "scan_chains": settings.integer("scan_chains"),
+        "limits":      read_limits(settings),
     }
     for row in level["macros"]:
         try:
@@ -589,10 +598,12 @@ def check_level_outline(checker, floorplan, layout, sizes, level):
 
     target = 100.0 * level["utilization"]
     value = utilization(floorplan, sizes)
-    checker.expect(abs(value - target) <= UTILIZATION_TOLERANCE,
-                   f"utilization after the scan swap {value:.2f} % (target {target:.1f} +- {UTILIZATION_TOLERANCE})")
-    checker.expect(abs(width / height - level["aspect"]) <= ASPECT_TOLERANCE,
-                   f"core ratio {width / height:.4f} (target {level['aspect']:g} +- {ASPECT_TOLERANCE})")
+    tolerance = level["limits"]["utilization_tolerance"]
+    checker.expect(abs(value - target) <= tolerance,
+                   f"utilization after the scan swap {value:.2f} % (target {target:.1f} +- {tolerance})")
+    tolerance = level["limits"]["aspect_tolerance"]
+    checker.expect(abs(width / height - level["aspect"]) <= tolerance,
+                   f"core ratio {width / height:.4f} (target {level['aspect']:g} +- {tolerance})")
     check_inside_die(checker, layout)
 
 
@@ -603,8 +614,11 @@ def check_level_macros(checker, layout, sizes, level, lef_macros):
     owners = {name: [row[0] for row in level["macros"] if re.match(rf"{re.escape(row[0])}[./]", name)]
               for name in placed}
     rows = {row[0]: [name for name, owner in owners.items() if owner == [row[0]]] for row in level["macros"]}
+    strays = sorted(f"{name} is a {master}" for name, (master, _) in placed.items()
+                    if master not in level["limits"]["macro_masters"])
     matched = all(len(owner) == 1 for owner in owners.values()) and all(len(names) == 1 for names in rows.values())
-    checker.expect(matched, f"macros found: {', '.join(sorted(placed))} (table {', '.join(rows)})")
+    checker.expect(matched and not strays, f"macros found: {', '.join(sorted(placed))} (table {', '.join(rows)})"
+                   + (f": {strays[0]}, not one of the macro masters" if strays else ""))
     if not matched:
         return
 
@@ -661,7 +675,7 @@ def check_level_pins(checker, layout, level):
     checker.expect(not unplaced, "every signal pin is placed" + (f": not {unplaced[:5]}" if unplaced else ""))
     checker.expect(signal_pins > 0 and not wrong, f"signal pins on their edges"
                    + (f": {'; '.join(wrong[:5])}" if wrong else f" ({signal_pins})"))
-    check_pin_layers(checker, layout)
+    check_pin_layers(checker, layout, level["limits"])
 
 
 def check_level_bands(checker, layout, level):
@@ -740,20 +754,21 @@ def main():
         check_level_macros(checker, layout, sizes, level, read_lef_macros(options.platform))
         check_level_pins(checker, layout, level)
         check_level_bands(checker, layout, level)
-        check_routing_layers(checker, options.flow, layout)
+        check_routing_layers(checker, options.flow, layout, level["limits"])
         check_chains(checker, layout, options.chains, level["scan_chains"])
         print(f"{checker.passes} passed, {checker.failures} failed")
         return 1 if checker.failures else 0
 
     halo = flow_setting(options.flow, "halo")
     band_tracks = int(flow_setting(options.flow, "band_tracks"))
+    limits = read_limits(check_settings())
 
     checker = Checker()
-    check_outline(checker, floorplan, layout, sizes)
-    check_macros(checker, layout, sizes, halo)
-    check_pins(checker, layout)
+    check_outline(checker, floorplan, layout, sizes, limits)
+    check_macros(checker, layout, sizes, halo, limits)
+    check_pins(checker, layout, limits)
     check_m7_bands(checker, layout, band_tracks)
-    check_routing_layers(checker, options.flow, layout)
+    check_routing_layers(checker, options.flow, layout, limits)
     check_chains(checker, layout, options.chains)
 
     print(f"{checker.passes} passed, {checker.failures} failed")

@@ -11,13 +11,12 @@ import subprocess
 import sys
 import tomllib
 
-from level_settings import Settings, SettingsError
+from level_settings import SettingsError, check_settings
 
 SCRIPT_DIR          = os.path.dirname(os.path.abspath(__file__))
 SLVT_SHARE_LIMIT    = 35.0
 M7_FREE_SHARE       = 100.0 / 3
 PHYSICAL_ONLY       = r"^(TAPCELL|FILLER|DECAP)"
-MACRO_MASTERS       = ("fakeram_256x128", "fakeram7_64x256", "fakeram7_256x32")
 FLOORPLAN_TIMEOUT_S = 600
 CLOCK_PORTS         = ("clk", "pclk")
 
@@ -38,9 +37,8 @@ RELEASE_INSERTION = {("clk", "slow"): 250.0, ("clk", "fast"): 146.6,
 INSERTION_TOLERANCE = 10.0
 
 # Spare groups: a tie-low cell and 21 spare inputs on each group's net
-SPARE_GROUPS     = 48
-SPARE_GROUP_SIZE = 11
-SPARE_NET_PINS   = 22
+SPARE_GROUPS   = 48
+SPARE_NET_PINS = 22
 
 
 class Unreadable(Exception):
@@ -149,9 +147,9 @@ def netlist_masters(path):
     return expand("psu", 0)
 
 
-def standard_cells(masters):
+def standard_cells(masters, macro_masters):
     return [master for master in masters
-            if master not in MACRO_MASTERS and not re.match(PHYSICAL_ONLY, master)]
+            if master not in macro_masters and not re.match(PHYSICAL_ONLY, master)]
 
 
 def floorplan_check(layout, floorplan, chains, platform, settings=None):
@@ -245,7 +243,7 @@ def check_floorplan_targets(table, options):
 def check_slvt(table, options):
     name, limit = "SLVT share of cells", f"<= {options.slvt_limit:g} %"
     try:
-        cells = standard_cells(def_masters(options.layout))
+        cells = standard_cells(def_masters(options.layout), options.macro_masters)
     except Unreadable as reason:
         table.unreadable(name, limit, str(reason))
         return
@@ -271,7 +269,7 @@ def check_cells(table, options):
     for name, path, reader in (("standard cells, synthesis", options.synth, netlist_masters),
                                ("standard cells, layout", options.layout, def_masters)):
         try:
-            count = len(standard_cells(reader(path)))
+            count = len(standard_cells(reader(path), options.macro_masters))
         except Unreadable as reason:
             table.unreadable(name, limit, str(reason))
             continue
@@ -364,7 +362,7 @@ def check_insertion(table, options):
 
 def check_spares(table, options):
     name = "spare cells, tied and unloaded"
-    limit = f"{options.spare_groups} groups of {SPARE_GROUP_SIZE}, every input on its group's tie-low net"
+    limit = f"{options.spare_groups} groups of {options.spare_group_cells}, every input on its group's tie-low net"
     try:
         masters = def_components(options.layout)
         net_pins, _ = def_nets(options.layout)
@@ -388,7 +386,7 @@ def check_spares(table, options):
             faults.append(f"net {net} holds {len(pins)} pins")
     connected = {instance for pins in net_pins.values() for instance, _ in pins if instance in spares}
     faults += [f"{instance} unconnected" for instance in sorted(spares - connected)]
-    expected = options.spare_groups * SPARE_GROUP_SIZE
+    expected = options.spare_groups * options.spare_group_cells
     table.add(name, limit, f"{len(spares)} cells on {tie_nets} tie nets, {len(faults)} faults "
               f"({os.path.basename(options.layout)})",
               len(spares) == expected and tie_nets == options.spare_groups and not faults)
@@ -423,7 +421,7 @@ def read_spare_map(path, start):
 
 def check_mapped_spares(table, options):
     name = "spare cells, mapped and tied"
-    limit = (f"{options.spare_groups} groups of {SPARE_GROUP_SIZE}, pins as {os.path.basename(options.spare_map)} gives, "
+    limit = (f"{options.spare_groups} groups of {options.spare_group_cells}, pins as {os.path.basename(options.spare_map)} gives, "
              "other inputs on the group's tie-low net")
     try:
         masters = def_components(options.layout)
@@ -461,7 +459,7 @@ def check_mapped_spares(table, options):
     mapped = sum(instance in spares for instance, _ in wanted)
     table.add(name, limit, f"{len(spares)} cells, {mapped} pins mapped, {tied} inputs tied on {len(tie_nets)} nets, "
               f"{len(faults)} faults ({os.path.basename(options.layout)})",
-              len(spares) == options.spare_groups * SPARE_GROUP_SIZE and len(tie_nets) == options.spare_groups
+              len(spares) == options.spare_groups * options.spare_group_cells and len(tie_nets) == options.spare_groups
               and not faults)
     if faults:
         table.notes.append("spare faults: " + "; ".join(faults[:5]))
@@ -504,11 +502,18 @@ def main():
     # Limits, from the level's settings or release 1.1's
     defaults = list(TARGETS)
     table = Table()
+    if options.settings and options.slvt_limit is not None:
+        parser.error("--settings gives the SLVT bar, so --slvt-limit goes without it")
+    try:
+        settings = check_settings(options.settings)
+        options.spare_group_cells = settings.integer("spare_group_cells")
+        options.macro_masters = settings.words("macro_masters")
+    except SettingsError as error:
+        print(f"FAIL {error}")
+        print("0 passed, 1 failed: settings")
+        return 1
     if options.settings:
-        if options.slvt_limit is not None:
-            parser.error("--settings gives the SLVT bar, so --slvt-limit goes without it")
         try:
-            settings = Settings(options.settings)
             options.slvt_limit = settings.number("slvt_limit")
             options.spare_groups = settings.integer("spare_groups")
             options.skew_limit = settings.number("skew_limit")

@@ -8,11 +8,10 @@ import csv
 import statistics
 import sys
 
-from level_settings import Settings, SettingsError
+from level_settings import SettingsError, check_settings
 
 SKEW_LIMIT_PS = 60.0
 PORT_SHARE = 0.05
-PORT_LEAST_PS = 30.0
 
 
 def read_arrivals(path):
@@ -43,18 +42,19 @@ def main():
     options = parser.parse_args()
 
     # Limits
-    if options.settings:
-        if options.skew_limit is not None or options.port_share is not None:
-            parser.error("--settings gives the skew limit and port share, so --skew-limit and --port-share go without it")
-        try:
-            settings = Settings(options.settings)
+    if options.settings and (options.skew_limit is not None or options.port_share is not None):
+        parser.error("--settings gives the skew limit and port share, so --skew-limit and --port-share go without it")
+    try:
+        settings = check_settings(options.settings)
+        port_floor = settings.number("port_window_floor")
+        if options.settings:
             options.skew_limit = settings.number("skew_limit")
             options.port_share = settings.number("port_share")
-        except SettingsError as error:
-            print(f"FAIL {error}")
-            print("clock report: FAIL")
-            return 1
-    else:
+    except SettingsError as error:
+        print(f"FAIL {error}")
+        print("clock report: FAIL")
+        return 1
+    if not options.settings:
         options.skew_limit = SKEW_LIMIT_PS if options.skew_limit is None else options.skew_limit
         options.port_share = PORT_SHARE if options.port_share is None else options.port_share
 
@@ -79,7 +79,7 @@ def main():
             mean = statistics.mean(times)
             low, high = min(times), max(times)
             skew = high - low
-            window = max(options.port_share * entry["period"], PORT_LEAST_PS)
+            window = max(options.port_share * entry["period"], port_floor)
             offsets = [abs(entry["pins"][pin] - mean) for pin in entry["ports"]]
             port_offset = max(offsets) if offsets else 0.0
             faults = []
@@ -98,7 +98,7 @@ def main():
     lines.append(f"Largest slew at a register clock pin over all corners: {', '.join(slews)}")
     lines.append(f"Times in ps at the register clock pins, midway between early and late. Skew limit "
                  f"{options.skew_limit:g} ps; port registers within {100 * options.port_share:g} % of the period "
-                 f"or {PORT_LEAST_PS:g} ps of the mean, whichever is more.")
+                 f"or {port_floor:g} ps of the mean, whichever is more.")
     lines += [f"FAIL {failure}" for failure in failures]
     lines.append("clock report: " + ("FAIL" if failures else "pass"))
 
