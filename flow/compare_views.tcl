@@ -2,9 +2,10 @@
 # compare_views.tcl    Timing models against the routed block
 # ============================================================================
 
-# The block side reads the routed database with the flow's SPEF, from which
-# the models were written, or with the sign-off command's own extraction
-# (side signoff). The model side reads a wrapper around the timing model.
+# The block side reads the routed database of the views' stage (VIEW_STAGE,
+# release 1.2's psu_1_2 or else 7_eco) with the flow's SPEF, from which the
+# models were written, or with the sign-off command's own extraction (side
+# signoff). The model side reads a wrapper around the timing model.
 # Each session has one corner. Both time the same
 # ports against ideal clock sources at the block's pins, with zero external
 # delays, so that each figure is the block's own need or delay at its pin.
@@ -23,7 +24,8 @@ set output_ports {res_valid clk req_ready clk {res_data[0]} clk {apb_rdata[0]} p
 
 if {$side ne "model"} {
   source [file join [file dirname [info script]] setup.tcl]
-  read_db $pnr_dir/7_eco.odb
+  set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "7_eco"}]
+  read_db $pnr_dir/$view_stage.odb
   read_spef -corner $corner [expr {$side eq "block" ? "$views/psu.spef" : $::env(COMPARE_SPEF)}]
 } else {
   # A wrapper whose ports are those of the model
