@@ -96,21 +96,24 @@ $(VIEW_DIR)/psu_shift.sdc: $(VIEW_SOURCES) $(VIEW_DIR)/psu_slow.lib
 
 # Timing models against the routed block at the same ports, one corner a
 # session on each side. The sign-off command's extraction comes from its
-# last whole run.
+# last whole run. The arguments are the layout's folder, the stage that its
+# views were written from and the sign-off's extraction.
 COMPARE_SPEF ?= $(BUILD)/signoff/psu/parasitics/FF.spef
+
+compare_views = for corner in slow fast; do \
+	  for side in block signoff; do \
+	    COMPARE_SIDE=$$side COMPARE_SPEF=$(3) VIEW_CORNER=$$corner VIEW_STAGE=$(2) $(PNR_ENV) PNR_DIR=$(1) \
+	      laypnr -no_splash -threads $(PNR_THREADS) -exit -log $(1)/views/compare_$${side}_$$corner.log \
+	      flow/compare_views.tcl || exit 1; \
+	  done; \
+	  COMPARE_SIDE=model VIEW_CORNER=$$corner PNR_DIR=$(1) sta -no_splash -exit flow/compare_views.tcl \
+	    > $(1)/views/compare_model_$$corner.log 2>&1 || exit 1; \
+	  cat $(1)/views/compare_$$corner.txt; \
+	done
 
 .PHONY: compare-views
 compare-views: views
-	for corner in slow fast; do \
-	  for side in block signoff; do \
-	    COMPARE_SIDE=$$side COMPARE_SPEF=$(COMPARE_SPEF) VIEW_CORNER=$$corner $(PNR_ENV) \
-	      laypnr -no_splash -threads $(PNR_THREADS) -exit -log $(VIEW_DIR)/compare_$${side}_$$corner.log \
-	      flow/compare_views.tcl || exit 1; \
-	  done; \
-	  COMPARE_SIDE=model VIEW_CORNER=$$corner PNR_DIR=$(PNR_DIR) sta -no_splash -exit flow/compare_views.tcl \
-	    > $(VIEW_DIR)/compare_model_$$corner.log 2>&1 || exit 1; \
-	  cat $(VIEW_DIR)/compare_$$corner.txt; \
-	done
+	$(call compare_views,$(PNR_DIR),7_eco,$(COMPARE_SPEF))
 
 # Reads the abstract already written and never builds it, like the checks
 # below. A level's settings file gives its outline and bands.

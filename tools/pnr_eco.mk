@@ -85,6 +85,14 @@ $(ECO_VIEW_DIR)/psu_fast.lib: $(VIEW_SOURCES) $(ECO_VIEW_DIR)/psu_slow.lib
 $(ECO_VIEW_DIR)/psu_shift.sdc: $(VIEW_SOURCES) $(ECO_VIEW_DIR)/psu_slow.lib
 	$(call eco_view,slow,shift)
 
+# Release 1.2's timing models against its routed block, on the extraction of
+# its last whole sign-off run
+COMPARE_SPEF_1_2 ?= $(BUILD)/signoff/psu_eco/parasitics/FF.spef
+
+.PHONY: compare-views-1-2
+compare-views-1-2: views-1-2
+	$(call compare_views,$(ECO_DIR),$(ECO_STAGE),$(COMPARE_SPEF_1_2))
+
 # ----------------------------------------------------------------------------
 # Picture of the changed region
 # ----------------------------------------------------------------------------
