@@ -260,8 +260,11 @@ SRAM7_ADDED   := sram7/fakeram7_256x256.sv=tb/models/fakeram7_256x256.sv \
                  sram7/cases/many_errors=tests/cases/many_errors
 R40           := $(BUILD)/r40
 
-# Runs that the sign-off command adds to release 1.2's twelve
-SRAM7_SIGNOFF_RUNS := +test=many_errors; +test=gaps +seed=1; +test=gaps +seed=5 +cases=many_errors
+# The sign-off command takes at most twelve runs: release 1.2's, with the
+# many-error case in place of the second random seed
+SRAM7_SIGNOFF_RUNS := +test=workload; +test=prune; +test=random +seed=1; +test=corners; +test=noise; \
+                      +test=start; +test=core_reset; +test=apb_reset; +test=min_reset; +test=crossing; \
+                      +test=many_errors; +test=scan_reset
 R40_SOURCES   := $(R12_SOURCES) $(call stamp,$(SRAM7_PATCHES) sram7/fakeram7_256x256.sv \
                    $(sort $(wildcard sram7/cases/*/*)))
 

@@ -72,3 +72,11 @@ set settings(port_share)   0.05
 set settings(slvt_limit)   35
 set settings(scan_chains)  16
 set settings(spare_groups) 48
+
+# Release 1.1's tolerances: utilization in points, core ratio, the least port
+# window in ps, cells of a spare group and the signal routing layers
+set settings(utilization_tolerance) 1.0
+set settings(aspect_tolerance)      0.02
+set settings(port_window_floor)     30
+set settings(spare_group_cells)     11
+set settings(signal_layers)         M2-M7

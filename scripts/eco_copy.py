@@ -21,7 +21,8 @@ def main():
     parser.add_argument("--source", action="append", default=[], metavar="PATH",
                         help="source file that the patches add, listed after the memory wrappers")
     parser.add_argument("--bench-runs", default="", metavar="PLUSARGS;...",
-                        help="bench runs added to the copy's design description, separated by semicolons")
+                        help="bench runs of the copy's design description in place of the project's, "
+                             "separated by semicolons")
     parser.add_argument("--macros", help="comma-separated macro list of the copy's design description")
     parser.add_argument("patches", nargs="+", help="patches for patch -p1, applied in order")
     args = parser.parse_args()
@@ -77,7 +78,8 @@ def main():
     design["bench"]["data"] = [moved(p) for p in design["bench"]["data"]]
     if args.macros:
         design["macros"] = args.macros.split(",")
-    design["bench"]["plusargs"] += [run.strip() for run in args.bench_runs.split(";") if run.strip()]
+    if args.bench_runs:
+        design["bench"]["plusargs"] = [run.strip() for run in args.bench_runs.split(";") if run.strip()]
     for path in design["files"] + design["bench"]["files"] + design["bench"]["data"]:
         if not (root / path).exists():
             sys.exit(f"eco_copy: {path} is missing from the copy")
