@@ -9,8 +9,9 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan, and a second set of cases was worked through it
 later. The plan of release 1.1 had a review of its own, whose five cases are
 the rows RR-1 to RR-5, and so did the plans of release 1.2 (rows RR-6 to
-RR-10), of release 2.0, the 1 GHz grade (rows RR-11 to RR-15), and of
-release 3.0, the tall derivative (rows RR-16 to RR-20). Every finding that held is
+RR-10), of release 2.0, the 1 GHz grade (rows RR-11 to RR-15), of
+release 3.0, the tall derivative (rows RR-16 to RR-20), and of release 4.0,
+the seven-SRAM derivative (rows RR-21 to RR-25). Every finding that held is
 listed below with the fix taken into the specification and the test or run
 that covers it. Each covering test or run has been run; the figures name the
 run.
@@ -392,4 +393,43 @@ fix, and what covers it.
      - The check passes on the README of release 3.0. On the README
        before this change it failed for release 3.0 (a placeholder
        paragraph) and for release 1.2 (no paragraph of its own).
+   * - RR-21
+     - Preparation falls behind the Gram engine after runs of error slots,
+       and its cross load can then meet the engine's write of a later slot
+       in the same macro. No bench case reached it, and release 1.2 has the
+       same hole.
+     - High
+     - The many-error case (16 users, one valid pair and three error pairs
+       repeated 30 times) is a bench run. The derivative's load reads its
+       two words in the first free steps of its unchanged four-step load,
+       so a meeting moves no port cycle (specification, section 13.3), and
+       release 1.2's failure is recorded as an erratum of releases 1.0 to
+       3.0 (specification, section 10.4).
+     - Runs B1 to B4: release 1.2 fails the case on the engine's assertion
+       in cycle 10,544 after the last request and returns a wrong result for
+       slot 92, a listed miss; the derivative passes it with the model's
+       results and offer cycles.
+   * - RR-22
+     - The engine completes a block's rows four cycles apart, so a row held
+       for one cycle would be written into a word with a row of another
+       block or a stale one.
+     - High
+     - The engine holds rows 0 and 2 in a 128-bit register from their own
+       cycle and writes each word in the cycle of its odd row
+       (specification, section 13.2).
+     - Runs B1 to B4: release 1.2's twelve runs pass on the derivative with
+       results and offer cycles, and its port traces equal release 1.2's in
+       every cycle of 16 runs (740,958 cycles).
+   * - RR-25
+     - The locked constraints derate the memories by a list of library
+       cells that lacks ``fakeram7_256x256``, so the new macro's delays
+       would carry no OCV beyond a standard cell's 5%.
+     - High
+     - The derivative has constraints of its own, the block's with every
+       memory it uses in the derate list, and ``make check-derate-7sram``
+       derives the derate in effect on each memory instance from its
+       arrival and arc delay in a timing session.
+     - The check passes on the derivative's netlist with its constraints
+       (seven of seven instances at 0.90 and 1.10) and fails with the
+       block's (``u_cross.u_macro`` at 0.950 and 1.050).
 

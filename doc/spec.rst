@@ -865,6 +865,38 @@ table position, the N or FN orientations, every macro pin centre on an M4
 track and every signal pin on its edge, and its faults add a sounding pin
 moved to the east edge and an M7 obstruction in its tenth band.
 
+The seven-SRAM derivative runs them with its own settings file as well, and
+adds three: the memory derate in effect on each memory instance under its
+constraints (fault: the 256x256 left out of the derate list), its pin list
+against release 1.2's (fault: a pin moved), and the port-trace comparison
+with release 1.2 (fault: the cross load started one cycle late).
+
+10.4 Erratum of Releases 1.0 to 3.0
+-----------------------------------
+
+In releases 1.0 to 3.0 the cross store is two macros, and preparation's
+cross load of slot k can fall in a cycle in which the Gram engine writes a
+row of a later slot of the same parity. The engine's address and write
+enable then take the macro, so the load reads the old contents of the word
+being written in place of its row, and the engine's assertion
+(``a_cross_single``) names the cycle. The meeting needs preparation to run
+more than one block behind the engine. Without error slots each load starts
+in the cycle in which its slot is written (section 6.5), 238 cycles before
+the engine's next row write, but after a run of error slots the engine can
+be well ahead. No bench run of release 1.2 reached it.
+
+The many-error case of the derivative's bench (16 users sounded, one valid
+pair and three error pairs repeated 30 times, 120 slots) reaches it on
+release 1.2's RTL: in cycle 10,544 after the last request, with the slot
+step at 12, slot 92's first read meets slot 96's second write, and slot 92
+is reported as ``0x2786af78`` (TPMIs 24 and 27) against the model's
+``0x2783df13`` (19 and 24). ``make bench-1-2-many-errors`` runs the case on
+release 1.2 and fails, and it stays in the project as a listed miss of
+releases 1.0 to 3.0, whose sign-off records stand as they were run. A
+scheduler that sends no error pair, that is no pair naming a user twice or
+a user that was not sounded, never meets it. Release 4.0 removes the
+erratum (section 13.3).
+
 11 Implementation Record
 ========================
 
