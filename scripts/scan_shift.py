@@ -476,13 +476,23 @@ def judge(chains, polarities, parities, problems, stream, log_text):
 # Main
 # ============================================================================
 
-def write_netlist(def_path, netlist_path, work_dir):
+def macro_masters(settings):
+    """Memory masters that a level's settings name, release 1.1's three where they name none."""
+    if "macro_masters" not in settings.values:
+        return list(MACRO_MASTERS)
+    masters = settings.words("macro_masters")
+    if not masters:
+        raise SettingsError(f"{settings.path}:{settings.lines['macro_masters']}: macro_masters is empty")
+    return masters
+
+
+def write_netlist(def_path, netlist_path, work_dir, masters):
     script = os.path.join(work_dir, "write_netlist.tcl")
     with open(script, "w") as handle:
         handle.write(f"read_lef {PLATFORM_DIR}/lef/asap7_tech_1x_201209.lef\n")
         for flavour in CELL_FLAVOURS:
             handle.write(f"read_lef {PLATFORM_DIR}/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef\n")
-        for master in MACRO_MASTERS:
+        for master in masters:
             handle.write(f"read_lef {PLATFORM_DIR}/lef/{master}.lef\n")
         handle.write(f"read_def {def_path}\nwrite_verilog {netlist_path}\n")
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", script],
@@ -503,16 +513,19 @@ def main():
     parser.add_argument("--work", required=True, help="build folder of the run")
     parser.add_argument("--models", default="tb/models", help="memory models")
     parser.add_argument("--seed", default="1")
-    parser.add_argument("--settings", help="settings file of a level, which gives scan_chains")
+    parser.add_argument("--settings", help="settings file of a level, which gives scan_chains and macro_masters")
     parser.add_argument("--simulate", required=True,
                         help="simulator command, with {files}, {top} and {seed} filled in")
     options = parser.parse_args()
 
     # The last chain is pclk's and the others are clk's
     count = RELEASE_CHAINS
+    masters = list(MACRO_MASTERS)
     if options.settings:
         try:
-            count = Settings(options.settings).integer("scan_chains")
+            settings = Settings(options.settings)
+            count = settings.integer("scan_chains")
+            masters = macro_masters(settings)
         except SettingsError as error:
             fail(str(error))
 
@@ -528,7 +541,7 @@ def main():
         if chains_time > os.path.getmtime(options.def_path):
             fail(f"{options.chains} is newer than {options.def_path}, so they come from different layout runs")
         netlist = os.path.join(work_dir, "psu_stitched.v")
-        write_netlist(os.path.abspath(options.def_path), netlist, work_dir)
+        write_netlist(os.path.abspath(options.def_path), netlist, work_dir, masters)
     else:
         netlist = os.path.abspath(options.netlist)
         if not os.path.exists(netlist):
@@ -557,7 +570,7 @@ def main():
     cell_library({master for master, _ in instances.values()}, library)
     bench = os.path.join(work_dir, "scan_shift_tb.sv")
     harness(chains, stream, reads, bench)
-    memories = [os.path.abspath(os.path.join(options.models, f"{master}.sv")) for master in MACRO_MASTERS]
+    memories = [os.path.abspath(os.path.join(options.models, f"{master}.sv")) for master in masters]
     for path in memories:
         if not os.path.exists(path):
             fail(f"memory model {path} is missing")

@@ -19,10 +19,9 @@ import scan_shift  # noqa: E402
 from level_settings import Settings, SettingsError  # noqa: E402
 
 HARNESS          = os.path.join(ROOT, "tests", "xcheck", "xcheck_tb.sv")
-MEMORY_MODELS    = [os.path.join(ROOT, "tb", "models", f"{master}.sv") for master in scan_shift.MACRO_MASTERS]
+MODEL_DIR        = os.path.join(ROOT, "tb", "models")
 # Kit cells that the RTL names in its wrappers
-KIT_CELL_MODELS  = [os.path.join(ROOT, "tb", "models", f"{cell}.sv")
-                    for cell in ("ICGx1_ASAP7_75t_L", "INVx1_ASAP7_75t_L", "AO22x1_ASAP7_75t_L")]
+KIT_CELLS        = ("ICGx1_ASAP7_75t_L", "INVx1_ASAP7_75t_L", "AO22x1_ASAP7_75t_L")
 RUN_TIMEOUT_S    = 600
 
 
@@ -31,17 +30,21 @@ def fail(message):
     sys.exit(1)
 
 
-def design_files(design):
+def models(model_dir, names):
+    return [os.path.join(model_dir, f"{name}.sv") for name in names]
+
+
+def design_files(design, model_dir, masters):
     with open(design) as handle:
         files = json.load(handle)["files"]
-    return [os.path.join(ROOT, path) for path in files] + KIT_CELL_MODELS + MEMORY_MODELS
+    return [os.path.join(ROOT, path) for path in files] + models(model_dir, KIT_CELLS) + models(model_dir, masters)
 
 
-def netlist_files(netlist, work_dir):
+def netlist_files(netlist, work_dir, model_dir, masters):
     instances = scan_shift.read_netlist(netlist)
     library = os.path.join(work_dir, "cells.v")
     scan_shift.cell_library({master for master, _ in instances.values()}, library)
-    return [library] + MEMORY_MODELS + [netlist]
+    return [library] + models(model_dir, masters) + [netlist]
 
 
 # The harness sizes its scan ports from this package, which each run writes
@@ -85,26 +88,31 @@ def main():
     parser.add_argument("--simulate", required=True,
                         help="simulator command, with {files}, {top} and {seed} filled in")
     parser.add_argument("--id-from", help="RTL file whose ID_VALUE the ID reads must return, in place of 1.1's")
-    parser.add_argument("--settings", help="settings file of a level, which gives scan_chains")
+    parser.add_argument("--settings", help="settings file of a level, which gives scan_chains and macro_masters")
+    parser.add_argument("--models", help="folder of the memory and kit cell models, tb/models if not given")
     options = parser.parse_args()
 
     chains = scan_shift.RELEASE_CHAINS
+    masters = list(scan_shift.MACRO_MASTERS)
     if options.settings:
         try:
-            chains = Settings(options.settings).integer("scan_chains")
+            settings = Settings(options.settings)
+            chains = settings.integer("scan_chains")
+            masters = scan_shift.macro_masters(settings)
         except SettingsError as error:
             fail(str(error))
+    model_dir = os.path.abspath(options.models) if options.models else MODEL_DIR
 
     work_dir = os.path.abspath(options.work)
     os.makedirs(work_dir, exist_ok=True)
     if options.design:
-        files = design_files(options.design)
+        files = design_files(options.design, model_dir, masters)
         label = "RTL"
     else:
         netlist = os.path.abspath(options.netlist)
         if not os.path.exists(netlist):
             fail(f"{netlist} is missing")
-        files = netlist_files(netlist, work_dir)
+        files = netlist_files(netlist, work_dir, model_dir, masters)
         label = os.path.relpath(netlist, ROOT)
     for path in files:
         if not os.path.exists(path):
