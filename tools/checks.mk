@@ -29,6 +29,11 @@ XCHECK_ID_RTL    ?=
 CHECKS_SETTINGS ?=
 CHECKS_LEVEL     = $(if $(CHECKS_SETTINGS), --settings $(CHECKS_SETTINGS))
 
+# A level whose memories differ from release 1.1's names the folder of its
+# models for the simulations. Left empty, they read tb/models.
+CHECKS_MODELS ?=
+CHECKS_MEMORY  = $(if $(CHECKS_MODELS), --models $(CHECKS_MODELS))
+
 CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR)
 
 # ============================================================================
@@ -52,17 +57,17 @@ SIMULATE_XCHECK = poppy sim -f {files} --top {top} -nospecify --seed {seed} +see
 
 scan-shift:
 	$(CHECKS_ENV) python3 scripts/scan_shift.py --def $(SCAN_DEF) --chains $(CHECKS_PNR)/chains.txt \
-	  --work $(CHECKS_DIR)/scan_shift --simulate "$(SIMULATE_SCAN)"$(if $(CHECKS_SPARE_MAP), --spare-map $(CHECKS_SPARE_MAP))$(CHECKS_LEVEL)
+	  --work $(CHECKS_DIR)/scan_shift --simulate "$(SIMULATE_SCAN)"$(if $(CHECKS_SPARE_MAP), --spare-map $(CHECKS_SPARE_MAP))$(CHECKS_LEVEL)$(CHECKS_MEMORY)
 
 xcheck: xcheck-rtl xcheck-synth
 
 xcheck-rtl:
 	$(CHECKS_ENV) python3 tests/xcheck/run_xcheck.py --design $(XCHECK_DESIGN) --seeds $(XCHECK_SEEDS) \
-	  --work $(CHECKS_DIR)/xcheck/rtl --simulate "$(SIMULATE_XCHECK)"$(if $(XCHECK_ID_RTL), --id-from $(XCHECK_ID_RTL))$(CHECKS_LEVEL)
+	  --work $(CHECKS_DIR)/xcheck/rtl --simulate "$(SIMULATE_XCHECK)"$(if $(XCHECK_ID_RTL), --id-from $(XCHECK_ID_RTL))$(CHECKS_LEVEL)$(CHECKS_MEMORY)
 
 xcheck-synth:
 	$(CHECKS_ENV) python3 tests/xcheck/run_xcheck.py --netlist $(XCHECK_NETLIST) --seeds $(XCHECK_SEEDS) \
-	  --work $(CHECKS_DIR)/xcheck/synth --simulate "$(SIMULATE_XCHECK)"$(if $(XCHECK_ID_RTL), --id-from $(XCHECK_ID_RTL))$(CHECKS_LEVEL)
+	  --work $(CHECKS_DIR)/xcheck/synth --simulate "$(SIMULATE_XCHECK)"$(if $(XCHECK_ID_RTL), --id-from $(XCHECK_ID_RTL))$(CHECKS_LEVEL)$(CHECKS_MEMORY)
 
 check-targets:
 	$(CHECKS_ENV) python3 scripts/check_targets.py --layout $(TARGETS_DEF) \
