@@ -418,28 +418,6 @@ pnr-images-7sram: copy-7sram
 compare-views-7sram: copy-7sram
 	$(SRAM7_MAKE) compare-views COMPARE_SPEF=$(BUILD)/signoff/psu_7sram/parasitics/FF.spef
 
-# ----------------------------------------------------------------------------
-# Memory derate
-# ----------------------------------------------------------------------------
-
-# The derivative's constraints must give every macro of its netlist twice the
-# library derate, the 256x256 store included. The check times each macro's
-# outputs with and without the derates and reads a netlist already built: the
-# synthesized one, or the views' netlist after layout.
-SRAM7_CHECKS ?= $(BUILD)/checks_7sram
-
-DERATE_NETLIST ?= $(SRAM7_SYNTH)/psu.v
-DERATE_SDC     ?= $(SRAM7_SDC)func.sdc
-
-.PHONY: check-derate-7sram check-derate-views-7sram
-
-check-derate-7sram:
-	python3 scripts/check_derate.py $(DERATE_NETLIST) --sdc $(DERATE_SDC) --platform $(PLATFORM_DIR) \
-	  --work $(SRAM7_CHECKS)/derate
-
-check-derate-views-7sram:
-	$(MAKE) --no-print-directory check-derate-7sram DERATE_NETLIST=$(SRAM7_PNR)/views/psu.v
-
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -736,3 +714,85 @@ check-lef-tall:
 
 check-floorplan-tall:
 	$(MAKE) --no-print-directory check-floorplan PNR_DIR=$(TALL_PNR) $(TALL_LEVEL)
+
+# ----------------------------------------------------------------------------
+# Own checks of release 4.0
+# ----------------------------------------------------------------------------
+
+# The same checks on the seven-SRAM derivative's layout, views and netlist.
+# Its memories, outline, pins, bands, chain count and limits come from its
+# settings file, and the simulations read the memory models of its copy. Its
+# pins must stay those of the integration notes' pin list, which release 1.2
+# keeps. Like the 1.1 checks, none of them builds what it reads.
+SRAM7_CHECKS  ?= $(BUILD)/checks_7sram
+SRAM7_ID_RTL  := $(R40)/rtl/psu_apb.sv
+SRAM7_NETLIST := $(SRAM7_PNR)/views/psu.v
+SRAM7_LIMITS  := signoff/psu_7sram.limits.toml
+SRAM7_LEVEL   := CHECKS_SETTINGS=$(SRAM7_SETTINGS)
+SRAM7_MODELS  := CHECKS_MODELS=$(R40)/tb/models
+
+.PHONY: own-checks-7sram clock-report-7sram scan-shift-7sram xcheck-7sram xcheck-rtl-7sram xcheck-netlist-7sram \
+        check-targets-7sram check-lef-7sram check-floorplan-7sram check-pins-7sram
+
+own-checks-7sram:
+	@status=0; \
+	for check in check-pending clock-report-7sram scan-shift-7sram xcheck-7sram check-targets-7sram check-lef-7sram \
+	             check-floorplan-7sram check-pins-7sram check-derate-7sram trace-compare-7sram-short; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+clock-report-7sram:
+	$(MAKE) --no-print-directory clock-report PNR_DIR=$(SRAM7_PNR) $(SRAM7_LEVEL)
+
+# The DEF is named, so that a missing final stage fails instead of falling
+# back to the placed one
+scan-shift-7sram:
+	$(MAKE) --no-print-directory scan-shift CHECKS_PNR=$(SRAM7_PNR) SCAN_DEF=$(SRAM7_PNR)/7_eco.def \
+	  CHECKS_DIR=$(SRAM7_CHECKS) $(SRAM7_LEVEL) $(SRAM7_MODELS)
+
+# The RTL run is that of the derivative's copy, and the netlist is the one
+# that the views write from the final stage
+xcheck-7sram: xcheck-rtl-7sram xcheck-netlist-7sram
+
+xcheck-rtl-7sram:
+	$(MAKE) --no-print-directory xcheck-rtl XCHECK_DESIGN=$(R40)/design.json \
+	  XCHECK_ID_RTL=$(SRAM7_ID_RTL) CHECKS_DIR=$(SRAM7_CHECKS) $(SRAM7_LEVEL) $(SRAM7_MODELS)
+
+xcheck-netlist-7sram:
+	$(MAKE) --no-print-directory xcheck-synth XCHECK_NETLIST=$(SRAM7_NETLIST) \
+	  XCHECK_ID_RTL=$(SRAM7_ID_RTL) CHECKS_DIR=$(SRAM7_CHECKS) $(SRAM7_LEVEL) $(SRAM7_MODELS)
+
+check-targets-7sram:
+	$(MAKE) --no-print-directory check-targets CHECKS_PNR=$(SRAM7_PNR) TARGETS_SYNTH=$(SRAM7_SYNTH)/psu.v \
+	  TARGETS_LIMITS=$(SRAM7_LIMITS) $(SRAM7_LEVEL)
+
+check-lef-7sram:
+	$(MAKE) --no-print-directory check-lef PNR_DIR=$(SRAM7_PNR) $(SRAM7_LEVEL)
+
+check-floorplan-7sram:
+	$(MAKE) --no-print-directory check-floorplan PNR_DIR=$(SRAM7_PNR) $(SRAM7_LEVEL)
+
+# Pins of the final DEF against the pin list, or against a DEF of release
+# 1.2 named in PINS_REFERENCE
+PINS_REFERENCE ?=
+
+check-pins-7sram:
+	python3 scripts/check_pins.py $(SRAM7_PNR)/7_eco.def \
+	  $(if $(PINS_REFERENCE),--reference $(PINS_REFERENCE),--table doc/pins.rst)
+
+# The derivative's constraints must give every macro of its netlist twice the
+# library derate, the 256x256 store included. The check times each macro's
+# outputs with and without the derates and reads a netlist already built: the
+# synthesized one, or the views' netlist after layout.
+DERATE_NETLIST ?= $(SRAM7_SYNTH)/psu.v
+DERATE_SDC     ?= $(SRAM7_SDC)func.sdc
+
+.PHONY: check-derate-7sram check-derate-views-7sram
+
+check-derate-7sram:
+	python3 scripts/check_derate.py $(DERATE_NETLIST) --sdc $(DERATE_SDC) --platform $(PLATFORM_DIR) \
+	  --work $(SRAM7_CHECKS)/derate
+
+check-derate-views-7sram:
+	$(MAKE) --no-print-directory check-derate-7sram DERATE_NETLIST=$(SRAM7_PNR)/views/psu.v
