@@ -67,8 +67,10 @@ include $(wildcard tools/*.mk)
 # which must equal release 1.1's byte for byte. Release 1.2's patched bench
 # and function checks follow, then the grade's bench at 1.0 ns and its
 # placement, which must equal release 2.0's byte for byte, through the early
-# sign-off, and last the derivative's placement, which must equal release
-# 3.0's byte for byte, with its floorplan check and early sign-off.
+# sign-off, then the tall derivative's placement, which must equal release
+# 3.0's byte for byte, with its floorplan check and early sign-off, and last
+# the seven-SRAM derivative's synthesis and placement with its floorplan
+# check and early sign-off, and one run of its port-trace comparison.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 .PHONY: ci signoff own-checks
@@ -93,6 +95,10 @@ ci:
 	$(MAKE) check-place-3-0
 	$(MAKE) check-floorplan-tall
 	signoff run signoff/psu_tall.toml --early $(BUILD)/pnr_tall/4_place.def --out $(BUILD)/signoff/ci-early-tall
+	$(MAKE) place-7sram
+	$(MAKE) check-floorplan-7sram
+	signoff run signoff/psu_7sram.toml --early $(SRAM7_PNR)/4_place.def --out $(BUILD)/signoff/ci-early-7sram
+	$(MAKE) trace-compare-7sram-short
 
 # ============================================================================
 # Release 1.2: the change of eco/, made in metal on release 1.1's spare cells
