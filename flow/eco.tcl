@@ -31,6 +31,7 @@ report_corner_slack $reports/7_eco_before_slack.rpt
 # unchanged. The guard covers the few ps by which sign-off's own extraction
 # has read hold below the flow's on the scan inputs.
 set guard    5.0
+aim_memory_hold $hold_margins(eco)
 set violated [expr {[worst_slack -max] < $guard || [worst_slack -min] < $hold_margins(eco)}]
 
 if {$violated} {
@@ -58,6 +59,7 @@ if {$violated} {
 } else {
   puts "ECO: setup and hold meet the guard on the routed design, which is written unchanged"
 }
+aim_memory_hold {}
 
 write_stage 7_eco
 

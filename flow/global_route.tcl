@@ -32,7 +32,9 @@ set hold_margin $hold_margins(global_route)
 global_route -start_incremental
 repair_design
 repair_setup
+aim_memory_hold $hold_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_limits
+aim_memory_hold {}
 join_region_groups
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion.rpt

@@ -99,6 +99,28 @@ unset_dont_use {HB*xp67_ASAP7*}
 # optimistic at 1 % of the ends, and the routed stages pad on better wires.
 array set hold_margins {cts 0 global_route 12 eco 12}
 
+# A level may aim higher at the memories' inputs (memory_hold_margin, in ps).
+# The repair then sees the memories' clock pins with the 8 ps hold
+# uncertainty raised by the difference, which aim_memory_hold takes back
+# after the repair so that reports keep the constraints' value.
+proc aim_memory_hold {hold_margin} {
+  set target [flow_setting memory_hold_margin {}]
+  if {$target eq {}} {
+    return
+  }
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [get_pins [$inst getName]/clk]
+    }
+  }
+  if {$hold_margin eq {}} {
+    unset_clock_uncertainty -hold $pins
+  } else {
+    set_clock_uncertainty -hold [expr {8.0 + $target - $hold_margin}] $pins
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------

@@ -64,6 +64,16 @@ set settings(band_tracks) 32
 set settings(band_period) 96
 
 # ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+
+# The sign-off's extraction put the memories' clock pins later than the
+# flow's own (4.5 ps on the last buffer before u_bank0), and read 5.0 ps of
+# hold where the flow read 13.2 ps (run S1). The repairs aim 8 ps higher at
+# the memories' inputs.
+set settings(memory_hold_margin) 20
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 
