@@ -12,10 +12,9 @@ import subprocess
 import sys
 import time
 
-from level_settings import Settings, SettingsError
+from level_settings import SettingsError, check_settings
 
 PLATFORM_DIR         = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
-MACRO_MASTERS        = ["fakeram_256x128", "fakeram7_64x256", "fakeram7_256x32"]
 CELL_FLAVOURS        = ["L", "SL", "R"]
 CELL_GROUPS          = ["INVBUF", "SIMPLE", "AO", "OA", "SEQ"]
 PHYSICAL_ONLY        = r"^(TAPCELL|FILLER|DECAP)"
@@ -477,12 +476,10 @@ def judge(chains, polarities, parities, problems, stream, log_text):
 # ============================================================================
 
 def macro_masters(settings):
-    """Memory masters that a level's settings name, release 1.1's three where they name none."""
-    if "macro_masters" not in settings.values:
-        return list(MACRO_MASTERS)
+    """Memory masters of a level, release 1.1's three where its settings name none."""
     masters = settings.words("macro_masters")
     if not masters:
-        raise SettingsError(f"{settings.path}:{settings.lines['macro_masters']}: macro_masters is empty")
+        raise SettingsError(f"{settings.where('macro_masters')}: macro_masters is empty")
     return masters
 
 
@@ -520,14 +517,13 @@ def main():
 
     # The last chain is pclk's and the others are clk's
     count = RELEASE_CHAINS
-    masters = list(MACRO_MASTERS)
-    if options.settings:
-        try:
-            settings = Settings(options.settings)
+    try:
+        settings = check_settings(options.settings)
+        if options.settings:
             count = settings.integer("scan_chains")
-            masters = macro_masters(settings)
-        except SettingsError as error:
-            fail(str(error))
+        masters = macro_masters(settings)
+    except SettingsError as error:
+        fail(str(error))
 
     start = time.time()
     work_dir = os.path.abspath(options.work)

@@ -16,7 +16,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, os.path.join(ROOT, "scripts"))
 
 import scan_shift  # noqa: E402
-from level_settings import Settings, SettingsError  # noqa: E402
+from level_settings import SettingsError, check_settings  # noqa: E402
 
 HARNESS          = os.path.join(ROOT, "tests", "xcheck", "xcheck_tb.sv")
 MODEL_DIR        = os.path.join(ROOT, "tb", "models")
@@ -93,14 +93,13 @@ def main():
     options = parser.parse_args()
 
     chains = scan_shift.RELEASE_CHAINS
-    masters = list(scan_shift.MACRO_MASTERS)
-    if options.settings:
-        try:
-            settings = Settings(options.settings)
+    try:
+        settings = check_settings(options.settings)
+        if options.settings:
             chains = settings.integer("scan_chains")
-            masters = scan_shift.macro_masters(settings)
-        except SettingsError as error:
-            fail(str(error))
+        masters = scan_shift.macro_masters(settings)
+    except SettingsError as error:
+        fail(str(error))
     model_dir = os.path.abspath(options.models) if options.models else MODEL_DIR
 
     work_dir = os.path.abspath(options.work)
