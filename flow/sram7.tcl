@@ -64,6 +64,14 @@ set settings(band_tracks) 32
 set settings(band_period) 96
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The chip's tree of release 1.x balances to release 1.0's mean insertion at
+# the slow corner, so the tree stage holds it as it does for release 1.1
+set settings(insertion_targets) {clk 256.7 pclk 114.4}
+
+# ----------------------------------------------------------------------------
 # Hold repair
 # ----------------------------------------------------------------------------
 

@@ -519,8 +519,9 @@ def main():
             options.skew_limit = settings.number("skew_limit")
             options.utilization = 100.0 * settings.number("utilization")
             options.m7_free_share = 100.0 * settings.integer("band_tracks") / settings.integer("band_period")
-            options.insertion = {(clock, corner): float(mean)
-                                 for clock, corner, mean in settings.rows("insertion_targets", 3)}
+            # The tree stage's targets: a mean at the slow corner for each clock
+            options.insertion = {(clock, "slow"): float(mean)
+                                 for clock, mean in settings.rows("insertion_targets", 2)}
         except (SettingsError, ValueError) as error:
             print(f"FAIL {error}")
             print("0 passed, 1 failed: settings")
