@@ -533,9 +533,14 @@ run-pictures-tall: pnr-images-tall
 	convert $(TALL_PNR)/6_final_routed.png -resize 420x -colors 256 PNG8:runs/psu_tall_layout.png
 	convert $(TALL_PNR)/5_grt_congestion.png -resize 420x -colors 256 PNG8:runs/psu_tall_congestion.png
 
+.PHONY: run-pictures-7sram
+run-pictures-7sram: pnr-images-7sram
+	convert $(SRAM7_PNR)/6_final_routed.png -resize 640x -colors 256 PNG8:runs/psu_7sram_layout.png
+	convert $(SRAM7_PNR)/5_grt_congestion.png -resize 640x -colors 256 PNG8:runs/psu_7sram_congestion.png
+
 # The README must say, for each current release, what was run and what was
 # not
-CURRENT_RELEASES := 3.0,2.0,1.2,1.1
+CURRENT_RELEASES := 4.0,3.0,2.0,1.2,1.1
 
 .PHONY: check-readme
 check-readme:

@@ -16,7 +16,10 @@ what changes from release 1.0. Release 1.2 changes release 1.1 in metal
 only, and section 10 gives what the chip must take again for it. Release
 2.0 is a 1 GHz grade of release 1.2 laid out anew, and section 11 gives
 what the chip takes anew for it. Release 3.0 is release 1.2's function in
-an upright outline for a column slot, and section 12 describes it. The ports
+an upright outline for a column slot, and section 12 describes it. Release
+4.0 is release 1.2's function with seven SRAMs in the same footprint
+(section 13). Section 14 gives an erratum of releases 1.0 to 3.0 with what
+the scheduler can do to avoid it. The ports
 and registers are described in the Jonesboro-PSU Interface.
 
 1.1 Outline
@@ -456,8 +459,12 @@ Item                                Release 1.2
 Netlist ``psu.v``, SPEF             Read again: 24 spare cells connected,
                                     49 nets changed
 Timing models ``psu_slow.lib``,     Read again, written from the 1.2
-``psu_fast.lib``                    layout; they were not compared with the
-                                    block as 1.1's were (section 7.2)
+``psu_fast.lib``                    layout, and compared with the block as
+                                    1.1's were (section 7.2, run V2): needs
+                                    within 3.5 ps of the sign-off's
+                                    extraction, early arcs up to 8.2 ps
+                                    optimistic at SS, within the 9 ps of
+                                    hold margin kept for 1.1
 GDS ``psu_1_2.gds``                 Merged again: M1 to M5 and V1 to V4
                                     differ, every other mask is release 1.1's
 Chain table, test patterns          Generated again from the 1.2 netlist
@@ -769,7 +776,145 @@ Software                            Kept: ``ID`` reads ``0x50535502`` and
                                     the registers are release 1.2's
 ==================================  =========================================
 
-13 Not Checked
+13 Release 4.0, the Seven-SRAM Derivative
+=========================================
+
+Release 4.0 is release 1.2's function, cycle for cycle at every port, with
+the cross-Gram store in one ``fakeram7_256x256`` macro in place of the two
+256x128 macros (Jonesboro-PSU Specification, section 13). It keeps release
+1.2's ports, registers and ``ID``, and release 1.1's outline, pins, M7
+bands, M9 supply pins and bump map, so it fits the same footprint. It is
+laid out anew on constraints of its own, which are the block's with the new
+macro in the memory derate. The figures of this section come from run M2,
+whose final DEF run F14 rebuilt.
+
+13.1 Footprint
+--------------
+
+Sections 1 to 3 hold as they stand: the die of 250.56 x 168.48 um, the
+placement grid, every pin at release 1.2's position and order
+(``make check-pins-7sram`` compares them with section 2.3), the supply
+straps and the 34% of M7 tracks in the bands. The static drop on the bump
+map of section 2.2 was 1.71% (release 1.1: 1.69%).
+
+13.2 Memories and test
+----------------------
+
+The derivative holds seven SRAM instances. The chip's memory test and
+repair plan must take the new macro with a collar of its own and drop the
+two 256x128 cross macros, as listed below.
+
+============  ====================  ======  ========================================
+Instance      Macro                 Words   Test collar
+============  ====================  ======  ========================================
+``u_bank0``   ``fakeram_256x128``   256     As for release 1.x
+to ``3``
+``u_cross``   ``fakeram7_256x256``  256     New: 256-bit data, 8-bit address, in
+                                            place of ``u_cross0`` and ``u_cross1``
+``u_own``     ``fakeram7_64x256``   64      As for release 1.x
+``u_queue``   ``fakeram7_256x32``   256     As for release 1.x
+============  ====================  ======  ========================================
+
+Each macro's clock pin draws its clock power in every cycle, because the
+macro clocks are not gated. The memories' power on the workload was 43.89 mW
+against release 1.2's 46.43 mW, and the logic's 14.51 mW against 14.39 mW.
+
+13.3 Clocks
+-----------
+
+The tree stage holds release 1.0's mean insertion at the slow corner, as
+for release 1.1, so the chip's tree needs no change. The register clock
+pins' arrivals are given below from the project's clock report.
+
+========  ======  ==========  =================  =======
+Clock     Corner  Mean        Range              Skew
+========  ======  ==========  =================  =======
+``clk``   SS      258.1 ps    231.3 to 283.6 ps  52.3 ps
+``clk``   FF      151.3 ps    134.7 to 170.8 ps  36.1 ps
+``pclk``  SS      115.4 ps    108.0 to 120.9 ps  12.8 ps
+``pclk``  FF      66.5 ps     62.2 to 70.1 ps    7.9 ps
+========  ======  ==========  =================  =======
+
+The port registers lie within 23.0 ps of the mean at SS (55.6 ps allowed).
+
+13.4 Scan
+---------
+
+The chains keep release 1.1's stitching by stripes and are listed below.
+The store's held rows add 128 flops.
+
+=======  ========  ==============
+Chains   Clock     Length (flops)
+=======  ========  ==============
+0, 1     ``clk``   749 each
+2 to 14  ``clk``   748 each
+15       ``pclk``  107
+=======  ========  ==============
+
+Test patterns must be generated from the derivative's netlist and its
+``chains.txt``.
+
+13.5 Timing models
+------------------
+
+The derivative's timing models were written from its own constraints and
+extraction, one corner a session, and compared with its routed block on
+the ten ports of section 7.2 (``make compare-views-7sram``, on the views
+and the sign-off extraction of run M2). The models' setup and hold needs
+equal the block's on its own extraction. Against the sign-off's extraction
+they lie within 7.2 ps at SS and 3.9 ps at FF, the hold needs of the
+sounding inputs up to 5.7 ps low at SS. With the 5% OCV on the model cell,
+the clock-to-output arcs lie within 0.5 ps of the block on its own
+extraction, and against the sign-off's the early arcs are up to 6.0 ps late
+at SS and 4.0 ps at FF, optimistic for hold. The chip should keep at least
+6 ps of hold margin on paths to and from the derivative's pins.
+
+13.6 What the chip takes anew
+-----------------------------
+
+The hand-off is built by ``make layout-7sram views-7sram`` into
+``build/pnr_7sram``. The table lists each item.
+
+==================================  =========================================
+Item                                Release 4.0
+==================================  =========================================
+Outline, pins, bands, supply pins,  Kept: release 1.2's (section 13.1)
+bump map
+Abstract ``psu.lef``                New, the same outline and pins with
+                                    other obstructions
+Netlist ``psu.v``, SPEF             New: the derivative's own synthesis and
+                                    layout
+Constraints of both modes           New files, the block's with
+                                    ``fakeram7_256x256`` in the memory
+                                    derate
+Timing models ``psu_slow.lib``,     New, compared with the block (section
+``psu_fast.lib``                    13.5)
+GDS ``7_eco.gds``                   New, every layer
+Memory test and repair              New: seven instances and the 256x256's
+                                    collar (section 13.2)
+Chain table, test patterns          New (section 13.4)
+Chip floorplan, power grid, clock   Kept: the same footprint, bump map and
+tree                                insertion (section 13.3)
+Software                            Kept: ``ID`` reads ``0x50535502`` and
+                                    the registers are release 1.2's
+==================================  =========================================
+
+14 Erratum of Releases 1.0 to 3.0
+=================================
+
+In releases 1.0 to 3.0, a pair preparation that runs more than one block
+behind the Gram engine can load a slot's cross-Gram rows in the cycle in
+which the engine writes a later slot into the same memory. The load then
+reads the old contents of the word being written, and that slot's result
+can name other TPMIs than the model's. Preparation falls that far behind
+only after a run of error slots, that is pairs that name a user twice or a
+user that was not sounded. With 16 users sounded and the requests
+repeating one valid pair and three error pairs 30 times, release 1.2 gave
+slot 92 the TPMIs 24 and 27 where the model gives 19 and 24 (Jonesboro-PSU
+Specification, section 10.4). The scheduler avoids it by sending no error
+pair. Release 4.0 does not have it.
+
+15 Not Checked
 ==============
 
 The items below were not run on the block, and the chip must cover them.

@@ -15,6 +15,8 @@ first.
 =========================  ===========  ===========  ==================================
 Release                    Commit       Run          Status
 =========================  ===========  ===========  ==================================
+4.0, seven SRAMs           candidate    M2           Every check but the record passed;
+                                                     not yet signed off
 3.0, the tall derivative   ``20e00e6``  F13          Signed off (SIGNOFF PASS)
 2.0, the 1 GHz grade       ``0141264``  F12          Signed off (SIGNOFF PASS)
 1.2                        ``4859f81``  F11          Not signed off at the logic power
@@ -24,10 +26,121 @@ Release                    Commit       Run          Status
 1.0                        ``cab836a``  V1           Signed off (SIGNOFF PASS)
 =========================  ===========  ===========  ==================================
 
-2 Release 3.0, the Tall Derivative
-==================================
+2 Release 4.0, the Seven-SRAM Derivative
+========================================
 
 2.1 Change
+----------
+
+Release 4.0 is release 1.2's function, cycle for cycle at every port, with
+the cross-Gram store in one ``fakeram7_256x256`` macro in place of two
+256x128 macros, so the block holds seven SRAMs. The copy of release 1.2's
+RTL takes one further patch (``sram7/rtl.patch``): the store's wrapper, the
+Gram engine's writes of two-row words, with rows 0 and 2 held in a 128-bit
+register, and preparation's load of two words in the first free steps of
+its unchanged four-step load. The word layout and the cycle of every access
+are given in the Jonesboro-PSU Precoder Selection Unit: Specification,
+sections 13.1 to 13.3, and the hand-off in the Jonesboro-PSU Integration
+Notes, section 13. The new macro has a four-state model of its own
+(``sram7/fakeram7_256x256.sv``).
+
+The derivative keeps release 1.1's outline, pins, bands, grid and bump map,
+with the new macro at the west end of the two cross macros' span and a
+channel sized from its 523 pins (specification, section 13.4). It has its
+own constraints (``constraints/psu_7sram_*.sdc``, the block's with the new
+macro in the memory derate), settings (``flow/sram7.tcl``), sign-off
+configuration (``signoff/psu_7sram.toml``, with release 1.x's bump map and
+fourteen planted faults) and build folders. Its bench adds the many-error
+case, runs with random gaps and back-pressure, and a port trace that is
+compared with release 1.2's every cycle (runs B1 to B4).
+
+The many-error case fails on release 1.2, so the store of releases 1.0 to
+3.0 has an erratum (specification, section 10.4). It stays in the project
+as a listed miss of those releases (``make bench-1-2-many-errors``), and
+their sign-off records stand as they were run.
+
+Shared flow files changed only behind settings whose defaults keep the
+earlier releases' DEFs: the memory list and memory powers, a floorplan
+table of macros with a channel in front of a one-sided pin edge, and a hold
+margin of its own at the memories' inputs. The own checks read every limit
+and tolerance from the settings file, with release 1.1's constants as
+defaults. The DEF hash comparison is one script for the Makefile and the
+ECO start check, and release 3.0 has the hash guard of release 2.0.
+
+2.2 Runs
+--------
+
+Run M1 judged the floorplan at placement and global route against release
+1.1's usage and ran the sign-off command, which failed on hold at FF (+5.0
+ps at ``u_bank0``'s write data): the sign-off's extraction put the memory
+clock 4.5 ps later than the flow's own. Run M2 aimed the repairs at 20 ps
+at the memories' inputs and passed every check but the record, which had
+no row yet. Runs B1 to B4 ran the bench and the port-trace comparison, and
+run V2 compared release 1.2's timing models with its block for the first
+time (Jonesboro-PSU Integration Notes, section 7.2).
+
+The flow's own LVS target (it fails as installed), device-level LVS,
+antenna rules (the kit has none), crosstalk, electromigration, dynamic IR
+drop and the chip's flat timing were not run, as for the earlier releases.
+
+2.3 Figures
+-----------
+
+The table compares release 4.0 (run M2) with release 1.2 (run F11), whose
+function and targets it takes.
+
+====================================  ================  ================
+Figure                                4.0 (M2)          1.2 (F11)
+====================================  ================  ================
+SRAM instances                        7                 8
+Setup at SS                           +33.0 ps          +22.6 ps
+Hold at FF                            +9.9 ps           +9.4 ps
+Placed cells                          53,375            53,992
+SLVT share                            8.3%              12.9%
+Macro power on the workload, TT       43.89 mW          46.43 mW
+Logic power on the workload, TT       14.51 mW          14.39 mW
+Logic energy per cycle                16.12 pJ          15.99 pJ
+Clock tree power                      3.34 mW           3.15 mW
+Total power, TT (estimate)            58.39 mW          60.82 mW
+Static IR drop                        1.71%             1.69%
+Wire length                           432 mm            418 mm
+Register skew of ``clk``, SS / FF     52.3 / 36.1 ps    47.9 / 38.0 ps
+Mean insertion ``clk``, SS / FF       258.1 / 151.3 ps  253.5 / 149.5 ps
+Mean insertion ``pclk``, SS / FF      115.4 / 66.5 ps   107.6 / 62.6 ps
+Mutants, all / control                29 of 30, 20/20   29 of 30, 20/20
+====================================  ================  ================
+
+One macro fewer saves 2.54 mW of memory power, most of one macro's clock
+power and leakage, and the held rows and port control cost 0.12 mW of
+logic power. The worst setup path runs from the Gram engine's operands
+into a multiplier, and the worst hold end is a sounding register.
+
+2.4 What is left
+----------------
+
+The items below are left open for release 4.0, each with its reason.
+
+- The logic power of 14.51 mW meets the derivative's goal of 14.6 mW but
+  not release 1.1's recovery target of 13.6 mW, which stays missed for the
+  same logic as in releases 1.1 and 1.2.
+- Releases 1.0 to 3.0 keep the erratum of the cross store; the scheduler
+  avoids it by sending no error pair.
+- The sign-off's RTL check rests compare points in registers fed by
+  products on random cycles, as for the earlier releases.
+- The DRC deck ran on 89 of the die's 442 windows and left about 105,000
+  markers in stock rules unjudged.
+- The memories have typical-only timing views and no layout, so paths
+  through them, power and IR drop are estimates.
+- The port-trace comparison runs the bench's stimulus, so it covers only
+  the cases and random runs of the bench; the planted one-cycle delay of
+  the cross load passes the bench's own checks and is caught only by it.
+- The bench weaknesses of releases 1.1 and 1.2 stand (sections 5.4 and
+  6.3), since the derivative's bench is release 1.2's with additions.
+
+3 Release 3.0, the Tall Derivative
+==================================
+
+3.1 Change
 ----------
 
 Release 3.0 is release 1.2's function cycle for cycle (the same RTL, ports,
@@ -54,7 +167,7 @@ ahead of each legalisation, and tree buffers start from their loads' centre
 common sign-off settings into each configuration, with the settings that
 ``psu``, ``psu_eco`` and ``psu_1g`` resolve to unchanged.
 
-2.2 Runs
+3.2 Runs
 --------
 
 Run T1 judged the floorplan and failed only on the clock slew of one leaf
@@ -82,7 +195,7 @@ The flow's own LVS target (it fails as installed), device-level LVS,
 antenna rules (the kit has none), crosstalk, electromigration, dynamic IR
 drop and the chip's flat timing were not run, as for the earlier releases.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The table compares release 3.0 (run F13) with release 1.1 (run F9), whose
@@ -97,6 +210,7 @@ Hold at FF                            +7.7 ps           +9.4 ps
 Placed cells                          53,926            53,992
 SLVT share                            7.6%              12.9%
 Logic power on the workload, TT       14.06 mW          14.39 mW
+Logic energy per cycle                15.63 pJ          15.98 pJ
 Clock tree power                      2.97 mW           3.15 mW
 Total power, TT (estimate)            60.51 mW          60.81 mW
 Static IR drop                        1.11%             1.69%
@@ -113,7 +227,7 @@ Gram engine's write data into the cross store. The logic power is below
 release 1.1's, mostly in the clock tree (2.97 against 3.15 mW), with 2%
 less wire and fewer SLVT cells.
 
-2.4 What is left
+3.4 What is left
 ----------------
 
 The items below are left open for release 3.0, each with its reason.
@@ -139,13 +253,13 @@ The items below are left open for release 3.0, each with its reason.
   layers M2 to M7.
 - The memories have typical-only timing views and no layout, so paths
   through them, power and IR drop are estimates.
-- The bench weaknesses of releases 1.1 and 1.2 stand (sections 4.4 and
-  5.3), since the derivative's bench is release 1.2's.
+- The bench weaknesses of releases 1.1 and 1.2 stand (sections 5.4 and
+  6.3), since the derivative's bench is release 1.2's.
 
-3 Release 2.0, the 1 GHz Grade
+4 Release 2.0, the 1 GHz Grade
 ==============================
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 2.0 is release 1.2's function cycle for cycle (the same RTL, ports,
@@ -169,7 +283,7 @@ records, merge copies in the ECO's splice script and make recipes, and add
 the grade. Rebuilt with them, release 1.1's and release 1.2's final DEFs
 keep the hashes of runs F9 and F11, which make checks (run F12).
 
-3.2 Runs
+4.2 Runs
 --------
 
 Run F12 ran ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
@@ -209,7 +323,7 @@ The flow's own LVS target (it fails as installed), device-level LVS,
 antenna rules (the kit has none), crosstalk, electromigration, dynamic IR
 drop and the chip's flat timing were not run, as for releases 1.1 and 1.2.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The table compares each target of the 1 GHz grade with the measured result
@@ -341,7 +455,7 @@ frequency. The "Met" column judges release 2.0.
 The pin list is the one of the Jonesboro-PSU Integration Notes, section 2.3,
 regenerated from each layout.
 
-3.4 What is left
+4.4 What is left
 ----------------
 
 The items below are left open for release 2.0, each with its reason.
@@ -369,13 +483,13 @@ The items below are left open for release 2.0, each with its reason.
   The floorplan and abstract checks read the halo and band sizes from
   ``flow/floorplan.tcl`` alone, so a grade setting of them would not be
   seen.
-- The bench weaknesses of releases 1.1 and 1.2 stand (sections 4.4 and
-  5.3), since the grade's bench is release 1.2's.
+- The bench weaknesses of releases 1.1 and 1.2 stand (sections 5.4 and
+  6.3), since the grade's bench is release 1.2's.
 
-4 Release 1.2
+5 Release 1.2
 =============
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 1.2 adds ``STATUS`` bit 2 (``error``) and the ``ID`` value
@@ -391,7 +505,7 @@ map onto named spare cells, which make applies to a copy under ``build/``,
 so ``rtl/``, ``tb/`` and ``tests/cases/`` stay release 1.1's. The picture
 ``runs/psu_1_2_changed.png`` draws the changed region (run F11).
 
-4.2 Runs
+5.2 Runs
 --------
 
 Run F11 ran ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
@@ -433,7 +547,7 @@ trials before them in runs E1 to E4. CI passed on fresh clones with an
 empty home folder at ``96cd4f1``, ``6df09f1`` and ``b5e66c6`` in 9 minutes
 each, with the patched bench and release 1.2's function checks.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The table compares each target of the 900 MHz block with the measured
@@ -573,7 +687,7 @@ judges release 1.2.
      - n/a
      - yes
 
-4.4 What is left
+5.4 What is left
 ----------------
 
 The items below are left open for release 1.2, each with its reason.
@@ -597,12 +711,12 @@ The items below are left open for release 1.2, each with its reason.
   M4 wires end near old ones (run F11).
 - The 1.2 timing models were not compared with the block as release 1.1's
   were (``make compare-views``).
-- Everything open for release 1.1 (section 5.3) holds for release 1.2 too.
+- Everything open for release 1.1 (section 6.3) holds for release 1.2 too.
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.1 is a drop-in for release 1.0, with the same function cycle for
@@ -635,9 +749,9 @@ Release 1.1 still builds and signs off from this tree with the same layout
 and figures, because the flow gives its final DEF byte for byte (runs A15,
 E1 and F11). The pictures ``runs/psu_layout.png`` and
 ``runs/psu_congestion.png`` show its routed layout and congestion estimate
-(run F9). Its figures stand beside release 1.2's and 1.0's in section 4.3.
+(run F9). Its figures stand beside release 1.2's and 1.0's in section 5.3.
 
-5.2 Runs
+6.2 Runs
 --------
 
 The whole sign-off command ran on a clean checkout of commit ``bba42fa``
@@ -667,7 +781,7 @@ Notes, section 7.2). CI (``make ci``) passed on fresh clones with an empty
 home folder at ``bba42fa`` in 9 minutes, at ``17016e2`` in 8 minutes and at
 ``37c6f6a`` in 8 minutes.
 
-5.3 What is left
+6.3 What is left
 ----------------
 
 The items below are left open for release 1.1, each with its reason.
@@ -696,7 +810,7 @@ The items below are left open for release 1.1, each with its reason.
   in 13 rules in release 1.0). The rule new since run F8 is GATE.S.1, with
   11 markers where a scan flop (SDFHx1) abuts a buffer (BUFx3) at
   x = 108.6 um, y = 50.2 to 50.5 um. The chip's DRC has to cover them
-  (Jonesboro-PSU Integration Notes, section 13).
+  (Jonesboro-PSU Integration Notes, section 15).
 - The mutant bars are met. The survivors and their reasons are given in the
   Jonesboro-PSU Precoder Selection Unit: Specification, section 10.2.
 - The bench checks the offer cycle of every result in the ``workload``,
@@ -717,21 +831,21 @@ The items below are left open for release 1.1, each with its reason.
 - The memories have typical-only timing views and no layout, so paths
   through them, power and IR drop are estimates.
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 Release 1.0 is commit ``cab836a``, signed off in run V1 (SIGNOFF PASS in
 the whole run and in its release run). Its figures stand beside those of
-releases 1.2 and 1.1 in section 4.3. The testbench and cases are locked as
+releases 1.2 and 1.1 in section 5.3. The testbench and cases are locked as
 they stand at commit ``f54619e``, so a checkout of ``cab836a`` fails the
 lock check on ``tb/psu_tb.sv`` alone (run L1). Commit ``f54619e`` has the
 RTL, constraints, flow and cases of ``cab836a`` and builds and signs off
 release 1.0 against the lock.
 
-7 Build Targets
+8 Build Targets
 ===============
 
-7.1 Continuous integration
+8.1 Continuous integration
 --------------------------
 
 ``make ci`` runs the sign-off command on the lock, the design description,
@@ -741,27 +855,34 @@ netlist with the RTL, and the early sign-off of the placed design. It then
 makes the release 1.2 copy, runs the patched bench, and runs the same
 function checks of the sign-off on release 1.2. Release 1.1's placed DEF
 must equal the hash of the F9 record, so that an edit of a shared flow file
-for the grade fails CI (run C1). Last, it runs the grade's bench at 1.0 ns
+for the grade fails CI (run C1). It then runs the grade's bench at 1.0 ns
 and the sign-off's lock, design and bench checks on it, and lays the grade
-out through placement with the floorplan check and the early sign-off. On a
-fresh clone with an empty home folder it took 12 minutes at commit
-``8443598`` and 13 at ``704d4cf`` (9 minutes at ``bba42fa``, before the
-grade).
+out through placement with the floorplan check and the early sign-off. The
+tall derivative's placement follows with its floorplan check and early
+sign-off, and last the seven-SRAM derivative's synthesis and placement with
+its floorplan check and early sign-off, and one port-trace comparison with
+release 1.2. The placed DEFs of releases 2.0 and 3.0 must equal the hashes
+of the F12 and F13 records. On a fresh clone with an empty home folder it
+took 12 minutes at commit ``8443598`` and 13 at ``704d4cf`` (9 minutes at
+``bba42fa``, before the grade).
 
-7.2 Sign-off
+8.2 Sign-off
 ------------
 
 ``make signoff`` rebuilds the block to GDS, the ECO stage included, runs the
 whole sign-off and then the project's own checks (clock report, scan shift
 simulation, four-state reset check, targets that the command does not
-measure, the abstract check). It signs off release 1.1, release 1.2 and then
-the grade, each followed by its own checks. ``SIGNOFF_ARGS`` reaches the
-grade alone, so releases 1.1 and 1.2 are always judged against their
-recorded figures, and make checks release 1.2's final DEF against the hash
-of the F11 record. ``make`` alone does all of that and draws the layout
-pictures, and ``make run-pictures`` copies them, reduced, to ``runs/``.
+measure, the abstract check). It signs off release 1.1, release 1.2, the
+grade, the tall derivative and then the seven-SRAM derivative, each
+followed by its own checks. ``SIGNOFF_ARGS`` reaches the seven-SRAM
+derivative alone, so the earlier releases are always judged against their
+recorded figures, and make checks the final DEFs of releases 1.2, 2.0 and
+3.0 against the hashes of the F11, F12 and F13 records. ``scripts/check_hash.py``
+makes each comparison, and the ECO start check too. ``make`` alone does all
+of that and draws the layout pictures, and ``make run-pictures`` copies
+them, reduced, to ``runs/``.
 
-7.3 Release 1.1
+8.3 Release 1.1
 ---------------
 
 The targets of release 1.1, the default build, are listed below.
@@ -794,7 +915,7 @@ Target                            Result
                                   group and unit
 ================================  ==========================================
 
-7.4 Release 1.2
+8.4 Release 1.2
 ---------------
 
 Release 1.2 is built beside release 1.1, with the targets below.
@@ -818,7 +939,7 @@ Target                       Result
 ``make eco-image``           Draws the changed region
 ===========================  ===============================================
 
-7.5 Release 2.0
+8.5 Release 2.0
 ---------------
 
 The 1 GHz grade is built beside them from the same patched copy, with
@@ -838,7 +959,7 @@ Target                       Result
 ``make own-checks-1g``       The own checks with the grade's limits
 ===========================  ===============================================
 
-7.6 Release 3.0
+8.6 Release 3.0
 ---------------
 
 The tall derivative is built beside them from the same patched copy, on
@@ -855,3 +976,35 @@ Target                       Result
 ``make pin-table-tall``      Its pin list in ``doc/pins_tall.rst``
 ``make run-pictures-tall``   Its pictures in ``runs/``
 ===========================  ===============================================
+
+8.7 Release 4.0
+---------------
+
+The seven-SRAM derivative is built beside them from its own copy, with
+``constraints/psu_7sram_*.sdc`` and ``flow/sram7.tcl``.
+
+=================================  ===============================================
+Target                             Result
+=================================  ===============================================
+``make copy-7sram``                Copy of release 1.2's copy with
+                                   ``sram7/rtl.patch``, ``sram7/tb.patch``, the
+                                   256x256 model and the many-error case in
+                                   ``build/r40``
+``make bench-7sram``               The derivative's bench: release 1.2's twelve
+                                   runs, the many-error case and gap runs
+``make bench-1-2-many-errors``     The many-error case on release 1.2, which
+                                   fails (the erratum)
+``make trace-compare-7sram``       Port traces of release 1.2 and the
+                                   derivative, compared every cycle
+``make trace-compare-7sram-fault`` The comparison on the planted cross-load
+                                   delay, which must fail
+``make synth-7sram``               Synthesis into ``build/synth_7sram``
+``make layout-7sram``              Layout into ``build/pnr_7sram``
+``make views-7sram``               The derivative's hand-off views
+``make compare-views-7sram``       Compares the views with the block
+``make own-checks-7sram``          The own checks with the derivative's
+                                   settings, its pins against release 1.2's,
+                                   the memory derate and one trace comparison
+``make run-pictures-7sram``        Its pictures in ``runs/``
+=================================  ===============================================
+

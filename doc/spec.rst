@@ -1035,6 +1035,17 @@ serve only a region's registers outside it, and one leaf net of
 preparation reached 65.9 ps of clock slew at TT against 60 ps (run T1).
 With it the largest clock slew at a register was 33.4 ps (run T3).
 
+11.7 Release 4.0, seven SRAMs
+-----------------------------
+
+Release 4.0 is release 1.2's function with the store of section 13, laid
+out in release 1.1's footprint on constraints of its own. Its first layout
+missed the hold goal at the banks' write data by 1 ps, because the
+sign-off's extraction put the memories' clock pins later than the flow's
+own, so its repairs aim 8 ps higher at the memories' inputs (run M1). Hold
+was then +9.9 ps at FF and setup +33.0 ps at SS, with 43.89 mW of memory
+power and 14.51 mW of logic power (run M2).
+
 12 Tall Derivative
 ==================
 

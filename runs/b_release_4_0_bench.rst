@@ -58,7 +58,7 @@ of cycles with ``res_ready`` high (10 to 90%) and pruning. Pruning never
 changes a result, so each case keeps its results, and offer cycles are not
 checked under back-pressure.
 
-With ``+trace=<file>`` the bench writes one line for each clk cycle, with the
+With ``+trace`` the bench writes one line for each clk cycle, with the
 cycle and ``snd_ready``, ``req_ready``, ``res_valid``, ``res_data``,
 ``apb_rdata``, ``apb_ready``, ``apb_slverr``, ``irq`` and ``scan_out`` in
 hex, sampled at the falling clk edge with the bench's own checks, and an end
@@ -66,6 +66,14 @@ line when the run finishes. ``scripts/port_trace.py`` compares two traces
 and fails at the first cycle and port that differ, and on a missing or
 unreadable line, a missing cycle or a missing end line. It was seen failing
 on each of these, on an unknown value and on a missing file.
+
+In runs B1 to B4 the trace went to a file of its own (``+trace=<file>``).
+The sign-off command's design check then failed, because it refuses a
+testbench that writes files, so the trace lines now go into the run's log,
+each starting with ``TRACE``, and the comparison reads the two logs. On the
+derivative's second layout the comparison of ``gaps_1`` again passed on
+105,348 cycles, and the planted fault again failed it in cycle 7344 on
+``res_valid``.
 
 3 Run B1: Release 1.2 on the Many-Error Case
 =============================================

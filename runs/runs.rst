@@ -4,8 +4,8 @@ Run Table
 
 Every run that decided something is listed below, failed ones too. Slack is
 in ps at SS for setup and at FF for hold, from the flow's own analysis for
-R, A, C, E, G and T runs (E2's from the sign-off command) and from the sign-off
-command for F and V runs. Area is the standard-cell area in um2.
+R, A, C, E, G, M and T runs (E2's from the sign-off command) and from the
+sign-off command for F and V runs. Area is the standard-cell area in um2.
 
 .. list-table::
    :header-rows: 1
@@ -425,3 +425,39 @@ command for F and V runs. Area is the standard-cell area in um2.
      - 0
      - 8,678
      - ``f13_release_3_0.rst``
+   * - B1 to B4
+     - Release 4.0 bench on its RTL and release 1.2's: 1.2 fails the many-error case (a listed miss), the derivative passes 19 runs, port traces equal 1.2's in 16 runs, planted cross-load delay caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``b_release_4_0_bench.rst``
+   * - V2
+     - Release 1.2's timing models against its routed block: needs within 3.5 ps of the sign-off's extraction, early arcs up to 8.2 ps optimistic at SS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``v2_release_1_2_models.rst``
+   * - M1
+     - Release 4.0 layout with seven SRAMs; sign-off fails hold at FF (+5.0 ps at ``u_bank0``'s write data, memory clock later in the sign-off's extraction) and the bench's run count; setup +32.3, 14.51 mW
+     - +20.6
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 8,621
+     - ``m_release_4_0_trials.rst``
+   * - M2
+     - M1 with the repairs aiming at 20 ps at the memories' inputs: sign-off of every check passes but the record (no row yet): setup +33.0, hold +9.9, 14.51 mW, 43.89 mW of memory power
+     - +20.9
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 8,632
+     - ``m_release_4_0_trials.rst``
