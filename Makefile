@@ -73,6 +73,11 @@ include $(wildcard tools/*.mk)
 # check and early sign-off, and one run of its port-trace comparison.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
+# Release 1.2's RTL differs from release 1.1's only in the STATUS error bit
+# and the ID, so CI leaves its mutants to the whole sign-off, which keeps CI
+# within 20 minutes
+CI_FUNCTION_1_2 := lock,design,bench,coverage
+
 .PHONY: ci signoff own-checks
 
 ci:
@@ -84,7 +89,7 @@ ci:
 	signoff run signoff/psu.toml --early $(BUILD)/pnr/4_place.def --out $(BUILD)/signoff/ci-early
 	$(MAKE) check-place-1-1
 	$(MAKE) bench-1-2
-	signoff run signoff/psu_eco.toml --only $(CI_FUNCTION) --out $(BUILD)/signoff/ci-function-1-2
+	signoff run signoff/psu_eco.toml --only $(CI_FUNCTION_1_2) --out $(BUILD)/signoff/ci-function-1-2
 	$(MAKE) bench-1g design-1g
 	signoff run signoff/psu_1g.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-1g
 	$(MAKE) place-1g
