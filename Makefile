@@ -62,15 +62,14 @@ include $(wildcard tools/*.mk)
 # Continuous integration
 # ============================================================================
 
-# Function checks, then the flow through placement with its own checks, the
-# equivalence of the placed netlist and the early sign-off of the placed DEF,
-# which must equal release 1.1's byte for byte. Release 1.2's patched bench
-# and function checks follow, then the grade's bench at 1.0 ns and its
-# placement, which must equal release 2.0's byte for byte, through the early
-# sign-off, then the tall derivative's placement, which must equal release
-# 3.0's byte for byte, with its floorplan check and early sign-off, and last
-# the seven-SRAM derivative's synthesis and placement with its floorplan
-# check and early sign-off, and one run of its port-trace comparison.
+# Function checks, then the flow through placement with its own checks and
+# the equivalence of the placed netlist, whose DEF must equal release 1.1's
+# byte for byte. Release 1.2's patched bench and function checks follow,
+# then the grade's bench at 1.0 ns and its placement, which must equal
+# release 2.0's byte for byte, the tall derivative's placement, which must
+# equal release 3.0's, and the seven-SRAM derivative's synthesis and
+# placement, each with its floorplan check. The early sign-offs of the four
+# placements and one run of the port-trace comparison end it.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 # Release 1.2's RTL differs from release 1.1's only in the STATUS error bit
@@ -86,7 +85,6 @@ ci:
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/pnr/4_place.v EQ_HINTS=
-	signoff run signoff/psu.toml --early $(BUILD)/pnr/4_place.def --out $(BUILD)/signoff/ci-early
 	$(MAKE) check-place-1-1
 	$(MAKE) bench-1-2
 	signoff run signoff/psu_eco.toml --only $(CI_FUNCTION_1_2) --out $(BUILD)/signoff/ci-function-1-2
@@ -95,15 +93,32 @@ ci:
 	$(MAKE) place-1g
 	$(MAKE) check-place-2-0
 	$(MAKE) check-floorplan-1g
-	signoff run signoff/psu_1g.toml --early $(BUILD)/pnr_1g/4_place.def --out $(BUILD)/signoff/ci-early-1g
 	$(MAKE) place-tall
 	$(MAKE) check-place-3-0
 	$(MAKE) check-floorplan-tall
-	signoff run signoff/psu_tall.toml --early $(BUILD)/pnr_tall/4_place.def --out $(BUILD)/signoff/ci-early-tall
 	$(MAKE) place-7sram
 	$(MAKE) check-floorplan-7sram
-	signoff run signoff/psu_7sram.toml --early $(SRAM7_PNR)/4_place.def --out $(BUILD)/signoff/ci-early-7sram
+	$(MAKE) ci-early
 	$(MAKE) trace-compare-7sram-short
+
+# The early sign-offs of the four placements run side by side, each into a
+# log of its own, which is printed when all have ended
+CI_EARLY := psu:pnr psu_1g:pnr_1g psu_tall:pnr_tall psu_7sram:pnr_7sram
+
+.PHONY: ci-early
+ci-early:
+	@mkdir -p $(BUILD)/signoff
+	@status=0; pids=""; \
+	for pair in $(CI_EARLY); do \
+	  config=$${pair%%:*}; folder=$${pair##*:}; \
+	  signoff run signoff/$$config.toml --early $(BUILD)/$$folder/4_place.def --out $(BUILD)/signoff/ci-early-$$config \
+	    > $(BUILD)/signoff/ci-early-$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for pair in $(CI_EARLY); do \
+	  config=$${pair%%:*}; echo "signoff run signoff/$$config.toml --early"; cat $(BUILD)/signoff/ci-early-$$config.log; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # Release 1.2: the change of eco/, made in metal on release 1.1's spare cells
