@@ -420,6 +420,26 @@ fix, and what covers it.
      - Runs B1 to B4: release 1.2's twelve runs pass on the derivative with
        results and offer cycles, and its port traces equal release 1.2's in
        every cycle of 16 runs (740,958 cycles).
+   * - RR-23
+     - The logic power and cell goals were release 3.0's, which allow for a
+       new outline that this release does not have.
+     - Medium
+     - The goals are release 1.2's logic power of 14.39 mW and 0.2 mW for
+       the store's held rows and port control (14.6 mW), release 1.x's
+       54,500 placed cells, and memory power at most 44.4 mW, release 1.2's
+       46.43 mW less most of one macro's clock power and leakage. Release
+       1.1's recovery target of 13.6 mW stays missed, as for 1.1 and 1.2.
+     - Run F14: 14.51 mW of logic power, 43.89 mW of memory power and
+       53,375 placed cells, each within its goal, and the derivative's
+       release run ended SIGNOFF PASS.
+   * - RR-24
+     - CI was allowed more than the 20 minutes it aims at.
+     - Medium
+     - CI leaves release 1.2's mutants to the whole sign-off and runs the
+       four early sign-offs side by side.
+     - With the derivative added, CI took 21.8 minutes on a fresh clone at
+       ``29a8452`` and 20.2 at ``d422c3d``, each beside a whole sign-off
+       run, and 15.2 minutes at ``4cc8ef9``.
    * - RR-25
      - The locked constraints derate the memories by a list of library
        cells that lacks ``fakeram7_256x256``, so the new macro's delays

@@ -15,8 +15,7 @@ first.
 =========================  ===========  ===========  ==================================
 Release                    Commit       Run          Status
 =========================  ===========  ===========  ==================================
-4.0, seven SRAMs           candidate    M2           Every check but the record passed;
-                                                     not yet signed off
+4.0, seven SRAMs           ``29a8452``  F14          Signed off (SIGNOFF PASS)
 3.0, the tall derivative   ``20e00e6``  F13          Signed off (SIGNOFF PASS)
 2.0, the 1 GHz grade       ``0141264``  F12          Signed off (SIGNOFF PASS)
 1.2                        ``4859f81``  F11          Not signed off at the logic power
@@ -79,6 +78,15 @@ no row yet. Runs B1 to B4 ran the bench and the port-trace comparison, and
 run V2 compared release 1.2's timing models with its block for the first
 time (Jonesboro-PSU Integration Notes, section 7.2).
 
+Run F14 ran ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+``29a8452`` with an empty build folder. It signed off releases 1.1 to 3.0
+against their recorded figures, after make had checked the final DEFs of
+releases 1.2, 2.0 and 3.0 against their records, and the derivative with
+``--record``, which ended SIGNOFF PASS with its fourteen planted faults.
+The derivative's release run on the same build passed too, so release 4.0
+is signed off. Its final DEF equals run M2's byte for byte, and the diff of
+``runs/signoff.csv`` adds the derivative's rows alone.
+
 The flow's own LVS target (it fails as installed), device-level LVS,
 antenna rules (the kit has none), crosstalk, electromigration, dynamic IR
 drop and the chip's flat timing were not run, as for the earlier releases.
@@ -86,11 +94,11 @@ drop and the chip's flat timing were not run, as for the earlier releases.
 2.3 Figures
 -----------
 
-The table compares release 4.0 (run M2) with release 1.2 (run F11), whose
+The table compares release 4.0 (run F14) with release 1.2 (run F11), whose
 function and targets it takes.
 
 ====================================  ================  ================
-Figure                                4.0 (M2)          1.2 (F11)
+Figure                                4.0 (F14)         1.2 (F11)
 ====================================  ================  ================
 SRAM instances                        7                 8
 Setup at SS                           +33.0 ps          +22.6 ps
@@ -864,7 +872,10 @@ its floorplan check and early sign-off, and one port-trace comparison with
 release 1.2. The placed DEFs of releases 2.0 and 3.0 must equal the hashes
 of the F12 and F13 records. On a fresh clone with an empty home folder it
 took 12 minutes at commit ``8443598`` and 13 at ``704d4cf`` (9 minutes at
-``bba42fa``, before the grade).
+``bba42fa``, before the grade). With both derivatives it took 15 minutes at
+``4cc8ef9`` beside a whole sign-off run, after release 1.2's mutants were
+left to the whole sign-off and the four early sign-offs were run side by
+side (21.8 minutes before).
 
 8.2 Sign-off
 ------------

@@ -461,3 +461,21 @@ sign-off command for F and V runs. Area is the standard-cell area in um2.
      - 0
      - 8,632
      - ``m_release_4_0_trials.rst``
+   * - C3
+     - CI on fresh clones with an empty home folder, each beside a whole sign-off run: 21.8 minutes at ``29a8452``, 20.2 at ``d422c3d`` (release 1.2's mutants left to the whole sign-off), 15.2 at ``4cc8ef9`` (early sign-offs side by side); all passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``f14_release_4_0.rst``
+   * - F14
+     - Release 4.0, clean checkout of ``29a8452``, seven-SRAM derivative with ``--record``: 1.1 to 3.0 as F9 to F13 with their DEF hashes, derivative SIGNOFF PASS with 14 faults, final DEF equal to M2's; release run PASS
+     - +33.0
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 8,631
+     - ``f14_release_4_0.rst``

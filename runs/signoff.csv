@@ -31,6 +31,22 @@ psu_1g,setup_slack_ns,0.011633
 psu_1g,synth_cells,49640
 psu_1g,timed_endpoints,47208
 psu_1g,wire_length_um,421830
+psu_7sram,bench_batch_cycles,35100
+psu_7sram,bench_pair_cycles,256
+psu_7sram,cell_area_um2,8631.49
+psu_7sram,core_area_um2,40422.8
+psu_7sram,die_area_um2,42214.3
+psu_7sram,excepted_endpoints,400
+psu_7sram,exceptions,16
+psu_7sram,hold_slack_ns,0.009931
+psu_7sram,logic_power_mw,14.5055
+psu_7sram,max_delays_ns,16.111
+psu_7sram,period_ns,1.111
+psu_7sram,power_mw,58.3925
+psu_7sram,setup_slack_ns,0.033037
+psu_7sram,synth_cells,47802
+psu_7sram,timed_endpoints,47710
+psu_7sram,wire_length_um,432268
 psu_eco,bench_batch_cycles,35100
 psu_eco,bench_pair_cycles,256
 psu_eco,cell_area_um2,8690.92
