@@ -875,7 +875,7 @@ took 12 minutes at commit ``8443598`` and 13 at ``704d4cf`` (9 minutes at
 ``bba42fa``, before the grade). With both derivatives it took 15 minutes at
 ``4cc8ef9`` beside a whole sign-off run, after release 1.2's mutants were
 left to the whole sign-off and the four early sign-offs were run side by
-side (21.8 minutes before).
+side (21.8 minutes before), and in 11.5 minutes at ``5ac0bb5`` alone.
 
 8.2 Sign-off
 ------------

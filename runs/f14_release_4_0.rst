@@ -109,6 +109,8 @@ run. At ``29a8452`` it passed in 21.8 minutes, over the 20 minutes it aims
 at, and at ``d422c3d``, which leaves release 1.2's mutants to the whole
 sign-off, in 20.2. At ``4cc8ef9``, which also runs the four early sign-offs
 side by side, it passed in 15.2 minutes. Both later commits change CI alone.
+At ``5ac0bb5``, which adds this record and its documents, CI passed in 11.5
+minutes with the machine otherwise idle.
 
 4 Timing Models
 ===============
