@@ -101,14 +101,7 @@ set north_order {
 # A derivative with other memories lists every macro with its place in its
 # settings, from the core's lower left corner.
 if {[flow_setting macros {}] ne {}} {
-  foreach {name master orientation x y} [flow_setting macros {}] {
-    if {$orientation ni {R0 MY}} {
-      error "floorplan: $name in $orientation, which takes its pins off the M4 tracks"
-    }
-    set inst [find_macro $master "^${name}\[./\]"]
-    put_macro $inst [expr {$core_left + $x}] [expr {$core_bottom + $y}] $orientation
-    set macro($name) $inst
-  }
+  array set macro [put_macro_table [flow_setting macros {}] $core_left $core_bottom]
   set own   $macro(u_own)
   set own_x [um [[$own getBBox] xMin]]
 } else {

@@ -28,6 +28,22 @@ proc put_macro {inst x y orientation} {
   $inst setPlacementStatus FIRM
 }
 
+# Macros from a table of name, master, orientation and x, y from the core's
+# lower left corner, N or FN only so that their pins stay on the M4 tracks.
+# Returns each name with its instance.
+proc put_macro_table {table core_left core_bottom} {
+  set placed {}
+  foreach {name master orientation x y} $table {
+    if {$orientation ni {R0 MY}} {
+      error "floorplan: $name in $orientation, which takes its pins off the M4 tracks"
+    }
+    set inst [find_macro $master "^${name}\[./\]"]
+    put_macro $inst [expr {$core_left + $x}] [expr {$core_bottom + $y}] $orientation
+    lappend placed $name $inst
+  }
+  return $placed
+}
+
 proc macro_width {inst} {
   return [um [[$inst getMaster] getWidth]]
 }

@@ -54,14 +54,7 @@ puts [format "Outline: %.2f x %.2f um, cells %.1f um2 and macros %.1f um2 before
 # ----------------------------------------------------------------------------
 
 set halo [required_setting halo]
-foreach {name master orientation x y} [required_setting macros] {
-  if {$orientation ni {R0 MY}} {
-    error "floorplan: $name in $orientation, which takes its pins off the M4 tracks"
-  }
-  set inst [find_macro $master "^${name}\[./\]"]
-  put_macro $inst [expr {$core_left + $x}] [expr {$core_bottom + $y}] $orientation
-  set macro($name) $inst
-}
+array set macro [put_macro_table [required_setting macros] $core_left $core_bottom]
 
 # ----------------------------------------------------------------------------
 # Keep-outs and taps
