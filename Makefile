@@ -298,10 +298,12 @@ R40_SOURCES   := $(R12_SOURCES) $(call stamp,$(SRAM7_PATCHES) sram7/fakeram7_256
 
 copy-7sram: $(R40)/design.json
 
+# A copy of the derivative into folder $(1), with any further patches $(2)
+sram7_copy = python3 scripts/eco_copy.py --out $(1) $(addprefix --add ,$(SRAM7_ADDED)) --source rtl/psu_sram_256x256.sv \
+  --macros $$(echo $(SRAM7_MACROS) | tr " " ,) --bench-runs '$(SRAM7_SIGNOFF_RUNS)' $(SRAM7_PATCHES) $(2)
+
 $(R40)/design.json: $(R40_SOURCES)
-	python3 scripts/eco_copy.py --out $(R40) $(addprefix --add ,$(SRAM7_ADDED)) --source rtl/psu_sram_256x256.sv \
-	  --macros $$(echo $(SRAM7_MACROS) | tr " " ,) --bench-runs '$(SRAM7_SIGNOFF_RUNS)' \
-	  $(SRAM7_PATCHES)
+	$(call sram7_copy,$(R40))
 
 # ----------------------------------------------------------------------------
 # Function
@@ -395,8 +397,7 @@ SRAM7_FAULT := sram7/faults/cross_load_delay.patch
 R40_FAULT   := $(BUILD)/r40_fault
 
 trace-compare-7sram-fault: copy-7sram $(R12_TB7)/design.json
-	python3 scripts/eco_copy.py --out $(R40_FAULT) $(addprefix --add ,$(SRAM7_ADDED)) --source rtl/psu_sram_256x256.sv \
-	  --macros $$(echo $(SRAM7_MACROS) | tr " " ,) $(SRAM7_PATCHES) $(SRAM7_FAULT)
+	$(call sram7_copy,$(R40_FAULT),$(SRAM7_FAULT))
 	@mkdir -p $(TRACE_DIR)
 	@$(MAKE) --no-print-directory trace-compare-7sram-run RUN=$(TRACE_SHORT_RUN) TRACE_COPY=$(R40_FAULT) \
 	  TRACE_BENCH=$(BUILD)/tb_7sram_fault > $(TRACE_DIR)/fault.log 2>&1; \
