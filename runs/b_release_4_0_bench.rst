@@ -94,8 +94,8 @@ cycles 10,544 to 10,547, and the engine writes row 1 of slot 96 in cycle
 other load meets a write in this run, because slot 96's reads start in
 cycle 10,812, four cycles after slot 100's last write.
 
-The simulator stops at the assertion. With the stop turned off
-(``+verilator+error+limit+100``) the run goes on and fails on one result.
+The simulator stops at the assertion. With the stop turned off by the
+simulator's error limit, the run goes on and fails on one result.
 
 .. code-block:: text
 
