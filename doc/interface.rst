@@ -121,7 +121,7 @@ start.
 ==========  ==============  ======  =====  ==================================================
 Offset      Name            Access  Side   Fields
 ==========  ==============  ======  =====  ==================================================
-``0x000``   ``ID``          RO      APB    ``0x50535502`` (1.2); ``0x50535501`` in 1.0 and 1.1
+``0x000``   ``ID``          RO      APB    ``0x50535503`` (1.3); ``0x50535502`` in 1.2, 2.0, 3.0 and 4.0; ``0x50535501`` in 1.0 and 1.1
 ``0x004``   ``CONFIG``      RW      Core   Bit 0: pruning enable (reset 1)
 ``0x008``   ``NOISE``       RW      Core   Bits 15:0: noise level N, signed (reset 0)
 ``0x00C``   ``STATUS``      RO/W1C  Core   Bit 0: done (write 1 clears); bit 1: batch active;

@@ -871,8 +871,8 @@ constraints (fault: the 256x256 left out of the derate list), its pin list
 against release 1.2's (fault: a pin moved), and the port-trace comparison
 with release 1.2 (fault: the cross load started one cycle late).
 
-10.4 Erratum of Releases 1.0 to 3.0
------------------------------------
+10.4 Erratum of Releases 1.0 to 1.2, 2.0 and 3.0
+------------------------------------------------
 
 In releases 1.0 to 3.0 the cross store is two macros, and preparation's
 cross load of slot k can fall in a cycle in which the Gram engine writes a
@@ -895,7 +895,8 @@ release 1.2 and fails, and it stays in the project as a listed miss of
 releases 1.0 to 3.0, whose sign-off records stand as they were run. A
 scheduler that sends no error pair, that is no pair naming a user twice or
 a user that was not sounded, never meets it. Release 4.0 removes the
-erratum (section 13.3).
+erratum (section 13.3), and release 1.3 removes it from release 1.2 in
+metal (section 14), so a scheduler may send error pairs to either.
 
 11 Implementation Record
 ========================
@@ -1289,18 +1290,18 @@ Preparation's load of slot k keeps the four steps of release 1.2, cycles
 them in which the engine does not write. The table lists every access of
 one slot.
 
-====================  ========================  ==========================================
-Access                Cycle                     Port use
-====================  ========================  ==========================================
-Hold row 0            ``B + 280``               None
-Write word 0          ``B + 284``               Write ``{k, 0}``, rows 0 and 1
-Hold row 2            ``B + 288``               None
-Write word 1          ``B + 292``               Write ``{k, 1}``, rows 2 and 3
-Slot written          ``W_k = B + 298``         None
-Read word 0           ``L_k + 1``, or one later Read ``{k, 0}``, rows 0 and 1 loaded next
-Read word 1           Next free step            Read ``{k, 1}``, rows 2 and 3 loaded next
-Load ends             ``L_k + 7``               None, issue may start (section 6.5)
-====================  ========================  ==========================================
+====================  ===========================  ==========================================
+Access                Cycle                        Port use
+====================  ===========================  ==========================================
+Hold row 0            ``B + 280``                  None
+Write word 0          ``B + 284``                  Write ``{k, 0}``, rows 0 and 1
+Hold row 2            ``B + 288``                  None
+Write word 1          ``B + 292``                  Write ``{k, 1}``, rows 2 and 3
+Slot written          ``W_k = B + 298``            None
+Read word 0           ``L_k + 1``, or one later    Read ``{k, 0}``, rows 0 and 1 loaded next
+Read word 1           Next free step               Read ``{k, 1}``, rows 2 and 3 loaded next
+Load ends             ``L_k + 7``                  None, issue may start (section 6.5)
+====================  ===========================  ==========================================
 
 13.3 Load and Write in One Cycle
 --------------------------------
@@ -1367,16 +1368,16 @@ The floorplan was judged at placement and at the first global route against
 release 1.1's build of run F13 (section 9), layer by layer. The table gives
 the usage of each layer in percent.
 
-=======  ==============  ============  ==============  ============
-Layer    1.1 placement   4.0 placement 1.1 global      4.0 global
-=======  ==============  ============  ==============  ============
-M2       5.55            5.52          6.07            6.30
-M3       11.14           11.61         13.52           14.71
-M4       12.66           13.10         14.30           14.65
-M5       7.83            8.15          10.79           11.38
-M6       10.68           10.17         11.90           11.15
-M7       6.21            6.12          7.16            7.43
-=======  ==============  ============  ==============  ============
+=======  ==============  ==============  ==============  ============
+Layer    1.1 placement   4.0 placement   1.1 global      4.0 global
+=======  ==============  ==============  ==============  ============
+M2       5.55            5.52            6.07            6.30
+M3       11.14           11.61           13.52           14.71
+M4       12.66           13.10           14.30           14.65
+M5       7.83            8.15            10.79           11.38
+M6       10.68           10.17           11.90           11.15
+M7       6.21            6.12            7.16            7.43
+=======  ==============  ==============  ==============  ============
 
 The vertical layers M3 and M5 carry about one point more, from the 256 read
 and 256 write wires that now leave one pin edge and turn south in the
@@ -1385,3 +1386,128 @@ longer cross between two macros. No layer overflowed, and the tightest
 global-route cell (113% of what detailed routing can fill, at the mouth of
 preparation's region by select) lies where release 1.1 has its own (107%).
 Total wire at global route is 540 mm against 527 mm.
+
+14 Release 1.3, the Erratum Fixed in Metal
+==========================================
+
+14.1 Change
+-----------
+
+Release 1.3 removes the erratum of section 10.4 from release 1.2, the block
+that the chip carries, in metal only on release 1.2's spare cells. In every
+cycle in which the Gram engine writes the cross macro that preparation's
+load reads, the engine keeps the port and the load's read waits. The row
+count and the row tag follow the reads that were made, so every row is
+loaded from a read of its own word. The macro's enable, write enable and
+address logic stay as they are: the engine's write already takes the port,
+and the read term that reaches them is unchanged wherever the engine
+writes. The ``ID`` register reads ``0x50535503``. Nothing else changes.
+
+The change is the patch ``eco/rtl_1_3.patch`` on release 1.2's copy:
+preparation reads the engine's two write enables (``cross_we``), holds its
+read term (``cross_rd_en``) low in a cycle in which the enable of its slot's
+macro is high, and the assertion ``a_cross_rows`` checks each row loaded
+against the read that loaded it and the window of section 14.2. The
+engine's assertion ``a_cross_single`` then holds in every run.
+
+14.2 Load and Write in One Cycle
+--------------------------------
+
+Preparation starts the load of slot k in cycle ``L = L_k`` (section 6.5).
+Without a meeting it reads rows 0 to 3 in cycles ``L + 1`` to ``L + 4``
+(steps 1 to 4), each row is loaded in the cycle after its read, in which
+its tag is valid, and the load ends in ``L + 7``: the count reaches four in
+``L + 5``, the last tag clears in ``L + 6``, and preparation's cross state
+is done from ``L + 7``.
+
+The engine writes the four rows of a cross block into the macro of the
+block's slot parity four cycles apart, row r in cycle ``B + 280 + 4r``. A
+meeting is an engine write of a later slot of the load's parity in one of
+the load's read cycles. The table gives the load's reads, the cycles in
+which each row is loaded (its tag valid) and the load's end for a first
+meeting in each of the four read cycles; in step 1 the engine's row
+decides whether a second meeting follows.
+
+=====================  =====  ==============================  ==============================  ==========
+First meeting          Waits  Reads of rows 0, 1, 2, 3        Rows 0 to 3 loaded (tag valid)  Load ends
+=====================  =====  ==============================  ==============================  ==========
+None                   0      L+1, L+2, L+3, L+4              L+2, L+3, L+4, L+5              L+7
+Step 1, rows 0 to 2    2      L+2, L+3, L+4, L+6              L+3, L+4, L+5, L+7              L+9
+Step 1, row 3          1      L+2, L+3, L+4, L+5              L+3, L+4, L+5, L+6              L+8
+Step 2                 1      L+1, L+3, L+4, L+5              L+2, L+4, L+5, L+6              L+8
+Step 3                 1      L+1, L+2, L+4, L+5              L+2, L+3, L+5, L+6              L+8
+Step 4                 1      L+1, L+2, L+3, L+5              L+2, L+3, L+4, L+6              L+8
+=====================  =====  ==============================  ==============================  ==========
+
+A first meeting in step 1 with the engine's row 0, 1 or 2 meets its next
+row four cycles later, in ``L + 5``, where the fourth read now falls, so
+that load waits twice and its fourth read falls two cycles after step 4.
+A first meeting in a later step leaves the remaining reads within four
+cycles of it, so the next engine write, four cycles on, meets no read. The
+engine's last row of a block is followed by no write of the same macro for
+at least 256 cycles. A load therefore waits at most twice, its fourth read
+falls in ``L + 4`` to ``L + 6`` and it ends in ``L + 7 + w`` for w waits.
+The assertion ``a_cross_rows`` checks this window: when row 3 is loaded,
+the load started five to seven cycles earlier.
+
+14.3 The Waits Move No Port Cycle
+---------------------------------
+
+By section 6.5 the load of a valid slot k starts in
+``L = max(Q_k + 2, W_k, D_(k-1) + 1)``, the last term only after a valid
+slot k-1, and issue starts in ``P_k = max(L + 7, Q_k + 44)``: preparation
+issues when both its load and its tables are done. A load that ends in
+``L + 7 + w`` moves no cycle of section 6.5 as long as
+``L + 7 + w <= Q_k + 44``, since the load's end then stays at or before the
+issue cycle that the tables already set. The proof below shows that a
+meeting is possible only when ``L <= Q_k + 15``, so with at most two waits
+the load ends by ``Q_k + 24``, twenty cycles before the issue.
+
+*No meeting at* ``L = W_k``. Slot k is written in ``W_k = B + 298``, six
+cycles after the engine's last row of its block. The engine's next block
+starts 256 cycles after B, so its first write, of a later slot, falls in
+``B + 256 + 280 = W_k + 238``, and no write of a later slot falls before.
+A meeting needs a write in ``L + 1`` to ``L + 6``, so ``L >= W_k + 232``:
+a load that meets a write did not start at ``W_k``, and its start is set
+by one of the two other terms.
+
+*Load after an error slot, or set by the grant.* Then ``L = Q_k + 2`` and
+the load ends by ``Q_k + 11``.
+
+*Load set by the drain,* ``L = D_(k-1) + 1``. Slot k-1 is valid, and its
+last issue cycle is ``P_(k-1) + 7 N_(k-1)``. Preparation requests slot k in
+the cycle after it, ``R_k = P_(k-1) + 7 N_(k-1) + 1``, and ``Q_k >= R_k``.
+The hand-over is ``D_(k-1) = max(P_(k-1) + 7 N_(k-1) + 3, P_(k-1) + n_(k-1) + 16)``,
+and the last candidate that is not skipped issues no later than the last
+issue cycle, ``n_(k-1) <= 7 N_(k-1) - 1``. So
+``D_(k-1) <= P_(k-1) + 7 N_(k-1) + 15 = R_k + 14 <= Q_k + 14``, the load
+starts by ``Q_k + 15`` and, with two waits, ends by ``Q_k + 24``.
+
+In either case the issue cycle ``P_k = Q_k + 44`` stays as it was, and the
+hand-over, the result write and the offer follow from it (section 6.5).
+The rows are read from the macro before issue starts and hold until the
+next load, so the lanes see the same rows in the same cycles. No other
+access of the block changes its cycle: the engine's writes keep their
+cycles, and the exponent fetch of the load keeps its queue grant. The rule
+of section 6.5, the interface and the reference model therefore stand
+unchanged for release 1.3.
+
+14.4 Which Meetings a Batch Can Reach
+-------------------------------------
+
+The engine's blocks start at slot step 0 and its row writes fall every
+four cycles from ``B + 280``, so every engine write falls in queue phase 0.
+The grant ``Q_k`` falls in phase 1, so a load set by the grant starts in
+phase 3 and its step 1 falls in phase 0: such a load can meet a write in
+step 1 only, and waits twice unless the write is of the engine's row 3. A
+load set by the drain starts one cycle after the hand-over of slot k-1,
+and the step that falls in phase 0 is set by the phase of
+``D_(k-1)``: phase 2 gives step 1, phase 1 step 2, phase 0 step 3 and
+phase 3 step 4. Without pruning ``n`` is 195 and ``N`` 28, so
+``D_(k-1) = P_(k-1) + 211`` with ``P_(k-1) = Q_(k-1) + 44`` in phase 1: phase 0,
+step 3. The other steps need a pruned slot k-1, whose row count and last
+candidate that is not skipped set the phase of its hand-over, and a
+hand-over late enough that the drain, not the grant, sets the load's
+start. Every meeting also needs the engine more than a
+block ahead of preparation, which only a run of error slots gives
+(section 10.4).
