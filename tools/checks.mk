@@ -4,6 +4,7 @@
 
 CHECKS_DIR     ?= $(BUILD)/checks
 CHECKS_PNR     ?= $(BUILD)/pnr
+SPARE_START    ?= $(CHECKS_PNR)/7_eco.def
 SCAN_DEF       ?= $(firstword $(wildcard $(CHECKS_PNR)/7_eco.def) $(CHECKS_PNR)/4_place.def)
 XCHECK_SEEDS   ?= 1,2,3
 XCHECK_DESIGN  ?= design.json
@@ -73,4 +74,4 @@ check-targets:
 	$(CHECKS_ENV) python3 scripts/check_targets.py --layout $(TARGETS_DEF) \
 	  --floorplan $(CHECKS_PNR)/2_scan_swap.def --chains $(CHECKS_PNR)/chains.txt \
 	  --synth $(TARGETS_SYNTH) --clock-report $(CLOCK_REPORT) --platform $(PLATFORM_DIR) \
-	  $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY))$(if $(CHECKS_SPARE_MAP), --spare-map $(CHECKS_SPARE_MAP) --spare-start $(CHECKS_PNR)/7_eco.def)$(TARGETS_GRADE)$(CHECKS_LEVEL)
+	  $(if $(TARGETS_ONLY),--only $(TARGETS_ONLY))$(if $(CHECKS_SPARE_MAP), --spare-map $(CHECKS_SPARE_MAP) --spare-start $(SPARE_START))$(TARGETS_GRADE)$(CHECKS_LEVEL)

@@ -183,9 +183,10 @@ $(PNR_DIR)/5_grt_congestion.png: $(PNR_DIR)/5_grt.odb flow/layout_image.tcl
 # builds its stage. A level's settings file gives its floorplan.
 CHECK_STAGE  ?= 4_place
 CHECK_CHAINS  = $(PNR_DIR)/$(if $(filter 4_place,$(CHECK_STAGE)),chains_4_place.txt,chains.txt)
+CHECK_DEF    ?= $(PNR_DIR)/$(CHECK_STAGE).def
 
 check-floorplan:
-	python3 scripts/check_floorplan.py $(PNR_DIR)/$(CHECK_STAGE).def \
+	python3 scripts/check_floorplan.py $(CHECK_DEF) \
 	  --floorplan $(PNR_DIR)/2_scan_swap.def --chains $(CHECK_CHAINS) --platform $(PLATFORM_DIR)$(CHECKS_LEVEL)
 
 # ----------------------------------------------------------------------------

@@ -1,5 +1,5 @@
 # ============================================================================
-# pnr_eco.mk    Release 1.2 metal ECO stages run by laypnr
+# pnr_eco.mk    Metal ECO stages of releases 1.2 and 1.3 run by laypnr
 # ============================================================================
 
 ECO_DIR    ?= $(BUILD)/eco
@@ -8,99 +8,128 @@ ECO_STAGE  := psu_1_2
 TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 F9_RECORD  := runs/f9_release_1_1.rst
 
-ECO_ENV     = ECO_DIR=$(ECO_DIR) ECO_MAP=$(ECO_MAP) $(PNR_ENV)
-ECO_LAYPNR  = laypnr -no_splash -threads $(PNR_THREADS) -exit
-DEF_ECO     = --start $(PNR_DIR)/7_eco.def --changed $(ECO_DIR)/8_changed_nets.txt --tech-lef $(TECH_LEF) \
-              --abstract $(VIEW_DIR)/psu.lef
+# Release 1.3, a change on release 1.2's layout
+ECO13_DIR   ?= $(BUILD)/eco13
+ECO13_MAP   := eco/spare_map_1_3.txt
+ECO13_STAGE := psu_1_3
+F11_RECORD  := runs/f11_release_1_2.rst
 
-.PHONY: eco-1-2 eco-start views-1-2
+ECO_LAYPNR  = laypnr -no_splash -threads $(PNR_THREADS) -exit
+
+.PHONY: eco-1-2 eco-start views-1-2 eco-1-3 eco-start-1-3
 
 eco-1-2: $(ECO_DIR)/$(ECO_STAGE).odb $(ECO_DIR)/$(ECO_STAGE).gds
+eco-1-3: $(ECO13_DIR)/$(ECO13_STAGE).odb $(ECO13_DIR)/$(ECO13_STAGE).gds
 
 # ----------------------------------------------------------------------------
-# Start
+# Stages of a metal change
 # ----------------------------------------------------------------------------
 
-# The ECO starts from release 1.1's final DEF as this build makes it, and
-# stops when that differs from the one of run F9 by a single byte. The stamp
-# is rewritten only when the hash changes, so an equal rebuild redoes nothing.
-$(ECO_DIR)/start.sha: $(PNR_DIR)/7_eco.odb FORCE
-	@mkdir -p $(@D)
-	@python3 scripts/check_hash.py $(PNR_DIR)/7_eco.def $(F9_RECORD) 'final DEF' --stamp $@
+# One change's stages, from its folder (1), spare map (2), stage name (3),
+# start folder (4) and stage (5), the record that holds the start's hash
+# (6) and the abstract that the change keeps (7). A change starts from the
+# final DEF as this build makes it, and stops when that differs from the
+# record's by a single byte. The stamp is rewritten only when the hash
+# changes, so an equal rebuild redoes nothing.
+define spare_eco_stages
+$(1)/start.sha: $(4)/$(5).odb FORCE
+	@mkdir -p $$(@D)
+	@python3 scripts/check_hash.py $(4)/$(5).def $(6) 'final DEF' --stamp $$@
+
+# Connections of the map on the start's database, changed nets unrouted
+$(1)/8_connect.def: $$(call stamp,flow/spare_eco.tcl $(2)) $$(FLOW_COMMON) $(1)/start.sha
+	mkdir -p $(1)/reports
+	ECO_DIR=$(1) ECO_MAP=$(2) ECO_START=$(5) $$(PNR_ENV) PNR_DIR=$(4) $$(ECO_LAYPNR) -log $(1)/8_connect.log flow/spare_eco.tcl
+
+# Every other net held as special wiring, and blockages wherever the
+# abstract is open, so that the abstract stays true of the change
+$(1)/8_hold.def: $(1)/8_connect.def $$(call stamp,scripts/def_eco.py) $(7)
+	python3 scripts/def_eco.py hold $$< $$(call def_eco_files,$(1),$(4)/$(5).def,$(7)) -o $$@
+
+# The changed nets routed on M2 to M5 in a session of their own
+$(1)/8_route.def: $(1)/8_hold.def $$(call stamp,flow/spare_route.tcl $$(PNR_HOOKS))
+	ECO_DIR=$(1) PLATFORM_DIR=$$(PLATFORM_DIR) PNR_HOOKS=$$(PNR_HOOKS) \
+	  $$(ECO_LAYPNR) -log $(1)/8_route.log flow/spare_route.tcl
+
+# Their wiring spliced into the connected layout
+$(1)/$(3).def: $(1)/8_route.def $(1)/8_connect.def
+	python3 scripts/def_eco.py splice $(1)/8_connect.def --routed $(1)/8_route.def \
+	  --removed $(1)/8_removed_nets.txt $$(call def_eco_files,$(1),$(4)/$(5).def,$(7)) -o $$@
+
+# Checks, extraction, timing and clock arrivals
+$(1)/$(3).odb: $(1)/$(3).def $$(call stamp,flow/spare_finish.tcl flow/clock_report.tcl) $$(FLOW_COMMON)
+	$$(PNR_ENV) PNR_DIR=$(1) ECO_STAGE=$(3) $$(ECO_LAYPNR) -log $(1)/$(3).log flow/spare_finish.tcl
+
+$(1)/$(3).gds: $(1)/$(3).odb scripts/gds_merge.py
+	$$(call gds_merge,$(1)/$(3).def)
+endef
+
+def_eco_files = --start $(2) --changed $(1)/8_changed_nets.txt --tech-lef $(TECH_LEF) --abstract $(3)
+
+# Release 1.2 on release 1.1's final layout
+$(eval $(call spare_eco_stages,$(ECO_DIR),$(ECO_MAP),$(ECO_STAGE),$(PNR_DIR),7_eco,$(F9_RECORD),$(VIEW_DIR)/psu.lef))
 
 eco-start: $(ECO_DIR)/start.sha
 
-# ----------------------------------------------------------------------------
-# Stages
-# ----------------------------------------------------------------------------
+# Release 1.3 on release 1.2's final layout, whose abstract is release 1.1's
+$(eval $(call spare_eco_stages,$(ECO13_DIR),$(ECO13_MAP),$(ECO13_STAGE),$(ECO_DIR),$(ECO_STAGE),$(F11_RECORD),$(ECO_DIR)/views/psu.lef))
 
-# Connections of the map on the 1.1 database, changed nets unrouted
-$(ECO_DIR)/8_connect.def: $(call stamp,flow/spare_eco.tcl $(ECO_MAP)) $(FLOW_COMMON) $(ECO_DIR)/start.sha
-	mkdir -p $(ECO_DIR)/reports
-	$(ECO_ENV) $(ECO_LAYPNR) -log $(ECO_DIR)/8_connect.log flow/spare_eco.tcl
-
-# Every other net held as special wiring, and blockages wherever the abstract
-# of 1.1 is open, so that the abstract stays true of 1.2
-$(ECO_DIR)/8_hold.def: $(ECO_DIR)/8_connect.def $(call stamp,scripts/def_eco.py) $(VIEW_DIR)/psu.lef
-	python3 scripts/def_eco.py hold $< $(DEF_ECO) -o $@
-
-# The changed nets routed on M2 to M5 in a session of their own
-$(ECO_DIR)/8_route.def: $(ECO_DIR)/8_hold.def $(call stamp,flow/spare_route.tcl $(PNR_HOOKS))
-	ECO_DIR=$(ECO_DIR) PLATFORM_DIR=$(PLATFORM_DIR) PNR_HOOKS=$(PNR_HOOKS) \
-	  $(ECO_LAYPNR) -log $(ECO_DIR)/8_route.log flow/spare_route.tcl
-
-# Their wiring spliced into the connected layout
-$(ECO_DIR)/$(ECO_STAGE).def: $(ECO_DIR)/8_route.def $(ECO_DIR)/8_connect.def
-	python3 scripts/def_eco.py splice $(ECO_DIR)/8_connect.def --routed $(ECO_DIR)/8_route.def $(DEF_ECO) -o $@
-
-# Checks, extraction, timing and clock arrivals
-$(ECO_DIR)/$(ECO_STAGE).odb: $(ECO_DIR)/$(ECO_STAGE).def $(call stamp,flow/spare_finish.tcl flow/clock_report.tcl) $(FLOW_COMMON)
-	$(PNR_ENV) PNR_DIR=$(ECO_DIR) $(ECO_LAYPNR) -log $(ECO_DIR)/$(ECO_STAGE).log flow/spare_finish.tcl
-
-$(ECO_DIR)/$(ECO_STAGE).gds: $(ECO_DIR)/$(ECO_STAGE).odb scripts/gds_merge.py
-	$(call gds_merge,$(ECO_DIR)/$(ECO_STAGE).def)
+eco-start-1-3: $(ECO13_DIR)/start.sha
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-ECO_VIEW_DIR = $(ECO_DIR)/views
-eco_view     = $(call view_laypnr,$(1),$(2),$(ECO_DIR),VIEW_STAGE=$(ECO_STAGE) VIEW_ABSTRACT=0)
+# One change's views, from its folder (1), stage (2) and the abstract that
+# it keeps (3). The changed nets keep inside the obstructions of that
+# abstract, which the splice checks, so it is handed on unchanged.
+define spare_eco_views
+$(1)/views/psu.lef: $(3) $(1)/$(2).def
+	mkdir -p $(1)/views
+	cp $(3) $$@
+
+$(1)/views/psu_slow.lib: $$(VIEW_SOURCES) $(1)/$(2).odb
+	mkdir -p $(1)/views
+	$$(call view_laypnr,slow,func,$(1),VIEW_STAGE=$(2) VIEW_ABSTRACT=0)
+
+$(1)/views/psu_fast.lib: $$(VIEW_SOURCES) $(1)/views/psu_slow.lib
+	$$(call view_laypnr,fast,func,$(1),VIEW_STAGE=$(2) VIEW_ABSTRACT=0)
+
+$(1)/views/psu_shift.sdc: $$(VIEW_SOURCES) $(1)/views/psu_slow.lib
+	$$(call view_laypnr,slow,shift,$(1),VIEW_STAGE=$(2) VIEW_ABSTRACT=0)
+
+# The changed nets alone, for a picture of the change
+$(1)/$(2)_changed.png: $(1)/$(2).def flow/layout_image.tcl
+	python3 scripts/def_eco.py picture $$< --changed $(1)/8_changed_nets.txt -o $(1)/$(2)_changed.def
+	IMAGE_VIEW=eco IMAGE_NETS=$(1)/8_changed_nets.txt IMAGE_DEF=$(1)/$(2)_changed.def \
+	  IMAGE_FILE=$$(abspath $$@) $$(OPENROAD_IMAGE)
+endef
+
+ECO_VIEW_DIR   = $(ECO_DIR)/views
+ECO13_VIEW_DIR = $(ECO13_DIR)/views
+
+$(eval $(call spare_eco_views,$(ECO_DIR),$(ECO_STAGE),$(VIEW_DIR)/psu.lef))
+$(eval $(call spare_eco_views,$(ECO13_DIR),$(ECO13_STAGE),$(ECO_VIEW_DIR)/psu.lef))
+
+.PHONY: views-1-3 compare-views-1-2 compare-views-1-3 eco-image eco-image-1-3
 
 views-1-2: $(ECO_VIEW_DIR)/psu_fast.lib $(ECO_VIEW_DIR)/psu_shift.sdc $(ECO_VIEW_DIR)/psu.lef
+views-1-3: $(ECO13_VIEW_DIR)/psu_fast.lib $(ECO13_VIEW_DIR)/psu_shift.sdc $(ECO13_VIEW_DIR)/psu.lef
 
-# The changed nets keep inside the obstructions of 1.1's abstract, which the
-# splice checks, so 1.1's abstract is 1.2's
-$(ECO_VIEW_DIR)/psu.lef: $(VIEW_DIR)/psu.lef $(ECO_DIR)/$(ECO_STAGE).def
-	mkdir -p $(ECO_VIEW_DIR)
-	cp $(VIEW_DIR)/psu.lef $@
-
-$(ECO_VIEW_DIR)/psu_slow.lib: $(VIEW_SOURCES) $(ECO_DIR)/$(ECO_STAGE).odb
-	mkdir -p $(ECO_VIEW_DIR)
-	$(call eco_view,slow,func)
-
-$(ECO_VIEW_DIR)/psu_fast.lib: $(VIEW_SOURCES) $(ECO_VIEW_DIR)/psu_slow.lib
-	$(call eco_view,fast,func)
-
-$(ECO_VIEW_DIR)/psu_shift.sdc: $(VIEW_SOURCES) $(ECO_VIEW_DIR)/psu_slow.lib
-	$(call eco_view,slow,shift)
-
-# Release 1.2's timing models against its routed block, on the extraction of
-# its last whole sign-off run
+# Each change's timing models against its routed block, on the extraction
+# of its last whole sign-off run
 COMPARE_SPEF_1_2 ?= $(BUILD)/signoff/psu_eco/parasitics/FF.spef
+COMPARE_SPEF_1_3 ?= $(BUILD)/signoff/psu_eco2/parasitics/FF.spef
 
-.PHONY: compare-views-1-2
 compare-views-1-2: views-1-2
 	$(call compare_views,$(ECO_DIR),$(ECO_STAGE),$(COMPARE_SPEF_1_2))
 
+compare-views-1-3: views-1-3
+	$(call compare_views,$(ECO13_DIR),$(ECO13_STAGE),$(COMPARE_SPEF_1_3))
+
 # ----------------------------------------------------------------------------
-# Picture of the changed region
+# Pictures of the changed regions
 # ----------------------------------------------------------------------------
 
-.PHONY: eco-image
 eco-image: $(ECO_DIR)/$(ECO_STAGE)_changed.png
-
-$(ECO_DIR)/$(ECO_STAGE)_changed.png: $(ECO_DIR)/$(ECO_STAGE).def flow/layout_image.tcl
-	python3 scripts/def_eco.py picture $< --changed $(ECO_DIR)/8_changed_nets.txt -o $(ECO_DIR)/$(ECO_STAGE)_changed.def
-	IMAGE_VIEW=eco IMAGE_NETS=$(ECO_DIR)/8_changed_nets.txt IMAGE_DEF=$(ECO_DIR)/$(ECO_STAGE)_changed.def \
-	  IMAGE_FILE=$(abspath $@) $(OPENROAD_IMAGE)
+eco-image-1-3: $(ECO13_DIR)/$(ECO13_STAGE)_changed.png
