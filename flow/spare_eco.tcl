@@ -3,7 +3,14 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-read_stage 7_eco
+
+# Release 1.2 starts from release 1.1's final stage, a later change from the
+# layout of the release that it mends
+set start_stage 7_eco
+if {[info exists ::env(ECO_START)]} {
+  set start_stage $::env(ECO_START)
+}
+read_stage $start_stage
 
 set eco_dir $::env(ECO_DIR)
 set block   [ord::get_db_block]
@@ -58,6 +65,14 @@ foreach line [split [read $handle] "\n"] {
         eco_error "cannot read the row: $line"
       }
     }
+    open {
+      if {[llength $words] != 3} {
+        eco_error "cannot read the row: $line"
+      }
+      lassign $words - cell pin
+      find_iterm $cell $pin
+      lappend rows [list $cell $pin open {}]
+    }
     link {
       lappend links [lrange $words 1 end]
     }
@@ -89,6 +104,10 @@ foreach row $rows {
     $iterm disconnect
     $old setDoNotTouch $old_kept
   }
+  if {$kind eq "open"} {
+    $inst setDoNotTouch $kept
+    continue
+  }
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     if {$kind ne "new"} {
@@ -103,6 +122,21 @@ foreach row $rows {
   $net setDoNotTouch $net_kept
   $inst setDoNotTouch $kept
   dict set changed $name 1
+}
+
+# ----------------------------------------------------------------------------
+# Removed nets
+# ----------------------------------------------------------------------------
+
+# A net that a change leaves without a pin is taken out with its wiring
+set removed {}
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    lappend removed $name
+    dict unset changed $name
+    odb::dbNet_destroy $net
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -148,6 +182,10 @@ set handle [open $eco_dir/8_changed_nets.txt w]
 puts $handle [join [lsort [dict keys $changed]] "\n"]
 close $handle
 puts "Spare ECO: [dict size $changed] nets changed"
+set handle [open $eco_dir/8_removed_nets.txt w]
+puts $handle [join [lsort $removed] "\n"]
+close $handle
+puts "Spare ECO: [llength $removed] nets removed"
 
 write_def $eco_dir/8_connect.def
 write_db  $eco_dir/8_connect.odb

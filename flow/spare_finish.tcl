@@ -7,6 +7,9 @@ source $flow_dir/clock_report.tcl
 
 set reports $pnr_dir/reports
 set stage   psu_1_2
+if {[info exists ::env(ECO_STAGE)]} {
+  set stage $::env(ECO_STAGE)
+}
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt $vt_flavors {
@@ -53,11 +56,17 @@ report_clock_latency -digits 1                             >> $reports/${stage}_
 report_design_area                                         > $reports/${stage}_area.rpt
 write_clock_arrivals $reports/${stage}_arrivals.tsv
 
-# Paths through the new logic: into and out of the new register, and into
-# the read-data registers that it changes
-set ends [get_pins {spare_01_dff_1/D u_ctrl.cfg_ack_rdata\[2\]$_DFFE_PP_/D
-                   u_apb.apb_rdata\[0\]$_SDFF_PP0_/D u_apb.apb_rdata\[1\]$_SDFF_PP0_/D
-                   u_ctrl.done$_SDFFE_PP0P_/SI}]
+# Paths through the new logic. Release 1.2: into and out of the new
+# register, and into the read-data registers that it changes. Release 1.3:
+# into preparation's cross count and tag, and into the ID's read-data bit.
+set new_ends [dict create \
+  psu_1_2 {spare_01_dff_1/D u_ctrl.cfg_ack_rdata\[2\]$_DFFE_PP_/D
+           u_apb.apb_rdata\[0\]$_SDFF_PP0_/D u_apb.apb_rdata\[1\]$_SDFF_PP0_/D
+           u_ctrl.done$_SDFFE_PP0P_/SI} \
+  psu_1_3 {u_search.u_prep.cross_count\[0\]$_SDFFE_PP0P_/D u_search.u_prep.cross_count\[1\]$_SDFFE_PP0P_/D
+           u_search.u_prep.cross_count\[2\]$_SDFFE_PP0P_/D u_search.u_prep.cross_tag_valid$_SDFF_PP0_/D
+           u_apb.apb_rdata\[0\]$_SDFF_PP0_/D}]
+set ends [get_pins [dict get $new_ends $stage]]
 set handle [open $reports/${stage}_new_paths.rpt w]
 foreach side {max min} {
   foreach end $ends {
@@ -73,6 +82,8 @@ foreach side {max min} {
   }
 }
 close $handle
-report_checks -from [get_pins spare_01_dff_1/CLK] -path_delay max -digits 1 -fields {cap slew} >> $reports/${stage}_paths.rpt
+if {$stage eq "psu_1_2"} {
+  report_checks -from [get_pins spare_01_dff_1/CLK] -path_delay max -digits 1 -fields {cap slew} >> $reports/${stage}_paths.rpt
+}
 report_checks -to $ends -path_delay max -digits 1 -fields {cap slew} >> $reports/${stage}_paths.rpt
 report_checks -to $ends -path_delay min -digits 1 -fields {cap slew} >> $reports/${stage}_paths.rpt

@@ -412,6 +412,8 @@ def read_spare_map(path, start):
                 if (fields[4], fields[5]) not in start_pin_net:
                     raise Unreadable(f"{path}:{number} names {fields[4]}/{fields[5]}, on no net of {start}")
                 wanted[(fields[1], fields[2])] = start_pin_net[(fields[4], fields[5])]
+            elif fields[0] == "open" and len(fields) == 3:
+                wanted[(fields[1], fields[2])] = None
             else:
                 raise Unreadable(f"{path}:{number} unparsed: {line.strip()}")
     if not wanted:
@@ -456,7 +458,7 @@ def check_mapped_spares(table, options):
                 faults.append(f"{instance}/{pin} on {net}")
     tie_nets = [net for net in net_pins if re.match(r"^spare_\d+_tie_lo$", net)]
     tied = sum(len(net_pins[net]) for net in tie_nets) - len(tie_nets)
-    mapped = sum(instance in spares for instance, _ in wanted)
+    mapped = sum(instance in spares and net is not None for (instance, _), net in wanted.items())
     table.add(name, limit, f"{len(spares)} cells, {mapped} pins mapped, {tied} inputs tied on {len(tie_nets)} nets, "
               f"{len(faults)} faults ({os.path.basename(options.layout)})",
               len(spares) == options.spare_groups * options.spare_group_cells and len(tie_nets) == options.spare_groups

@@ -373,6 +373,24 @@ def hold(options):
 # Splice: the routed changed nets into the connected layout
 # ============================================================================
 
+def group_sets(text):
+    """The text with each group's members as a sorted set."""
+    match = re.search(r"^GROUPS \d+ ;\n(.*?)^END GROUPS\n", text, re.S | re.M)
+    if not match:
+        return text
+    groups = []
+    for entry in re.findall(r"^\s*- (.*?);\s*$", match.group(1), re.S | re.M):
+        words = entry.split()
+        head, members, rest = words[0], [], []
+        for number, word in enumerate(words[1:], 1):
+            if word.startswith("+"):
+                rest = words[number:]
+                break
+            members.append(word)
+        groups.append((head, tuple(sorted(members)), tuple(rest)))
+    return text[:match.start()], sorted(groups), text[match.end():]
+
+
 def splice(options):
     base = read_text(options.layout)
     routed = read_text(options.routed)
@@ -426,18 +444,23 @@ def splice(options):
     if outside:
         fail(f"{len({name for name, _ in outside})} changed nets leave the obstructions of {options.abstract}")
 
-    # Apart from the changed nets, the result must be the start itself
+    # Apart from the changed nets, the result must be the start itself. A
+    # database read from a DEF lists a region's members in an order of its
+    # own, so groups are compared as sets and the start's text is kept.
     start_head, start_nets, start_tail = split_section(start, "NETS")
-    if start_head != head or start_tail != tail:
+    if start_head != head or group_sets(start_tail) != group_sets(tail):
         fail("the layout differs from the start outside its nets")
+    tail = start_tail
     start_by_name = {entry_name(entry): entry for entry in start_nets}
     for entry in spliced:
         name = entry_name(entry)
         if name not in changed and start_by_name.get(name) != entry:
             fail(f"unchanged net {name} differs from the start")
+    removed = set(read_text(options.removed).split()) if options.removed else set()
     gone = set(start_by_name) - {entry_name(entry) for entry in spliced}
-    if gone:
-        fail(f"nets of the start missing: {', '.join(sorted(gone))}")
+    if gone != removed:
+        missing = sorted(gone - removed) or [f"{name} (listed as removed)" for name in sorted(removed - gone)]
+        fail(f"nets of the start missing: {', '.join(missing)}")
 
     with open(options.output, "w") as handle:
         handle.write(head + f"NETS {len(spliced)} ;\n" + "".join(spliced) + "END NETS\n" + tail)
@@ -466,13 +489,14 @@ def main():
     for command in ("hold", "splice"):
         sub = commands.add_parser(command)
         sub.add_argument("layout", help="connected layout, changed nets unrouted")
-        sub.add_argument("--start", required=True, help="routed layout of release 1.1")
+        sub.add_argument("--start", required=True, help="routed layout that the change starts from")
         sub.add_argument("--changed", required=True, help="list of the changed nets")
         sub.add_argument("--tech-lef", required=True)
-        sub.add_argument("--abstract", required=True, help="the block's LEF abstract of release 1.1")
+        sub.add_argument("--abstract", required=True, help="the block's LEF abstract before the change")
         sub.add_argument("-o", "--output", required=True)
         if command == "splice":
             sub.add_argument("--routed", required=True, help="scratch layout with the changed nets routed")
+            sub.add_argument("--removed", help="nets of the start that the change takes out")
     sub = commands.add_parser("picture")
     sub.add_argument("layout", help="layout of the ECO")
     sub.add_argument("--changed", required=True, help="list of the changed nets")
