@@ -11,6 +11,12 @@ BENCH_PERIOD  ?= 1.111
 BENCH_SEED    ?= 1
 BENCH_JOBS    ?= 4
 
+# A failed assertion stops a Verilator run. BENCH_ASSERTION_STOP=no raises
+# the error limit so that the run goes on, which a planted fault needs when
+# its wrong result must reach the ports. The log still fails the run.
+BENCH_ASSERTION_STOP ?= yes
+BENCH_RUN_OPTIONS    = $(if $(filter no,$(BENCH_ASSERTION_STOP)),+verilator+error+limit+1000000)
+
 # ----------------------------------------------------------------------------
 # Runs, one set of plusargs each
 # ----------------------------------------------------------------------------
@@ -70,7 +76,7 @@ bench: $(BENCH_VERILATOR_BIN)
 bench-run: $(BENCH_VERILATOR_BIN)
 	mkdir -p $(BENCH_DIR)/logs
 	@start=$$(date +%s.%N); \
-	$(BENCH_VERILATOR_BIN) $(BENCH_ARGS_$(RUN)) +period_ns=$(BENCH_PERIOD) \
+	$(BENCH_VERILATOR_BIN) $(BENCH_ARGS_$(RUN)) +period_ns=$(BENCH_PERIOD) $(BENCH_RUN_OPTIONS) \
 	  > $(BENCH_DIR)/logs/$(RUN).log 2>&1; \
 	echo "$(RUN): $$(awk "BEGIN {printf \"%.2f\", $$(date +%s.%N) - $$start}") s"; \
 	$(call bench_verdict,$(BENCH_DIR)/logs/$(RUN).log,$(RUN))
