@@ -332,16 +332,39 @@ $(R12_TB7)/design.json: $(R12_SOURCES) $(call stamp,sram7/tb.patch $(sort $(wild
 	python3 scripts/eco_copy.py --out $(R12_TB7) --add sram7/cases/many_errors=tests/cases/many_errors \
 	  $(ECO_PATCHES) sram7/tb.patch
 
-# Bench settings of a copy: its folder, the bench folder and, for a traced
-# run, any third argument. Every run reads the cases of its own copy, and a
-# traced run writes its port trace into its log.
+# Bench settings of a copy: its folder, the bench folder, for a traced run
+# any third argument, and the runs, the derivative's unless a fourth argument
+# lists them. Every run reads the cases of its own copy, and a traced run
+# writes its port trace into its log.
 copy_bench = BENCH_RTL='$$(sort $$(wildcard $(1)/rtl/psu*.sv))' \
              BENCH_MODELS='$$(sort $$(wildcard $(1)/tb/models/*.sv))' \
-             BENCH_FILES='$(1)/tb/psu_tb_pkg.sv $(1)/tb/psu_tb.sv' BENCH_DIR=$(2) BENCH_RUNS='$(SRAM7_RUNS)' \
-             $(foreach run,$(SRAM7_RUNS),BENCH_ARGS_$(run)='$(BENCH_ARGS_$(run)) +case_root=$(1)/tests/cases/$(if $(3), +trace)')
+             BENCH_FILES='$(1)/tb/psu_tb_pkg.sv $(1)/tb/psu_tb.sv' BENCH_DIR=$(2) BENCH_RUNS='$(or $(4),$(SRAM7_RUNS))' \
+             $(foreach run,$(or $(4),$(SRAM7_RUNS)),BENCH_ARGS_$(run)='$(BENCH_ARGS_$(run)) +case_root=$(1)/tests/cases/$(if $(3), +trace)')
 
 # Prints the first failing line of a run's log
 first_failure = grep -m 1 -e 'Assertion failed' -e 'BENCH FAIL' -e '%Error' $(1)
+
+# Traced run $(1) on a reference copy $(2) and on a copy $(4), with bench
+# folders $(3) and $(5), then the comparison of the two port traces, which
+# runs even when a bench run fails. A recipe line that calls it starts with
+# +, because make does not see the $(MAKE) inside it and would otherwise
+# leave it out of make -n and of the job server.
+trace_compare = rm -f $(3)/logs/$(1).log $(5)/logs/$(1).log; \
+  status=0; \
+  $(MAKE) --no-print-directory bench-run RUN=$(1) $(call copy_bench,$(2),$(3),trace) || status=1; \
+  $(MAKE) --no-print-directory bench-run RUN=$(1) $(call copy_bench,$(4),$(5),trace) || status=1; \
+  python3 scripts/port_trace.py $(3)/logs/$(1).log $(5)/logs/$(1).log || status=1; \
+  exit $$status
+
+# Passes when the comparison in log $(1) finds a port that differs on fault
+# $(2), and prints the difference
+fault_caught = if grep -q '^FAIL  cycle .* differs' $(1); then \
+    grep -e '^FAIL' -e '^pass' $(1); \
+    echo "pass  trace comparison fails on $(2)"; \
+  else \
+    tail -n 20 $(1); \
+    echo "FAIL  trace comparison finds no port difference on $(2)"; exit 1; \
+  fi
 
 .PHONY: bench-7sram bench-7sram-run bench-1-2-many-errors trace-compare-7sram trace-compare-7sram-run \
         trace-compare-7sram-short trace-compare-7sram-fault
@@ -380,15 +403,7 @@ TRACE_BENCH ?= $(BUILD)/tb_7sram_trace
 R12_TRACE   := $(BUILD)/tb_1_2_trace
 
 trace-compare-7sram-run: copy-7sram $(R12_TB7)/design.json
-	@rm -f $(R12_TRACE)/logs/$(RUN).log $(TRACE_BENCH)/logs/$(RUN).log
-	@status=0; \
-	$(MAKE) --no-print-directory bench-run RUN=$(RUN) \
-	  $(call copy_bench,$(R12_TB7),$(R12_TRACE),trace) || status=1; \
-	$(MAKE) --no-print-directory bench-run RUN=$(RUN) \
-	  $(call copy_bench,$(TRACE_COPY),$(TRACE_BENCH),trace) || status=1; \
-	python3 scripts/port_trace.py $(R12_TRACE)/logs/$(RUN).log $(TRACE_BENCH)/logs/$(RUN).log \
-	  || status=1; \
-	exit $$status
+	@+$(call trace_compare,$(RUN),$(R12_TB7),$(R12_TRACE),$(TRACE_COPY),$(TRACE_BENCH))
 
 # Planted fault: the derivative's copy with its cross load started one cycle
 # late, made afresh each time. The target passes only when the comparison
@@ -401,13 +416,7 @@ trace-compare-7sram-fault: copy-7sram $(R12_TB7)/design.json
 	@mkdir -p $(TRACE_DIR)
 	@$(MAKE) --no-print-directory trace-compare-7sram-run RUN=$(TRACE_SHORT_RUN) TRACE_COPY=$(R40_FAULT) \
 	  TRACE_BENCH=$(BUILD)/tb_7sram_fault > $(TRACE_DIR)/fault.log 2>&1; \
-	if grep -q '^FAIL  cycle .* differs' $(TRACE_DIR)/fault.log; then \
-	  grep -e '^FAIL' -e '^pass' $(TRACE_DIR)/fault.log; \
-	  echo "pass  trace comparison fails on $(SRAM7_FAULT)"; \
-	else \
-	  tail -n 20 $(TRACE_DIR)/fault.log; \
-	  echo "FAIL  trace comparison finds no port difference on $(SRAM7_FAULT)"; exit 1; \
-	fi
+	$(call fault_caught,$(TRACE_DIR)/fault.log,$(SRAM7_FAULT))
 
 # Synthesis and layout: release 1.1's stages and floorplan script on the
 # derivative's constraints and settings, in folders of its own
