@@ -455,6 +455,54 @@ compare-views-7sram: copy-7sram
 	$(SRAM7_MAKE) compare-views COMPARE_SPEF=$(BUILD)/signoff/psu_7sram/parasitics/FF.spef
 
 # ============================================================================
+# Release 1.3: the erratum of release 1.2 fixed in metal
+# ============================================================================
+
+# Release 1.2's copy with the derivative's bench, the fix of the cross load
+# and the bench patch of release 1.3, with the many-error case and, once it
+# is in eco/cases/, the directed case of loads that meet engine writes. Its
+# design description keeps the derivative's twelve sign-off runs.
+R13_BENCH_PATCHES := sram7/tb.patch eco/tb_1_3.patch
+R13_ADDED         := sram7/cases/many_errors=tests/cases/many_errors \
+                     $(if $(wildcard eco/cases/meetings),eco/cases/meetings=tests/cases/meetings)
+R13_CASES         := $(sort $(wildcard sram7/cases/many_errors/* eco/cases/meetings/*))
+R13               := $(BUILD)/r13
+R13_SOURCES       := $(R12_SOURCES) $(call stamp,$(R13_BENCH_PATCHES) eco/rtl_1_3.patch $(R13_CASES))
+
+.PHONY: copy-1-3
+
+copy-1-3: $(R13)/design.json
+
+# A copy of release 1.3's kind into folder $(1), with the RTL patches $(2)
+r13_copy = python3 scripts/eco_copy.py --out $(1) $(addprefix --add ,$(R13_ADDED)) \
+  --bench-runs '$(SRAM7_SIGNOFF_RUNS)' $(ECO_PATCHES) sram7/tb.patch $(2) eco/tb_1_3.patch
+
+$(R13)/design.json: $(R13_SOURCES)
+	$(call r13_copy,$(R13),eco/rtl_1_3.patch)
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+# The derivative's runs and the directed case of meetings
+BENCH_ARGS_meetings := +test=meetings
+
+R13_RUNS  := $(SRAM7_RUNS) meetings
+R13_BENCH := $(BUILD)/tb_1_3
+
+.PHONY: bench-1-3 bench-1-3-run bench-1-3-many-errors
+
+bench-1-3: copy-1-3
+	$(MAKE) --no-print-directory bench $(call copy_bench,$(R13),$(R13_BENCH),,$(R13_RUNS))
+
+bench-1-3-run: copy-1-3
+	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(call copy_bench,$(R13),$(R13_BENCH),,$(R13_RUNS))
+
+bench-1-3-many-errors: copy-1-3
+	$(MAKE) --no-print-directory bench-run RUN=many_errors $(call copy_bench,$(R13),$(R13_BENCH)) \
+	  || { $(call first_failure,$(R13_BENCH)/logs/many_errors.log); exit 1; }
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
