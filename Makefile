@@ -469,9 +469,16 @@ R13_CASES         := $(sort $(wildcard sram7/cases/many_errors/* eco/cases/meeti
 R13               := $(BUILD)/r13
 R13_SOURCES       := $(R12_SOURCES) $(call stamp,$(R13_BENCH_PATCHES) eco/rtl_1_3.patch $(R13_CASES))
 
-.PHONY: copy-1-3
+# The reference copy is release 1.2 with release 1.3's ID and the same bench,
+# so that both copies run the same stimulus and read the same ID
+R13_REFERENCE         := $(BUILD)/r13_reference
+R13_REFERENCE_SOURCES := $(R12_SOURCES) $(call stamp,$(R13_BENCH_PATCHES) eco/id_1_3.patch $(R13_CASES))
+
+.PHONY: copy-1-3 copy-1-3-reference
 
 copy-1-3: $(R13)/design.json
+
+copy-1-3-reference: $(R13_REFERENCE)/design.json
 
 # A copy of release 1.3's kind into folder $(1), with the RTL patches $(2)
 r13_copy = python3 scripts/eco_copy.py --out $(1) $(addprefix --add ,$(R13_ADDED)) \
@@ -479,6 +486,9 @@ r13_copy = python3 scripts/eco_copy.py --out $(1) $(addprefix --add ,$(R13_ADDED
 
 $(R13)/design.json: $(R13_SOURCES)
 	$(call r13_copy,$(R13),eco/rtl_1_3.patch)
+
+$(R13_REFERENCE)/design.json: $(R13_REFERENCE_SOURCES)
+	$(call r13_copy,$(R13_REFERENCE),eco/id_1_3.patch)
 
 # ----------------------------------------------------------------------------
 # Function
@@ -501,6 +511,50 @@ bench-1-3-run: copy-1-3
 bench-1-3-many-errors: copy-1-3
 	$(MAKE) --no-print-directory bench-run RUN=many_errors $(call copy_bench,$(R13),$(R13_BENCH)) \
 	  || { $(call first_failure,$(R13_BENCH)/logs/many_errors.log); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Port traces
+# ----------------------------------------------------------------------------
+
+# Release 1.3 against the reference copy on each run that release 1.2
+# passes, and against the derivative on the many-error case and its gap
+# runs, where release 1.2 is wrong. None of the three reads the ID, which
+# differs between releases 1.3 and 4.0. The derivative's traced runs share
+# the bench folder of its comparison with release 1.2.
+R13_TRACE           := $(BUILD)/tb_1_3_trace
+R13_REFERENCE_TRACE := $(BUILD)/tb_1_3_reference_trace
+R40_TRACE           := $(BUILD)/tb_7sram_trace
+R13_R40_RUNS        := many_errors errors_gaps_1 errors_gaps_2
+R13_R40_SHORT_RUN   := many_errors
+
+.PHONY: trace-compare-1-3 trace-compare-1-3-run trace-compare-1-3-short \
+        trace-compare-1-3-4-0 trace-compare-1-3-4-0-run trace-compare-1-3-4-0-short
+
+trace-compare-1-3: copy-1-3 copy-1-3-reference
+	@status=0; for run in $(TRACE_RUNS); do \
+	  $(MAKE) --no-print-directory trace-compare-1-3-run RUN=$$run || status=1; \
+	done; exit $$status
+
+trace-compare-1-3-short: copy-1-3 copy-1-3-reference
+	$(MAKE) --no-print-directory trace-compare-1-3-run RUN=$(TRACE_SHORT_RUN)
+
+# R13_COPY and R13_COPY_TRACE name the copy compared and its bench folder
+R13_COPY       ?= $(R13)
+R13_COPY_TRACE ?= $(R13_TRACE)
+
+trace-compare-1-3-run: copy-1-3 copy-1-3-reference
+	@+$(call trace_compare,$(RUN),$(R13_REFERENCE),$(R13_REFERENCE_TRACE),$(R13_COPY),$(R13_COPY_TRACE))
+
+trace-compare-1-3-4-0: copy-1-3 copy-7sram
+	@status=0; for run in $(R13_R40_RUNS); do \
+	  $(MAKE) --no-print-directory trace-compare-1-3-4-0-run RUN=$$run || status=1; \
+	done; exit $$status
+
+trace-compare-1-3-4-0-short: copy-1-3 copy-7sram
+	$(MAKE) --no-print-directory trace-compare-1-3-4-0-run RUN=$(R13_R40_SHORT_RUN)
+
+trace-compare-1-3-4-0-run: copy-1-3 copy-7sram
+	@+$(call trace_compare,$(RUN),$(R40),$(R40_TRACE),$(R13_COPY),$(R13_COPY_TRACE))
 
 # ============================================================================
 # Sign-off
