@@ -526,9 +526,10 @@ R13_REFERENCE_TRACE := $(BUILD)/tb_1_3_reference_trace
 R40_TRACE           := $(BUILD)/tb_7sram_trace
 R13_R40_RUNS        := many_errors errors_gaps_1 errors_gaps_2
 R13_R40_SHORT_RUN   := many_errors
+R13_TRACE_DIR       := $(BUILD)/trace_1_3
 
-.PHONY: trace-compare-1-3 trace-compare-1-3-run trace-compare-1-3-short \
-        trace-compare-1-3-4-0 trace-compare-1-3-4-0-run trace-compare-1-3-4-0-short
+.PHONY: trace-compare-1-3 trace-compare-1-3-run trace-compare-1-3-short trace-compare-1-3-fault \
+        trace-compare-1-3-4-0 trace-compare-1-3-4-0-run trace-compare-1-3-4-0-short trace-compare-1-3-4-0-fault
 
 trace-compare-1-3: copy-1-3 copy-1-3-reference
 	@status=0; for run in $(TRACE_RUNS); do \
@@ -555,6 +556,33 @@ trace-compare-1-3-4-0-short: copy-1-3 copy-7sram
 
 trace-compare-1-3-4-0-run: copy-1-3 copy-7sram
 	@+$(call trace_compare,$(RUN),$(R40),$(R40_TRACE),$(R13_COPY),$(R13_COPY_TRACE))
+
+# Planted fault of the comparison with release 1.2: release 1.3's copy with
+# its cross load started one cycle late, made afresh each time
+R13_FAULT      := eco/faults/cross_load_delay.patch
+R13_FAULT_COPY := $(BUILD)/r13_fault
+
+trace-compare-1-3-fault: copy-1-3-reference
+	$(call r13_copy,$(R13_FAULT_COPY),eco/rtl_1_3.patch $(R13_FAULT))
+	@mkdir -p $(R13_TRACE_DIR)
+	@$(MAKE) --no-print-directory trace-compare-1-3-run RUN=$(TRACE_SHORT_RUN) R13_COPY=$(R13_FAULT_COPY) \
+	  R13_COPY_TRACE=$(BUILD)/tb_1_3_fault > $(R13_TRACE_DIR)/fault.log 2>&1; \
+	$(call fault_caught,$(R13_TRACE_DIR)/fault.log,$(R13_FAULT))
+
+# Planted fault of the comparison with the derivative: the fix left out,
+# that is the reference copy, on the many-error case. Assertions must not
+# stop the runs, because the fault shows at the ports only in the wrong
+# result of slot 92, after the cross-store assertion has fired. Both traces
+# must reach their end lines, so that a run cut short never counts.
+trace-compare-1-3-4-0-fault: copy-1-3-reference copy-7sram
+	@mkdir -p $(R13_TRACE_DIR)
+	@$(MAKE) --no-print-directory trace-compare-1-3-4-0-run RUN=$(R13_R40_SHORT_RUN) BENCH_ASSERTION_STOP=no \
+	  R13_COPY=$(R13_REFERENCE) R13_COPY_TRACE=$(R13_REFERENCE_TRACE) > $(R13_TRACE_DIR)/fault_4_0.log 2>&1; \
+	for folder in $(R40_TRACE) $(R13_REFERENCE_TRACE); do \
+	  grep -q '^TRACE # end' $$folder/logs/$(R13_R40_SHORT_RUN).log \
+	    || { echo "FAIL  $$folder/logs/$(R13_R40_SHORT_RUN).log was cut short"; exit 1; }; \
+	done; \
+	$(call fault_caught,$(R13_TRACE_DIR)/fault_4_0.log,the reference copy without the fix)
 
 # ============================================================================
 # Sign-off
