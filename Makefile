@@ -69,7 +69,9 @@ include $(wildcard tools/*.mk)
 # release 2.0's byte for byte, the tall derivative's placement, which must
 # equal release 3.0's, and the seven-SRAM derivative's synthesis and
 # placement, each with its floorplan check. The early sign-offs of the four
-# placements and one run of the port-trace comparison end it.
+# placements and one run of the port-trace comparison follow. Release 1.3's
+# copy, its many-error run and one run of each of its two port-trace
+# comparisons end it.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 # Release 1.2's RTL differs from release 1.1's only in the STATUS error bit
@@ -100,6 +102,9 @@ ci:
 	$(MAKE) check-floorplan-7sram
 	$(MAKE) ci-early
 	$(MAKE) trace-compare-7sram-short
+	$(MAKE) bench-1-3-many-errors
+	$(MAKE) trace-compare-1-3-short
+	$(MAKE) trace-compare-1-3-4-0-short
 
 # The early sign-offs of the four placements run side by side, each into a
 # log of its own, which is printed when all have ended
