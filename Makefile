@@ -68,10 +68,10 @@ include $(wildcard tools/*.mk)
 # then the grade's bench at 1.0 ns and its placement, which must equal
 # release 2.0's byte for byte, the tall derivative's placement, which must
 # equal release 3.0's, and the seven-SRAM derivative's synthesis and
-# placement, each with its floorplan check. The early sign-offs of the four
-# placements and one run of the port-trace comparison follow. Release 1.3's
-# copy, its many-error run and one run of each of its two port-trace
-# comparisons end it.
+# placement, which must equal release 4.0's, each with its floorplan check.
+# The early sign-offs of the four placements and one run of the port-trace
+# comparison follow. Release 1.3's copy, its many-error and meetings runs
+# and one run of each of its two port-trace comparisons end it.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 # Release 1.2's RTL differs from release 1.1's only in the STATUS error bit
@@ -99,10 +99,12 @@ ci:
 	$(MAKE) check-place-3-0
 	$(MAKE) check-floorplan-tall
 	$(MAKE) place-7sram
+	$(MAKE) check-place-4-0
 	$(MAKE) check-floorplan-7sram
 	$(MAKE) ci-early
 	$(MAKE) trace-compare-7sram-short
 	$(MAKE) bench-1-3-many-errors
+	$(MAKE) bench-1-3-run RUN=meetings
 	$(MAKE) trace-compare-1-3-short
 	$(MAKE) trace-compare-1-3-4-0-short
 
@@ -517,6 +519,12 @@ bench-1-3-many-errors: copy-1-3
 	$(MAKE) --no-print-directory bench-run RUN=many_errors $(call copy_bench,$(R13),$(R13_BENCH)) \
 	  || { $(call first_failure,$(R13_BENCH)/logs/many_errors.log); exit 1; }
 
+# One run on the copy as it stands, which a planted fault may have changed
+.PHONY: bench-1-3-as-is
+bench-1-3-as-is:
+	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(call copy_bench,$(R13),$(BUILD)/tb_1_3_as_is,,$(R13_RUNS)) \
+	  || { $(call first_failure,$(BUILD)/tb_1_3_as_is/logs/$(RUN).log); exit 1; }
+
 # ----------------------------------------------------------------------------
 # Port traces
 # ----------------------------------------------------------------------------
@@ -596,13 +604,13 @@ trace-compare-1-3-4-0-fault: copy-1-3-reference copy-7sram
 # The whole build to GDS and hand-off views, the sign-off command, then the
 # project's own checks of what the command does not measure. Release 1.1
 # comes first, then release 1.2: its metal change, views and patched
-# synthesis, then the 1 GHz grade, the tall derivative and last the
-# seven-SRAM derivative. The final DEFs of releases 1.2, 2.0 and 3.0 are
-# checked against their records ahead of their sign-off. A failed build
-# leaves nothing to sign off, so its sign-off is skipped and the target
-# fails. SIGNOFF_ARGS passes options such as --record to the seven-SRAM
-# derivative alone: releases 1.1 to 3.0 are judged against their recorded
-# figures and never record anew.
+# synthesis, then the 1 GHz grade, the tall derivative, the seven-SRAM
+# derivative and last release 1.3, the metal change on release 1.2. The
+# final DEFs of releases 1.2, 2.0, 3.0 and 4.0 are checked against their
+# records ahead of their sign-off. A failed build leaves nothing to sign
+# off, so its sign-off is skipped and the target fails. SIGNOFF_ARGS passes
+# options such as --record to release 1.3 alone: releases 1.1 to 4.0 are
+# judged against their recorded figures and never record anew.
 SIGNOFF_ARGS ?=
 
 signoff:
@@ -632,10 +640,17 @@ signoff:
 	  echo "FAIL  release 3.0 build, so it is not signed off"; status=1; \
 	fi; \
 	if $(MAKE) layout-7sram views-7sram; then \
-	  signoff run signoff/psu_7sram.toml $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) check-final-4-0 || status=1; \
+	  signoff run signoff/psu_7sram.toml || status=1; \
 	  $(MAKE) own-checks-7sram || status=1; \
 	else \
 	  echo "FAIL  release 4.0 build, so it is not signed off"; status=1; \
+	fi; \
+	if $(MAKE) eco-1-3 views-1-3 synth-1-3; then \
+	  signoff run signoff/psu_eco2.toml $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) own-checks-1-3 || status=1; \
+	else \
+	  echo "FAIL  release 1.3 build, so it is not signed off"; status=1; \
 	fi; \
 	exit $$status
 
@@ -643,10 +658,11 @@ signoff:
 # arguments are the file, the record and the record's label.
 check_hash = python3 scripts/check_hash.py $(1) $(2) '$(3)'
 
-# The placements of releases 1.1, 2.0 and 3.0, which CI builds, and the
-# final layouts of releases 1.2, 2.0 and 3.0. Like the own checks, these read
-# a layout already built.
-.PHONY: check-place-1-1 check-final-1-2 check-place-2-0 check-final-2-0 check-place-3-0 check-final-3-0
+# The placements of releases 1.1, 2.0, 3.0 and 4.0, which CI builds, and
+# the final layouts of releases 1.2, 2.0, 3.0 and 4.0. Like the own checks,
+# these read a layout already built.
+.PHONY: check-place-1-1 check-final-1-2 check-place-2-0 check-final-2-0 check-place-3-0 check-final-3-0 \
+        check-place-4-0 check-final-4-0
 check-place-1-1:
 	@$(call check_hash,$(BUILD)/pnr/4_place.def,runs/f9_release_1_1.rst,placed DEF)
 
@@ -664,6 +680,12 @@ check-place-3-0:
 
 check-final-3-0:
 	@$(call check_hash,$(TALL_PNR)/7_eco.def,runs/f13_release_3_0.rst,final DEF)
+
+check-place-4-0:
+	@$(call check_hash,$(SRAM7_PNR)/4_place.def,runs/f14_release_4_0.rst,placed DEF)
+
+check-final-4-0:
+	@$(call check_hash,$(SRAM7_PNR)/7_eco.def,runs/f14_release_4_0.rst,final DEF)
 
 # Pin list of the integration notes, from the routed DEF of the run named.
 # The pins have stood still since run F6, so their list keeps its run.
@@ -771,6 +793,68 @@ check-targets-1-2:
 
 check-lef-1-2:
 	python3 scripts/check_lef.py $(CHECKS_ECO)/views/psu.lef --def $(CHECKS_ECO)/psu_1_2.def
+
+# ----------------------------------------------------------------------------
+# Release 1.3: layout and own checks
+# ----------------------------------------------------------------------------
+
+# The change of eco/rtl_1_3.patch, made in metal on release 1.2's free
+# spare cells by the stages of release 1.2 with the map
+# eco/spare_map_1_3.txt. Its synthesis gives the sign-off's equivalence a
+# netlist of the patched RTL, and the own checks of release 1.2 read its
+# layout, views and netlist. The chains keep release 1.2's spare flop, so the
+# scan shift reads release 1.2's map, and the spare check reads 1.3's
+# against release 1.2's layout.
+R13_SYNTH      := $(BUILD)/synth_1_3
+CHECKS_ECO13   ?= $(BUILD)/eco13
+CHECKS_1_3_DIR ?= $(BUILD)/checks_1_3
+CHECKS_1_3_ID  := $(R13)/rtl/psu_apb.sv
+
+.PHONY: synth-1-3 own-checks-1-3 clock-report-1-3 scan-shift-1-3 xcheck-1-3 xcheck-rtl-1-3 xcheck-netlist-1-3 \
+        check-targets-1-3 check-lef-1-3 check-floorplan-1-3 check-pins-1-3
+
+synth-1-3: copy-1-3
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R13_SYNTH) RTL='$$(sort $$(wildcard $(R13)/rtl/*.sv))'
+
+own-checks-1-3:
+	@status=0; \
+	for check in check-pending clock-report-1-3 scan-shift-1-3 xcheck-1-3 check-targets-1-3 check-lef-1-3 \
+	             check-floorplan-1-3 check-pins-1-3; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+clock-report-1-3:
+	$(MAKE) --no-print-directory clock-report PNR_DIR=$(CHECKS_ECO13) CLOCK_STAGE=psu_1_3
+
+scan-shift-1-3:
+	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(CHECKS_ECO13)/psu_1_3.def \
+	  CHECKS_SPARE_MAP=$(CHECKS_1_2_MAP) CHECKS_DIR=$(CHECKS_1_3_DIR)
+
+xcheck-1-3: xcheck-rtl-1-3 xcheck-netlist-1-3
+
+xcheck-rtl-1-3:
+	$(MAKE) --no-print-directory xcheck-rtl XCHECK_DESIGN=$(R13)/design.json \
+	  XCHECK_ID_RTL=$(CHECKS_1_3_ID) CHECKS_DIR=$(CHECKS_1_3_DIR)
+
+xcheck-netlist-1-3:
+	$(MAKE) --no-print-directory xcheck-synth XCHECK_NETLIST=$(CHECKS_ECO13)/psu_1_3.v \
+	  XCHECK_ID_RTL=$(CHECKS_1_3_ID) CHECKS_DIR=$(CHECKS_1_3_DIR)
+
+check-targets-1-3:
+	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(CHECKS_ECO13)/psu_1_3.def \
+	  TARGETS_SYNTH=$(R13_SYNTH)/psu.v CLOCK_REPORT=$(CHECKS_ECO13)/reports/psu_1_3_clock_report.txt \
+	  CHECKS_SPARE_MAP=eco/spare_map_1_3.txt SPARE_START=$(CHECKS_ECO)/psu_1_2.def
+
+check-lef-1-3:
+	python3 scripts/check_lef.py $(CHECKS_ECO13)/views/psu.lef --def $(CHECKS_ECO13)/psu_1_3.def
+
+# Release 1.1's floorplan and pin list, which neither change moves
+check-floorplan-1-3:
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(CHECKS_ECO13)/psu_1_3.def CHECK_STAGE=7_eco
+
+check-pins-1-3:
+	python3 scripts/check_pins.py $(CHECKS_ECO13)/psu_1_3.def --table doc/pins.rst
 
 # ----------------------------------------------------------------------------
 # Own checks of release 2.0
