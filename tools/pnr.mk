@@ -187,7 +187,7 @@ CHECK_DEF    ?= $(PNR_DIR)/$(CHECK_STAGE).def
 
 check-floorplan:
 	python3 scripts/check_floorplan.py $(CHECK_DEF) \
-	  --floorplan $(PNR_DIR)/2_scan_swap.def --chains $(CHECK_CHAINS) --platform $(PLATFORM_DIR)$(CHECKS_LEVEL)
+	  --floorplan $(PNR_DIR)/2_scan_swap.def --chains $(CHECK_CHAINS) --platform $(PLATFORM_DIR)$(CHECKS_LEVEL)$(if $(CHECK_SPARE_MAP), --spare-map $(CHECK_SPARE_MAP))
 
 # ----------------------------------------------------------------------------
 # Hold and repair breakdowns
