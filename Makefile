@@ -307,7 +307,8 @@ copy-7sram: $(R40)/design.json
 
 # A copy of the derivative into folder $(1), with any further patches $(2)
 sram7_copy = python3 scripts/eco_copy.py --out $(1) $(addprefix --add ,$(SRAM7_ADDED)) --source rtl/psu_sram_256x256.sv \
-  --macros $$(echo $(SRAM7_MACROS) | tr " " ,) --bench-runs '$(SRAM7_SIGNOFF_RUNS)' $(SRAM7_PATCHES) $(2)
+  --macros $$(echo $(SRAM7_MACROS) | tr " " ,) --flow-sdc $(SRAM7_SDC)func.sdc --bench-runs '$(SRAM7_SIGNOFF_RUNS)' \
+  $(SRAM7_PATCHES) $(2)
 
 $(R40)/design.json: $(R40_SOURCES)
 	$(call sram7_copy,$(R40))
@@ -851,7 +852,8 @@ check-lef-1-3:
 
 # Release 1.1's floorplan and pin list, which neither change moves
 check-floorplan-1-3:
-	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(CHECKS_ECO13)/psu_1_3.def CHECK_STAGE=7_eco
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(CHECKS_ECO13)/psu_1_3.def CHECK_STAGE=7_eco \
+	  CHECK_SPARE_MAP=$(CHECKS_1_2_MAP)
 
 check-pins-1-3:
 	python3 scripts/check_pins.py $(CHECKS_ECO13)/psu_1_3.def --table doc/pins.rst

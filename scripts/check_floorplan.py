@@ -425,7 +425,8 @@ def rule_input(master):
     return None
 
 
-def check_chains(checker, layout, chain_path, count=CORE_CHAINS + 1):
+def check_chains(checker, layout, chain_path, count=CORE_CHAINS + 1, spare_links=None):
+    spare_links = spare_links or {}
     if not os.path.exists(chain_path):
         checker.expect(False, f"chain file {chain_path} exists")
         return
@@ -480,11 +481,26 @@ def check_chains(checker, layout, chain_path, count=CORE_CHAINS + 1):
     checker.expect(len(listed) == len(set(listed)), "no flop in two chains")
     checker.expect(set(listed) == scan_flops, f"chains hold all {len(scan_flops)} scan flops ({len(set(listed))} listed)")
 
+    # A spare flop that a metal change links into a chain stands between two
+    # listed flops: the next one shifts from it, and its multiplexer takes
+    # the scan bit from the one before
+    def through_spare(flop, previous):
+        spare = source(pin_net.get((flop, "SI")))[0]
+        if spare not in spare_links:
+            return False
+        mux = spare_links[spare]
+        if source(pin_net.get((spare, "D")))[0] != mux:
+            return False
+        inputs = [pin for inst, pin in pin_net if inst == mux and pin not in ("Y",)]
+        return any(source(pin_net.get((mux, pin)))[0:1] == previous[0:1] for pin in inputs)
+
     broken = []
     for number, chain in sorted(chains.items()):
         previous = ("PIN", chain["in"])
         for flop in chain["flops"]:
-            if source(pin_net.get((flop, "SI")))[0:1] != previous[0:1] or \
+            if through_spare(flop, previous):
+                pass
+            elif source(pin_net.get((flop, "SI")))[0:1] != previous[0:1] or \
                     (previous[0] == "PIN" and source(pin_net.get((flop, "SI"))) != previous):
                 broken.append(f"chain {number} at {flop}")
                 break
@@ -728,6 +744,7 @@ def main():
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser.add_argument("--settings", help="settings file of a level, which gives its outline, macros, pins, "
                                            "bands and chains in place of release 1.1's")
+    parser.add_argument("--spare-map", help="spare map of a metal change, whose linked spare flops join chains")
     options = parser.parse_args()
 
     for path in (options.placed, options.floorplan):
@@ -741,6 +758,22 @@ def main():
             level = read_level(options.settings)
         except SettingsError as error:
             print(f"FAIL {error}")
+            print("0 passed, 1 failed")
+            return 1
+
+    spare_links = {}
+    if options.spare_map:
+        if not os.path.exists(options.spare_map):
+            print(f"FAIL {options.spare_map} is missing")
+            print("0 passed, 1 failed")
+            return 1
+        with open(options.spare_map) as handle:
+            for line in handle:
+                fields = line.split("#", 1)[0].split()
+                if fields[:1] == ["link"] and len(fields) == 3:
+                    spare_links[fields[1]] = fields[2]
+        if not spare_links:
+            print(f"FAIL {options.spare_map} links no spare flop into a chain")
             print("0 passed, 1 failed")
             return 1
 
@@ -769,7 +802,7 @@ def main():
     check_pins(checker, layout, limits)
     check_m7_bands(checker, layout, band_tracks)
     check_routing_layers(checker, options.flow, layout, limits)
-    check_chains(checker, layout, options.chains)
+    check_chains(checker, layout, options.chains, spare_links=spare_links)
 
     print(f"{checker.passes} passed, {checker.failures} failed")
     return 1 if checker.failures else 0

@@ -24,6 +24,7 @@ def main():
                         help="bench runs of the copy's design description in place of the project's, "
                              "separated by semicolons")
     parser.add_argument("--macros", help="comma-separated macro list of the copy's design description")
+    parser.add_argument("--flow-sdc", help="the flow's constraints in the copy's design description, when its own")
     parser.add_argument("patches", nargs="+", help="patches for patch -p1, applied in order")
     args = parser.parse_args()
 
@@ -78,6 +79,8 @@ def main():
     design["bench"]["data"] = [moved(p) for p in design["bench"]["data"]]
     if args.macros:
         design["macros"] = args.macros.split(",")
+    if args.flow_sdc:
+        design["flow"]["sdc"] = [args.flow_sdc]
     if args.bench_runs:
         design["bench"]["plusargs"] = [run.strip() for run in args.bench_runs.split(";") if run.strip()]
     for path in design["files"] + design["bench"]["files"] + design["bench"]["data"]:
