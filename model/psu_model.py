@@ -405,10 +405,11 @@ PHASE_PREPARATION = 1
 PHASE_SELECT = 2
 
 
-def result_offers(slots, sounded_users, step_at_accept):
-    """Offer cycle of every result of a batch.
+def slot_timing(slots, sounded_users, step_at_accept):
+    """Cycles of every slot of a batch under the rule of result_offers.
 
-    slots: for each slot, None for an error slot, else its issue trace.
+    slots: for each slot, None for an error slot, else its issue trace. Each
+    valid slot's entry also holds the start of its cross block.
     """
     if sounded_users < 1:
         raise ValueError("the timing rule needs at least one sounded user")
@@ -434,16 +435,18 @@ def result_offers(slots, sounded_users, step_at_accept):
     block = sounded_users
     drained = None
     granted = None
-    offers = []
+    timing = []
     for trace in slots:
         grant = first_at(request, PHASE_PREPARATION)
+        entry = {"grant": grant}
         if trace is None:
             hand_over = grant + 2
             if granted is not None:
                 hand_over = max(hand_over, granted + 1)
             request = hand_over + 1
         else:
-            written = block_start + BLOCK_CYCLES * block + SLOT_WRITTEN
+            cross_block = block_start + BLOCK_CYCLES * block
+            written = cross_block + SLOT_WRITTEN
             block += 1
             load = max(grant + 2, written)
             if drained is not None:
@@ -453,9 +456,88 @@ def result_offers(slots, sounded_users, step_at_accept):
             request = last_issue + 1
             hand_over = max(last_issue + DRAIN_EMPTY, go + trace["last_scored"] + DRAIN_LANES)
             drained = hand_over
+            entry.update(block=cross_block, written=written, load=load, go=go)
         granted = first_at(hand_over + 1, PHASE_SELECT)
-        offers.append(granted + OFFER_DELAY)
-    return offers
+        entry.update(hand_over=hand_over, result=granted, offer=granted + OFFER_DELAY)
+        timing.append(entry)
+    return timing
+
+
+def result_offers(slots, sounded_users, step_at_accept):
+    """Offer cycle of every result of a batch.
+
+    slots: for each slot, None for an error slot, else its issue trace.
+    """
+    return [entry["offer"] for entry in slot_timing(slots, sounded_users, step_at_accept)]
+
+
+# ----------------------------------------------------------------------------
+# Cross load against the engine's row writes
+# ----------------------------------------------------------------------------
+
+# The engine writes row r of a cross block in cycle B + 280 + 4r into the
+# macro of its slot's parity. From release 1.3 the load's read waits in a
+# cycle in which the engine writes the macro of its slot, so a load reads
+# its four rows in the first four cycles after its start without such a
+# write. Release 1.2 reads in L + 1 to L + 4 whatever the engine does.
+ROW_WRITE = 280
+ROW_WRITE_STEP = 4
+CROSS_ROWS = 4
+
+
+def load_reads(load, writes):
+    """Read cycles of a load that starts in `load`, and its waits."""
+    reads = []
+    waits = 0
+    cycle = load + 1
+    while len(reads) < CROSS_ROWS:
+        if cycle in writes:
+            waits += 1
+        else:
+            reads.append(cycle)
+        cycle += 1
+    return reads, waits
+
+
+def cross_meetings(slots, sounded_users, step_at_accept):
+    """Each valid slot's cross load and the engine's writes that it meets.
+
+    Returns one record for each valid slot: its load start and the term
+    that set it (written, grant or drain), the row writes of later slots of
+    its parity in the load's cycles, the step (1 to 4) and engine row of its
+    first meeting (None without one), its reads and its waits.
+    """
+    timing = slot_timing(slots, sounded_users, step_at_accept)
+    blocks = [(k, entry["block"]) for k, entry in enumerate(timing) if "block" in entry]
+    records = []
+    for k, entry in enumerate(timing):
+        if "block" not in entry:
+            continue
+        load = entry["load"]
+        writes = {}
+        for later, block in blocks:
+            if later <= k or later % 2 != k % 2:
+                continue
+            for row in range(CROSS_ROWS):
+                cycle = block + ROW_WRITE + ROW_WRITE_STEP * row
+                if load < cycle <= load + CROSS_ROWS + 2:
+                    writes[cycle] = (later, row)
+        reads, waits = load_reads(load, writes)
+        first = min((cycle for cycle in writes if cycle <= load + CROSS_ROWS), default=None)
+        if load == entry["written"]:
+            term = "written"
+        elif load == entry["grant"] + 2:
+            term = "grant"
+        else:
+            term = "drain"
+        records.append({
+            "slot": k, "load": load, "term": term,
+            "writes": [(cycle,) + writes[cycle] for cycle in sorted(writes)],
+            "step": None if first is None else first - load,
+            "row": None if first is None else writes[first][1],
+            "reads": reads, "waits": waits,
+        })
+    return records
 
 
 # ============================================================================
@@ -828,6 +910,18 @@ def self_check(seed=1):
           and all(cross_term(cross_entries, i, j) == cross_terms(cross_entries)[i][j]
                   for i in range(PRECODERS) for j in range(PRECODERS)),
           "quad_form and cross_term match their matrix forms")
+
+    # cross load reads against one block's row writes at every offset
+    table = {None: ([1, 2, 3, 4], 0), (1, 0): ([2, 3, 4, 6], 2), (1, 1): ([2, 3, 4, 6], 2),
+             (1, 2): ([2, 3, 4, 6], 2), (1, 3): ([2, 3, 4, 5], 1), (2, None): ([1, 3, 4, 5], 1),
+             (3, None): ([1, 2, 4, 5], 1), (4, None): ([1, 2, 3, 5], 1)}
+    agree = True
+    for first in range(-16, 12):
+        writes = {first + ROW_WRITE_STEP * row: row for row in range(CROSS_ROWS)}
+        meeting = min((c for c in writes if 1 <= c <= CROSS_ROWS), default=None)
+        key = None if meeting is None else (meeting, writes[meeting] if meeting == 1 else None)
+        agree &= load_reads(0, writes) == table[key]
+    check(agree, "cross load reads and waits follow the load table for every write offset")
 
     print("self-check", "FAILED" if failures else "passed")
     return not failures
