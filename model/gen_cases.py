@@ -568,23 +568,204 @@ def case_many_errors():
     return case
 
 
+# ============================================================================
+# Cross loads that meet the engine's writes
+# ============================================================================
+
+# The engine writes only valid slots, so each error slot costs preparation
+# four cycles and the engine none, and a valid slot gives back what its
+# issue takes less than the engine's block. A batch of the search leads with
+# runs of error pairs, each closed by a valid pair that issues every row, so
+# that preparation falls about a block behind the engine. A tail of valid
+# and error pairs follows, and the last error run of the lead is swept over
+# its lengths so that the tail's loads fall on each write of the engine's
+# next block. The term that started a load sets the step that it can meet
+# in. The grant starts a load in phase 3, so it meets in step 1 only. A
+# drain starts it one cycle after the hand-over of the valid slot before
+# it, which falls in phase 0 without pruning (step 3). Steps 2 and 4 need a
+# pruned slot there, whose rows and last scored candidate set the phase, and
+# a NOISE at which other pairs still issue every row.
+MEETING_USERS = 8
+MEETING_NOISE_OFFSETS = range(-8000, 5001, 500)
+MEETING_DRAWS = 4000
+MEETING_LEAD_RUNS = (3, 4)
+MEETING_TAIL = (3, 6)
+MEETING_GOALS = ["step 1, rows 0 to 2", "step 1, row 3", "step 2", "step 3", "step 4"]
+
+
+def meeting_goal(record):
+    if record["step"] is None:
+        return None
+    if record["step"] == 1:
+        return "step 1, row 3" if record["row"] == 3 else "step 1, rows 0 to 2"
+    return f"step {record['step']}"
+
+
+class IssueTraces:
+    """Issue traces of the ordered pairs of a sounding, kept once drawn."""
+
+    def __init__(self, unit, users):
+        self.unit = unit
+        self.own = {u: model.normalize_detail(model.gram_block(unit.rows(u), unit.rows(u)))
+                    for u in users}
+        self.cross = {}
+        self.traces = {}
+
+    def get(self, u, v, noise, prune):
+        key = (u, v, noise, prune)
+        if key not in self.traces:
+            if (u, v) not in self.cross:
+                self.cross[(u, v)] = model.normalize_detail(
+                    model.gram_block(self.unit.rows(u), self.unit.rows(v)))
+            self.traces[key] = model.issue_trace(self.own[u][:2], self.own[v][:2],
+                                                 self.cross[(u, v)][:2],
+                                                 model.to_signed(noise, 16), prune)
+        return self.traces[key]
+
+
+def batch_meetings(traces, pairs, noise, prune, step=0):
+    slots = [None if u == v else traces.get(u, v, noise, prune) for u, v in pairs]
+    return model.cross_meetings(slots, len(traces.own), step)
+
+
+# Every cycle of a batch moves with the slot step at its last request, and
+# the meetings must not
+def same_meetings(traces, batch):
+    def outline(records):
+        return [(r["slot"], r["load"] - records[0]["load"], r["step"], r["row"], r["waits"])
+                for r in records]
+    first = outline(batch["records"])
+    return all(outline(batch_meetings(traces, batch["pairs"], batch["noise"], batch["prune"], step))
+               == first for step in range(1, model.SLOT_STEPS))
+
+
+def error_pair(rng, users):
+    user = int(rng.choice(users))
+    return (user, user)
+
+
+def valid_pair(rng, pairs):
+    return pairs[int(rng.integers(len(pairs)))]
+
+
+def draw_batch(rng, traces, users, base_noise):
+    """Pruning, NOISE, lead and tail of one batch, or None without a full pair."""
+    prune = int(rng.integers(2))
+    noise = (base_noise + int(rng.choice(MEETING_NOISE_OFFSETS))) & 0xFFFF if prune \
+        else base_noise & 0xFFFF
+    valid = [(u, v) for u in users for v in users if u != v]
+    full = [pair for pair in valid
+            if traces.get(*pair, noise, prune)["rows"] == model.PRECODERS]
+    if not full:
+        return None
+    lead = []
+    for _ in range(int(rng.integers(MEETING_LEAD_RUNS[0], MEETING_LEAD_RUNS[1] + 1))):
+        lead += [error_pair(rng, users) for _ in range(model.ERROR_RUN_LIMIT)]
+        lead.append(valid_pair(rng, full))
+    tail = [valid_pair(rng, valid)]
+    tail += [valid_pair(rng, valid) if rng.uniform() < 0.6 else error_pair(rng, users)
+             for _ in range(int(rng.integers(MEETING_TAIL[0], MEETING_TAIL[1])))]
+    return {"prune": prune, "noise": noise, "lead": lead, "tail": tail,
+            "error": error_pair(rng, users)}
+
+
+def search_meetings(rng, traces, users, base_noise):
+    """Seeded draws of batches, kept while each reaches a goal not yet met."""
+    chosen = []
+    met = {}
+    for draw in range(MEETING_DRAWS):
+        drawn = draw_batch(rng, traces, users, base_noise)
+        if drawn is None:
+            continue
+        for errors in range(model.ERROR_RUN_LIMIT + 1):
+            pairs = drawn["lead"] + [drawn["error"]] * errors + drawn["tail"]
+            if len(pairs) > model.MAX_PAIRS:
+                break
+            records = batch_meetings(traces, pairs, drawn["noise"], drawn["prune"])
+            goals = {meeting_goal(r) for r in records} - {None} - set(met)
+            if goals:
+                for goal in goals:
+                    met[goal] = (len(chosen), draw)
+                chosen.append({"pairs": pairs, "noise": drawn["noise"], "prune": drawn["prune"],
+                               "records": records, "draw": draw})
+                break
+        if len(met) == len(MEETING_GOALS):
+            break
+    return chosen, met
+
+
+# Batches whose cross loads meet an engine write of a later slot of their
+# parity, with the first meeting in each of the load's four read steps and
+# a load that waits twice. The search draws batches until every goal is met
+# or its draws run out, and a goal that no batch meets is listed in the
+# case's notes. The users are co-located, so that a cross row read from the
+# wrong word, as release 1.2 reads it, changes the winner.
+def case_meetings():
+    rng = np.random.default_rng(1010)
+    case = Case("meetings", 1010, f"{MEETING_USERS} co-located users sounded, runs of error "
+                "pairs and valid pairs drawn until cross loads meet the engine's writes in each "
+                "read step")
+    users = sorted(int(u) for u in rng.choice(model.USERS, MEETING_USERS, replace=False))
+    rows = colocated_users(rng, users, -20)
+    beats = [(u, a, rows[u][a]) for a in range(model.ANTENNAS) for u in users]
+    unit = model.Unit()
+    for beat in beats:
+        unit.sound(*beat)
+    traces = IssueTraces(unit, users)
+    valid = [(u, v) for u in users for v in users if u != v]
+    base_noise = pick_noise(beats, valid)
+
+    chosen, met = search_meetings(rng, traces, users, base_noise)
+    for batch in chosen:
+        assert same_meetings(traces, batch), "meetings depend on the slot step"
+        case.batch(beats, batch["pairs"], batch["prune"], batch["noise"])
+
+    case.notes.append(f"sounded users {users}; the error pairs name a user twice; "
+                      f"{chosen[-1]['draw'] + 1 if chosen else 0} draws")
+    for number, batch in enumerate(chosen):
+        errors = sum(u == v for u, v in batch["pairs"])
+        case.notes.append(f"batch {number}: {len(batch['pairs'])} pairs, {errors} of them error "
+                          f"pairs, pruning {batch['prune']}, NOISE {batch['noise']:04x}")
+    case.notes.append("loads that meet an engine write, in cycles after the last request at "
+                      "slot step 0 (another slot step moves every cycle of the batch alike), "
+                      "with reads counted from the load")
+    case.notes.append("batch  slot   load  term     engine slot  row  step  waits  reads")
+    for number, batch in enumerate(chosen):
+        for record in batch["records"]:
+            if record["step"] is None:
+                continue
+            slot = record["writes"][0][1]
+            reads = ", ".join(str(cycle - record["load"]) for cycle in record["reads"])
+            case.notes.append(f"{number:5d}  {record['slot']:4d}  {record['load']:5d}  "
+                              f"{record['term']:7s}  {slot:11d}  {record['row']:3d}  "
+                              f"{record['step']:4d}  {record['waits']:5d}  {reads}")
+    for goal in MEETING_GOALS:
+        if goal in met:
+            number, draw = met[goal]
+            case.notes.append(f"{goal}: batch {number} (draw {draw})")
+        else:
+            case.notes.append(f"{goal}: not met in {MEETING_DRAWS} draws")
+    return case
+
+
 CASES = {
     "workload": case_workload, "prune": case_prune, "random": case_random,
     "saturate": case_saturate, "order": case_order, "short": case_short, "ties": case_ties,
     "ceiling": case_ceiling, "colocated": case_colocated, "nulling": case_nulling,
-    "many_errors": case_many_errors,
+    "many_errors": case_many_errors, "meetings": case_meetings,
 }
 
 # Cases of a later release go to that release's folder, since tests/cases
 # is locked to release 1.1's sources
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-CASE_FOLDERS = {"many_errors": os.path.join(ROOT, "sram7", "cases")}
+CASE_FOLDERS = {"many_errors": os.path.join(ROOT, "sram7", "cases"),
+                "meetings": os.path.join(ROOT, "eco", "cases")}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the cases from the model")
     parser.add_argument("--out", help="folder for every case named (default tests/cases, "
-                        "or sram7/cases for many_errors)")
+                        "sram7/cases for many_errors, eco/cases for meetings)")
     parser.add_argument("names", nargs="*", default=list(CASES))
     args = parser.parse_args()
     for name in args.names:
