@@ -1,6 +1,18 @@
 diff -ruN a/tb/psu_tb.sv b/tb/psu_tb.sv
 --- a/tb/psu_tb.sv
 +++ b/tb/psu_tb.sv
+@@ -232,9 +232,9 @@
+ 
+   localparam string CASE_FILES [4] = '{"counts.hex", "beats.hex", "requests.hex", "results.hex"};
+ 
+-  // The bench runs from the project's root on the derivative's copy. A copy
++  // The bench runs from the project's root on release 1.3's copy. A copy
+   // of another release names its own case folder with +case_root.
+-  string case_root = "build/r40/tests/cases/";
++  string case_root = "build/r13/tests/cases/";
+ 
+   string       case_name = "";
+   int          case_batches;
 @@ -2545,6 +2545,36 @@
    endtask
  
