@@ -773,7 +773,8 @@ cycle                                   before to 48 after the last request, one
 Reads 0 after a batch with no error     ``workload``, ``prune``, ``corners``,
                                         ``min_reset``, ``scan_reset``, ``noise``
 Read during a batch                     ``corners``
-``ID`` reads ``0x50535502``             ``min_reset``, ``apb_reset``, ``scan_reset``
+``ID`` reads ``0x50535502``, or         ``min_reset``, ``apb_reset``, ``scan_reset``
+``0x50535503`` in release 1.3
 ``irq`` not driven by the bit           ``corners``, ``start``, ``core_reset``,
                                         ``apb_reset``, ``crossing``
 ======================================  ==============================================

@@ -209,6 +209,14 @@ build   = "patch build/r13/rtl/psu_apb.sv tests/faults/apb_state_without_reset.p
 command = "make xcheck-rtl-1-3"
 says    = "FAIL four-state check of RTL"
 
+# The bench reads the ID in three runs, so release 1.2's ID fails them
+[[fault]]
+name    = "bench_reads_id"
+build   = "patch build/r13/rtl/psu_apb.sv eco/faults/id_1_2.patch"
+command = "make bench-1-3-as-is RUN=apb_reset"
+says    = "expected 50535503"
+needs   = ["build/r13/design.json"]
+
 # Without the fix the load reads in the engine's write cycle, which the
 # engine's assertion names
 [[fault]]
