@@ -101,6 +101,12 @@ RTL check on random cycles            730 of 35,200 points
 DRC markers of stock rules            105,175 in 14 rules
 ====================================  ====================
 
+The skew and port rows come from the project's clock report
+(``build/pnr_7sram/reports/clock_report.txt``), which takes each register's
+arrival midway between early and late. The sign-off command's own clock
+skew figure for the same layout (``clock_skew_ns``) is 47.3 ps, the value
+that run M2 records.
+
 3 Continuous Integration
 ========================
 

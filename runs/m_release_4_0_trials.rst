@@ -86,12 +86,15 @@ Logic power, TT                   14.507 mW     14.506 mW
 Macro power, TT                   43.887 mW     43.887 mW
 Static IR drop                    1.71%         1.71%
 Wire length                       432 mm        432 mm
-Register skew of ``clk``          47.8 ps       47.3 ps
+Skew of ``clk`` (sign-off)        47.8 ps       47.3 ps
 ================================  ============  ============
 
-The worst setup path runs from the Gram engine's operand register into a
-multiplier's output (+33.0 ps), and the worst hold end is a sounding
-register's input (+9.9 ps). No memory input is among the ten
+The skew row is the sign-off command's clock skew figure
+(``clock_skew_ns`` in its ``report.json``). The project's clock report,
+which measures the registers' arrivals midway between early and late, gives
+52.3 ps at SS for run M2's layout, as run F14 records. The worst setup path
+runs from the Gram engine's operand register into a multiplier's output
+(+33.0 ps), and the worst hold end is a sounding register's input (+9.9 ps). No memory input is among the ten
 worst hold ends of the report, which reach +11.9 ps. The final DEF of run M2 has sha256
 ``6bc5f446de6fbeaa8f3e93e55bae77f91103534345e646a995c6c9f56dac8e71``.
 
