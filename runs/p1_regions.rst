@@ -1,6 +1,6 @@
-=============================================
+===============================================
 Run P1: Placement Regions and the Overflow Wall
-=============================================
+===============================================
 
 1 Failure
 =========
@@ -30,13 +30,13 @@ beside select cost -254 ps on the broadcast.
 
 The table compares the placement before and after the change.
 
-================================  ==============  ==============
-Figure                            Before          After
-================================  ==============  ==============
-Setup after placement (SS)        -36.6 to -107.7 ps   +0.1 ps
-Area over routing capacity        about 6%        0.3%
-Global route                      192 edges short no overflow
-================================  ==============  ==============
+================================  ====================  ==============
+Figure                            Before                After
+================================  ====================  ==============
+Setup after placement (SS)        -36.6 to -107.7 ps    +0.1 ps
+Area over routing capacity        about 6%              0.3%
+Global route                      192 edges short       no overflow
+================================  ====================  ==============
 
 The region sizes differ from the plan's estimate. The specification gives the
 regions as built.

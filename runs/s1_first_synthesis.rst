@@ -17,18 +17,18 @@ Both builds used the slow-corner libraries of all three thresholds, registers
 kept, and the functional constraints. The table lists the synthesis summary of
 each.
 
-==============================  ==========  ==========
-Figure                          LANES = 4   LANES = 5
-==============================  ==========  ==========
-Cells                           50,512      54,999
-Cells without buffers           50,367      54,846
-Flops                           11,201      12,055
-Clock gates                     157         168
-Cell area (um2)                 7,451       8,101
-Cell area after scan (um2)      8,269       8,981
-SLVT / LVT / RVT (% of cells)   15.9 / 15.4 / 68.7    15.7 / 16.0 / 68.4
-Estimated slack (ps)            +31.7       +5.8
-==============================  ==========  ==========
+==============================  ==================  ==================
+Figure                          LANES = 4           LANES = 5
+==============================  ==================  ==================
+Cells                           50,512              54,999
+Cells without buffers           50,367              54,846
+Flops                           11,201              12,055
+Clock gates                     157                 168
+Cell area (um2)                 7,451               8,101
+Cell area after scan (um2)      8,269               8,981
+SLVT / LVT / RVT (% of cells)   15.9 / 15.4 / 68.7  15.7 / 16.0 / 68.4
+Estimated slack (ps)            +31.7               +5.8
+==============================  ==================  ==================
 
 Four lanes lie 512 cells from 50,000 and five lie 4,999 cells from it, so
 ``LANES`` is 4. The scan-swapped cell area of 8,269 um2 sizes the outline
