@@ -82,6 +82,33 @@ foreach side {max min} {
   }
 }
 close $handle
+
+# Each net that the change touched: its driver, its wire and the worst
+# paths through it
+set changed_file [open $pnr_dir/8_changed_nets.txt]
+set changed_nets [split [string trim [read $changed_file]] "\n"]
+close $changed_file
+set handle [open $reports/${stage}_new_nets.rpt w]
+puts $handle [format "%-20s %-30s %8s %8s %8s %8s %8s" net driver wire_um setup_ss setup_ff hold_ss hold_ff]
+foreach name [lsort $changed_nets] {
+  set driver [lindex [get_pins -of_objects [get_nets $name] -filter "direction == output"] 0]
+  set routed [[[ord::get_db_block] findNet $name] getWire]
+  set wire   [expr {$routed eq "NULL" ? 0.0 : [$routed getLength] / 1000.0}]
+  set row [format "%-20s %-30s %8.1f" $name [get_full_name $driver] $wire]
+  foreach side {max min} {
+    foreach corner {slow fast} {
+      set path [lindex [find_timing_paths -through $driver -path_delay $side -corner $corner] 0]
+      if {$path eq ""} {
+        append row [format " %8s" none]
+      } else {
+        append row [format " %8.1f" [expr {1e12 * [$path slack]}]]
+      }
+    }
+  }
+  puts $handle $row
+}
+close $handle
+
 if {$stage eq "psu_1_2"} {
   report_checks -from [get_pins spare_01_dff_1/CLK] -path_delay max -digits 1 -fields {cap slew} >> $reports/${stage}_paths.rpt
 }
