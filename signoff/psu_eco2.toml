@@ -141,7 +141,7 @@ max    = 0.05
 
 [[fault]]
 name    = "spare_pin_left_tied"
-build   = "python3 tests/faults/plant.py retie-pin build/eco13/psu_1_3.def --cell spare_35_aoi22_1 --pin A2"
+build   = "python3 tests/faults/plant.py retie-pin build/eco13/psu_1_3.def --cell spare_06_oai22_1 --pin A2"
 command = "make check-targets-1-3 TARGETS_ONLY=spares"
 says    = "failed: spare cells, mapped and tied"
 needs   = ["build/eco13/psu_1_3.def", "build/eco/psu_1_2.def"]
@@ -171,7 +171,7 @@ needs   = ["build/eco13/reports/psu_1_3_arrivals.tsv"]
 name    = "macro_off_position"
 build   = "python3 tests/faults/plant.py move-macro build/eco13/psu_1_3.def --macro u_cross1.u_macro --dx 2.16"
 command = "make check-floorplan-1-3"
-says    = "FAIL u_cross1 at its table position and orientation"
+says    = "FAIL u_cross1.u_macro keep-out of 1.08 um"
 needs   = ["build/eco13/psu_1_3.def", "build/pnr/2_scan_swap.def"]
 
 [[fault]]
