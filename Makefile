@@ -21,7 +21,7 @@ BUILD_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 # Every result: layout, hand-off views, pictures, sign-off and own checks
 .DEFAULT_GOAL := all
 .PHONY: all
-all: signoff pnr-images eco-image eco-masks pnr-images-1g pnr-images-tall pnr-images-7sram
+all: signoff pnr-images eco-image eco-masks pnr-images-1g pnr-images-tall pnr-images-7sram eco-image-1-3 eco-masks-1-3
 
 # ============================================================================
 # Lint
@@ -175,6 +175,14 @@ eco-masks: $(BUILD)/eco/reports/psu_1_2_masks.txt
 
 $(BUILD)/eco/reports/psu_1_2_masks.txt: $(BUILD)/pnr/7_eco.gds $(BUILD)/eco/psu_1_2.gds scripts/mask_diff.py
 	python3 scripts/mask_diff.py $(BUILD)/pnr/7_eco.gds $(BUILD)/eco/psu_1_2.gds \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp -o $@
+
+# Masks of release 1.3's GDS that differ from release 1.2's
+.PHONY: eco-masks-1-3
+eco-masks-1-3: $(BUILD)/eco13/reports/psu_1_3_masks.txt
+
+$(BUILD)/eco13/reports/psu_1_3_masks.txt: $(BUILD)/eco/psu_1_2.gds $(BUILD)/eco13/psu_1_3.gds scripts/mask_diff.py
+	python3 scripts/mask_diff.py $(BUILD)/eco/psu_1_2.gds $(BUILD)/eco13/psu_1_3.gds \
 	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp -o $@
 
 # ============================================================================
@@ -726,9 +734,14 @@ run-pictures-7sram: pnr-images-7sram
 	convert $(SRAM7_PNR)/6_final_routed.png -resize 640x -colors 256 PNG8:runs/psu_7sram_layout.png
 	convert $(SRAM7_PNR)/5_grt_congestion.png -resize 640x -colors 256 PNG8:runs/psu_7sram_congestion.png
 
+# Release 1.3's changed nets over release 1.2's layout
+.PHONY: run-pictures-1-3
+run-pictures-1-3: eco-image-1-3
+	convert $(ECO13_DIR)/$(ECO13_STAGE)_changed.png -resize 420x -colors 256 PNG8:runs/psu_1_3_changed.png
+
 # The README must say, for each current release, what was run and what was
 # not
-CURRENT_RELEASES := 4.0,3.0,2.0,1.2,1.1
+CURRENT_RELEASES := 4.0,3.0,2.0,1.3,1.2,1.1
 
 .PHONY: check-readme
 check-readme:

@@ -479,3 +479,48 @@ sign-off command for F and V runs. Area is the standard-cell area in um2.
      - 0
      - 8,631
      - ``f14_release_4_0.rst``
+   * - E5
+     - Release 1.3 metal ECO with the write enables at the macro pins: the hold step refuses a changed net wired on M6 and M7
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``e_release_1_3_eco.rst``
+   * - E6
+     - Release 1.3 map on the inverted enables: the splice refuses the layout on the order of the region groups' members
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``e_release_1_3_eco.rst``
+   * - E7
+     - Release 1.3 routed, 13 nets changed and 2 removed, 171 um on M2 to M5; sign-off passes 28 checks, fails the logic power goal (14.392 mW), two faults' lines and the record
+     - +14.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - n/a
+     - ``e_release_1_3_eco.rst``
+   * - E8
+     - E7 with the release's bench patch and the faults' lines mended: function groups and 12 of 12 faults pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``e_release_1_3_eco.rst``
+   * - V3
+     - Release 1.3's timing models against its routed block on E7's extraction: needs within 3.5 ps of the sign-off's extraction, early arcs up to 8.1 ps optimistic at SS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``e_release_1_3_eco.rst``
