@@ -899,10 +899,10 @@ Software                            Kept: ``ID`` reads ``0x50535502`` and
                                     the registers are release 1.2's
 ==================================  =========================================
 
-14 Erratum of Releases 1.0 to 3.0
-=================================
+14 Erratum of Releases 1.0 to 1.2, 2.0 and 3.0
+==============================================
 
-In releases 1.0 to 3.0, a pair preparation that runs more than one block
+In releases 1.0 to 1.2, 2.0 and 3.0, a pair preparation that runs more than one block
 behind the Gram engine can load a slot's cross-Gram rows in the cycle in
 which the engine writes a later slot into the same memory. The load then
 reads the old contents of the word being written, and that slot's result
@@ -911,10 +911,76 @@ only after a run of error slots, that is pairs that name a user twice or a
 user that was not sounded. With 16 users sounded and the requests
 repeating one valid pair and three error pairs 30 times, release 1.2 gave
 slot 92 the TPMIs 24 and 27 where the model gives 19 and 24 (Jonesboro-PSU
-Specification, section 10.4). The scheduler avoids it by sending no error
-pair. Release 4.0 does not have it.
+Specification, section 10.4). With those releases the scheduler avoids it
+by sending no error pair. Releases 1.3 and 4.0 do not have it.
 
-15 Not Checked
+15 Release 1.3
+==============
+
+Release 1.3 is release 1.2 with the erratum of section 14 removed: a
+cross load waits in a cycle in which the engine writes its macro. No port
+moves by a cycle, the registers are release 1.2's, and ``ID`` reads
+``0x50535503`` (Jonesboro-PSU Precoder Selection Unit: Specification,
+section 14). The scheduler may send error pairs again. The change is made
+in metal only on release 1.2's spare cells, from release 1.2's routed
+layout: no cell is added, removed, moved or resized, and only M1 to M5
+and V1 to V4 differ from release 1.2's GDS. The footprint, pins, bump
+map, base layers, V5 and every layer above it, the M7 bands, the supply
+and the clock tree are release 1.2's. The figures of this section come
+from run F15.
+
+15.1 Spare cells used
+---------------------
+
+The change uses four spare cells that release 1.2 left free and returns
+two of release 1.2's to their tie net, so 26 of the 528 are in use.
+
+=====  ====================================  ==========================================
+Group  Cells                                 Function
+=====  ====================================  ==========================================
+06     OAI22, INVx2, NOR2 (new)              Engine write of the load's macro, and the
+                                             read made when the engine leaves it free
+07     INVx2 (new)                           Preparation's slot bit
+08     OAI22 and one INVx2 returned to       Release 1.2's mask of ``ID`` bit 0, which
+       their tie net                         release 1.3 no longer needs
+=====  ====================================  ==========================================
+
+The chains, their lengths and the spare flop in chain 7 are release 1.2's
+(section 10.2).
+
+15.2 What the chip must take again
+----------------------------------
+
+The 1.3 hand-off is built by ``make eco-1-3 views-1-3`` into
+``build/eco13``. The table lists each item.
+
+==================================  =========================================
+Item                                Release 1.3
+==================================  =========================================
+Netlist ``psu.v``, SPEF             Read again: 13 nets changed, 2 removed
+Timing models ``psu_slow.lib``,     Read again, written from the 1.3 layout
+``psu_fast.lib``                    and compared with the block (run V3):
+                                    needs within 3.5 ps of the sign-off's
+                                    extraction, early arcs up to 8.1 ps
+                                    optimistic at SS, within the 9 ps of
+                                    hold margin kept for release 1.x
+GDS ``psu_1_3.gds``                 Merged again: M1 to M5 and V1 to V4
+                                    differ from release 1.2's, every other
+                                    mask is release 1.2's
+Test patterns                       Generated again from the 1.3 netlist;
+                                    the chain table is release 1.2's
+Software                            Reads ``ID`` ``0x50535503``; may send
+                                    error pairs
+Abstract ``psu.lef``                Need not change: it is release 1.1's,
+                                    byte for byte
+Pins, outline, bands, supply,       Need not change
+bump map
+Constraints of both modes           Need not change
+Chip floorplan, power grid, clock   Need not change; the mean insertions
+tree                                equal release 1.2's to 0.1 ps
+==================================  =========================================
+
+16 Not Checked
 ==============
 
 The items below were not run on the block, and the chip must cover them.

@@ -25,10 +25,109 @@ Release                    Commit       Run          Status
 1.0                        ``cab836a``  V1           Signed off (SIGNOFF PASS)
 =========================  ===========  ===========  ==================================
 
-2 Release 4.0, the Seven-SRAM Derivative
-========================================
+2 Release 1.3, the Erratum Fixed in Metal
+=========================================
 
 2.1 Change
+----------
+
+Release 1.3 is release 1.2, the block that the chip carries, with the
+cross-store erratum of releases 1.0 to 1.2, 2.0 and 3.0 removed in metal
+only. In every cycle in which the Gram engine writes the cross macro of
+preparation's slot, the load's read waits, and the row count and row tag
+follow the reads made. A load waits at most twice and ends by 24 cycles
+after its queue grant, twenty before issue, so no port moves by a cycle
+(Jonesboro-PSU Precoder Selection Unit: Specification, section 14). The
+``ID`` reads ``0x50535503``.
+
+The change is the patch ``eco/rtl_1_3.patch`` on release 1.2's copy, with
+the assertion ``a_cross_rows`` on each row loaded. Its bench patch
+(``eco/tb_1_3.patch``) expects the new ``ID`` and adds the meetings run: a
+case of five batches from the model's generator (``eco/cases/meetings``)
+whose loads meet an engine write in each of the four read steps, one of
+them twice. The map ``eco/spare_map_1_3.txt`` lays the change on spare
+cells that release 1.2 left free: an OAI22, two inverters and a NOR2 of
+groups 06 and 07, on 13 changed nets wired on M1 to M5 and V1 to V4. The
+``ID``'s bit 0 register takes its release 1.1 net again, and the two cells
+of group 08 that masked it return to their tie net. No cell, position,
+size, pin or clock branch changes, and every mask from V5 up is release
+1.2's. The hand-off is given in the Jonesboro-PSU Integration Notes,
+section 15, and the picture ``runs/psu_1_3_changed.png`` draws the changed
+nets.
+
+The metal-change stages serve both changes from one template, the
+connect step takes ``open`` rows and takes out nets left without a pin,
+and the splice compares region groups as member sets. Release 1.2's final
+DEF rebuilt through them keeps run F11's hash, and make checks release
+4.0's final DEF against run F14's before its sign-off, and CI its placed
+DEF. Release 4.0's design description now names its own functional
+constraints as the flow's.
+
+2.2 Runs
+--------
+
+Runs E5 and E6 stopped at the ECO's own checks: the write enables at the
+macro pins are wired on M6 and M7, and the database read from release
+1.2's DEF lists region members in another order. Run E7 routed the change
+and ran the sign-off, and run E8 the function groups and the twelve
+planted faults with the release's bench. Run V3 compared the models with
+the block (runs ``e_release_1_3_eco.rst``).
+
+Run F15 ran ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
+``243fd9d`` with an empty build folder. It signed off releases 1.1 to 4.0
+against their recorded figures, after make had checked the final DEFs of
+releases 1.2 to 4.0 against their records, and then release 1.3 with
+``--record``.
+
+2.3 Figures
+-----------
+
+The table compares release 1.3 (run F15) with release 1.2 (run F11).
+
+====================================  ================  ================
+Figure                                1.3 (F15)         1.2 (F11)
+====================================  ================  ================
+Setup at SS                           +22.6 ps          +22.6 ps
+Hold at FF                            +9.4 ps           +9.4 ps
+Placed cells                          53,992            53,992
+SLVT share                            12.9%             12.9%
+Logic power on the workload, TT       14.392 mW         14.392 mW
+Macro power on the workload, TT       46.43 mW          46.43 mW
+Static IR drop                        1.69%             1.69%
+Register skew of ``clk``, SS / FF     47.9 / 38.0 ps    47.9 / 38.0 ps
+Spare cells used                      26 of 528         24 of 528
+Changed wire, M1 to M5                171 um            1,098 um
+====================================  ================  ================
+
+The change adds 0.0002 mW of logic power. Its new paths have 422 ps of
+setup to spare at SS and 79 ps of hold at FF at the count and tag inputs,
+and the block's worst paths are release 1.2's.
+
+2.4 What is left
+----------------
+
+The items below are left open for release 1.3, each with its reason.
+
+- Logic power stays at release 1.2's figure, open in ``signoff/pending``;
+  a metal change can recover nothing.
+- Three pins of cells outside the spare groups moved: ``B`` of the count's
+  and the tag valid's input gates onto the new read, and ``D`` of the
+  ``ID``'s bit 0 register back onto its release 1.1 net.
+- Outside the RTL's assertion, no port shows when a load set by the drain
+  starts, because its issue is held to the tables' cycle; the directed
+  case's meetings were confirmed against the model with a probe of the
+  RTL that is not part of the project.
+- Step 1 with two waits is reached against the engine's row 0 in the
+  meetings case and row 1 in the many-error case, not against row 2.
+- The sign-off's RTL check rests 700 of 34,821 compare points on random
+  cycles, and the project's own equivalence job was not run on the change.
+- Everything open for release 1.2 (section 6.4) holds for release 1.3,
+  but for the erratum.
+
+3 Release 4.0, the Seven-SRAM Derivative
+========================================
+
+3.1 Change
 ----------
 
 Release 4.0 is release 1.2's function, cycle for cycle at every port, with
@@ -66,7 +165,7 @@ and tolerance from the settings file, with release 1.1's constants as
 defaults. The DEF hash comparison is one script for the Makefile and the
 ECO start check, and release 3.0 has the hash guard of release 2.0.
 
-2.2 Runs
+3.2 Runs
 --------
 
 Run M1 judged the floorplan at placement and global route against release
@@ -91,7 +190,7 @@ The flow's own LVS target (it fails as installed), device-level LVS,
 antenna rules (the kit has none), crosstalk, electromigration, dynamic IR
 drop and the chip's flat timing were not run, as for the earlier releases.
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The table compares release 4.0 (run F14) with release 1.2 (run F11), whose
@@ -123,7 +222,7 @@ power and leakage, and the held rows and port control cost 0.12 mW of
 logic power. The worst setup path runs from the Gram engine's operands
 into a multiplier, and the worst hold end is a sounding register.
 
-2.4 What is left
+3.4 What is left
 ----------------
 
 The items below are left open for release 4.0, each with its reason.
@@ -142,13 +241,13 @@ The items below are left open for release 4.0, each with its reason.
 - The port-trace comparison runs the bench's stimulus, so it covers only
   the cases and random runs of the bench; the planted one-cycle delay of
   the cross load passes the bench's own checks and is caught only by it.
-- The bench weaknesses of releases 1.1 and 1.2 stand (sections 5.4 and
-  6.3), since the derivative's bench is release 1.2's with additions.
+- The bench weaknesses of releases 1.1 and 1.2 stand (sections 6.4 and
+  7.3), since the derivative's bench is release 1.2's with additions.
 
-3 Release 3.0, the Tall Derivative
+4 Release 3.0, the Tall Derivative
 ==================================
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 3.0 is release 1.2's function cycle for cycle (the same RTL, ports,
@@ -175,7 +274,7 @@ ahead of each legalisation, and tree buffers start from their loads' centre
 common sign-off settings into each configuration, with the settings that
 ``psu``, ``psu_eco`` and ``psu_1g`` resolve to unchanged.
 
-3.2 Runs
+4.2 Runs
 --------
 
 Run T1 judged the floorplan and failed only on the clock slew of one leaf
@@ -203,7 +302,7 @@ The flow's own LVS target (it fails as installed), device-level LVS,
 antenna rules (the kit has none), crosstalk, electromigration, dynamic IR
 drop and the chip's flat timing were not run, as for the earlier releases.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The table compares release 3.0 (run F13) with release 1.1 (run F9), whose
@@ -235,7 +334,7 @@ Gram engine's write data into the cross store. The logic power is below
 release 1.1's, mostly in the clock tree (2.97 against 3.15 mW), with 2%
 less wire and fewer SLVT cells.
 
-3.4 What is left
+4.4 What is left
 ----------------
 
 The items below are left open for release 3.0, each with its reason.
@@ -261,13 +360,13 @@ The items below are left open for release 3.0, each with its reason.
   layers M2 to M7.
 - The memories have typical-only timing views and no layout, so paths
   through them, power and IR drop are estimates.
-- The bench weaknesses of releases 1.1 and 1.2 stand (sections 5.4 and
-  6.3), since the derivative's bench is release 1.2's.
+- The bench weaknesses of releases 1.1 and 1.2 stand (sections 6.4 and
+  7.3), since the derivative's bench is release 1.2's.
 
-4 Release 2.0, the 1 GHz Grade
+5 Release 2.0, the 1 GHz Grade
 ==============================
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 2.0 is release 1.2's function cycle for cycle (the same RTL, ports,
@@ -291,7 +390,7 @@ records, merge copies in the ECO's splice script and make recipes, and add
 the grade. Rebuilt with them, release 1.1's and release 1.2's final DEFs
 keep the hashes of runs F9 and F11, which make checks (run F12).
 
-4.2 Runs
+5.2 Runs
 --------
 
 Run F12 ran ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
@@ -331,7 +430,7 @@ The flow's own LVS target (it fails as installed), device-level LVS,
 antenna rules (the kit has none), crosstalk, electromigration, dynamic IR
 drop and the chip's flat timing were not run, as for releases 1.1 and 1.2.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The table compares each target of the 1 GHz grade with the measured result
@@ -463,7 +562,7 @@ frequency. The "Met" column judges release 2.0.
 The pin list is the one of the Jonesboro-PSU Integration Notes, section 2.3,
 regenerated from each layout.
 
-4.4 What is left
+5.4 What is left
 ----------------
 
 The items below are left open for release 2.0, each with its reason.
@@ -491,13 +590,13 @@ The items below are left open for release 2.0, each with its reason.
   The floorplan and abstract checks read the halo and band sizes from
   ``flow/floorplan.tcl`` alone, so a grade setting of them would not be
   seen.
-- The bench weaknesses of releases 1.1 and 1.2 stand (sections 5.4 and
-  6.3), since the grade's bench is release 1.2's.
+- The bench weaknesses of releases 1.1 and 1.2 stand (sections 6.4 and
+  7.3), since the grade's bench is release 1.2's.
 
-5 Release 1.2
+6 Release 1.2
 =============
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 1.2 adds ``STATUS`` bit 2 (``error``) and the ``ID`` value
@@ -513,7 +612,7 @@ map onto named spare cells, which make applies to a copy under ``build/``,
 so ``rtl/``, ``tb/`` and ``tests/cases/`` stay release 1.1's. The picture
 ``runs/psu_1_2_changed.png`` draws the changed region (run F11).
 
-5.2 Runs
+6.2 Runs
 --------
 
 Run F11 ran ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
@@ -555,7 +654,7 @@ trials before them in runs E1 to E4. CI passed on fresh clones with an
 empty home folder at ``96cd4f1``, ``6df09f1`` and ``b5e66c6`` in 9 minutes
 each, with the patched bench and release 1.2's function checks.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The table compares each target of the 900 MHz block with the measured
@@ -695,7 +794,7 @@ judges release 1.2.
      - n/a
      - yes
 
-5.4 What is left
+6.4 What is left
 ----------------
 
 The items below are left open for release 1.2, each with its reason.
@@ -719,12 +818,12 @@ The items below are left open for release 1.2, each with its reason.
   M4 wires end near old ones (run F11).
 - The 1.2 timing models were not compared with the block as release 1.1's
   were (``make compare-views``).
-- Everything open for release 1.1 (section 6.3) holds for release 1.2 too.
+- Everything open for release 1.1 (section 7.3) holds for release 1.2 too.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.1 is a drop-in for release 1.0, with the same function cycle for
@@ -757,9 +856,9 @@ Release 1.1 still builds and signs off from this tree with the same layout
 and figures, because the flow gives its final DEF byte for byte (runs A15,
 E1 and F11). The pictures ``runs/psu_layout.png`` and
 ``runs/psu_congestion.png`` show its routed layout and congestion estimate
-(run F9). Its figures stand beside release 1.2's and 1.0's in section 5.3.
+(run F9). Its figures stand beside release 1.2's and 1.0's in section 6.3.
 
-6.2 Runs
+7.2 Runs
 --------
 
 The whole sign-off command ran on a clean checkout of commit ``bba42fa``
@@ -789,7 +888,7 @@ Notes, section 7.2). CI (``make ci``) passed on fresh clones with an empty
 home folder at ``bba42fa`` in 9 minutes, at ``17016e2`` in 8 minutes and at
 ``37c6f6a`` in 8 minutes.
 
-6.3 What is left
+7.3 What is left
 ----------------
 
 The items below are left open for release 1.1, each with its reason.
@@ -818,7 +917,7 @@ The items below are left open for release 1.1, each with its reason.
   in 13 rules in release 1.0). The rule new since run F8 is GATE.S.1, with
   11 markers where a scan flop (SDFHx1) abuts a buffer (BUFx3) at
   x = 108.6 um, y = 50.2 to 50.5 um. The chip's DRC has to cover them
-  (Jonesboro-PSU Integration Notes, section 15).
+  (Jonesboro-PSU Integration Notes, section 16).
 - The mutant bars are met. The survivors and their reasons are given in the
   Jonesboro-PSU Precoder Selection Unit: Specification, section 10.2.
 - The bench checks the offer cycle of every result in the ``workload``,
@@ -839,21 +938,21 @@ The items below are left open for release 1.1, each with its reason.
 - The memories have typical-only timing views and no layout, so paths
   through them, power and IR drop are estimates.
 
-7 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 is commit ``cab836a``, signed off in run V1 (SIGNOFF PASS in
 the whole run and in its release run). Its figures stand beside those of
-releases 1.2 and 1.1 in section 5.3. The testbench and cases are locked as
+releases 1.2 and 1.1 in section 6.3. The testbench and cases are locked as
 they stand at commit ``f54619e``, so a checkout of ``cab836a`` fails the
 lock check on ``tb/psu_tb.sv`` alone (run L1). Commit ``f54619e`` has the
 RTL, constraints, flow and cases of ``cab836a`` and builds and signs off
 release 1.0 against the lock.
 
-8 Build Targets
+9 Build Targets
 ===============
 
-8.1 Continuous integration
+9.1 Continuous integration
 --------------------------
 
 ``make ci`` runs the sign-off command on the lock, the design description,
@@ -869,31 +968,33 @@ out through placement with the floorplan check and the early sign-off. The
 tall derivative's placement follows with its floorplan check and early
 sign-off, and last the seven-SRAM derivative's synthesis and placement with
 its floorplan check and early sign-off, and one port-trace comparison with
-release 1.2. The placed DEFs of releases 2.0 and 3.0 must equal the hashes
-of the F12 and F13 records. On a fresh clone with an empty home folder it
+release 1.2. The placed DEFs of releases 2.0, 3.0 and 4.0 must equal the
+hashes of the F12, F13 and F14 records. Release 1.3's copy follows, with
+its many-error and meetings runs and one run of each of its two port-trace
+comparisons. On a fresh clone with an empty home folder it
 took 12 minutes at commit ``8443598`` and 13 at ``704d4cf`` (9 minutes at
 ``bba42fa``, before the grade). With both derivatives it took 15 minutes at
 ``4cc8ef9`` beside a whole sign-off run, after release 1.2's mutants were
 left to the whole sign-off and the four early sign-offs were run side by
 side (21.8 minutes before), and in 11.5 minutes at ``5ac0bb5`` alone.
 
-8.2 Sign-off
+9.2 Sign-off
 ------------
 
 ``make signoff`` rebuilds the block to GDS, the ECO stage included, runs the
 whole sign-off and then the project's own checks (clock report, scan shift
 simulation, four-state reset check, targets that the command does not
 measure, the abstract check). It signs off release 1.1, release 1.2, the
-grade, the tall derivative and then the seven-SRAM derivative, each
-followed by its own checks. ``SIGNOFF_ARGS`` reaches the seven-SRAM
-derivative alone, so the earlier releases are always judged against their
-recorded figures, and make checks the final DEFs of releases 1.2, 2.0 and
-3.0 against the hashes of the F11, F12 and F13 records. ``scripts/check_hash.py``
+grade, the tall derivative, the seven-SRAM derivative and then release
+1.3, each followed by its own checks. ``SIGNOFF_ARGS`` reaches release 1.3
+alone, so the earlier releases are always judged against their recorded
+figures, and make checks the final DEFs of releases 1.2 to 4.0 against the
+hashes of the F11 to F14 records. ``scripts/check_hash.py``
 makes each comparison, and the ECO start check too. ``make`` alone does all
 of that and draws the layout pictures, and ``make run-pictures`` copies
 them, reduced, to ``runs/``.
 
-8.3 Release 1.1
+9.3 Release 1.1
 ---------------
 
 The targets of release 1.1, the default build, are listed below.
@@ -926,7 +1027,7 @@ Target                            Result
                                   group and unit
 ================================  ==========================================
 
-8.4 Release 1.2
+9.4 Release 1.2
 ---------------
 
 Release 1.2 is built beside release 1.1, with the targets below.
@@ -950,7 +1051,7 @@ Target                       Result
 ``make eco-image``           Draws the changed region
 ===========================  ===============================================
 
-8.5 Release 2.0
+9.5 Release 2.0
 ---------------
 
 The 1 GHz grade is built beside them from the same patched copy, with
@@ -970,7 +1071,7 @@ Target                       Result
 ``make own-checks-1g``       The own checks with the grade's limits
 ===========================  ===============================================
 
-8.6 Release 3.0
+9.6 Release 3.0
 ---------------
 
 The tall derivative is built beside them from the same patched copy, on
@@ -988,34 +1089,67 @@ Target                       Result
 ``make run-pictures-tall``   Its pictures in ``runs/``
 ===========================  ===============================================
 
-8.7 Release 4.0
+9.7 Release 4.0
 ---------------
 
 The seven-SRAM derivative is built beside them from its own copy, with
 ``constraints/psu_7sram_*.sdc`` and ``flow/sram7.tcl``.
 
-=================================  ===============================================
-Target                             Result
-=================================  ===============================================
-``make copy-7sram``                Copy of release 1.2's copy with
-                                   ``sram7/rtl.patch``, ``sram7/tb.patch``, the
-                                   256x256 model and the many-error case in
-                                   ``build/r40``
-``make bench-7sram``               The derivative's bench: release 1.2's twelve
-                                   runs, the many-error case and gap runs
-``make bench-1-2-many-errors``     The many-error case on release 1.2, which
-                                   fails (the erratum)
-``make trace-compare-7sram``       Port traces of release 1.2 and the
-                                   derivative, compared every cycle
-``make trace-compare-7sram-fault`` The comparison on the planted cross-load
-                                   delay, which must fail
-``make synth-7sram``               Synthesis into ``build/synth_7sram``
-``make layout-7sram``              Layout into ``build/pnr_7sram``
-``make views-7sram``               The derivative's hand-off views
-``make compare-views-7sram``       Compares the views with the block
-``make own-checks-7sram``          The own checks with the derivative's
-                                   settings, its pins against release 1.2's,
-                                   the memory derate and one trace comparison
-``make run-pictures-7sram``        Its pictures in ``runs/``
-=================================  ===============================================
+==================================  ===============================================
+Target                              Result
+==================================  ===============================================
+``make copy-7sram``                 Copy of release 1.2's copy with
+                                    ``sram7/rtl.patch``, ``sram7/tb.patch``, the
+                                    256x256 model and the many-error case in
+                                    ``build/r40``
+``make bench-7sram``                The derivative's bench: release 1.2's twelve
+                                    runs, the many-error case and gap runs
+``make bench-1-2-many-errors``      The many-error case on release 1.2, which
+                                    fails (the erratum)
+``make trace-compare-7sram``        Port traces of release 1.2 and the
+                                    derivative, compared every cycle
+``make trace-compare-7sram-fault``  The comparison on the planted cross-load
+                                    delay, which must fail
+``make synth-7sram``                Synthesis into ``build/synth_7sram``
+``make layout-7sram``               Layout into ``build/pnr_7sram``
+``make views-7sram``                The derivative's hand-off views
+``make compare-views-7sram``        Compares the views with the block
+``make own-checks-7sram``           The own checks with the derivative's
+                                    settings, its pins against release 1.2's,
+                                    the memory derate and one trace comparison
+``make run-pictures-7sram``         Its pictures in ``runs/``
+==================================  ===============================================
 
+9.8 Release 1.3
+---------------
+
+Release 1.3 is built from release 1.2's final layout, with the targets
+below.
+
+==================================  ===============================================
+Target                              Result
+==================================  ===============================================
+``make copy-1-3``                   Release 1.2's copy with release 4.0's bench
+                                    patch, ``eco/rtl_1_3.patch``,
+                                    ``eco/tb_1_3.patch`` and both cases in
+                                    ``build/r13``
+``make bench-1-3``                  Release 4.0's bench runs and the meetings run
+``make trace-compare-1-3``          Port traces of release 1.3 and of release
+                                    1.2 with 1.3's ``ID``, every cycle of 16 runs
+``make trace-compare-1-3-4-0``      Port traces of releases 1.3 and 4.0 on the
+                                    many-error case and its gap runs
+``make trace-compare-1-3-fault``,   Each comparison on its planted fault, which
+``trace-compare-1-3-4-0-fault``     must fail
+``make synth-1-3``                  Synthesis of the copy for the equivalence
+``make eco-1-3``                    Checks release 1.2's final DEF against the
+                                    F11 record, makes the connections of
+                                    ``eco/spare_map_1_3.txt``, routes the
+                                    changed nets and splices them into
+                                    ``build/eco13/psu_1_3.def``, with its GDS
+``make views-1-3``                  The 1.3 hand-off views
+``make compare-views-1-3``          Compares the views with the block
+``make own-checks-1-3``             Release 1.2's own checks on release 1.3,
+                                    with its floorplan and pins
+``make eco-masks-1-3``              Lists the masks that differ from release 1.2's
+``make run-pictures-1-3``           The changed nets in ``runs/``
+==================================  ===============================================
