@@ -10,8 +10,10 @@ requirements and the plan, and a second set of cases was worked through it
 later. The plan of release 1.1 had a review of its own, whose five cases are
 the rows RR-1 to RR-5, and so did the plans of release 1.2 (rows RR-6 to
 RR-10), of release 2.0, the 1 GHz grade (rows RR-11 to RR-15), of
-release 3.0, the tall derivative (rows RR-16 to RR-20), and of release 4.0,
-the seven-SRAM derivative (rows RR-21 to RR-25). Every finding that held is
+release 3.0, the tall derivative (rows RR-16 to RR-20), of release 4.0,
+the seven-SRAM derivative (rows RR-21 to RR-25), and of release 1.3, the
+erratum fixed in metal (rows RR-26 to RR-29). Row RR-30 was found by a run
+of release 1.3. Every finding that held is
 listed below with the fix taken into the specification and the test or run
 that covers it. Each covering test or run has been run; the figures name the
 run.
@@ -452,4 +454,59 @@ fix, and what covers it.
      - The check passes on the derivative's netlist with its constraints
        (seven of seven instances at 0.90 and 1.10) and fails with the
        block's (``u_cross.u_macro`` at 0.950 and 1.050).
-
+   * - RR-26
+     - Release 1.2's bench expects ``ID`` ``0x50535502`` in three runs, and
+       the port trace carries ``apb_rdata``, so the bench and the comparison
+       with release 1.2 would fail on the new ``ID`` alone.
+     - Medium
+     - The bench patch of release 1.3 expects ``0x50535503`` in
+       ``apb_reset``, ``min_reset`` and ``scan_reset``, the only runs that
+       read it. The comparison's reference is release 1.2 with 1.3's ``ID``
+       alone (``eco/id_1_3.patch``), run on the same bench.
+     - ``make trace-compare-1-3``: 16 runs equal at every port, 740,958
+       cycles. The planted fault ``bench_reads_id`` (release 1.2's ``ID``)
+       fails ``apb_reset`` with ``expected 50535503`` (runs E8 and F15).
+   * - RR-27
+     - The engine writes a block's rows into one macro four cycles apart,
+       so a load can wait twice, and the many-error case reaches one
+       alignment only.
+     - High
+     - The read waits in every cycle of an engine write of its macro, and
+       the count and tag follow the reads made. Specification section 14.2
+       gives the reads, tags and end for a first meeting in each step, and
+       the meetings case from the model's generator holds each of them.
+     - The meetings run passes on release 1.3 (520 results and offer
+       cycles) and fails on release 1.2 on ``a_cross_single``. Its loads
+       meet the engine in steps 1 (twice, against row 0), 1 (row 3), 2, 3
+       and 4; a probe of the RTL matched the model's waits on all 34 loads.
+       ``a_cross_rows`` holds in every run.
+   * - RR-28
+     - The release run allows nothing open, so it cannot end SIGNOFF OPEN.
+     - Medium
+     - The release run's outcome is read from the sign-off's report items,
+       not from its verdict line.
+     - Run F15's release run ended SIGNOFF FAIL with ``goals`` failing on
+       ``logic_power_mw`` alone, every other item passing.
+   * - RR-29
+     - Neither comparison was shown catching a port difference: the fix
+       left out stops the run on the engine's assertion before any port
+       differs, and without the fix release 1.3 equals release 1.2.
+     - High
+     - The comparison with release 1.2 is run on a copy whose cross load
+       starts a cycle late, and the comparison with release 4.0 on the fix
+       left out with the simulator's stop on assertions off, both traces
+       required to reach their end.
+     - ``make trace-compare-1-3-fault``: ``res_valid`` differs in cycle
+       7344. ``make trace-compare-1-3-4-0-fault``: ``res_data`` differs in
+       cycle 12,000 (``2783df13`` against ``2786af78``).
+   * - RR-30
+     - The write enables at the cross macros' pins and the buffered slot
+       bit are wired on M6 and M7, so a spare cell reading them would
+       reroute those nets and change masks that a metal change keeps.
+     - High
+     - The map reads the inverted enables ahead of their buffers and the
+       slot register's output, wired on M5 and below; the ECO's hold step
+       refuses a changed net with wiring above M5.
+     - Run E5 stopped on ``_013099_`` (M6, M7, V5, V6). Run E7's masks
+       differ from release 1.2's on M1 to M5 and V1 to V4 alone, and the
+       sign-off's frozen comparison passed (17 of 17).
