@@ -1048,6 +1048,17 @@ own, so its repairs aim 8 ps higher at the memories' inputs (run M1). Hold
 was then +9.9 ps at FF and setup +33.0 ps at SS, with 43.89 mW of memory
 power and 14.51 mW of logic power (run M2).
 
+11.8 Release 1.3
+----------------
+
+Release 1.3 is release 1.2 with the change of section 14, made in metal
+only on release 1.2's free spare cells: an OAI22, two inverters and a NOR2
+of groups 06 and 07, with 13 nets changed on M1 to M5 and V1 to V4. The
+write enables at the cross macros' pins are wired on M6 and M7, so the
+change reads their inverted forms ahead of the pins' buffers (run E5).
+``ID`` bit 0 takes its release 1.1 net again, which frees two cells of
+group 08. Setup, hold and logic power are release 1.2's (run F15).
+
 12 Tall Derivative
 ==================
 
