@@ -475,12 +475,11 @@ compare-views-7sram: copy-7sram
 # ============================================================================
 
 # Release 1.2's copy with the derivative's bench, the fix of the cross load
-# and the bench patch of release 1.3, with the many-error case and, once it
-# is in eco/cases/, the directed case of loads that meet engine writes. Its
-# design description keeps the derivative's twelve sign-off runs.
+# and the bench patch of release 1.3, with the many-error case and the
+# directed case of loads that meet engine writes. Its design description
+# keeps the derivative's twelve sign-off runs.
 R13_BENCH_PATCHES := sram7/tb.patch eco/tb_1_3.patch
-R13_ADDED         := sram7/cases/many_errors=tests/cases/many_errors \
-                     $(if $(wildcard eco/cases/meetings),eco/cases/meetings=tests/cases/meetings)
+R13_ADDED         := sram7/cases/many_errors=tests/cases/many_errors eco/cases/meetings=tests/cases/meetings
 R13_CASES         := $(sort $(wildcard sram7/cases/many_errors/* eco/cases/meetings/*))
 R13               := $(BUILD)/r13
 R13_SOURCES       := $(R12_SOURCES) $(call stamp,$(R13_BENCH_PATCHES) eco/rtl_1_3.patch $(R13_CASES))
