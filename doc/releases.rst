@@ -71,7 +71,8 @@ macro pins are wired on M6 and M7, and the database read from release
 1.2's DEF lists region members in another order. Run E7 routed the change
 and ran the sign-off, and run E8 the function groups and the twelve
 planted faults with the release's bench. Run V3 compared the models with
-the block (runs ``e_release_1_3_eco.rst``).
+the block (Runs E5 to E8: Release 1.3 Metal ECO on Release 1.2's Spares,
+and Run V3 in the same record).
 
 Run F15 ran ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
 ``243fd9d`` with an empty build folder. It signed off releases 1.1 to 4.0
