@@ -64,6 +64,23 @@ psu_eco,setup_slack_ns,0.022567
 psu_eco,synth_cells,49066
 psu_eco,timed_endpoints,47206
 psu_eco,wire_length_um,418829
+psu_eco2,bench_batch_cycles,35100
+psu_eco2,bench_pair_cycles,256
+psu_eco2,cell_area_um2,8690.92
+psu_eco2,core_area_um2,40422.8
+psu_eco2,die_area_um2,42214.3
+psu_eco2,excepted_endpoints,398
+psu_eco2,exceptions,16
+psu_eco2,hold_slack_ns,0.009439
+psu_eco2,logic_power_mw,14.3922
+psu_eco2,logic_power_rise_mw,0.000163555
+psu_eco2,max_delays_ns,16.111
+psu_eco2,period_ns,1.111
+psu_eco2,power_mw,60.8188
+psu_eco2,setup_slack_ns,0.022569
+psu_eco2,synth_cells,49026
+psu_eco2,timed_endpoints,47206
+psu_eco2,wire_length_um,418822
 psu_tall,bench_batch_cycles,35100
 psu_tall,bench_pair_cycles,256
 psu_tall,cell_area_um2,8677.65
