@@ -854,6 +854,25 @@ xcheck-netlist-1-3:
 	$(MAKE) --no-print-directory xcheck-synth XCHECK_NETLIST=$(CHECKS_ECO13)/psu_1_3.v \
 	  XCHECK_ID_RTL=$(CHECKS_1_3_ID) CHECKS_DIR=$(CHECKS_1_3_DIR)
 
+# The project's equivalence job on the layout netlists of releases 1.2 and
+# 1.3 against their patched RTL, without synthesis hints, as CI runs it on
+# release 1.1's placed netlist. equivalence-1-3-reference runs release 1.3's
+# netlist against the reference copy, release 1.2 with 1.3's ID, which lacks
+# the fix, so it must not pass. Neither is part of make signoff.
+.PHONY: equivalence-1-2 equivalence-1-3 equivalence-1-3-reference
+
+equivalence-1-2: eco-1-2 eco-copy
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(CHECKS_ECO)/psu_1_2.v EQ_HINTS= \
+	  EQ_DIR=$(BUILD_DIR)/synth/eqcheck/psu_1_2 RTL='$$(sort $$(wildcard $(R12)/rtl/*.sv))'
+
+equivalence-1-3: eco-1-3 copy-1-3
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(CHECKS_ECO13)/psu_1_3.v EQ_HINTS= \
+	  EQ_DIR=$(BUILD_DIR)/synth/eqcheck/psu_1_3 RTL='$$(sort $$(wildcard $(R13)/rtl/*.sv))'
+
+equivalence-1-3-reference: eco-1-3 copy-1-3-reference
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(CHECKS_ECO13)/psu_1_3.v EQ_HINTS= \
+	  EQ_DIR=$(BUILD_DIR)/synth/eqcheck/psu_1_3_reference RTL='$$(sort $$(wildcard $(R13_REFERENCE)/rtl/*.sv))'
+
 check-targets-1-3:
 	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(CHECKS_ECO13)/psu_1_3.def \
 	  TARGETS_SYNTH=$(R13_SYNTH)/psu.v CLOCK_REPORT=$(CHECKS_ECO13)/reports/psu_1_3_clock_report.txt \
