@@ -486,7 +486,9 @@ fix, and what covers it.
      - The release run's outcome is read from the sign-off's report items,
        not from its verdict line.
      - Run F15's release run ended SIGNOFF FAIL with ``goals`` failing on
-       ``logic_power_mw`` alone, every other item passing.
+       ``logic_power_mw`` alone (7 of 8 items), every other item passing,
+       the 12 faults and the record's 19 items among them; its ``make
+       signoff`` ended SIGNOFF OPEN on that pending row alone.
    * - RR-29
      - Neither comparison was shown catching a port difference: the fix
        left out stops the run on the engine's assertion before any port

@@ -18,6 +18,8 @@ Release                    Commit       Run          Status
 4.0, seven SRAMs           ``29a8452``  F14          Signed off (SIGNOFF PASS)
 3.0, the tall derivative   ``20e00e6``  F13          Signed off (SIGNOFF PASS)
 2.0, the 1 GHz grade       ``0141264``  F12          Signed off (SIGNOFF PASS)
+1.3, the erratum fixed     ``605e4f4``  F15          Not signed off at the logic power
+                                                     target, every other check passed
 1.2                        ``4859f81``  F11          Not signed off at the logic power
                                                      target, every other check passed
 1.1                        ``bba42fa``  F9           Not signed off at the logic power
@@ -75,10 +77,17 @@ the block (Runs E5 to E8: Release 1.3 Metal ECO on Release 1.2's Spares,
 and Run V3 in the same record).
 
 Run F15 ran ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
-``243fd9d`` with an empty build folder. It signed off releases 1.1 to 4.0
-against their recorded figures, after make had checked the final DEFs of
-releases 1.2 to 4.0 against their records, and then release 1.3 with
-``--record``.
+``605e4f4`` with an empty build folder (137 minutes). It signed off
+releases 1.1 to 4.0 against their recorded figures, after make had
+checked the final DEFs of releases 1.2 to 4.0 against their records, and
+then release 1.3 with ``--record``: SIGNOFF OPEN with 29 checks passed and
+``goals`` open on ``logic_power_mw`` alone, the pending row, and every own
+check passed. The release run on the same build ended SIGNOFF FAIL, its
+items giving ``goals`` failing on ``logic_power_mw`` alone (7 of 8), the
+twelve faults caught and the record passing 19 of 19. Release 1.3's final
+DEF is run E7's, and the models' comparison, the bench, both port-trace
+comparisons with their faults and the project's equivalence job were run
+on the same build (Run F15: Release 1.3, Clean Checkout and Release Run).
 
 2.3 Figures
 -----------
@@ -121,7 +130,12 @@ The items below are left open for release 1.3, each with its reason.
 - Step 1 with two waits is reached against the engine's row 0 in the
   meetings case and row 1 in the many-error case, not against row 2.
 - The sign-off's RTL check rests 700 of 34,821 compare points on random
-  cycles, and the project's own equivalence job was not run on the change.
+  cycles. The project's own equivalence job, without synthesis hints,
+  proves the layout netlist against the patched RTL, but on the RTL
+  without the fix it ends undecided rather than with a counterexample.
+- The sign-off's DRC deck left 105,506 markers in stock rules unjudged,
+  eight more than release 1.2, all M4.S.5 points where new M4 wires end
+  near old ones (run F15).
 - Everything open for release 1.2 (section 6.4) holds for release 1.3,
   but for the erratum.
 
@@ -811,7 +825,9 @@ The items below are left open for release 1.2, each with its reason.
   occur, so that half of the assertion is never exercised. The bit is left
   unchecked during batches with back-pressure.
 - The project's own equivalence job was undecided on the ECO's netlist
-  (Jonesboro-PSU Tools, section 6), and the sign-off's checks stand for it.
+  with the synthesis hints (Jonesboro-PSU Tools, section 6); without them
+  it proved the netlist equal to the patched RTL on run F15's build
+  (``make equivalence-1-2``).
   The sign-off's RTL check rests 698 of 34,821 compare points on random
   cycles, as for release 1.1.
 - The sign-off's DRC deck left 105,498 markers in stock rules unjudged,
@@ -1142,6 +1158,11 @@ Target                              Result
 ``make trace-compare-1-3-fault``,   Each comparison on its planted fault, which
 ``trace-compare-1-3-4-0-fault``     must fail
 ``make synth-1-3``                  Synthesis of the copy for the equivalence
+``make equivalence-1-2``,           The project's equivalence job on the layout
+``equivalence-1-3``                 netlists of releases 1.2 and 1.3 against
+                                    their patched RTL
+``make equivalence-1-3-reference``  Release 1.3's netlist against the reference
+                                    copy without the fix, which must not pass
 ``make eco-1-3``                    Checks release 1.2's final DEF against the
                                     F11 record, makes the connections of
                                     ``eco/spare_map_1_3.txt``, routes the

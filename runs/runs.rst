@@ -524,3 +524,21 @@ sign-off command for F and V runs. Area is the standard-cell area in um2.
      - n/a
      - n/a
      - ``e_release_1_3_eco.rst``
+   * - F15
+     - Release 1.3, clean checkout of ``605e4f4``, release 1.3 with ``--record``: 1.1 to 4.0 as F9 to F14 with their DEF hashes, release 1.3 SIGNOFF OPEN on logic power alone with 12 faults and every own check, final DEF equal to E7's; release run SIGNOFF FAIL on the logic power goal alone; equivalence of the layout netlists of 1.2 and 1.3 proved
+     - +22.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 8,691
+     - ``f15_release_1_3.rst``
+   * - C4
+     - CI on a fresh clone of ``605e4f4`` with an empty home folder, beside run F15: passed in 17.8 minutes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``f15_release_1_3.rst``
