@@ -863,15 +863,15 @@ xcheck-netlist-1-3:
 
 equivalence-1-2: eco-1-2 eco-copy
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(CHECKS_ECO)/psu_1_2.v EQ_HINTS= \
-	  EQ_DIR=$(BUILD_DIR)/synth/eqcheck/psu_1_2 RTL='$$(sort $$(wildcard $(R12)/rtl/*.sv))'
+	  RTL='$$(sort $$(wildcard $(R12)/rtl/*.sv))'
 
 equivalence-1-3: eco-1-3 copy-1-3
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(CHECKS_ECO13)/psu_1_3.v EQ_HINTS= \
-	  EQ_DIR=$(BUILD_DIR)/synth/eqcheck/psu_1_3 RTL='$$(sort $$(wildcard $(R13)/rtl/*.sv))'
+	  RTL='$$(sort $$(wildcard $(R13)/rtl/*.sv))'
 
 equivalence-1-3-reference: eco-1-3 copy-1-3-reference
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(CHECKS_ECO13)/psu_1_3.v EQ_HINTS= \
-	  EQ_DIR=$(BUILD_DIR)/synth/eqcheck/psu_1_3_reference RTL='$$(sort $$(wildcard $(R13_REFERENCE)/rtl/*.sv))'
+	  EQ_DIR=$(BUILD_DIR)/synth/equivalence_1_3_reference RTL='$$(sort $$(wildcard $(R13_REFERENCE)/rtl/*.sv))'
 
 check-targets-1-3:
 	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(CHECKS_ECO13)/psu_1_3.def \
