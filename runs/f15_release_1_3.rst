@@ -159,7 +159,7 @@ does not run.
   ``gaps_1`` with the load started a cycle late, and ``res_data`` in cycle
   12,000 of the many-error case with the fix left out.
 - ``make equivalence-1-2`` and ``make equivalence-1-3`` (commit
-  ``e2fb766``, whose targets call the project's equivalence job without
+  ``4768e77``, whose targets call the project's equivalence job without
   synthesis hints) proved the layout netlists of releases 1.2 and 1.3
   equal to their patched RTL, in under a minute each.
   ``make equivalence-1-3-reference``, release 1.3's netlist against
@@ -173,7 +173,9 @@ does not run.
 ========================
 
 Run C4 ran ``.ci/run`` on a fresh clone of ``605e4f4`` with an empty home
-folder beside this run. It passed in 17.8 minutes.
+folder beside this run. It passed in 17.8 minutes. At ``983ee90``, which
+adds this record and its documents, it passed in 13.2 minutes beside the
+equivalence jobs alone.
 
 5 Not Run
 =========

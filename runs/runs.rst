@@ -534,7 +534,7 @@ sign-off command for F and V runs. Area is the standard-cell area in um2.
      - 8,691
      - ``f15_release_1_3.rst``
    * - C4
-     - CI on a fresh clone of ``605e4f4`` with an empty home folder, beside run F15: passed in 17.8 minutes
+     - CI on a fresh clone of ``605e4f4`` with an empty home folder, beside run F15: passed in 17.8 minutes; at ``983ee90`` (this record) in 13.2
      - n/a
      - n/a
      - n/a
