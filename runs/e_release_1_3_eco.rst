@@ -189,8 +189,9 @@ release 1.1's byte for byte.
 ==================
 
 The project's own equivalence job was not run on E7's layout (run F15
-later ran it on the same layout); the sign-off's equivalence check (the layout's netlist against the patched RTL
-synthesized by release 1.1's script) and its RTL check, which rests 700 of
-34,821 compare points on random cycles, were run. The whole sign-off of
+later ran it on the same layout); the sign-off's equivalence check (the
+layout's netlist against the patched RTL synthesized by release 1.1's
+script) and its RTL check, which rests 700 of 34,821 compare points on
+random cycles, were run. The whole sign-off of
 release 1.3 is run F15 (Run F15: Release 1.3, Clean Checkout and Release
 Run).
