@@ -606,6 +606,92 @@ trace-compare-1-3-4-0-fault: copy-1-3-reference copy-7sram
 	$(call fault_caught,$(R13_TRACE_DIR)/fault_4_0.log,the reference copy without the fix)
 
 # ============================================================================
+# Releases 1.4, 2.1, 3.1 and 4.1: copies and bench
+# ============================================================================
+
+# The mends of eco/rtl_1_4.patch on release 1.3's copy, which releases 1.4,
+# 2.1 and 3.1 carry, and on release 4.0's copy for release 4.1. Both read
+# the ID 0x50535504 and take release 1.3's bench with the runs of the
+# mends. The reference copy is release 1.3 with the new ID and the same
+# bench, on which each run of the mends must fail.
+R14_BENCH_PATCHES := $(R13_BENCH_PATCHES) eco/tb_1_4.patch
+R14_CASES         := $(R13_CASES)
+R14               := $(BUILD)/r14
+R14_REFERENCE     := $(BUILD)/r14_reference
+R41               := $(BUILD)/r41
+R14_SOURCES       := $(R13_SOURCES) $(call stamp,eco/tb_1_4.patch eco/rtl_1_4.patch eco/id_1_4.patch)
+R14_REFERENCE_SOURCES := $(R13_SOURCES) $(call stamp,eco/tb_1_4.patch eco/id_1_4.patch)
+R41_SOURCES       := $(R40_SOURCES) $(call stamp,eco/tb_1_3.patch eco/tb_1_4.patch eco/rtl_1_4.patch \
+                       sram7/id_4_1.patch $(R14_CASES))
+
+.PHONY: copy-1-4 copy-1-4-reference copy-4-1
+
+copy-1-4: $(R14)/design.json
+
+copy-1-4-reference: $(R14_REFERENCE)/design.json
+
+copy-4-1: $(R41)/design.json
+
+$(R14)/design.json: $(R14_SOURCES)
+	python3 scripts/eco_copy.py --out $(R14) $(addprefix --add ,$(R13_ADDED)) --bench-runs '$(SRAM7_SIGNOFF_RUNS)' \
+	  $(ECO_PATCHES) sram7/tb.patch eco/rtl_1_3.patch eco/rtl_1_4.patch eco/id_1_4.patch eco/tb_1_3.patch eco/tb_1_4.patch
+
+$(R14_REFERENCE)/design.json: $(R14_REFERENCE_SOURCES)
+	python3 scripts/eco_copy.py --out $(R14_REFERENCE) $(addprefix --add ,$(R13_ADDED)) \
+	  --bench-runs '$(SRAM7_SIGNOFF_RUNS)' \
+	  $(ECO_PATCHES) sram7/tb.patch eco/rtl_1_3.patch eco/id_1_4.patch eco/tb_1_3.patch eco/tb_1_4.patch
+
+$(R41)/design.json: $(R41_SOURCES)
+	$(call sram7_copy,$(R41),eco/rtl_1_4.patch sram7/id_4_1.patch eco/tb_1_3.patch eco/tb_1_4.patch) \
+	  --add eco/cases/meetings=tests/cases/meetings
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+
+# Input A: error slots, then a sounding and a batch after gaps of 0 to 200
+# cycles. Input B: two batches of 120, the second as soon as the first ends.
+# A clear of done in the cycle after the last result's write, and a beat
+# pressing in at the edge at which the core takes reset, in functional and
+# in scan mode.
+BENCH_ARGS_tail_sounding   := +test=tail_sounding
+BENCH_ARGS_tail_batch      := +test=tail_batch
+BENCH_ARGS_clear_at_done   := +test=clear_at_done
+BENCH_ARGS_reset_edge      := +test=reset_edge
+BENCH_ARGS_reset_edge_scan := +test=reset_edge_scan
+
+R14_MEND_RUNS := tail_sounding tail_batch clear_at_done reset_edge reset_edge_scan
+R14_RUNS      := $(R13_RUNS) $(R14_MEND_RUNS)
+R14_BENCH     := $(BUILD)/tb_1_4
+R41_BENCH     := $(BUILD)/tb_4_1
+R14_REFERENCE_BENCH := $(BUILD)/tb_1_4_reference
+
+.PHONY: bench-1-4 bench-1-4-run bench-4-1 bench-4-1-run bench-1-4-reference
+
+bench-1-4: copy-1-4
+	$(MAKE) --no-print-directory bench $(call copy_bench,$(R14),$(R14_BENCH),,$(R14_RUNS))
+
+bench-1-4-run: copy-1-4
+	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(call copy_bench,$(R14),$(R14_BENCH),,$(R14_RUNS))
+
+bench-4-1: copy-4-1
+	$(MAKE) --no-print-directory bench $(call copy_bench,$(R41),$(R41_BENCH),,$(R14_RUNS))
+
+bench-4-1-run: copy-4-1
+	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(call copy_bench,$(R41),$(R41_BENCH),,$(R14_RUNS))
+
+# Each run of the mends on release 1.3's RTL must fail
+bench-1-4-reference: copy-1-4-reference
+	@status=0; for run in $(R14_MEND_RUNS); do \
+	  if $(MAKE) --no-print-directory bench-run RUN=$$run \
+	       $(call copy_bench,$(R14_REFERENCE),$(R14_REFERENCE_BENCH),,$(R14_RUNS)) > /dev/null 2>&1; then \
+	    echo "FAIL  $$run passes on release 1.3's RTL"; status=1; \
+	  else \
+	    echo "pass  $$run fails on release 1.3's RTL: $$($(call first_failure,$(R14_REFERENCE_BENCH)/logs/$$run.log))"; \
+	  fi; \
+	done; exit $$status
+
+# ============================================================================
 # Sign-off
 # ============================================================================
 
