@@ -82,6 +82,9 @@ Bits     Field              Meaning
 15:9     reserved           Ignored
 =======  =================  =========================================
 
+``req_ready`` is high in at most every other cycle, so the port takes at most
+one request in two cycles.
+
 3.2 Result
 ----------
 
@@ -114,8 +117,9 @@ unless it restarts at antenna 0.
 
 Registers are 32 bits wide at word addresses. An access to an APB-side
 register has one wait state, so it lasts three ``pclk`` cycles with its setup
-phase. Core-side registers are reached over the register crossing and take
-about eight ``pclk`` cycles. Writes to core-side configuration take effect at the next batch
+phase. Core-side registers are reached over the register crossing, and an
+access to one takes six ``pclk`` cycles with its setup phase at the rated
+clocks. Writes to core-side configuration take effect at the next batch
 start.
 
 ==========  ==============  ======  =====  ==================================================
@@ -124,19 +128,25 @@ Offset      Name            Access  Side   Fields
 ``0x000``   ``ID``          RO      APB    ``0x50535503`` (1.3); ``0x50535502`` in 1.2, 2.0, 3.0 and 4.0; ``0x50535501`` in 1.0 and 1.1
 ``0x004``   ``CONFIG``      RW      Core   Bit 0: pruning enable (reset 1)
 ``0x008``   ``NOISE``       RW      Core   Bits 15:0: noise level N, signed (reset 0)
-``0x00C``   ``STATUS``      RO/W1C  Core   Bit 0: done (write 1 clears); bit 1: batch active;
-                                           bit 2: error (1.2, cleared with done);
-                                           bits 31:16: users sounded now
+``0x00C``   ``STATUS``      RO/W1C  Core   Bit 0: done (write 1 clears); bit 1: batch active,
+                                           from the batch start until its last result has
+                                           been accepted; bit 2: error (1.2, cleared with
+                                           done); bits 31:16: users sounded now
 ``0x010``   ``IRQ_ENABLE``  RW      APB    Bit 0: ``irq`` enable (reset 0)
 ``0x014``   ``APB_STATUS``  RO      APB    Bit 0: core in reset
-``0x018``   ``CYCLES``      RO      Core   Cycles of the last complete batch
+``0x018``   ``CYCLES``      RO      Core   Cycles from the start of the last complete batch
+                                           (specification, section 6.2) to the acceptance
+                                           of its last result
 ==========  ==============  ======  =====  ==================================================
 
 An access to any other offset ends with ``apb_slverr`` and read data zero.
+A write to a read-only register is ignored and ends without ``apb_slverr``.
 Unused bits read as zero and ignore writes. ``done`` is set when the batch's
 last result has been written to the queue, and cleared by a write of 1, by the
-next batch start or by a core reset. ``irq`` is ``done`` and
-``IRQ_ENABLE[0]`` after synchronisation to ``pclk``.
+next batch start or by a core reset. A clear in the cycle in which ``done`` is
+set leaves ``done`` set. ``irq`` is ``done`` and ``IRQ_ENABLE[0]``. It follows
+a change of ``done`` within four ``pclk`` cycles, and a write of
+``IRQ_ENABLE`` at the edge that ends the write.
 
 Release 1.2 adds ``error`` and the new ``ID`` value, and changes nothing
 else. ``error`` is set when a result whose error bit is set is written to the
@@ -157,8 +167,9 @@ Case                                    Outcome
 ======================================  =====================================================
 Two beats for one user and antenna      The later beat's data stands; the count follows the
                                         order rule of section 3.3
-Sounding during a batch                 Refused (``snd_ready`` low) until the engine's last
-                                        bank read
+Sounding during a batch                 Refused (``snd_ready`` low) until the engine has
+                                        made its last bank read and read the last slot's
+                                        request (specification, section 6.1)
 Request during a batch                  Refused (``req_ready`` low) until the last result
                                         has been accepted
 Queue access by several requesters      Served by phase (specification, section 3.2); every
