@@ -269,9 +269,11 @@ advances it only if its antenna is the next one expected. Any other row makes
 the user unsounded until its next antenna 0. A user is sounded when its count
 has reached 64. Every beat is written to its bank whatever its order.
 
-``snd_ready`` is low during reset, and from the batch start until the engine's
-last bank read of the batch. Sounding accepted after that belongs to the next
-batch.
+``snd_ready`` is low during reset, and from the batch start until the engine
+has made the batch's last bank read and read the request of its last slot. It
+is high again from cycle ``B + 258``, where B starts the engine's last block
+(section 6.5), or later by up to eight cycles for each error slot that follows
+the last valid slot. Sounding accepted after that belongs to the next batch.
 
 6.2 Batch start
 ---------------
@@ -332,7 +334,9 @@ A batch of 16 users and 120 pairs takes ``16 x 256 + 120 x 256`` cycles of
 engine work plus the last pair's search and result. By section 6.5 that is
 35,088 to 35,103 cycles, depending on the slot step at the last request, under
 the 36,000 of the requirement. ``batch_cycles`` is measured from the
-acceptance of the last request to the acceptance of the last result.
+acceptance of the last request to the acceptance of the last result. With
+pruning on, no result comes later than without it, but neighbouring results
+can be more than 256 cycles apart.
 
 6.5 Result timing
 -----------------
@@ -374,6 +378,9 @@ Hand-over to select                Valid slot: ``D_k = max(P_k + 7 N_k + 3, P_k 
 Result written                     ``G_k``, the first cycle at or after ``D_k + 1`` in phase 2
 Result offered                     ``G_k + 3``
 =================================  ================================================================
+
+Under back-pressure, a result written while an earlier one is still waiting
+is offered three to six cycles after that one is accepted.
 
 Each error slot costs the engine eight cycles of queue access, so the blocks
 stay back to back, as the first row assumes, while no more than 24 error
@@ -573,10 +580,11 @@ east, and APB, clocks, resets and scan on the south, on M4 and M5.
 ------------------
 
 Signals route on M2 to M7. One third of the M7 tracks is reserved across the
-outline for the chip's buses: 41 vertical bands of 32 tracks (2.048 um) at a
-pitch of 96 tracks (6.144 um) from the west edge of the core, 1,288 of 3,848
-tracks (33.5%). No block metal lies in the bands, supply straps and vias
-included.
+outline for the chip's buses, as 41 vertical bands of 32 tracks (2.048 um)
+every 96 tracks (6.144 um) from the die's west edge, 1,312 of 3,915 tracks
+(33.5%). Band k spans x from 6.144k - 0.016 um to 6.144k + 2.032 um, and
+band 0 starts at x = 0. No block metal lies in the bands, supply straps and
+vias included.
 
 9.5 Power grid
 --------------
