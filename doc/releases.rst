@@ -537,7 +537,7 @@ frequency. The "Met" column judges release 2.0.
      - 35,100 cycles
      - 35,100 cycles
      - yes
-   * - Longest interval between results
+   * - Longest interval between results, same batch (pruning off)
      - 256 cycles
      - 256 cycles
      - 256 cycles
@@ -760,7 +760,7 @@ judges release 1.2.
      - 35,100 cycles
      - 35,100 cycles
      - yes
-   * - Longest interval between results
+   * - Longest interval between results, same batch (pruning off)
      - 256 cycles
      - 256 cycles
      - 256 cycles
