@@ -1,5 +1,5 @@
 # ============================================================================
-# pnr_eco.mk    Metal ECO stages of releases 1.2 and 1.3 run by laypnr
+# pnr_eco.mk    Metal ECO stages of every change run by laypnr
 # ============================================================================
 
 ECO_DIR    ?= $(BUILD)/eco
@@ -14,12 +14,44 @@ ECO13_MAP   := eco/spare_map_1_3.txt
 ECO13_STAGE := psu_1_3
 F11_RECORD  := runs/f11_release_1_2.rst
 
+# Releases 1.4, 2.1, 3.1 and 4.1, each on the final layout of the release
+# that it mends. The derivatives' stages run in a make that carries the
+# derivative's folders and settings (eco-2-1, eco-3-1 and eco-4-1).
+ECO14_DIR   ?= $(BUILD)/eco14
+ECO14_MAP   := eco/spare_map_1_4.txt
+ECO14_STAGE := psu_1_4
+F15_RECORD  := runs/f15_release_1_3.rst
+
+ECO21_DIR   ?= $(BUILD)/eco21
+ECO21_MAP   := eco/spare_map_2_1.txt
+ECO21_STAGE := psu_2_1
+ECO21_START := $(BUILD)/pnr_1g
+F12_RECORD  := runs/f12_release_2_0.rst
+
+ECO31_DIR   ?= $(BUILD)/eco31
+ECO31_MAP   := eco/spare_map_3_1.txt
+ECO31_STAGE := psu_3_1
+ECO31_START := $(BUILD)/pnr_tall
+F13_RECORD  := runs/f13_release_3_0.rst
+
+ECO41_DIR   ?= $(BUILD)/eco41
+ECO41_MAP   := eco/spare_map_4_1.txt
+ECO41_STAGE := psu_4_1
+ECO41_START := $(BUILD)/pnr_7sram
+F14_RECORD  := runs/f14_release_4_0.rst
+
 ECO_LAYPNR  = laypnr -no_splash -threads $(PNR_THREADS) -exit
 
-.PHONY: eco-1-2 eco-start views-1-2 eco-1-3 eco-start-1-3
+.PHONY: eco-1-2 eco-start views-1-2 eco-1-3 eco-start-1-3 eco-1-4 eco-2-1-stages eco-3-1-stages eco-4-1-stages
 
 eco-1-2: $(ECO_DIR)/$(ECO_STAGE).odb $(ECO_DIR)/$(ECO_STAGE).gds
 eco-1-3: $(ECO13_DIR)/$(ECO13_STAGE).odb $(ECO13_DIR)/$(ECO13_STAGE).gds
+eco-1-4: $(ECO14_DIR)/$(ECO14_STAGE).odb $(ECO14_DIR)/$(ECO14_STAGE).gds
+
+# Only from a make with the derivative's settings
+eco-2-1-stages: $(ECO21_DIR)/$(ECO21_STAGE).odb $(ECO21_DIR)/$(ECO21_STAGE).gds
+eco-3-1-stages: $(ECO31_DIR)/$(ECO31_STAGE).odb $(ECO31_DIR)/$(ECO31_STAGE).gds
+eco-4-1-stages: $(ECO41_DIR)/$(ECO41_STAGE).odb $(ECO41_DIR)/$(ECO41_STAGE).gds
 
 # ----------------------------------------------------------------------------
 # Stages of a metal change
@@ -48,7 +80,7 @@ $(1)/8_hold.def: $(1)/8_connect.def $$(call stamp,scripts/def_eco.py) $(7)
 
 # The changed nets routed on M2 to M5 in a session of their own
 $(1)/8_route.def: $(1)/8_hold.def $$(call stamp,flow/spare_route.tcl $$(PNR_HOOKS))
-	ECO_DIR=$(1) PLATFORM_DIR=$$(PLATFORM_DIR) PNR_HOOKS=$$(PNR_HOOKS) \
+	ECO_DIR=$(1) PLATFORM_DIR=$$(PLATFORM_DIR) PNR_HOOKS=$$(PNR_HOOKS) ECO_MACROS="$$(MACROS)" \
 	  $$(ECO_LAYPNR) -log $(1)/8_route.log flow/spare_route.tcl
 
 # Their wiring spliced into the connected layout
@@ -75,6 +107,12 @@ eco-start: $(ECO_DIR)/start.sha
 $(eval $(call spare_eco_stages,$(ECO13_DIR),$(ECO13_MAP),$(ECO13_STAGE),$(ECO_DIR),$(ECO_STAGE),$(F11_RECORD),$(ECO_DIR)/views/psu.lef))
 
 eco-start-1-3: $(ECO13_DIR)/start.sha
+
+# Releases 1.4, 2.1, 3.1 and 4.1
+$(eval $(call spare_eco_stages,$(ECO14_DIR),$(ECO14_MAP),$(ECO14_STAGE),$(ECO13_DIR),$(ECO13_STAGE),$(F15_RECORD),$(ECO13_DIR)/views/psu.lef))
+$(eval $(call spare_eco_stages,$(ECO21_DIR),$(ECO21_MAP),$(ECO21_STAGE),$(ECO21_START),7_eco,$(F12_RECORD),$(ECO21_START)/views/psu.lef))
+$(eval $(call spare_eco_stages,$(ECO31_DIR),$(ECO31_MAP),$(ECO31_STAGE),$(ECO31_START),7_eco,$(F13_RECORD),$(ECO31_START)/views/psu.lef))
+$(eval $(call spare_eco_stages,$(ECO41_DIR),$(ECO41_MAP),$(ECO41_STAGE),$(ECO41_START),7_eco,$(F14_RECORD),$(ECO41_START)/views/psu.lef))
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -110,6 +148,10 @@ ECO13_VIEW_DIR = $(ECO13_DIR)/views
 
 $(eval $(call spare_eco_views,$(ECO_DIR),$(ECO_STAGE),$(VIEW_DIR)/psu.lef))
 $(eval $(call spare_eco_views,$(ECO13_DIR),$(ECO13_STAGE),$(ECO_VIEW_DIR)/psu.lef))
+$(eval $(call spare_eco_views,$(ECO14_DIR),$(ECO14_STAGE),$(ECO13_VIEW_DIR)/psu.lef))
+$(eval $(call spare_eco_views,$(ECO21_DIR),$(ECO21_STAGE),$(ECO21_START)/views/psu.lef))
+$(eval $(call spare_eco_views,$(ECO31_DIR),$(ECO31_STAGE),$(ECO31_START)/views/psu.lef))
+$(eval $(call spare_eco_views,$(ECO41_DIR),$(ECO41_STAGE),$(ECO41_START)/views/psu.lef))
 
 .PHONY: views-1-3 compare-views-1-2 compare-views-1-3 eco-image eco-image-1-3
 
