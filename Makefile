@@ -641,9 +641,12 @@ $(R14_REFERENCE)/design.json: $(R14_REFERENCE_SOURCES)
 	  --bench-runs '$(SRAM7_SIGNOFF_RUNS)' \
 	  $(ECO_PATCHES) sram7/tb.patch eco/rtl_1_3.patch eco/id_1_4.patch eco/tb_1_3.patch eco/tb_1_4.patch
 
+# Its bench reads release 1.4's case folder unless told otherwise
+R41_SIGNOFF_RUNS := $(subst ;, +case_root=$(R41)/tests/cases/;,$(SRAM7_SIGNOFF_RUNS)) +case_root=$(R41)/tests/cases/
+
 $(R41)/design.json: $(R41_SOURCES)
 	$(call sram7_copy,$(R41),eco/rtl_1_4.patch sram7/id_4_1.patch eco/tb_1_3.patch eco/tb_1_4.patch) \
-	  --add eco/cases/meetings=tests/cases/meetings
+	  --add eco/cases/meetings=tests/cases/meetings --bench-runs '$(R41_SIGNOFF_RUNS)'
 
 # ----------------------------------------------------------------------------
 # Function
@@ -680,6 +683,12 @@ bench-4-1: copy-4-1
 bench-4-1-run: copy-4-1
 	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(call copy_bench,$(R41),$(R41_BENCH),,$(R14_RUNS))
 
+# One run on the copy as it stands, which a planted fault may have changed
+.PHONY: bench-1-4-as-is
+bench-1-4-as-is:
+	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(call copy_bench,$(R14),$(BUILD)/tb_1_4_as_is,,$(R14_RUNS)) \
+	  || { $(call first_failure,$(BUILD)/tb_1_4_as_is/logs/$(RUN).log); exit 1; }
+
 # Each run of the mends on release 1.3's RTL must fail
 bench-1-4-reference: copy-1-4-reference
 	@status=0; for run in $(R14_MEND_RUNS); do \
@@ -690,6 +699,32 @@ bench-1-4-reference: copy-1-4-reference
 	    echo "pass  $$run fails on release 1.3's RTL: $$($(call first_failure,$(R14_REFERENCE_BENCH)/logs/$$run.log))"; \
 	  fi; \
 	done; exit $$status
+
+# ----------------------------------------------------------------------------
+# Metal changes of the derivatives
+# ----------------------------------------------------------------------------
+
+# Each derivative's change runs on its final layout with its own folders and
+# settings, so its stages are made in the derivative's make
+.PHONY: eco-2-1 eco-3-1 eco-4-1 views-2-1 views-3-1 views-4-1
+
+eco-2-1: eco-copy
+	$(G1_MAKE) eco-2-1-stages
+
+eco-3-1: eco-copy
+	$(TALL_MAKE) eco-3-1-stages
+
+eco-4-1: copy-7sram
+	$(SRAM7_MAKE) eco-4-1-stages
+
+views-2-1: eco-copy
+	$(G1_MAKE) $(ECO21_DIR)/views/psu_fast.lib $(ECO21_DIR)/views/psu_shift.sdc $(ECO21_DIR)/views/psu.lef
+
+views-3-1: eco-copy
+	$(TALL_MAKE) $(ECO31_DIR)/views/psu_fast.lib $(ECO31_DIR)/views/psu_shift.sdc $(ECO31_DIR)/views/psu.lef
+
+views-4-1: copy-7sram
+	$(SRAM7_MAKE) $(ECO41_DIR)/views/psu_fast.lib $(ECO41_DIR)/views/psu_shift.sdc $(ECO41_DIR)/views/psu.lef
 
 # ============================================================================
 # Sign-off
@@ -976,6 +1011,74 @@ check-pins-1-3:
 	python3 scripts/check_pins.py $(CHECKS_ECO13)/psu_1_3.def --table doc/pins.rst
 
 # ----------------------------------------------------------------------------
+# Release 1.4: layout and own checks
+# ----------------------------------------------------------------------------
+
+# The mends of eco/rtl_1_4.patch, made in metal on release 1.3's free spare
+# cells by the same stages with the map eco/spare_map_1_4.txt. The own
+# checks are release 1.3's on release 1.4's layout, views and netlist, and
+# the spare check reads 1.4's map against release 1.3's layout.
+R14_SYNTH      := $(BUILD)/synth_1_4
+CHECKS_ECO14   ?= $(BUILD)/eco14
+CHECKS_1_4_DIR ?= $(BUILD)/checks_1_4
+CHECKS_1_4_ID  := $(R14)/rtl/psu_apb.sv
+
+.PHONY: synth-1-4 views-1-4 own-checks-1-4 clock-report-1-4 scan-shift-1-4 xcheck-1-4 xcheck-rtl-1-4 \
+        xcheck-netlist-1-4 check-targets-1-4 check-lef-1-4 check-floorplan-1-4 check-pins-1-4 equivalence-1-4
+
+synth-1-4: copy-1-4
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(R14_SYNTH) RTL='$$(sort $$(wildcard $(R14)/rtl/*.sv))'
+
+views-1-4: $(ECO14_DIR)/views/psu_fast.lib $(ECO14_DIR)/views/psu_shift.sdc $(ECO14_DIR)/views/psu.lef
+
+own-checks-1-4:
+	@status=0; \
+	for check in check-pending clock-report-1-4 scan-shift-1-4 xcheck-1-4 check-targets-1-4 check-lef-1-4 \
+	             check-floorplan-1-4 check-pins-1-4; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+clock-report-1-4:
+	$(MAKE) --no-print-directory clock-report PNR_DIR=$(CHECKS_ECO14) CLOCK_STAGE=psu_1_4
+
+scan-shift-1-4:
+	$(MAKE) --no-print-directory scan-shift SCAN_DEF=$(CHECKS_ECO14)/psu_1_4.def \
+	  CHECKS_SPARE_MAP=$(CHECKS_1_2_MAP) CHECKS_DIR=$(CHECKS_1_4_DIR)
+
+xcheck-1-4: xcheck-rtl-1-4 xcheck-netlist-1-4
+
+xcheck-rtl-1-4:
+	$(MAKE) --no-print-directory xcheck-rtl XCHECK_DESIGN=$(R14)/design.json \
+	  XCHECK_ID_RTL=$(CHECKS_1_4_ID) CHECKS_DIR=$(CHECKS_1_4_DIR)
+
+xcheck-netlist-1-4:
+	$(MAKE) --no-print-directory xcheck-synth XCHECK_NETLIST=$(CHECKS_ECO14)/psu_1_4.v \
+	  XCHECK_ID_RTL=$(CHECKS_1_4_ID) CHECKS_DIR=$(CHECKS_1_4_DIR)
+
+# The project's equivalence job on release 1.4's layout netlist against its
+# patched RTL, without synthesis hints. It is not part of make signoff.
+equivalence-1-4: eco-1-4 copy-1-4
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(CHECKS_ECO14)/psu_1_4.v EQ_HINTS= \
+	  RTL='$$(sort $$(wildcard $(R14)/rtl/*.sv))'
+
+check-targets-1-4:
+	$(MAKE) --no-print-directory check-targets TARGETS_DEF=$(CHECKS_ECO14)/psu_1_4.def \
+	  TARGETS_SYNTH=$(R14_SYNTH)/psu.v CLOCK_REPORT=$(CHECKS_ECO14)/reports/psu_1_4_clock_report.txt \
+	  CHECKS_SPARE_MAP=eco/spare_map_1_4.txt SPARE_START=$(CHECKS_ECO13)/psu_1_3.def
+
+check-lef-1-4:
+	python3 scripts/check_lef.py $(CHECKS_ECO14)/views/psu.lef --def $(CHECKS_ECO14)/psu_1_4.def
+
+# Release 1.1's floorplan and pin list, which no change moves
+check-floorplan-1-4:
+	$(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(CHECKS_ECO14)/psu_1_4.def CHECK_STAGE=7_eco \
+	  CHECK_SPARE_MAP=$(CHECKS_1_2_MAP)
+
+check-pins-1-4:
+	python3 scripts/check_pins.py $(CHECKS_ECO14)/psu_1_4.def --table doc/pins.rst
+
+# ----------------------------------------------------------------------------
 # Own checks of release 2.0
 # ----------------------------------------------------------------------------
 
@@ -1175,3 +1278,153 @@ check-derate-7sram:
 
 check-derate-views-7sram:
 	$(MAKE) --no-print-directory check-derate-7sram DERATE_NETLIST=$(SRAM7_PNR)/views/psu.v
+
+# ----------------------------------------------------------------------------
+# Releases 2.1, 3.1 and 4.1: synthesis, design descriptions and own checks
+# ----------------------------------------------------------------------------
+
+# Each change is the derivative's metal change with the map of its release.
+# Its synthesis gives the sign-off's equivalence a netlist of the patched
+# RTL on the derivative's constraints (release 3.1 runs at 900 MHz on the
+# block's, so release 1.4's serves). The own checks are the derivative's, on
+# the change's layout, views and netlist, and the spare check reads the
+# change's map against the derivative's final layout.
+R21_SYNTH   := $(BUILD)/synth_2_1
+R41_SYNTH   := $(BUILD)/synth_4_1
+R21_DESIGN  := $(R14)/design_1g.json
+CHECKS_ECO21 ?= $(BUILD)/eco21
+CHECKS_ECO31 ?= $(BUILD)/eco31
+CHECKS_ECO41 ?= $(BUILD)/eco41
+CHECKS_2_1_DIR ?= $(BUILD)/checks_2_1
+CHECKS_3_1_DIR ?= $(BUILD)/checks_3_1
+CHECKS_4_1_DIR ?= $(BUILD)/checks_4_1
+R41_MODELS  := CHECKS_MODELS=$(R41)/tb/models
+
+.PHONY: synth-2-1 synth-4-1 design-2-1 \
+        own-checks-2-1 clock-report-2-1 scan-shift-2-1 xcheck-2-1 check-targets-2-1 check-lef-2-1 check-floorplan-2-1 \
+        own-checks-3-1 clock-report-3-1 scan-shift-3-1 xcheck-3-1 check-targets-3-1 check-lef-3-1 check-floorplan-3-1 \
+        own-checks-4-1 clock-report-4-1 scan-shift-4-1 xcheck-4-1 check-targets-4-1 check-lef-4-1 check-floorplan-4-1 \
+        check-pins-4-1 equivalence-2-1 equivalence-3-1 equivalence-4-1
+
+synth-2-1: copy-1-4
+	$(MAKE) --no-print-directory synth RTL='$$(sort $$(wildcard $(R14)/rtl/*.sv))' SYNTH_DIR=$(R21_SYNTH) \
+	  SYNTH_SDC=$(G1_SDC)func.sdc SHARED_SDC='$(G1_SHARED_SDC)'
+
+synth-4-1: copy-4-1
+	$(MAKE) --no-print-directory synth RTL='$$(sort $$(wildcard $(R41)/rtl/*.sv))' MACROS='$(SRAM7_MACROS)' \
+	  SYNTH_DIR=$(R41_SYNTH) SYNTH_SDC=$(SRAM7_SDC)func.sdc SHARED_SDC='$(SRAM7_SHARED_SDC)'
+
+design-2-1: $(R21_DESIGN)
+
+$(R21_DESIGN): $(R14)/design.json scripts/grade_design.py
+	python3 scripts/grade_design.py $< --period-ns $(G1_PERIOD) --sweep-ns $(G1_SWEEP) \
+	  --sweep-runs +test=crossing,+test=random --sdc $(G1_SDC)func.sdc -o $@
+
+own-checks-2-1 own-checks-3-1 own-checks-4-1: own-checks-%:
+	@status=0; \
+	for check in check-pending clock-report-$* scan-shift-$* xcheck-$* check-targets-$* check-lef-$* \
+	             check-floorplan-$* $(if $(filter 4-1,$*),check-pins-4-1); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL  $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+# Release 2.1, the grade's limits
+clock-report-2-1:
+	$(MAKE) --no-print-directory clock-report PNR_DIR=$(CHECKS_ECO21) CLOCK_STAGE=psu_2_1 \
+	  CLOCK_SKEW_LIMIT=$(G1_SKEW_LIMIT) CLOCK_PORT_SHARE=$(G1_PORT_SHARE)
+
+scan-shift-2-1:
+	$(MAKE) --no-print-directory scan-shift CHECKS_PNR=$(G1_PNR) SCAN_DEF=$(CHECKS_ECO21)/psu_2_1.def \
+	  CHECKS_DIR=$(CHECKS_2_1_DIR)
+
+xcheck-2-1:
+	$(MAKE) --no-print-directory xcheck-rtl XCHECK_DESIGN=$(R21_DESIGN) \
+	  XCHECK_ID_RTL=$(CHECKS_1_4_ID) CHECKS_DIR=$(CHECKS_2_1_DIR)
+	$(MAKE) --no-print-directory xcheck-synth XCHECK_NETLIST=$(CHECKS_ECO21)/psu_2_1.v \
+	  XCHECK_ID_RTL=$(CHECKS_1_4_ID) CHECKS_DIR=$(CHECKS_2_1_DIR)
+
+check-targets-2-1:
+	$(MAKE) --no-print-directory check-targets CHECKS_PNR=$(G1_PNR) TARGETS_DEF=$(CHECKS_ECO21)/psu_2_1.def \
+	  TARGETS_SYNTH=$(R21_SYNTH)/psu.v CLOCK_REPORT=$(CHECKS_ECO21)/reports/psu_2_1_clock_report.txt \
+	  TARGETS_LIMITS=$(G1_LIMITS) TARGETS_SLVT_LIMIT=$(G1_SLVT_LIMIT) TARGETS_ONLY=$(or $(TARGETS_ONLY),$(G1_TARGETS)) \
+	  CHECKS_SPARE_MAP=eco/spare_map_2_1.txt SPARE_START=$(G1_PNR)/7_eco.def
+
+check-lef-2-1:
+	python3 scripts/check_lef.py $(CHECKS_ECO21)/views/psu.lef --def $(CHECKS_ECO21)/psu_2_1.def
+
+check-floorplan-2-1:
+	$(MAKE) --no-print-directory check-floorplan PNR_DIR=$(G1_PNR) CHECK_DEF=$(CHECKS_ECO21)/psu_2_1.def \
+	  CHECK_STAGE=7_eco
+
+# Release 3.1, the derivative's settings
+clock-report-3-1:
+	$(MAKE) --no-print-directory clock-report PNR_DIR=$(CHECKS_ECO31) CLOCK_STAGE=psu_3_1 $(TALL_LEVEL)
+
+scan-shift-3-1:
+	$(MAKE) --no-print-directory scan-shift CHECKS_PNR=$(TALL_PNR) SCAN_DEF=$(CHECKS_ECO31)/psu_3_1.def \
+	  CHECKS_DIR=$(CHECKS_3_1_DIR) $(TALL_LEVEL)
+
+xcheck-3-1:
+	$(MAKE) --no-print-directory xcheck-rtl XCHECK_DESIGN=$(R14)/design.json \
+	  XCHECK_ID_RTL=$(CHECKS_1_4_ID) CHECKS_DIR=$(CHECKS_3_1_DIR) $(TALL_LEVEL)
+	$(MAKE) --no-print-directory xcheck-synth XCHECK_NETLIST=$(CHECKS_ECO31)/psu_3_1.v \
+	  XCHECK_ID_RTL=$(CHECKS_1_4_ID) CHECKS_DIR=$(CHECKS_3_1_DIR) $(TALL_LEVEL)
+
+check-targets-3-1:
+	$(MAKE) --no-print-directory check-targets CHECKS_PNR=$(TALL_PNR) TARGETS_DEF=$(CHECKS_ECO31)/psu_3_1.def \
+	  TARGETS_SYNTH=$(R14_SYNTH)/psu.v CLOCK_REPORT=$(CHECKS_ECO31)/reports/psu_3_1_clock_report.txt \
+	  TARGETS_LIMITS=$(TALL_LIMITS) CHECKS_SPARE_MAP=eco/spare_map_3_1.txt SPARE_START=$(TALL_PNR)/7_eco.def \
+	  $(TALL_LEVEL)
+
+check-lef-3-1:
+	python3 scripts/check_lef.py $(CHECKS_ECO31)/views/psu.lef --def $(CHECKS_ECO31)/psu_3_1.def \
+	  --settings $(TALL_SETTINGS)
+
+check-floorplan-3-1:
+	$(MAKE) --no-print-directory check-floorplan PNR_DIR=$(TALL_PNR) CHECK_DEF=$(CHECKS_ECO31)/psu_3_1.def \
+	  CHECK_STAGE=7_eco $(TALL_LEVEL)
+
+# Release 4.1, the derivative's settings and memory models
+clock-report-4-1:
+	$(MAKE) --no-print-directory clock-report PNR_DIR=$(CHECKS_ECO41) CLOCK_STAGE=psu_4_1 $(SRAM7_LEVEL)
+
+scan-shift-4-1:
+	$(MAKE) --no-print-directory scan-shift CHECKS_PNR=$(SRAM7_PNR) SCAN_DEF=$(CHECKS_ECO41)/psu_4_1.def \
+	  CHECKS_DIR=$(CHECKS_4_1_DIR) $(SRAM7_LEVEL) $(R41_MODELS)
+
+xcheck-4-1:
+	$(MAKE) --no-print-directory xcheck-rtl XCHECK_DESIGN=$(R41)/design.json \
+	  XCHECK_ID_RTL=$(R41)/rtl/psu_apb.sv CHECKS_DIR=$(CHECKS_4_1_DIR) $(SRAM7_LEVEL) $(R41_MODELS)
+	$(MAKE) --no-print-directory xcheck-synth XCHECK_NETLIST=$(CHECKS_ECO41)/psu_4_1.v \
+	  XCHECK_ID_RTL=$(R41)/rtl/psu_apb.sv CHECKS_DIR=$(CHECKS_4_1_DIR) $(SRAM7_LEVEL) $(R41_MODELS)
+
+check-targets-4-1:
+	$(MAKE) --no-print-directory check-targets CHECKS_PNR=$(SRAM7_PNR) TARGETS_DEF=$(CHECKS_ECO41)/psu_4_1.def \
+	  TARGETS_SYNTH=$(R41_SYNTH)/psu.v CLOCK_REPORT=$(CHECKS_ECO41)/reports/psu_4_1_clock_report.txt \
+	  TARGETS_LIMITS=$(SRAM7_LIMITS) CHECKS_SPARE_MAP=eco/spare_map_4_1.txt SPARE_START=$(SRAM7_PNR)/7_eco.def \
+	  $(SRAM7_LEVEL)
+
+check-lef-4-1:
+	python3 scripts/check_lef.py $(CHECKS_ECO41)/views/psu.lef --def $(CHECKS_ECO41)/psu_4_1.def \
+	  --settings $(SRAM7_SETTINGS)
+
+check-floorplan-4-1:
+	$(MAKE) --no-print-directory check-floorplan PNR_DIR=$(SRAM7_PNR) CHECK_DEF=$(CHECKS_ECO41)/psu_4_1.def \
+	  CHECK_STAGE=7_eco $(SRAM7_LEVEL)
+
+check-pins-4-1:
+	python3 scripts/check_pins.py $(CHECKS_ECO41)/psu_4_1.def --table doc/pins.rst
+
+# The project's equivalence job on each change's layout netlist against its
+# patched RTL, without synthesis hints. None is part of make signoff.
+equivalence-2-1: copy-1-4
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(CHECKS_ECO21)/psu_2_1.v EQ_HINTS= \
+	  RTL='$$(sort $$(wildcard $(R14)/rtl/*.sv))'
+
+equivalence-3-1: copy-1-4
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(CHECKS_ECO31)/psu_3_1.v EQ_HINTS= \
+	  RTL='$$(sort $$(wildcard $(R14)/rtl/*.sv))'
+
+equivalence-4-1: copy-4-1
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(CHECKS_ECO41)/psu_4_1.v EQ_HINTS= MACROS='$(SRAM7_MACROS)' \
+	  RTL='$$(sort $$(wildcard $(R41)/rtl/*.sv))'

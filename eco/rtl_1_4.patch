@@ -36,14 +36,14 @@ diff -ruN a/rtl/psu_ctrl.sv b/rtl/psu_ctrl.sv
 -  // error bit in the cycle of a clear leaves it set
 +  // Error status: cleared as done is, but a result with its error bit in
 +  // the cycle of a clear leaves it set. Done is set a cycle after the last
-+  // result's write, so a clear in that cycle leaves the error set as well.
++  // result's write, so no clear takes effect in the cycle that sets it.
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        error <= 1'b0;
      end else if (result_error) begin
        error <= 1'b1;
 -    end else if (batch_start || done_clear) begin
-+    end else if (batch_start || (done_clear && !results_done)) begin
++    end else if ((batch_start || done_clear) && !results_done) begin
        error <= 1'b0;
      end
    end

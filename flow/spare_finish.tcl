@@ -59,13 +59,27 @@ write_clock_arrivals $reports/${stage}_arrivals.tsv
 # Paths through the new logic. Release 1.2: into and out of the new
 # register, and into the read-data registers that it changes. Release 1.3:
 # into preparation's cross count and tag, and into the ID's read-data bit.
+# Releases 1.4, 2.1, 3.1 and 4.1: into the request port's ready register,
+# the error register and the ID's read-data bits, and for 2.1 and 3.1 into
+# preparation's cross count and tag.
 set new_ends [dict create \
   psu_1_2 {spare_01_dff_1/D u_ctrl.cfg_ack_rdata\[2\]$_DFFE_PP_/D
            u_apb.apb_rdata\[0\]$_SDFF_PP0_/D u_apb.apb_rdata\[1\]$_SDFF_PP0_/D
            u_ctrl.done$_SDFFE_PP0P_/SI} \
   psu_1_3 {u_search.u_prep.cross_count\[0\]$_SDFFE_PP0P_/D u_search.u_prep.cross_count\[1\]$_SDFFE_PP0P_/D
            u_search.u_prep.cross_count\[2\]$_SDFFE_PP0P_/D u_search.u_prep.cross_tag_valid$_SDFF_PP0_/D
-           u_apb.apb_rdata\[0\]$_SDFF_PP0_/D}]
+           u_apb.apb_rdata\[0\]$_SDFF_PP0_/D} \
+  psu_1_4 {u_queue_port.request_ready$_SDFF_PP0_/D spare_01_dff_1/D
+           u_apb.apb_rdata\[0\]$_SDFF_PP0_/D u_apb.apb_rdata\[1\]$_SDFF_PP0_/D
+           u_apb.apb_rdata\[2\]$_SDFF_PP0_/D} \
+  psu_2_1 {u_queue_port.request_ready$_SDFF_PP0_/D u_ctrl.error$_SDFFE_PP0P_/D
+           u_apb.apb_rdata\[1\]$_SDFF_PP0_/D u_apb.apb_rdata\[2\]$_SDFF_PP0_/D
+           u_search.u_prep.cross_count\[0\]$_SDFFE_PP0P_/D u_search.u_prep.cross_tag_valid$_SDFF_PP0_/D} \
+  psu_3_1 {u_queue_port.request_ready$_SDFF_PP0_/D u_ctrl.error$_SDFFE_PP0P_/D
+           u_apb.apb_rdata\[1\]$_SDFF_PP0_/D u_apb.apb_rdata\[2\]$_SDFF_PP0_/D
+           u_search.u_prep.cross_count\[0\]$_SDFFE_PP0P_/D u_search.u_prep.cross_tag_valid$_SDFF_PP0_/D} \
+  psu_4_1 {u_queue_port.request_ready$_SDFF_PP0_/D u_ctrl.error$_SDFFE_PP0P_/D
+           u_apb.apb_rdata\[1\]$_SDFF_PP0_/D u_apb.apb_rdata\[2\]$_SDFF_PP0_/D}]
 set ends [get_pins [dict get $new_ends $stage]]
 set handle [open $reports/${stage}_new_paths.rpt w]
 foreach side {max min} {

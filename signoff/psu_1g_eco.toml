@@ -1,0 +1,195 @@
+# ============================================================================
+# psu_1g_eco.toml    Sign-off configuration of release 2.1, a metal change
+# ============================================================================
+
+include = ["signoff/psu_1g.limits.toml", "signoff/psu_common.toml"]
+name    = "psu_1g_eco"
+design  = "build/r14/design_1g.json"
+
+# Build folders, which a trial may move with -D
+[vars]
+synth_dir = "build/synth_2_1"
+eco_dir   = "build/eco21"
+
+[files]
+synth = "$synth_dir/psu.v"
+def   = "$eco_dir/psu_2_1.def"
+gds   = "$eco_dir/psu_2_1.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/psu_1g_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/psu_1g_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Bump sources
+# ----------------------------------------------------------------------------
+
+# The change keeps release 2.0's die and grid, release 1.1's, so its bumps: the chip's 40 um
+# grid, VDD and VSS alternating, each 16 um pad taken as four points on
+# every M9 strap of its net under it
+
+[power]
+sources.VDD = [
+  ["M9", 27.160, 18.240], ["M9", 27.160, 22.240], ["M9", 27.160, 26.240], ["M9", 27.160, 30.240],
+  ["M9", 19.160, 18.240], ["M9", 19.160, 22.240], ["M9", 19.160, 26.240], ["M9", 19.160, 30.240],
+  ["M9", 27.160, 98.240], ["M9", 27.160, 102.240], ["M9", 27.160, 106.240], ["M9", 27.160, 110.240],
+  ["M9", 19.160, 98.240], ["M9", 19.160, 102.240], ["M9", 19.160, 106.240], ["M9", 19.160, 110.240],
+  ["M9", 67.160, 58.240], ["M9", 67.160, 62.240], ["M9", 67.160, 66.240], ["M9", 67.160, 70.240],
+  ["M9", 59.160, 58.240], ["M9", 59.160, 62.240], ["M9", 59.160, 66.240], ["M9", 59.160, 70.240],
+  ["M9", 67.160, 138.240], ["M9", 67.160, 142.240], ["M9", 67.160, 146.240], ["M9", 67.160, 150.240],
+  ["M9", 59.160, 138.240], ["M9", 59.160, 142.240], ["M9", 59.160, 146.240], ["M9", 59.160, 150.240],
+  ["M9", 107.160, 18.240], ["M9", 107.160, 22.240], ["M9", 107.160, 26.240], ["M9", 107.160, 30.240],
+  ["M9", 99.160, 18.240], ["M9", 99.160, 22.240], ["M9", 99.160, 26.240], ["M9", 99.160, 30.240],
+  ["M9", 107.160, 98.240], ["M9", 107.160, 102.240], ["M9", 107.160, 106.240], ["M9", 107.160, 110.240],
+  ["M9", 99.160, 98.240], ["M9", 99.160, 102.240], ["M9", 99.160, 106.240], ["M9", 99.160, 110.240],
+  ["M9", 147.160, 58.240], ["M9", 147.160, 62.240], ["M9", 147.160, 66.240], ["M9", 147.160, 70.240],
+  ["M9", 139.160, 58.240], ["M9", 139.160, 62.240], ["M9", 139.160, 66.240], ["M9", 139.160, 70.240],
+  ["M9", 147.160, 138.240], ["M9", 147.160, 142.240], ["M9", 147.160, 146.240], ["M9", 147.160, 150.240],
+  ["M9", 139.160, 138.240], ["M9", 139.160, 142.240], ["M9", 139.160, 146.240], ["M9", 139.160, 150.240],
+  ["M9", 187.160, 18.240], ["M9", 187.160, 22.240], ["M9", 187.160, 26.240], ["M9", 187.160, 30.240],
+  ["M9", 179.160, 18.240], ["M9", 179.160, 22.240], ["M9", 179.160, 26.240], ["M9", 179.160, 30.240],
+  ["M9", 187.160, 98.240], ["M9", 187.160, 102.240], ["M9", 187.160, 106.240], ["M9", 187.160, 110.240],
+  ["M9", 179.160, 98.240], ["M9", 179.160, 102.240], ["M9", 179.160, 106.240], ["M9", 179.160, 110.240],
+  ["M9", 227.160, 58.240], ["M9", 227.160, 62.240], ["M9", 227.160, 66.240], ["M9", 227.160, 70.240],
+  ["M9", 219.160, 58.240], ["M9", 219.160, 62.240], ["M9", 219.160, 66.240], ["M9", 219.160, 70.240],
+  ["M9", 227.160, 138.240], ["M9", 227.160, 142.240], ["M9", 227.160, 146.240], ["M9", 227.160, 150.240],
+  ["M9", 219.160, 138.240], ["M9", 219.160, 142.240], ["M9", 219.160, 146.240], ["M9", 219.160, 150.240],
+]
+sources.VSS = [
+  ["M9", 31.160, 58.240], ["M9", 31.160, 62.240], ["M9", 31.160, 66.240], ["M9", 31.160, 70.240],
+  ["M9", 23.160, 58.240], ["M9", 23.160, 62.240], ["M9", 23.160, 66.240], ["M9", 23.160, 70.240],
+  ["M9", 31.160, 138.240], ["M9", 31.160, 142.240], ["M9", 31.160, 146.240], ["M9", 31.160, 150.240],
+  ["M9", 23.160, 138.240], ["M9", 23.160, 142.240], ["M9", 23.160, 146.240], ["M9", 23.160, 150.240],
+  ["M9", 71.160, 18.240], ["M9", 71.160, 22.240], ["M9", 71.160, 26.240], ["M9", 71.160, 30.240],
+  ["M9", 63.160, 18.240], ["M9", 63.160, 22.240], ["M9", 63.160, 26.240], ["M9", 63.160, 30.240],
+  ["M9", 71.160, 98.240], ["M9", 71.160, 102.240], ["M9", 71.160, 106.240], ["M9", 71.160, 110.240],
+  ["M9", 63.160, 98.240], ["M9", 63.160, 102.240], ["M9", 63.160, 106.240], ["M9", 63.160, 110.240],
+  ["M9", 111.160, 58.240], ["M9", 111.160, 62.240], ["M9", 111.160, 66.240], ["M9", 111.160, 70.240],
+  ["M9", 103.160, 58.240], ["M9", 103.160, 62.240], ["M9", 103.160, 66.240], ["M9", 103.160, 70.240],
+  ["M9", 111.160, 138.240], ["M9", 111.160, 142.240], ["M9", 111.160, 146.240], ["M9", 111.160, 150.240],
+  ["M9", 103.160, 138.240], ["M9", 103.160, 142.240], ["M9", 103.160, 146.240], ["M9", 103.160, 150.240],
+  ["M9", 151.160, 18.240], ["M9", 151.160, 22.240], ["M9", 151.160, 26.240], ["M9", 151.160, 30.240],
+  ["M9", 143.160, 18.240], ["M9", 143.160, 22.240], ["M9", 143.160, 26.240], ["M9", 143.160, 30.240],
+  ["M9", 151.160, 98.240], ["M9", 151.160, 102.240], ["M9", 151.160, 106.240], ["M9", 151.160, 110.240],
+  ["M9", 143.160, 98.240], ["M9", 143.160, 102.240], ["M9", 143.160, 106.240], ["M9", 143.160, 110.240],
+  ["M9", 191.160, 58.240], ["M9", 191.160, 62.240], ["M9", 191.160, 66.240], ["M9", 191.160, 70.240],
+  ["M9", 183.160, 58.240], ["M9", 183.160, 62.240], ["M9", 183.160, 66.240], ["M9", 183.160, 70.240],
+  ["M9", 191.160, 138.240], ["M9", 191.160, 142.240], ["M9", 191.160, 146.240], ["M9", 191.160, 150.240],
+  ["M9", 183.160, 138.240], ["M9", 183.160, 142.240], ["M9", 183.160, 146.240], ["M9", 183.160, 150.240],
+  ["M9", 231.160, 18.240], ["M9", 231.160, 22.240], ["M9", 231.160, 26.240], ["M9", 231.160, 30.240],
+  ["M9", 223.160, 18.240], ["M9", 223.160, 22.240], ["M9", 223.160, 26.240], ["M9", 223.160, 30.240],
+  ["M9", 231.160, 98.240], ["M9", 231.160, 102.240], ["M9", 231.160, 106.240], ["M9", 231.160, 110.240],
+  ["M9", 223.160, 98.240], ["M9", 223.160, 102.240], ["M9", 223.160, 106.240], ["M9", 223.160, 110.240],
+]
+
+# ----------------------------------------------------------------------------
+# Frozen base
+# ----------------------------------------------------------------------------
+
+# The change is wired on M5 and below on spare cells of release 2.0, so
+# every cell, the clock tree and every mask from V5 up stay those of
+# release 2.0
+[frozen]
+start  = "build/pnr_1g/7_eco.def"
+keep   = ["ports", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+
+# ----------------------------------------------------------------------------
+# Release 2.0 targets, which the change keeps
+# ----------------------------------------------------------------------------
+
+# Hold inside the block reads 4 to 6 ps worse in the chip's flat timing
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
+# ----------------------------------------------------------------------------
+# Release 2.1 targets
+# ----------------------------------------------------------------------------
+
+# Release 2.0's logic power is 16.306 mW (run F12)
+[[goal]]
+figure = "logic_power_rise_mw"
+value  = "power_mw - macro_power_mw - 16.306"
+max    = 0.05
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+
+# One fault for each own check of release 2.1, planted in a copy of the
+# change's layout, views or patched RTL, and one for each mend left out
+
+[[fault]]
+name    = "scan_chain_cut"
+build   = "python3 tests/faults/plant.py break-chain build/eco21/psu_2_1.def --chains build/pnr_1g/chains.txt --chain 12"
+command = "make scan-shift-2-1"
+says    = "FAIL chain 12"
+needs   = ["build/eco21/psu_2_1.def"]
+
+[[fault]]
+name    = "spare_pin_left_tied"
+build   = "python3 tests/faults/plant.py retie-pin build/eco21/psu_2_1.def --cell spare_08_nand2_1 --pin B"
+command = "make check-targets-2-1 TARGETS_ONLY=spares"
+says    = "failed: spare cells, mapped and tied"
+needs   = ["build/eco21/psu_2_1.def", "build/pnr_1g/7_eco.def"]
+
+[[fault]]
+name    = "slvt_share"
+build   = "python3 tests/faults/plant.py swap-to-slvt build/eco21/psu_2_1.def --share 40"
+command = "make check-targets-2-1 TARGETS_ONLY=slvt"
+says    = "failed: SLVT share of cells"
+needs   = ["build/eco21/psu_2_1.def"]
+
+# The delay alone is over the 60 ps target, so any layout fails with it
+[[fault]]
+name    = "late_register"
+build   = "python3 tests/faults/plant.py late-register build/eco21/reports/psu_2_1_arrivals.tsv --clock clk --corner slow --delay 100"
+command = "make clock-report-2-1"
+says    = "FAIL clk at slow: skew over 60 ps"
+needs   = ["build/eco21/reports/psu_2_1_arrivals.tsv"]
+
+[[fault]]
+name    = "blocked_m7_band"
+build   = "python3 tests/faults/plant.py block-band build/eco21/views/psu.lef --x 12.5 13.5 --height 168.48"
+command = "make check-lef-2-1"
+says    = "FAIL no M7, V6 or V7 obstruction inside a band"
+needs   = ["build/eco21/views/psu.lef", "build/eco21/psu_2_1.def"]
+
+[[fault]]
+name    = "macro_off_position"
+build   = "python3 tests/faults/plant.py move-macro build/eco21/psu_2_1.def --macro u_queue.u_macro --dx -2.16"
+command = "make check-floorplan-2-1"
+says    = "FAIL u_queue flush with the east edge"
+needs   = ["build/eco21/psu_2_1.def", "build/pnr_1g/2_scan_swap.def"]
+
+# A wildcard row in the bench's open list would let any bench failure stand
+[[fault]]
+name    = "open_bench_row"
+build   = "python3 -c \"open('tb/pending', 'w').write('*\\n')\""
+command = "make check-pending"
+says    = "is not a 'tool:' row"
+
+# The copy then names release 2.0's ID, which the change's netlist no
+# longer returns
+[[fault]]
+name    = "id_of_release_2_0"
+build   = "python3 tests/faults/plant.py set-id build/r14/rtl/psu_apb.sv --value 0x50535502"
+command = "make xcheck-2-1"
+says    = "0 ID reads"
+needs   = ["build/eco21/psu_2_1.v"]
+
+[[fault]]
+name    = "apb_state_without_reset"
+build   = "patch build/r14/rtl/psu_apb.sv tests/faults/apb_state_without_reset.patch"
+command = "make xcheck-2-1"
+says    = "FAIL four-state check of RTL"
+
