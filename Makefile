@@ -21,7 +21,7 @@ BUILD_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
 # Every result: layout, hand-off views, pictures, sign-off and own checks
 .DEFAULT_GOAL := all
 .PHONY: all
-all: signoff pnr-images eco-image eco-masks pnr-images-1g pnr-images-tall pnr-images-7sram eco-image-1-3 eco-masks-1-3
+all: signoff pnr-images pnr-images-1g pnr-images-tall pnr-images-7sram eco-images eco-masks-all
 
 # ============================================================================
 # Lint
@@ -184,6 +184,21 @@ eco-masks-1-3: $(BUILD)/eco13/reports/psu_1_3_masks.txt
 $(BUILD)/eco13/reports/psu_1_3_masks.txt: $(BUILD)/eco/psu_1_2.gds $(BUILD)/eco13/psu_1_3.gds scripts/mask_diff.py
 	python3 scripts/mask_diff.py $(BUILD)/eco/psu_1_2.gds $(BUILD)/eco13/psu_1_3.gds \
 	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp -o $@
+
+# Masks of each current change's GDS that differ from its start's
+CHANGE_MASKS := $(BUILD)/eco14/reports/psu_1_4_masks.txt $(BUILD)/eco21/reports/psu_2_1_masks.txt \
+                $(BUILD)/eco31/reports/psu_3_1_masks.txt $(BUILD)/eco41/reports/psu_4_1_masks.txt
+
+.PHONY: eco-masks-all
+eco-masks-all: $(CHANGE_MASKS)
+
+$(BUILD)/eco14/reports/psu_1_4_masks.txt: $(BUILD)/eco13/psu_1_3.gds $(BUILD)/eco14/psu_1_4.gds scripts/mask_diff.py
+$(BUILD)/eco21/reports/psu_2_1_masks.txt: $(BUILD)/pnr_1g/7_eco.gds $(BUILD)/eco21/psu_2_1.gds scripts/mask_diff.py
+$(BUILD)/eco31/reports/psu_3_1_masks.txt: $(BUILD)/pnr_tall/7_eco.gds $(BUILD)/eco31/psu_3_1.gds scripts/mask_diff.py
+$(BUILD)/eco41/reports/psu_4_1_masks.txt: $(BUILD)/pnr_7sram/7_eco.gds $(BUILD)/eco41/psu_4_1.gds scripts/mask_diff.py
+
+$(CHANGE_MASKS):
+	python3 scripts/mask_diff.py $(word 1,$^) $(word 2,$^) --layers $(PLATFORM_DIR)/KLayout/asap7.lyp -o $@
 
 # ============================================================================
 # Release 2.0: the 1 GHz grade
@@ -731,57 +746,64 @@ views-4-1: copy-7sram
 # ============================================================================
 
 # The whole build to GDS and hand-off views, the sign-off command, then the
-# project's own checks of what the command does not measure. Release 1.1
-# comes first, then release 1.2: its metal change, views and patched
-# synthesis, then the 1 GHz grade, the tall derivative, the seven-SRAM
-# derivative and last release 1.3, the metal change on release 1.2. The
-# final DEFs of releases 1.2, 2.0, 3.0 and 4.0 are checked against their
-# records ahead of their sign-off. A failed build leaves nothing to sign
-# off, so its sign-off is skipped and the target fails. SIGNOFF_ARGS passes
-# options such as --record to release 1.3 alone: releases 1.1 to 4.0 are
-# judged against their recorded figures and never record anew.
+# project's own checks of what the command does not measure, for the current
+# releases: 1.4, 2.1, 3.1 and 4.1, each a metal change on the final layout
+# of the release that it mends. Every earlier layout is rebuilt as the start
+# of a change, and each change's start stage stops unless that layout keeps
+# the final DEF hash of its record (1.1 F9, 1.2 F11, 1.3 F15, 2.0 F12, 3.0
+# F13, 4.0 F14). The earlier releases' own sign-offs run at their commits.
+# A failed build leaves nothing to sign off, so its sign-off is skipped and
+# the target fails. SIGNOFF_ARGS (such as --record) reaches every release.
 SIGNOFF_ARGS ?=
 
+.PHONY: signoff-1-4 signoff-2-1 signoff-3-1 signoff-4-1
+
 signoff:
-	$(MAKE) eco views
-	status=0; \
-	signoff run signoff/psu.toml || status=1; \
-	$(MAKE) own-checks || status=1; \
-	if $(MAKE) eco-1-2 views-1-2 synth-1-2; then \
-	  $(MAKE) check-final-1-2 || status=1; \
-	  signoff run signoff/psu_eco.toml || status=1; \
-	  $(MAKE) own-checks-1-2 || status=1; \
-	else \
-	  echo "FAIL  release 1.2 build, so it is not signed off"; status=1; \
-	fi; \
-	if $(MAKE) layout-1g views-1g design-1g; then \
-	  $(MAKE) check-final-2-0 || status=1; \
-	  signoff run signoff/psu_1g.toml || status=1; \
-	  $(MAKE) own-checks-1g || status=1; \
-	else \
-	  echo "FAIL  release 2.0 build, so it is not signed off"; status=1; \
-	fi; \
-	if $(MAKE) layout-tall views-tall; then \
-	  $(MAKE) check-final-3-0 || status=1; \
-	  signoff run signoff/psu_tall.toml || status=1; \
-	  $(MAKE) own-checks-tall || status=1; \
-	else \
-	  echo "FAIL  release 3.0 build, so it is not signed off"; status=1; \
-	fi; \
-	if $(MAKE) layout-7sram views-7sram; then \
-	  $(MAKE) check-final-4-0 || status=1; \
-	  signoff run signoff/psu_7sram.toml || status=1; \
-	  $(MAKE) own-checks-7sram || status=1; \
-	else \
-	  echo "FAIL  release 4.0 build, so it is not signed off"; status=1; \
-	fi; \
-	if $(MAKE) eco-1-3 views-1-3 synth-1-3; then \
-	  signoff run signoff/psu_eco2.toml $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) own-checks-1-3 || status=1; \
-	else \
-	  echo "FAIL  release 1.3 build, so it is not signed off"; status=1; \
-	fi; \
+	@status=0; \
+	for release in 1-4 2-1 3-1 4-1; do \
+	  $(MAKE) signoff-$$release || status=1; \
+	done; \
 	exit $$status
+
+signoff-1-4:
+	@if $(MAKE) eco views && $(MAKE) eco-1-4 views-1-4 synth-1-4 copy-1-4; then \
+	  status=0; \
+	  signoff run signoff/psu_eco3.toml $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) own-checks-1-4 || status=1; \
+	  exit $$status; \
+	else \
+	  echo "FAIL  release 1.4 build, so it is not signed off"; exit 1; \
+	fi
+
+signoff-2-1:
+	@if $(MAKE) layout-1g views-1g && $(MAKE) eco-2-1 views-2-1 synth-2-1 design-2-1; then \
+	  status=0; \
+	  signoff run signoff/psu_1g_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) own-checks-2-1 || status=1; \
+	  exit $$status; \
+	else \
+	  echo "FAIL  release 2.1 build, so it is not signed off"; exit 1; \
+	fi
+
+signoff-3-1:
+	@if $(MAKE) layout-tall views-tall && $(MAKE) eco-3-1 views-3-1 synth-1-4 copy-1-4; then \
+	  status=0; \
+	  signoff run signoff/psu_tall_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) own-checks-3-1 || status=1; \
+	  exit $$status; \
+	else \
+	  echo "FAIL  release 3.1 build, so it is not signed off"; exit 1; \
+	fi
+
+signoff-4-1:
+	@if $(MAKE) layout-7sram views-7sram && $(MAKE) eco-4-1 views-4-1 synth-4-1 copy-4-1; then \
+	  status=0; \
+	  signoff run signoff/psu_7sram_eco.toml $(SIGNOFF_ARGS) || status=1; \
+	  $(MAKE) own-checks-4-1 || status=1; \
+	  exit $$status; \
+	else \
+	  echo "FAIL  release 4.1 build, so it is not signed off"; exit 1; \
+	fi
 
 # A built layout against the hash that a run record gives for it. The
 # arguments are the file, the record and the record's label.
