@@ -630,12 +630,14 @@ trace-compare-1-3-4-0-fault: copy-1-3-reference copy-7sram
 # mends. The reference copy is release 1.3 with the new ID and the same
 # bench, on which each run of the mends must fail.
 R14_BENCH_PATCHES := $(R13_BENCH_PATCHES) eco/tb_1_4.patch
-R14_CASES         := $(R13_CASES)
+R14_CASE_NAMES    := tail_sounding clear_at_done
+R14_ADDED         := $(R13_ADDED) $(foreach name,$(R14_CASE_NAMES),eco/cases/$(name)=tests/cases/$(name))
+R14_CASES         := $(R13_CASES) $(sort $(foreach name,$(R14_CASE_NAMES),$(wildcard eco/cases/$(name)/*)))
 R14               := $(BUILD)/r14
 R14_REFERENCE     := $(BUILD)/r14_reference
 R41               := $(BUILD)/r41
-R14_SOURCES       := $(R13_SOURCES) $(call stamp,eco/tb_1_4.patch eco/rtl_1_4.patch eco/id_1_4.patch)
-R14_REFERENCE_SOURCES := $(R13_SOURCES) $(call stamp,eco/tb_1_4.patch eco/id_1_4.patch)
+R14_SOURCES       := $(R13_SOURCES) $(call stamp,eco/tb_1_4.patch eco/rtl_1_4.patch eco/id_1_4.patch $(R14_CASES))
+R14_REFERENCE_SOURCES := $(R13_SOURCES) $(call stamp,eco/tb_1_4.patch eco/id_1_4.patch $(R14_CASES))
 R41_SOURCES       := $(R40_SOURCES) $(call stamp,eco/tb_1_3.patch eco/tb_1_4.patch eco/rtl_1_4.patch \
                        sram7/id_4_1.patch $(R14_CASES))
 
@@ -648,11 +650,11 @@ copy-1-4-reference: $(R14_REFERENCE)/design.json
 copy-4-1: $(R41)/design.json
 
 $(R14)/design.json: $(R14_SOURCES)
-	python3 scripts/eco_copy.py --out $(R14) $(addprefix --add ,$(R13_ADDED)) --bench-runs '$(SRAM7_SIGNOFF_RUNS)' \
+	python3 scripts/eco_copy.py --out $(R14) $(addprefix --add ,$(R14_ADDED)) --bench-runs '$(SRAM7_SIGNOFF_RUNS)' \
 	  $(ECO_PATCHES) sram7/tb.patch eco/rtl_1_3.patch eco/rtl_1_4.patch eco/id_1_4.patch eco/tb_1_3.patch eco/tb_1_4.patch
 
 $(R14_REFERENCE)/design.json: $(R14_REFERENCE_SOURCES)
-	python3 scripts/eco_copy.py --out $(R14_REFERENCE) $(addprefix --add ,$(R13_ADDED)) \
+	python3 scripts/eco_copy.py --out $(R14_REFERENCE) $(addprefix --add ,$(R14_ADDED)) \
 	  --bench-runs '$(SRAM7_SIGNOFF_RUNS)' \
 	  $(ECO_PATCHES) sram7/tb.patch eco/rtl_1_3.patch eco/id_1_4.patch eco/tb_1_3.patch eco/tb_1_4.patch
 
@@ -661,7 +663,7 @@ R41_SIGNOFF_RUNS := $(subst ;, +case_root=$(R41)/tests/cases/;,$(SRAM7_SIGNOFF_R
 
 $(R41)/design.json: $(R41_SOURCES)
 	$(call sram7_copy,$(R41),eco/rtl_1_4.patch sram7/id_4_1.patch eco/tb_1_3.patch eco/tb_1_4.patch) \
-	  --add eco/cases/meetings=tests/cases/meetings --bench-runs '$(R41_SIGNOFF_RUNS)'
+	  $(addprefix --add ,$(filter eco/%,$(R14_ADDED))) --bench-runs '$(R41_SIGNOFF_RUNS)'
 
 # ----------------------------------------------------------------------------
 # Function
@@ -704,14 +706,24 @@ bench-1-4-as-is:
 	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(call copy_bench,$(R14),$(BUILD)/tb_1_4_as_is,,$(R14_RUNS)) \
 	  || { $(call first_failure,$(BUILD)/tb_1_4_as_is/logs/$(RUN).log); exit 1; }
 
-# Each run of the mends on release 1.3's RTL must fail
+# Each run of the mends on release 1.3's RTL must fail, and a failure
+# counts only when the run reached a verdict or an assertion of the design
+# fired. The bench is built first, so that a broken build fails the target
+# instead of passing as five failures.
+R14_REFERENCE_FAILURE = grep -m 1 -e 'BENCH FAIL' -e 'Assertion failed' $(1)
+
 bench-1-4-reference: copy-1-4-reference
+	@$(MAKE) --no-print-directory bench-build $(call copy_bench,$(R14_REFERENCE),$(R14_REFERENCE_BENCH),,$(R14_RUNS)) \
+	  || { echo "FAIL  the bench does not build on release 1.3's RTL"; exit 1; }
 	@status=0; for run in $(R14_MEND_RUNS); do \
+	  log=$(R14_REFERENCE_BENCH)/logs/$$run.log; rm -f $$log; \
 	  if $(MAKE) --no-print-directory bench-run RUN=$$run \
 	       $(call copy_bench,$(R14_REFERENCE),$(R14_REFERENCE_BENCH),,$(R14_RUNS)) > /dev/null 2>&1; then \
 	    echo "FAIL  $$run passes on release 1.3's RTL"; status=1; \
+	  elif [ -f $$log ] && $(call R14_REFERENCE_FAILURE,$$log) > /dev/null; then \
+	    echo "pass  $$run fails on release 1.3's RTL: $$($(call R14_REFERENCE_FAILURE,$$log))"; \
 	  else \
-	    echo "pass  $$run fails on release 1.3's RTL: $$($(call first_failure,$(R14_REFERENCE_BENCH)/logs/$$run.log))"; \
+	    echo "FAIL  $$run did not reach a verdict on release 1.3's RTL"; status=1; \
 	  fi; \
 	done; exit $$status
 

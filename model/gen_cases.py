@@ -748,24 +748,55 @@ def case_meetings():
     return case
 
 
+# ============================================================================
+# Batches at the reset values of CONFIG and NOISE
+# ============================================================================
+
+# The bench writes no register ahead of these batches. The batch of error
+# slots that runs ahead of tail_sounding's names no sounded user, so the
+# bench makes it and the case holds only the batch that follows.
+def case_tail_sounding():
+    rng = np.random.default_rng(1111)
+    case = Case("tail_sounding", 1111, "users 4 and 5 sounded in antenna order, requests (4, 5) "
+                "and (5, 4), CONFIG and NOISE at their reset values")
+    users = random_users(rng, (4, 5))
+    beats = rows_beats(4, users[4]) + rows_beats(5, users[5])
+    case.batch(beats, [(4, 5), (5, 4)], prune=1, noise=0)
+    return case
+
+
+def case_clear_at_done():
+    rng = np.random.default_rng(1212)
+    case = Case("clear_at_done", 1212, "user 0 sounded and one request that names it twice, "
+                "so that the batch's only result is an error, CONFIG and NOISE at their reset "
+                "values")
+    users = random_users(rng, (0,))
+    case.batch(rows_beats(0, users[0]), [(0, 0)], prune=1, noise=0)
+    return case
+
+
 CASES = {
     "workload": case_workload, "prune": case_prune, "random": case_random,
     "saturate": case_saturate, "order": case_order, "short": case_short, "ties": case_ties,
     "ceiling": case_ceiling, "colocated": case_colocated, "nulling": case_nulling,
     "many_errors": case_many_errors, "meetings": case_meetings,
+    "tail_sounding": case_tail_sounding, "clear_at_done": case_clear_at_done,
 }
 
 # Cases of a later release go to that release's folder, since tests/cases
 # is locked to release 1.1's sources
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASE_FOLDERS = {"many_errors": os.path.join(ROOT, "sram7", "cases"),
-                "meetings": os.path.join(ROOT, "eco", "cases")}
+                "meetings": os.path.join(ROOT, "eco", "cases"),
+                "tail_sounding": os.path.join(ROOT, "eco", "cases"),
+                "clear_at_done": os.path.join(ROOT, "eco", "cases")}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Writes the cases from the model")
     parser.add_argument("--out", help="folder for every case named (default tests/cases, "
-                        "sram7/cases for many_errors, eco/cases for meetings)")
+                        "sram7/cases for many_errors, eco/cases for meetings, tail_sounding "
+                        "and clear_at_done)")
     parser.add_argument("names", nargs="*", default=list(CASES))
     args = parser.parse_args()
     for name in args.names:

@@ -1,0 +1,64 @@
+00007c4f38cf73e05dc04c7f51e0b44f9c3
+010fdef063d074bfaa0fa4b04b6f939006f
+02001d8fb76fdd90281fbecf9250137f94c
+03002e2fe17ff4c0228059eff3402e7fe35
+040f7c0fd6b0269fcccfe97fffffaec0292
+050fe3e0192fe67fd5b00800425fb9d02f8
+0600659f25703380c80fc10f40efb1ff1f3
+070f91003b30485fcf3f6ed0666fc82fe96
+080011f020e02e204600562fa2600ecfe49
+090ff230109fd49fe8004f202a00331035e
+0a0fac90389036dfc48fc1b0808f87f00b5
+0b006fafb3dfd9f08ffff14f754070d013d
+0c0fdb7fbf8fb3f06040106fc8aff77f999
+0d0ffac017cfc18004f022d00210256fee9
+0e0054f0387f545fbb506ac0548007505c6
+0f001a00394fd02f7d100ab04c1fcaf063c
+1000140f4ef02a90a3dfd96f8fd00d1fb3d
+1100562f96305dc05e40284fb3c01abf838
+120046b069df9f1fbbe0681012602870713
+13000ca03fc0341046bfdd5ffe2fe1800b0
+1400247060ff3d0fffc02cd0167013905de
+150038502fffaed03b80591ffde028a0208
+16002ab01bafd0d035a054002330113018e
+170f7db01330050fee301b900cdfcd7fde5
+180f2bc00ef0114fac0f3ca08bff1a10825
+19000ad064cfdfafc05013202a3027b06cd
+1a0fc75fdb80a90ffeaf74ef983fbe5f4a6
+1b001650779f803fc49ffa800f1fd7406bd
+1c0fc38ff21ff57fc4f019704d600bd01fc
+1d0037ffaacf96102f5082bfbba03c4fb01
+1e001a80161fe84fb84034b059a01040283
+1f000dffd88009ffe09fef5fcfc004df9b6
+200046c0cdafa2afd26071105e10a320b9b
+210ffdc0548fdabfcccfee1099d02ca068a
+22000ff0e56f7a2f53309c00c3300610cf2
+230fef1ffa5fcb9fbc70770050302390199
+24004b0fbfe01c706d90522f9840904fb48
+250fb32097dfd47f778fdef076bf9fa0616
+2600262fc32fc330667ff75f53bfe08f6a4
+270ff2dfa6e01c102fc0146fc6800b7ff51
+2800890ffe1021a026affb9001e05aa01dd
+290ff93f9d2006c00d8ff87fffefe7904ed
+2a00127fc8f05ba07f50417f8a60035f6d7
+2b0017affbcfcddffc0015006390524009f
+2c001b1f8bc06b309e3f84af247004ef618
+2d003290896f645012c03b50717066c07a9
+2e0fa8903ce04c6fc61fc2a0792f63e05fe
+2f0fcceff4d01630121f6f801bffa39002e
+300fd4903c7fd02fbf50008040affdaff13
+310fdc20680fbdefb55fd740206fb57046a
+3200172fffffce4fe98faceffa1fd6e0659
+330f89603a0085affe4f6090315f5b5fedc
+3400cfb0210f44500d6059cfe1906790126
+35000990349fca4fe7c04a305fd005c0679
+3600163f8da009200d8012dfd31fed4fd38
+37003ec04d5fefdf9d2fe4c0903ff620598
+38011f2fb95fd460b450c4ffa5a0bc2fa2c
+390009ffe9c072b0308fc2affa4f8e7fb4e
+3a0fc6efefb071afebdfdd2ffcdf9cfff9d
+3b0f470048e0366f5a5f8700680fd000523
+3c0fc03fa0b070d045dfcccfa4afe31ff81
+3d0f23af7850c72fed9f206fd43f572f7f6
+3e0ff6f0276fff5f997f4c602cafc77fc85
+3f0ff17fc9afcb006b5041cff47039500d0

@@ -1,0 +1,5 @@
+0001
+0040
+0001
+0000
+0001

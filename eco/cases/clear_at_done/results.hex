@@ -1,0 +1,1 @@
+c0000000

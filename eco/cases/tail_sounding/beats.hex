@@ -1,0 +1,128 @@
+004ea3be7ddf5faf5d1f741e679f7a4df13
+014ff7de4de0031e6f1fa7fec7df62d048b
+02409a212b7fae3fef8f89b0e3fff211004
+034f95af16debfdf814da64046fef70ed63
+0440ba8ffde0250fed20084f44a09c20ba8
+05409a208f7193a21be15e2ff74057b12c9
+06408ecea5009720ab6f51bea601a18f562
+07404a4124ef6c00daafdaa0d7d098212bb
+084eed0cb5dfc76f659ddd0ee592174f48e
+094120022ed01ba2cb432c90f40edf82f5d
+0a4f2960538012aea22f4fc04c0099cf870
+0b42b7702861d0a044c1e1ef4db26730f1b
+0c40287fd8a0b0f04fd05a7e8db1006f9a0
+0d413f8ea220aa2174a1067ccf20fed1106
+0e4f280f5ccfa460288f356efa8f67207db
+0f4e8f6069703cfee7af58ef65af57bf962
+104eec5ff05fddee858e99a027a027bf16c
+11425910c970f0c11f10fb20ac1fd5f15b2
+124f706eab2e613f7aaf536e68a09ede432
+134df9e1d5ef297f46fe9051859dd79fe13
+1441912f46a1042f565103de81c0c7df828
+15418a9e830010007640a80fcc1fd2305c6
+1642b090fdf12050e9d1c57f4130b7c1bb7
+1740a34fbe612d5050c0aaf0f9d00b60022
+184f05d1b06cbbaf33ee4032656e9d6f648
+194e5e7fb1dd81a0b0ded050b2adde609b0
+1a4fd23fe6d104a03920f1ee8020dc8fb6a
+1b4d6c52344d5c9ed44d3c11fa1dfc8eb65
+1c408790122027ff2e9f78bf427f7a9f852
+1d4f5670259fcdd058504e313d61278fe73
+1e4122bf5b70dc7ee9a1321ed751862f9b4
+1f4fa68e84318bdd9d8f192d5cf2c80f706
+204fb7bfb5df205005c05080613fd4af61a
+214062ff4a2f83bf849fa4706460cc8ec86
+22422ce1de9fde31776212604d206343347
+23401200b90f4f5f7af0a0116e5f08f0e24
+244277feb1d2d2c04592148ea621d84051b
+254f3c4f0bd0e6cf666f9a6033102100066
+264155dfd400f251dad1afa0083075719b1
+274f42c0a9ff93df921f16b0728f2efff4d
+284e970050bf198056c052a06b0f115f615
+29403c60a0009f708381c860623ff7412dd
+2a4ff381aab03ce0a5ff93bfbb3f70e0eb0
+2b4e9e1259bf83a09a9f0a713e0e1bff67c
+2c4f2c30d43cc6103f3fe4f0da6ea6d0bf3
+2d40b38f4f308720abaf21bffec09eef17f
+2e40bbcfdfd1d97167e04d5212e0d2a29a3
+2f4e9370809edffef3bf7060b2cebf6eb63
+30401e3f84afde8f39cf8d3fa8afed8ff88
+314030507f5f064120d01852868e5c9f563
+32406a8e7fd21a4f500098fd49d1737e6a1
+3340235f9f5012707f6022ef621fde502ec
+344dc1cf04b0134da78e1f1d6c6f689d599
+354eeb700d9f571fffff272fcb0f2b1e7aa
+364ee40e89803d4f869ebbcee1af9e0ef6f
+374f753e65608d6ee83179edc451621f13c
+384f504f6aceeb8e12ff7eaf2b702bc023d
+394fb22effc0d70f309f815e929058302be
+3a4fcaeff3417d51c2403b00cb90bbef429
+3b4f7a214bbdcc201e2e9da0a82e565f588
+3c4f17b12f8fcd20be204141695e30c1908
+3d4f230e4e00298ec28df86ee6811f3fb29
+3e40cc90f6829b11441176b08d4fe2721b0
+3f40fcdf56a0e2df3720e7ef37610c7008c
+005f067f89f06cb09c5196e0ca2f31b0498
+0151cc6fbf41eb8fe211c1bfac7e4b2038f
+025e9d1078b195b0151fec6175dea5ef846
+035ecd7f9eccc061ccafd0a101efacb0b71
+045ee96f4effb700eb4163b1fc0f062ecf2
+0550c10095412d817312350e508f3580803
+06513bb11f614bf0477f46b125a0c7f0cba
+075116be388fee5da55e9dcdd1ff20b182d
+0851e09e062fafce403e9e7028d0a2af713
+095306b0dd4fc11f424fd99f4ccfab907d7
+0a5230e152109ba0098f919e185091a10fd
+0b51338120a0ad8f55afe41e931fb88191f
+0c5155c096a074df3c2f85ce91ed4ab0120
+0d5228413a8143dee92e102e0add8c52523
+0e5077e317200f0023e21e9f481ff0cf372
+0f5f5f1f25ff53e15b3fca407931679fdce
+105edee0ceef2e1155419a41e3eef960537
+1152c9618640b23fab026def9d8e1f0068c
+125210f09c8fa8d119e1307d15ae3de04b8
+135016f015f136b13322fa9ff92eb3d058f
+14519bc1ccaf1f70125f524ea02fe870025
+155f341f034017de3b5f8e1f31904e30813
+1650e2bf281f5c8f315ea8ef21707832413
+175f3e0010505f71b9714a5f69fd60ae133
+185e46408adecb60b9c1d790b56f38ff8e5
+195e86ae3ee07d409a7179601f70d29ec39
+1a51cecd52ff7a1df11eb9e0f6811a41ce7
+1b50a10020a047e03ef072cec020258fdf1
+1c5ea0b0c7a015012befb600151fd89e67e
+1d5eba5ee7cf32008c5156404ca04da2636
+1e5040104e7f58300810434fc84fce6fc48
+1f5fc3e0219f3a60fdb07d2f0aafb4eed5c
+2050b021975e99f0ef32677dba0ef85fef3
+21521d8ead6f8b4c267daf9f6d220020150
+225012bf9d3f1ab1a1ee3f117d21475f7e2
+2351128ec1810f6eda8f460f9cd07870c82
+24504a8ff7509490436e46cf1a00e14ed7e
+255e135f1bbf026f7dce79dfb3eff6d0356
+2650071fea61aef1316feace8ec0dd2fd3a
+275fd51f785fd170dc10ce5fe68016212fe
+285fb4f09cbe350fdf213c4f0981a641ad3
+295f3e90084f49625030aebf829f38307ea
+2a5053d0144042f2bb71ec4fae2f812f421
+2b5e9d80408140dfe21f88bea16f22800f3
+2c5f40f00a8ee14f79ef53000c8053df79f
+2d5027e28fd0fba307d3c55f405cd2fdb4c
+2e5e6b2ff73f403016a0433141920b2de1b
+2f5f4cededa0957eec5faefe2e7071fea8c
+305329c1823f2bee8a00486ef5008d92ab0
+315eb3005f4bfbb1f7f10232ee411d9d9ef
+325efdd0c0be5b823840d701379f63fec86
+3350361fc9eff481415f4a90d85f331ef75
+34516040d3708382fea1d02e9d9f4eefab4
+355ff2dfd01e53aeb8afbdaf67f03d4ff4f
+365faba1c1c20640e5cfe25ddc3e0df279f
+37508aa1dae39c7fe5811b1eb0cd331148a
+38513a6f32ff309f867fef125e513d00cb4
+39500b913a30e99f5cfe35bfdba171805bf
+3a51896da271d4c0b3df47fe097fd4a1358
+3b5dd96fafbfb3717e309230d02eb2801f9
+3c51390076407fffcbbe4e314ab127cee03
+3d51336ee34054defc7eaa0f9cef9f11e8c
+3e5fb2cf6e5eb84f4fe0ae20fcc1101e993
+3f5063509f91841ee02f4cdf8a9fb960204

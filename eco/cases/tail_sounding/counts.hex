@@ -1,0 +1,5 @@
+0001
+0080
+0002
+0000
+0001

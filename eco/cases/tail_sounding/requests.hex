@@ -1,0 +1,2 @@
+0054
+0145

@@ -1,0 +1,2 @@
+1525624c
+91656192
