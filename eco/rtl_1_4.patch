@@ -1,27 +1,11 @@
 diff -ruN a/rtl/psu.sv b/rtl/psu.sv
 --- a/rtl/psu.sv
 +++ b/rtl/psu.sv
-@@ -159,6 +159,7 @@
-   logic        ingest_idle;
-   logic        sounding_clear;
-   logic        banks_done;
-+  logic        engine_busy;
-   logic        own_done;
-   logic [6:0]  slots_written;
-   logic        results_done;
-@@ -275,6 +276,7 @@
-     .pair_count     (pair_count),
-     .sounded        (sounded),
-     .banks_done     (banks_done),
-+    .engine_busy    (engine_busy),
-     .own_done       (own_done),
-     .slots_written  (slots_written)
-   );
-@@ -356,6 +358,7 @@
+@@ -356,6 +356,7 @@
      .mem_wdata          (queue_wdata),
      .mem_rdata          (queue_rdata),
      .batch_active       (batch_active),
-+    .engine_busy        (engine_busy),
++    .banks_done         (banks_done),
      .batch_start        (batch_start),
      .batch_pairs        (batch_pairs),
      .batch_end          (batch_end)
@@ -55,26 +39,6 @@ diff -ruN a/rtl/psu_ctrl.sv b/rtl/psu_ctrl.sv
 +    results_done && error |=> error);
 +
  endmodule
-diff -ruN a/rtl/psu_gram.sv b/rtl/psu_gram.sv
---- a/rtl/psu_gram.sv
-+++ b/rtl/psu_gram.sv
-@@ -43,6 +43,7 @@
-   input  logic [6:0]        pair_count,
-   input  logic [15:0]       sounded,
-   output logic              banks_done,
-+  output logic              engine_busy,
-   output logic              own_done,
-   output logic [6:0]        slots_written
- );
-@@ -98,6 +99,8 @@
-   logic        reading_over;
-   logic [6:0]  oldest_open;
- 
-+  assign engine_busy = engine_on;
-+
-   // --------------------------------------------------------------------------
-   // Slot timing
-   // --------------------------------------------------------------------------
 diff -ruN a/rtl/psu_ingest.sv b/rtl/psu_ingest.sv
 --- a/rtl/psu_ingest.sv
 +++ b/rtl/psu_ingest.sv
@@ -113,18 +77,19 @@ diff -ruN a/rtl/psu_queue.sv b/rtl/psu_queue.sv
    input  logic [31:0] mem_rdata,
  
    input  logic        batch_active,
-+  input  logic        engine_busy,
++  input  logic        banks_done,
    output logic        batch_start,
    output logic [6:0]  batch_pairs,
    output logic        batch_end
-@@ -180,14 +181,16 @@
+@@ -180,14 +181,17 @@
      end
    end
  
 -  // Ready for one cycle, then low until the request taken is written
 +  // Ready for one cycle, then low until the request taken is written. The
 +  // engine can still be writing error words of the last batch after its
-+  // last result has been accepted, so the port opens only once it is off.
++  // last result has been accepted, so the port opens only once the engine
++  // has read the request of every slot, which banks_done marks.
    assign request_waiting = request_held && !request_grant;
  
    always_ff @(posedge clk) begin
@@ -132,17 +97,17 @@ diff -ruN a/rtl/psu_queue.sv b/rtl/psu_queue.sv
        request_ready <= 1'b0;
      end else begin
 -      request_ready <= !request_ready && !request_waiting && !collected_next && !batch_active;
-+      request_ready <= !request_ready && !request_waiting && !collected_next && !batch_active && !engine_busy;
++      request_ready <= !request_ready && !request_waiting && !collected_next && !batch_active && banks_done;
      end
    end
  
-@@ -282,6 +285,10 @@
+@@ -282,6 +286,10 @@
    select_served : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
      !(select_waiting && $past(select_waiting, 1) && $past(select_waiting, 2) && $past(select_waiting, 3)));
  
 +  // No request is written while the engine still has queue accesses
 +  request_after_engine : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-+    request_grant |-> !engine_busy && !engine_req);
++    request_grant |-> banks_done && !engine_req);
 +
    // Select writes only results of the running batch
    select_in_batch : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

@@ -10,13 +10,13 @@
 # of its pins onto a net that a spare cell drives or reads.
 
 # ----------------------------------------------------------------------------
-# Request port closed while the engine is on, group 09
+# Request port closed until the engine has ended the batch, group 09
 # ----------------------------------------------------------------------------
 
-# The register's next state takes the engine's inverted state as a further
-# term
+# The register's next state takes the engine's banks_done as a further
+# term, from the inverter after its register
 connect  spare_09_nand2_2  A    net  u_queue_port.request_ready$_SDFF_PP0_  D
-connect  spare_09_nand2_2  B    net  u_gram.engine_on$_SDFFE_PP0P_          QN
+connect  spare_09_nand2_2  B    net  _055586_                               Y
 connect  spare_09_nand2_2  Y    new  eco_request_ready_n
 connect  spare_09_inv_1    A    new  eco_request_ready_n
 connect  spare_09_inv_1    Y    new  eco_request_ready

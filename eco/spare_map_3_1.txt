@@ -34,11 +34,11 @@ connect  spare_32_nor2_1   Y    new  eco_cross_read
 connect  _054395_          A    new  eco_cross_read
 
 # ----------------------------------------------------------------------------
-# Request port closed while the engine is on, group 23
+# Request port closed until the engine has ended the batch, group 23
 # ----------------------------------------------------------------------------
 
 connect  spare_23_nand2_1  A    net  u_queue_port.request_ready$_SDFF_PP0_  D
-connect  spare_23_nand2_1  B    net  u_gram.engine_on$_SDFFE_PP0P_          QN
+connect  spare_23_nand2_1  B    net  _068350_                               Y
 connect  spare_23_nand2_1  Y    new  eco_request_ready_n
 connect  spare_23_inv_1    A    new  eco_request_ready_n
 connect  spare_23_inv_1    Y    new  eco_request_ready

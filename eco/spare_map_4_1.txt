@@ -10,11 +10,11 @@
 # of its pins onto a net that a spare cell drives or reads.
 
 # ----------------------------------------------------------------------------
-# Request port closed while the engine is on, group 08
+# Request port closed until the engine has ended the batch, group 08
 # ----------------------------------------------------------------------------
 
 connect  spare_08_nand2_1  A    net  u_queue_port.request_ready$_SDFF_PP0_  D
-connect  spare_08_nand2_1  B    net  u_gram.engine_on$_SDFFE_PP0P_          QN
+connect  spare_08_nand2_1  B    net  _088629_                               Y
 connect  spare_08_nand2_1  Y    new  eco_request_ready_n
 connect  spare_08_inv_1    A    new  eco_request_ready_n
 connect  spare_08_inv_1    Y    new  eco_request_ready
