@@ -214,3 +214,43 @@ build   = "patch build/r14/rtl/psu_apb.sv tests/faults/apb_state_without_reset.p
 command = "make xcheck-3-1"
 says    = "FAIL four-state check of RTL"
 
+# The bench reads the ID in three runs, so release 3.0's ID fails them
+[[fault]]
+name    = "bench_reads_id"
+build   = "patch build/r14/rtl/psu_apb.sv eco/faults/id_2_0.patch"
+command = "make bench-1-4-as-is RUN=apb_reset"
+says    = "expected 50535504"
+needs   = ["build/r14/design.json"]
+
+# Each mend left out: the request port opening with the last result, a
+# clear in the cycle that sets done taking the error, and snd_ready high
+# until the logic takes reset
+[[fault]]
+name    = "request_port_mend_left_out"
+build   = "patch build/r14/rtl/psu_queue.sv eco/faults/port_open_early.patch"
+command = "make bench-1-4-as-is RUN=tail_batch"
+says    = "request_after_engine"
+needs   = ["build/r14/design.json"]
+
+[[fault]]
+name    = "error_clear_mend_left_out"
+build   = "patch build/r14/rtl/psu_ctrl.sv eco/faults/error_clear_at_done.patch"
+command = "make bench-1-4-as-is RUN=clear_at_done"
+says    = "error_with_done"
+needs   = ["build/r14/design.json"]
+
+[[fault]]
+name    = "ready_reset_mend_left_out"
+build   = "patch build/r14/rtl/psu_ingest.sv eco/faults/ready_in_reset.patch"
+command = "make bench-1-4-as-is RUN=reset_edge"
+says    = "after 2 edges that sample rst_n low, expected 0"
+needs   = ["build/r14/design.json"]
+
+# Without release 1.3's wait the load reads in the engine's write cycle,
+# which the engine's assertion names
+[[fault]]
+name    = "fix_left_out"
+build   = "patch build/r14/rtl/psu_prep.sv eco/faults/fix_left_out.patch"
+command = "make bench-1-4-as-is RUN=many_errors"
+says    = "cross store written and read in one cycle"
+needs   = ["build/r14/design.json"]
