@@ -64,20 +64,18 @@ include $(wildcard tools/*.mk)
 
 # Function checks, then the flow through placement with its own checks and
 # the equivalence of the placed netlist, whose DEF must equal release 1.1's
-# byte for byte. Release 1.2's patched bench and function checks follow,
-# then the grade's bench at 1.0 ns and its placement, which must equal
-# release 2.0's byte for byte, the tall derivative's placement, which must
-# equal release 3.0's, and the seven-SRAM derivative's synthesis and
-# placement, which must equal release 4.0's, each with its floorplan check.
-# The early sign-offs of the four placements and one run of the port-trace
-# comparison follow. Release 1.3's copy, its many-error and meetings runs
-# and one run of each of its two port-trace comparisons end it.
+# byte for byte. Release 1.4's bench with the runs of its mends, its function
+# checks on the patched RTL, and the mends' runs failing on release 1.3's
+# RTL follow, then release 4.1's bench and release 2.1's function checks at
+# 1.0 ns. The placements of releases 2.0, 3.0 and 4.0, which the metal
+# changes keep, must equal their records byte for byte, each with its
+# floorplan check, and the early sign-offs of the four placements end it.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
-# Release 1.2's RTL differs from release 1.1's only in the STATUS error bit
-# and the ID, so CI leaves its mutants to the whole sign-off, which keeps CI
-# within 20 minutes
-CI_FUNCTION_1_2 := lock,design,bench,coverage
+# Release 1.4's RTL differs from release 1.1's in the STATUS error bit, the
+# cross load, the three mends and the ID, so CI leaves its mutants to the
+# whole sign-off, which keeps CI within 20 minutes
+CI_FUNCTION_1_4 := lock,design,bench,coverage
 
 .PHONY: ci signoff own-checks
 
@@ -88,10 +86,12 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/pnr/4_place.v EQ_HINTS=
 	$(MAKE) check-place-1-1
-	$(MAKE) bench-1-2
-	signoff run signoff/psu_eco.toml --only $(CI_FUNCTION_1_2) --out $(BUILD)/signoff/ci-function-1-2
-	$(MAKE) bench-1g design-1g
-	signoff run signoff/psu_1g.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-1g
+	$(MAKE) bench-1-4 synth-1-4
+	signoff run signoff/psu_eco3.toml --only $(CI_FUNCTION_1_4) --out $(BUILD)/signoff/ci-function-1-4
+	$(MAKE) bench-1-4-reference
+	$(MAKE) bench-4-1
+	$(MAKE) design-2-1 synth-2-1
+	signoff run signoff/psu_1g_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-2-1
 	$(MAKE) place-1g
 	$(MAKE) check-place-2-0
 	$(MAKE) check-floorplan-1g
@@ -102,11 +102,6 @@ ci:
 	$(MAKE) check-place-4-0
 	$(MAKE) check-floorplan-7sram
 	$(MAKE) ci-early
-	$(MAKE) trace-compare-7sram-short
-	$(MAKE) bench-1-3-many-errors
-	$(MAKE) bench-1-3-run RUN=meetings
-	$(MAKE) trace-compare-1-3-short
-	$(MAKE) trace-compare-1-3-4-0-short
 
 # The early sign-offs of the four placements run side by side, each into a
 # log of its own, which is printed when all have ended
@@ -700,11 +695,15 @@ bench-4-1: copy-4-1
 bench-4-1-run: copy-4-1
 	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(call copy_bench,$(R41),$(R41_BENCH),,$(R14_RUNS))
 
-# One run on the copy as it stands, which a planted fault may have changed
-.PHONY: bench-1-4-as-is
+# One run on a copy as it stands, which a planted fault may have changed
+.PHONY: bench-1-4-as-is bench-4-1-as-is
 bench-1-4-as-is:
 	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(call copy_bench,$(R14),$(BUILD)/tb_1_4_as_is,,$(R14_RUNS)) \
 	  || { $(call first_failure,$(BUILD)/tb_1_4_as_is/logs/$(RUN).log); exit 1; }
+
+bench-4-1-as-is:
+	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(call copy_bench,$(R41),$(BUILD)/tb_4_1_as_is,,$(R14_RUNS)) \
+	  || { $(call first_failure,$(BUILD)/tb_4_1_as_is/logs/$(RUN).log); exit 1; }
 
 # Each run of the mends on release 1.3's RTL must fail, and a failure
 # counts only when the run reached a verdict or an assertion of the design
