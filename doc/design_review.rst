@@ -13,7 +13,11 @@ RR-10), of release 2.0, the 1 GHz grade (rows RR-11 to RR-15), of
 release 3.0, the tall derivative (rows RR-16 to RR-20), of release 4.0,
 the seven-SRAM derivative (rows RR-21 to RR-25), and of release 1.3, the
 erratum fixed in metal (rows RR-26 to RR-29). Row RR-30 was found by a run
-of release 1.3. Every finding that held is
+of release 1.3. Rows RR-31 to RR-34 are defects of releases 1.3 to 4.0 that
+were found after their sign-off, each with the input that shows it, and row
+RR-35 was found by a run of their metal changes. The change of the request
+port's rule that RR-31 led to had no review of its own. Every finding that
+held is
 listed below with the fix taken into the specification and the test or run
 that covers it. Each covering test or run has been run; the figures name the
 run.
@@ -512,3 +516,61 @@ fix, and what covers it.
      - Run E5 stopped on ``_013099_`` (M6, M7, V5, V6). Run E7's masks
        differ from release 1.2's on M1 to M5 and V1 to V4 alone, and the
        sign-off's frozen comparison passed (17 of 17).
+   * - RR-31
+     - After a batch that ends in a run of error slots the Gram engine still
+       writes their error words, eight cycles each, when the last result is
+       accepted and the request port opens. 80 error slots, then users 4
+       and 5 sounded and the pair (4, 5) after a gap: at about half of the
+       gaps its result is wrong or offered some 220 cycles early. Two
+       batches of 120 error slots: result 81 of the second is the first
+       batch's request 81.
+     - High
+     - The request port opens only once the engine is off (specification,
+       section 6.2), with the assertion ``request_after_engine``.
+       Preparation and select hold nothing past the last result.
+     - Runs ``tail_sounding`` (gaps 0 to 200) and ``tail_batch`` pass on
+       releases 1.4 and 4.1 and fail on release 1.3's RTL
+       (``make bench-1-4-reference``).
+   * - RR-32
+     - ``done`` is set from ``results_done`` a cycle after the last result's
+       write sets ``error``, so a clear in that cycle clears ``error`` and
+       leaves ``done`` set: ``STATUS`` reads ``0x00000001`` after a batch
+       with an error.
+     - Medium
+     - No clear of ``error`` takes effect in the cycle in which
+       ``results_done`` sets ``done``, with the assertion
+       ``error_with_done``.
+     - Run ``clear_at_done``: the clear swept from G - 4 to G + 5 reads
+       ``0x5`` up to G + 1 and ``0x0`` after it on releases 1.4 and 4.1,
+       and ``0x1`` at G + 1 on release 1.3's RTL.
+   * - RR-33
+     - ``snd_ready`` is registered with a synchronous reset and no gate, so
+       it is still high at the edge at which the core logic takes reset,
+       and the beat taken there is lost.
+     - Medium
+     - ``snd_ready`` is gated by the synchronised core reset, as
+       ``req_ready`` and ``res_valid`` are (specification, section 8.2).
+     - Runs ``reset_edge`` and ``reset_edge_scan`` check ``snd_ready`` at
+       every edge of six resets in each mode; both fail on release 1.3's
+       RTL.
+   * - RR-34
+     - Releases 2.0 and 3.0 carry release 1.2's RTL and its cross-store
+       erratum, and a rule on the scheduler is no repair.
+     - High
+     - Releases 2.1 and 3.1 take release 1.3's wait of the cross load in
+       metal with the other mends.
+     - The many-error and meetings runs of release 1.3's bench pass on the
+       RTL of releases 2.1 and 3.1, and their sign-offs run it on the
+       layout netlists.
+   * - RR-35
+     - Gating ``snd_ready`` by the reset puts the reset tree on a path to an
+       output port with a 500 ps external delay. At 1 GHz the first map of
+       release 2.1 read a late branch of the tree and missed setup by
+       107 ps at SS.
+     - Medium
+     - Each change's gate reads the reset within two cells of the
+       synchroniser.
+     - Release 2.1's second routing met setup with release 2.0's own worst
+       path (+3.4 ps in the stage's timing), and release 3.1's path into
+       ``snd_ready`` has +24.0 ps.
+

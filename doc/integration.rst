@@ -205,11 +205,13 @@ Both, at power-up                      6 ``pclk`` cycles, both together,
 =====================================  ====================================
 
 With ``scan_mode`` at 1 the synchronisers are bypassed and each reset pin
-drives the logic directly. ``req_ready``, ``res_valid`` and ``apb_ready``
-then fall as soon as their reset pin falls, and the other ports take their
-reset values after the first clock edge instead of the third. The edges of
-both modes are tabulated in the specification, section 8.2. ``scan_mode``
-must be 0 in functional use.
+drives the logic directly. ``snd_ready``, ``req_ready``, ``res_valid`` and
+``apb_ready`` then fall as soon as their reset pin falls, and the other
+ports take their reset values after the first clock edge instead of the
+third. The edges of both modes are tabulated in the specification, section
+8.2. In releases 1.0 to 1.3, 2.0, 3.0 and 4.0 ``snd_ready`` falls one edge
+later than ``req_ready``, at the edge at which the logic takes reset, and a
+beat taken at that edge is lost. ``scan_mode`` must be 0 in functional use.
 
 6.2 Scan
 --------
@@ -912,7 +914,8 @@ user that was not sounded. With 16 users sounded and the requests
 repeating one valid pair and three error pairs 30 times, release 1.2 gave
 slot 92 the TPMIs 24 and 27 where the model gives 19 and 24 (Jonesboro-PSU
 Specification, section 10.4). With those releases the scheduler avoids it
-by sending no error pair. Releases 1.3 and 4.0 do not have it.
+by sending no error pair. Releases 1.3, 1.4, 2.1, 3.1, 4.0 and 4.1 do not
+have it.
 
 15 Release 1.3
 ==============
@@ -980,7 +983,81 @@ Chip floorplan, power grid, clock   Need not change; the mean insertions
 tree                                equal release 1.2's to 0.1 ps
 ==================================  =========================================
 
-16 Not Checked
+16 Releases 1.4, 2.1, 3.1 and 4.1
+=================================
+
+Releases 1.4, 2.1, 3.1 and 4.1 are releases 1.3, 2.0, 3.0 and 4.0 with
+three defects mended, and 2.1 and 3.1 also with the erratum of section 14
+removed, so all four carry one function and read ``ID`` ``0x50535504``
+(Jonesboro-PSU Precoder Selection Unit: Specification, section 15). Each
+change is made in metal only on the spare cells of the release that it
+mends, from that release's routed layout: no cell is added, removed, moved
+or resized, and every layer from V5 up, the footprint, pins, bump map, M7
+bands, supply and clock tree are the mended release's. The chip sees the
+changes below.
+
+- The request port stays closed after a batch's last result until the
+  Gram engine has ended the batch. After a batch that ends in a run of
+  error slots that is about four cycles for each slot of the run (474
+  cycles after 120 error slots). A scheduler must wait for ``req_ready``
+  and must not count on the port opening with the last result.
+- A clear of ``done`` in the cycle in which ``done`` is set leaves
+  ``error`` set.
+- ``snd_ready`` falls with ``req_ready`` in a core reset (section 6.1).
+
+16.1 Spare cells used
+---------------------
+
+The spare cells used and the pins of other cells that each change moves
+are listed below.
+
+=======  ===================  ===========================================  ==========
+Release  Groups               Cells                                        Other pins
+=======  ===================  ===========================================  ==========
+1.4      06, 07, 08, 09       NAND2, NOR2, OAI22 and five inverters; the   5
+                              NOR2 and AOI22 of release 1.2's ``ID`` bit
+                              1 move to bit 2, 34 of 528 in use
+2.1      01, 06, 07, 08       Two NAND2, three NOR2, an OAI22 and six      8
+                              inverters, 12 of 528 in use
+3.1      23, 24, 32           Three NAND2, two NOR2, an OAI22 and six      6
+                              inverters, 12 of 528 in use
+4.1      01, 07, 08           A NAND2, three NOR2 and four inverters, 8    5
+                              of 528 in use
+=======  ===================  ===========================================  ==========
+
+No change uses a spare flop, so the chains and their lengths are those of
+the mended release.
+
+16.2 What the chip must take again
+----------------------------------
+
+Each change's hand-off is built into ``build/eco14``, ``build/eco21``,
+``build/eco31`` and ``build/eco41`` (``make eco-1-4 views-1-4``,
+``eco-2-1 views-2-1``, ``eco-3-1 views-3-1``, ``eco-4-1 views-4-1``). The
+table lists each item.
+
+==================================  =========================================
+Item                                Releases 1.4, 2.1, 3.1 and 4.1
+==================================  =========================================
+Netlist ``psu.v``, SPEF             Read again
+Timing models ``psu_slow.lib``,     Read again, written from the change's
+``psu_fast.lib``                    layout
+GDS                                 Merged again: only M1 to M5 and V1 to
+                                    V4 differ from the mended release's
+Test patterns                       Generated again from the new netlist;
+                                    the chain table is the mended release's
+Software and scheduler              Read ``ID`` ``0x50535504``; wait for
+                                    ``req_ready`` after a batch of error
+                                    slots; may send error pairs
+Abstract ``psu.lef``                Need not change: it is the mended
+                                    release's, byte for byte
+Pins, outline, bands, supply,       Need not change
+bump map, constraints
+Chip floorplan, power grid, clock   Need not change
+tree
+==================================  =========================================
+
+17 Not Checked
 ==============
 
 The items below were not run on the block, and the chip must cover them.

@@ -125,7 +125,7 @@ start.
 ==========  ==============  ======  =====  ==================================================
 Offset      Name            Access  Side   Fields
 ==========  ==============  ======  =====  ==================================================
-``0x000``   ``ID``          RO      APB    ``0x50535503`` (1.3); ``0x50535502`` in 1.2, 2.0, 3.0 and 4.0; ``0x50535501`` in 1.0 and 1.1
+``0x000``   ``ID``          RO      APB    ``0x50535504`` (1.4, 2.1, 3.1, 4.1); ``0x50535503`` in 1.3; ``0x50535502`` in 1.2, 2.0, 3.0 and 4.0; ``0x50535501`` in 1.0 and 1.1
 ``0x004``   ``CONFIG``      RW      Core   Bit 0: pruning enable (reset 1)
 ``0x008``   ``NOISE``       RW      Core   Bits 15:0: noise level N, signed (reset 0)
 ``0x00C``   ``STATUS``      RO/W1C  Core   Bit 0: done (write 1 clears); bit 1: batch active,
@@ -152,9 +152,13 @@ Release 1.2 adds ``error`` and the new ``ID`` value, and changes nothing
 else. ``error`` is set when a result whose error bit is set is written to the
 queue. It is cleared as ``done`` is: by a write of 1 to bit 0, by the next
 batch start and by a core reset. A result with its error bit that is written
-in the cycle of a clear leaves ``error`` set, so that no error of a batch is
-lost. After a batch with no error result, ``error`` reads 0. It does not
-drive ``irq``. Releases 1.0 and 1.1 read bit 2 as zero.
+in the cycle of a clear leaves ``error`` set, and so does a clear in the
+cycle in which ``done`` is set, so that no error of a batch is lost and
+``done`` never reads set with the batch's error clear. After a batch with
+no error result, ``error`` reads 0. It does not drive ``irq``. Releases 1.0
+and 1.1 read bit 2 as zero, and releases 1.2, 1.3, 2.0, 3.0 and 4.0 clear
+it with a clear in the cycle in which ``done`` is set (specification,
+section 15.1).
 
 5 Ordering and Shared Resources
 ===============================
@@ -171,7 +175,9 @@ Sounding during a batch                 Refused (``snd_ready`` low) until the en
                                         made its last bank read and read the last slot's
                                         request (specification, section 6.1)
 Request during a batch                  Refused (``req_ready`` low) until the last result
-                                        has been accepted
+                                        has been accepted and the engine has made its last
+                                        queue access of the batch (specification, section
+                                        6.2)
 Queue access by several requesters      Served by phase (specification, section 3.2); every
                                         requester waits at most three cycles
 Engine and preparation on a cross       Never in one cycle: slot k is read only after it is

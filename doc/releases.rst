@@ -27,10 +27,10 @@ Release                    Commit       Run          Status
 1.0                        ``cab836a``  V1           Signed off (SIGNOFF PASS)
 =========================  ===========  ===========  ==================================
 
-2 Release 1.3, the Erratum Fixed in Metal
+3 Release 1.3, the Erratum Fixed in Metal
 =========================================
 
-2.1 Change
+3.1 Change
 ----------
 
 Release 1.3 is release 1.2, the block that the chip carries, with the
@@ -65,7 +65,7 @@ DEF rebuilt through them keeps run F11's hash, and make checks release
 DEF. Release 4.0's design description now names its own functional
 constraints as the flow's.
 
-2.2 Runs
+3.2 Runs
 --------
 
 Runs E5 and E6 stopped at the ECO's own checks: the write enables at the
@@ -89,7 +89,7 @@ DEF is run E7's, and the models' comparison, the bench, both port-trace
 comparisons with their faults and the project's equivalence job were run
 on the same build (Run F15: Release 1.3, Clean Checkout and Release Run).
 
-2.3 Figures
+3.3 Figures
 -----------
 
 The table compares release 1.3 (run F15) with release 1.2 (run F11).
@@ -113,7 +113,7 @@ The change adds 0.0002 mW of logic power. Its new paths have 422 ps of
 setup to spare at SS and 79 ps of hold at FF at the count and tag inputs,
 and the block's worst paths are release 1.2's.
 
-2.4 What is left
+3.4 What is left
 ----------------
 
 The items below are left open for release 1.3, each with its reason.
@@ -136,13 +136,13 @@ The items below are left open for release 1.3, each with its reason.
 - The sign-off's DRC deck left 105,506 markers in stock rules unjudged,
   eight more than release 1.2, all M4.S.5 points where new M4 wires end
   near old ones (run F15).
-- Everything open for release 1.2 (section 6.4) holds for release 1.3,
+- Everything open for release 1.2 (section 7.4) holds for release 1.3,
   but for the erratum.
 
-3 Release 4.0, the Seven-SRAM Derivative
+4 Release 4.0, the Seven-SRAM Derivative
 ========================================
 
-3.1 Change
+4.1 Change
 ----------
 
 Release 4.0 is release 1.2's function, cycle for cycle at every port, with
@@ -180,7 +180,7 @@ and tolerance from the settings file, with release 1.1's constants as
 defaults. The DEF hash comparison is one script for the Makefile and the
 ECO start check, and release 3.0 has the hash guard of release 2.0.
 
-3.2 Runs
+4.2 Runs
 --------
 
 Run M1 judged the floorplan at placement and global route against release
@@ -205,7 +205,7 @@ The flow's own LVS target (it fails as installed), device-level LVS,
 antenna rules (the kit has none), crosstalk, electromigration, dynamic IR
 drop and the chip's flat timing were not run, as for the earlier releases.
 
-3.3 Figures
+4.3 Figures
 -----------
 
 The table compares release 4.0 (run F14) with release 1.2 (run F11), whose
@@ -237,7 +237,7 @@ power and leakage, and the held rows and port control cost 0.12 mW of
 logic power. The worst setup path runs from the Gram engine's operands
 into a multiplier, and the worst hold end is a sounding register.
 
-3.4 What is left
+4.4 What is left
 ----------------
 
 The items below are left open for release 4.0, each with its reason.
@@ -256,13 +256,13 @@ The items below are left open for release 4.0, each with its reason.
 - The port-trace comparison runs the bench's stimulus, so it covers only
   the cases and random runs of the bench; the planted one-cycle delay of
   the cross load passes the bench's own checks and is caught only by it.
-- The bench weaknesses of releases 1.1 and 1.2 stand (sections 6.4 and
-  7.3), since the derivative's bench is release 1.2's with additions.
+- The bench weaknesses of releases 1.1 and 1.2 stand (sections 7.4 and
+  8.3), since the derivative's bench is release 1.2's with additions.
 
-4 Release 3.0, the Tall Derivative
+5 Release 3.0, the Tall Derivative
 ==================================
 
-4.1 Change
+5.1 Change
 ----------
 
 Release 3.0 is release 1.2's function cycle for cycle (the same RTL, ports,
@@ -289,7 +289,7 @@ ahead of each legalisation, and tree buffers start from their loads' centre
 common sign-off settings into each configuration, with the settings that
 ``psu``, ``psu_eco`` and ``psu_1g`` resolve to unchanged.
 
-4.2 Runs
+5.2 Runs
 --------
 
 Run T1 judged the floorplan and failed only on the clock slew of one leaf
@@ -317,7 +317,7 @@ The flow's own LVS target (it fails as installed), device-level LVS,
 antenna rules (the kit has none), crosstalk, electromigration, dynamic IR
 drop and the chip's flat timing were not run, as for the earlier releases.
 
-4.3 Figures
+5.3 Figures
 -----------
 
 The table compares release 3.0 (run F13) with release 1.1 (run F9), whose
@@ -349,7 +349,7 @@ Gram engine's write data into the cross store. The logic power is below
 release 1.1's, mostly in the clock tree (2.97 against 3.15 mW), with 2%
 less wire and fewer SLVT cells.
 
-4.4 What is left
+5.4 What is left
 ----------------
 
 The items below are left open for release 3.0, each with its reason.
@@ -375,13 +375,13 @@ The items below are left open for release 3.0, each with its reason.
   layers M2 to M7.
 - The memories have typical-only timing views and no layout, so paths
   through them, power and IR drop are estimates.
-- The bench weaknesses of releases 1.1 and 1.2 stand (sections 6.4 and
-  7.3), since the derivative's bench is release 1.2's.
+- The bench weaknesses of releases 1.1 and 1.2 stand (sections 7.4 and
+  8.3), since the derivative's bench is release 1.2's.
 
-5 Release 2.0, the 1 GHz Grade
+6 Release 2.0, the 1 GHz Grade
 ==============================
 
-5.1 Change
+6.1 Change
 ----------
 
 Release 2.0 is release 1.2's function cycle for cycle (the same RTL, ports,
@@ -405,7 +405,7 @@ records, merge copies in the ECO's splice script and make recipes, and add
 the grade. Rebuilt with them, release 1.1's and release 1.2's final DEFs
 keep the hashes of runs F9 and F11, which make checks (run F12).
 
-5.2 Runs
+6.2 Runs
 --------
 
 Run F12 ran ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
@@ -445,7 +445,7 @@ The flow's own LVS target (it fails as installed), device-level LVS,
 antenna rules (the kit has none), crosstalk, electromigration, dynamic IR
 drop and the chip's flat timing were not run, as for releases 1.1 and 1.2.
 
-5.3 Figures
+6.3 Figures
 -----------
 
 The table compares each target of the 1 GHz grade with the measured result
@@ -577,7 +577,7 @@ frequency. The "Met" column judges release 2.0.
 The pin list is the one of the Jonesboro-PSU Integration Notes, section 2.3,
 regenerated from each layout.
 
-5.4 What is left
+6.4 What is left
 ----------------
 
 The items below are left open for release 2.0, each with its reason.
@@ -605,13 +605,13 @@ The items below are left open for release 2.0, each with its reason.
   The floorplan and abstract checks read the halo and band sizes from
   ``flow/floorplan.tcl`` alone, so a grade setting of them would not be
   seen.
-- The bench weaknesses of releases 1.1 and 1.2 stand (sections 6.4 and
-  7.3), since the grade's bench is release 1.2's.
+- The bench weaknesses of releases 1.1 and 1.2 stand (sections 7.4 and
+  8.3), since the grade's bench is release 1.2's.
 
-6 Release 1.2
+7 Release 1.2
 =============
 
-6.1 Change
+7.1 Change
 ----------
 
 Release 1.2 adds ``STATUS`` bit 2 (``error``) and the ``ID`` value
@@ -627,7 +627,7 @@ map onto named spare cells, which make applies to a copy under ``build/``,
 so ``rtl/``, ``tb/`` and ``tests/cases/`` stay release 1.1's. The picture
 ``runs/psu_1_2_changed.png`` draws the changed region (run F11).
 
-6.2 Runs
+7.2 Runs
 --------
 
 Run F11 ran ``make signoff SIGNOFF_ARGS=--record`` on a clean checkout of
@@ -669,7 +669,7 @@ trials before them in runs E1 to E4. CI passed on fresh clones with an
 empty home folder at ``96cd4f1``, ``6df09f1`` and ``b5e66c6`` in 9 minutes
 each, with the patched bench and release 1.2's function checks.
 
-6.3 Figures
+7.3 Figures
 -----------
 
 The table compares each target of the 900 MHz block with the measured
@@ -809,7 +809,7 @@ judges release 1.2.
      - n/a
      - yes
 
-6.4 What is left
+7.4 What is left
 ----------------
 
 The items below are left open for release 1.2, each with its reason.
@@ -835,12 +835,12 @@ The items below are left open for release 1.2, each with its reason.
   M4 wires end near old ones (run F11).
 - The 1.2 timing models were not compared with the block as release 1.1's
   were (``make compare-views``).
-- Everything open for release 1.1 (section 7.3) holds for release 1.2 too.
+- Everything open for release 1.1 (section 8.3) holds for release 1.2 too.
 
-7 Release 1.1
+8 Release 1.1
 =============
 
-7.1 Change
+8.1 Change
 ----------
 
 Release 1.1 is a drop-in for release 1.0, with the same function cycle for
@@ -873,9 +873,9 @@ Release 1.1 still builds and signs off from this tree with the same layout
 and figures, because the flow gives its final DEF byte for byte (runs A15,
 E1 and F11). The pictures ``runs/psu_layout.png`` and
 ``runs/psu_congestion.png`` show its routed layout and congestion estimate
-(run F9). Its figures stand beside release 1.2's and 1.0's in section 6.3.
+(run F9). Its figures stand beside release 1.2's and 1.0's in section 7.3.
 
-7.2 Runs
+8.2 Runs
 --------
 
 The whole sign-off command ran on a clean checkout of commit ``bba42fa``
@@ -905,7 +905,7 @@ Notes, section 7.2). CI (``make ci``) passed on fresh clones with an empty
 home folder at ``bba42fa`` in 9 minutes, at ``17016e2`` in 8 minutes and at
 ``37c6f6a`` in 8 minutes.
 
-7.3 What is left
+8.3 What is left
 ----------------
 
 The items below are left open for release 1.1, each with its reason.
@@ -955,22 +955,22 @@ The items below are left open for release 1.1, each with its reason.
 - The memories have typical-only timing views and no layout, so paths
   through them, power and IR drop are estimates.
 
-8 Release 1.0
+9 Release 1.0
 =============
 
 Release 1.0 is commit ``cab836a``, signed off in run V1 (SIGNOFF PASS in
 the whole run and in its release run). Its figures stand beside those of
-releases 1.2 and 1.1 in section 6.3. The testbench and cases are locked as
+releases 1.2 and 1.1 in section 7.3. The testbench and cases are locked as
 they stand at commit ``f54619e``, so a checkout of ``cab836a`` fails the
 lock check on ``tb/psu_tb.sv`` alone (run L1). Commit ``f54619e`` has the
 RTL, constraints, flow and cases of ``cab836a`` and builds and signs off
 release 1.0 against the lock.
 
-9 Build Targets
-===============
+10 Build Targets
+================
 
-9.1 Continuous integration
---------------------------
+10.1 Continuous integration
+---------------------------
 
 ``make ci`` runs the sign-off command on the lock, the design description,
 the bench, coverage and the mutants, then synthesis and the layout flow
@@ -995,8 +995,8 @@ took 12 minutes at commit ``8443598`` and 13 at ``704d4cf`` (9 minutes at
 left to the whole sign-off and the four early sign-offs were run side by
 side (21.8 minutes before), and in 11.5 minutes at ``5ac0bb5`` alone.
 
-9.2 Sign-off
-------------
+10.2 Sign-off
+-------------
 
 ``make signoff`` rebuilds the block to GDS, the ECO stage included, runs the
 whole sign-off and then the project's own checks (clock report, scan shift
@@ -1011,8 +1011,8 @@ makes each comparison, and the ECO start check too. ``make`` alone does all
 of that and draws the layout pictures, and ``make run-pictures`` copies
 them, reduced, to ``runs/``.
 
-9.3 Release 1.1
----------------
+10.3 Release 1.1
+----------------
 
 The targets of release 1.1, the default build, are listed below.
 
@@ -1044,8 +1044,8 @@ Target                            Result
                                   group and unit
 ================================  ==========================================
 
-9.4 Release 1.2
----------------
+10.4 Release 1.2
+----------------
 
 Release 1.2 is built beside release 1.1, with the targets below.
 
@@ -1068,8 +1068,8 @@ Target                       Result
 ``make eco-image``           Draws the changed region
 ===========================  ===============================================
 
-9.5 Release 2.0
----------------
+10.5 Release 2.0
+----------------
 
 The 1 GHz grade is built beside them from the same patched copy, with
 ``constraints/psu_1g_*.sdc`` and ``flow/grade_1g.tcl``.
@@ -1088,8 +1088,8 @@ Target                       Result
 ``make own-checks-1g``       The own checks with the grade's limits
 ===========================  ===============================================
 
-9.6 Release 3.0
----------------
+10.6 Release 3.0
+----------------
 
 The tall derivative is built beside them from the same patched copy, on
 the block's own constraints and with ``flow/tall.tcl``.
@@ -1106,8 +1106,8 @@ Target                       Result
 ``make run-pictures-tall``   Its pictures in ``runs/``
 ===========================  ===============================================
 
-9.7 Release 4.0
----------------
+10.7 Release 4.0
+----------------
 
 The seven-SRAM derivative is built beside them from its own copy, with
 ``constraints/psu_7sram_*.sdc`` and ``flow/sram7.tcl``.
@@ -1137,8 +1137,8 @@ Target                              Result
 ``make run-pictures-7sram``         Its pictures in ``runs/``
 ==================================  ===============================================
 
-9.8 Release 1.3
----------------
+10.8 Release 1.3
+----------------
 
 Release 1.3 is built from release 1.2's final layout, with the targets
 below.

@@ -281,8 +281,14 @@ the last valid slot. Sounding accepted after that belongs to the next batch.
 Requests are written to queue words 0, 1, 2 and so on. The batch starts when a
 request with the last-of-batch bit, or the 120th request, has been written.
 ``req_ready`` then stays low until the batch's last result has been accepted
-on the result port, so that results that the scheduler has not read are never
-overwritten.
+on the result port and the engine has made its last queue access of the
+batch, so that results that the scheduler has not read are never overwritten
+and nothing of one batch acts on the next. The engine spends eight cycles on
+each error slot and preparation four (section 6.5), so after a batch that
+ends in a run of error slots the engine's last access comes about four
+cycles for each slot of the run after the last result has been accepted
+(474 cycles after a batch of 120 error slots). ``req_ready`` rises two
+cycles after the later of the two.
 
 At the batch start the control waits until no accepted sounding beat is still
 to be written, then takes in one cycle: the sounded users, a working copy of
@@ -430,9 +436,9 @@ outputs close as soon as the pin falls.
 ======================================================  =================  =================
 Event                                                   ``scan_mode`` 0    ``scan_mode`` 1
 ======================================================  =================  =================
-``req_ready`` and ``res_valid`` low                     After edge 2       When ``rst_n``
+``snd_ready``, ``req_ready`` and ``res_valid`` low      After edge 2       When ``rst_n``
                                                                            falls
-``snd_ready`` low, ``res_data`` zero                    After edge 3       After edge 1
+``res_data`` zero                                       After edge 3       After edge 1
 ``snd_ready`` and ``req_ready`` high again              After edge 3       After edge 1
 ``apb_ready`` low                                       After edge 2       When ``presetn``
                                                                            falls
@@ -781,8 +787,9 @@ cycle                                   before to 48 after the last request, one
 Reads 0 after a batch with no error     ``workload``, ``prune``, ``corners``,
                                         ``min_reset``, ``scan_reset``, ``noise``
 Read during a batch                     ``corners``
-``ID`` reads ``0x50535502``, or         ``min_reset``, ``apb_reset``, ``scan_reset``
-``0x50535503`` in release 1.3
+``ID`` reads ``0x50535502``,            ``min_reset``, ``apb_reset``, ``scan_reset``
+``0x50535503`` in release 1.3, or
+``0x50535504`` in 1.4 to 4.1
 ``irq`` not driven by the bit           ``corners``, ``start``, ``core_reset``,
                                         ``apb_reset``, ``crossing``
 ======================================  ==============================================
@@ -794,6 +801,32 @@ where the clear meets the batch's first error result. A batch start never
 falls in the cycle of an error result, since every result of a batch is
 written before the next start, so that half of the assertion is not
 exercised.
+
+Releases 1.4, 2.1, 3.1 and 4.1 are verified with release 1.3's runs and
+the meetings case, the bench expecting the new ``ID``, ``snd_ready`` low
+from edge 2 of a core reset and the request port closed while the engine
+ends a batch (section 6.2), and with the runs of the mends below. Each of
+the five fails on release 1.3's RTL (``make bench-1-4-reference``).
+
+===================  ===========================================================
+Run                  Purpose
+===================  ===========================================================
+``tail_sounding``    80 error slots at the port's full rate, users 4 and 5
+                     sounded from the cycle after the last result, then the
+                     pairs (4, 5) and (5, 4) after gaps of 0 to 200 cycles in
+                     steps of 10, each from power-up, with every result and
+                     offer cycle of the second batch checked
+``tail_batch``       A batch of 120 error slots, then a second of 120 from the
+                     cycle after its last result is accepted
+``clear_at_done``    A batch of one error slot, with the clear of ``done``
+                     taking effect in each cycle from G - 4 to G + 5 around
+                     the result's write G at four ``pclk`` phases. ``STATUS``
+                     must never show ``done`` without ``error``
+``reset_edge``       Core resets of 4 to 12 edges while beats press in, with
+                     ``snd_ready`` checked at every edge, then a clean batch
+``reset_edge_scan``  The same with ``scan_mode`` at 1, ``snd_ready`` checked
+                     as ``rst_n`` falls
+===================  ===========================================================
 
 10.2 Mutants that survive
 -------------------------
@@ -904,8 +937,10 @@ release 1.2 and fails, and it stays in the project as a listed miss of
 releases 1.0 to 3.0, whose sign-off records stand as they were run. A
 scheduler that sends no error pair, that is no pair naming a user twice or
 a user that was not sounded, never meets it. Release 4.0 removes the
-erratum (section 13.3), and release 1.3 removes it from release 1.2 in
-metal (section 14), so a scheduler may send error pairs to either.
+erratum (section 13.3), release 1.3 removes it from release 1.2 in metal
+(section 14), and releases 2.1 and 3.1 remove it from releases 2.0 and 3.0
+in the same way (section 15), so a scheduler may send error pairs to any of
+them.
 
 11 Implementation Record
 ========================
@@ -1531,3 +1566,65 @@ hand-over late enough that the drain, not the grant, sets the load's
 start. Every meeting also needs the engine more than a
 block ahead of preparation, which only a run of error slots gives
 (section 10.4).
+
+15 Releases 1.4, 2.1, 3.1 and 4.1, the Mends in Metal
+======================================================
+
+15.1 Change
+-----------
+
+Releases 1.4, 2.1, 3.1 and 4.1 mend three defects of releases 1.3, 2.0,
+3.0 and 4.0, each in metal only on the spare cells of the release that it
+mends. Releases 2.1 and 3.1 also take release 1.3's wait of the cross load
+(section 14), so all four carry the same function. The ``ID`` register
+reads ``0x50535504``. Nothing else changes.
+
+=====================================  ==============================================
+Defect in releases 1.0 to 4.0          Mend
+=====================================  ==============================================
+After a batch that ends in a run of    The queue opens the request port only once
+error slots the engine still writes    the engine has ended the batch (section
+their error words when the last        6.2); the assertion ``request_after_engine``
+result is accepted. A request of the   checks that no request is written while
+next batch can be overwritten, and an  the engine has a queue access
+access in flight at the next batch
+start loads a stale block or request
+A clear of ``done`` in the cycle       No clear of ``error``, by a write or by a
+after the last result's write clears   batch start, takes effect in the cycle in
+``error`` while ``done`` is set        which ``results_done`` sets ``done``; the
+                                       assertion ``error_with_done`` checks it
+``snd_ready`` stays high until the     ``snd_ready`` is gated by the synchronised
+edge at which the core logic takes     core reset, as ``req_ready`` and
+reset, and the beat taken at that      ``res_valid`` are (section 8.2)
+edge is lost
+=====================================  ==============================================
+
+The change is the patch ``eco/rtl_1_4.patch`` on release 1.3's copy and on
+release 4.0's, with ``eco/id_1_4.patch`` and ``sram7/id_4_1.patch`` for the
+``ID``. The queue takes the engine's ``banks_done``, which rises once the
+engine has read the request of every slot of the batch and written the error
+word of each error slot, and falls at the next batch start. No access of the
+batch follows it: a valid slot's commit comes before its result, and so
+before the last result. Preparation and select hold no state or access past
+the batch's last result: preparation ends its last slot before select writes
+its result, and select writes the last result before ``batch_end``. A batch
+start and
+``results_done`` never meet, because every result of a batch is written
+before the next start, so holding off the batch start's clear in that cycle
+changes nothing that can be reached.
+
+15.2 Cells
+----------
+
+Each mend takes two cells: a NAND2 and an inverter in front of the
+request port's ready register, a NOR2 or NAND2 with an inverter on the
+clear term of the error register, and a NOR2 or NAND2 with an inverter
+ahead of the first buffer after the sounding port's ready register. The
+``ID`` takes two more, and releases 2.1 and 3.1 take release 1.3's four
+cells of the cross load. Where the register of ``results_done`` is routed
+on M6 (releases 2.0 and 4.0), the gate of the error register reads the
+complement of ``done``'s next state, which is low exactly when
+``results_done`` sets ``done`` and high whenever the clear term is high
+otherwise. Every net that a change touches is routed on M5 and below in the
+release that it mends, so every mask from V5 up is kept.
+
