@@ -727,6 +727,32 @@ bench-1-4-reference: copy-1-4-reference
 	done; exit $$status
 
 # ----------------------------------------------------------------------------
+# Pictures of the current changes
+# ----------------------------------------------------------------------------
+
+# The changed nets of each change, drawn in the make of its release, and
+# their copies for the run record
+.PHONY: eco-images eco-image-1-4 eco-image-2-1 eco-image-3-1 eco-image-4-1 run-pictures-changes
+
+eco-images: eco-image-1-4 eco-image-2-1 eco-image-3-1 eco-image-4-1
+
+eco-image-1-4: $(ECO14_DIR)/$(ECO14_STAGE)_changed.png
+
+eco-image-2-1: eco-copy
+	$(G1_MAKE) $(ECO21_DIR)/$(ECO21_STAGE)_changed.png
+
+eco-image-3-1: eco-copy
+	$(TALL_MAKE) $(ECO31_DIR)/$(ECO31_STAGE)_changed.png
+
+eco-image-4-1: copy-7sram
+	$(SRAM7_MAKE) $(ECO41_DIR)/$(ECO41_STAGE)_changed.png
+
+run-pictures-changes: eco-images
+	for stage in psu_1_4:$(ECO14_DIR) psu_2_1:$(ECO21_DIR) psu_3_1:$(ECO31_DIR) psu_4_1:$(ECO41_DIR); do \
+	  convert $${stage#*:}/$${stage%%:*}_changed.png -resize 420x -colors 256 PNG8:runs/$${stage%%:*}_changed.png || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
 # Metal changes of the derivatives
 # ----------------------------------------------------------------------------
 

@@ -29,6 +29,15 @@ name = "shift"
 sdc  = ["constraints/psu_7sram_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit ships only an empty stub for this memory
+[[macro]]
+name  = "fakeram7_256x256"
+model = ["sram7/fakeram7_256x256.sv"]
+
+# ----------------------------------------------------------------------------
 # Bump sources
 # ----------------------------------------------------------------------------
 
