@@ -1017,12 +1017,12 @@ Release  Groups               Cells                                        Other
 1.4      06, 07, 08, 09       NAND2, NOR2, OAI22 and five inverters; the   5
                               NOR2 and AOI22 of release 1.2's ``ID`` bit
                               1 move to bit 2, 34 of 528 in use
-2.1      01, 06, 07, 08       Two NAND2, three NOR2, an OAI22 and six      8
-                              inverters, 12 of 528 in use
-3.1      23, 24, 32           Three NAND2, two NOR2, an OAI22 and six      6
-                              inverters, 12 of 528 in use
-4.1      01, 07, 08           A NAND2, three NOR2 and four inverters, 8    5
-                              of 528 in use
+2.1      01, 06, 07, 08       Two NAND2, three NOR2, an OAI22, six         8
+                              inverters and a buffer, 13 of 528 in use
+3.1      23, 24, 32           Three NAND2, two NOR2, an OAI22, six         6
+                              inverters and a buffer, 13 of 528 in use
+4.1      01, 07, 08           A NAND2, three NOR2, four inverters and a    5
+                              buffer, 9 of 528 in use
 =======  ===================  ===========================================  ==========
 
 No change uses a spare flop, so the chains and their lengths are those of

@@ -1620,8 +1620,9 @@ Each mend takes two cells: a NAND2 and an inverter in front of the
 request port's ready register, a NOR2 or NAND2 with an inverter on the
 clear term of the error register, and a NOR2 or NAND2 with an inverter
 ahead of the first buffer after the sounding port's ready register. The
-``ID`` takes two more, and releases 2.1 and 3.1 take release 1.3's four
-cells of the cross load. Where the register of ``results_done`` is routed
+``ID`` takes two more, and in releases 2.1 to 4.1 a spare buffer whose
+input is on its group's tie net holds bit 1's ID term low. Releases 2.1
+and 3.1 also take release 1.3's four cells of the cross load. Where the register of ``results_done`` is routed
 on M6 (releases 2.0 and 4.0), the gate of the error register reads the
 complement of ``done``'s next state, which is low exactly when
 ``results_done`` sets ``done`` and high whenever the clear term is high

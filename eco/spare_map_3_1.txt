@@ -74,8 +74,10 @@ connect  load_slew9789     A    new  eco_snd_ready_n
 # ----------------------------------------------------------------------------
 
 # Release 3.0's ID read sets bit 1 and clears bit 2. The ID read term leaves
-# bit 1's gate for the group's tie net and is added to bit 2.
-connect  _077924_          B    net  spare_23_tie_1                         L
+# bit 1's gate for a low level from the group's buffer, whose input is on
+# the tie net, and is added to bit 2.
+connect  spare_23_buf_1    Y    new  eco_rdata1_low
+connect  _077924_          B    new  eco_rdata1_low
 connect  spare_23_nor2_1   A    net  u_apb.apb_rdata\[2\]$_SDFF_PP0_        D
 connect  spare_23_nor2_1   B    net  hold12228                              Y
 connect  spare_23_nor2_1   Y    new  eco_rdata2_n

@@ -55,8 +55,10 @@ connect  _052576_          A    new  eco_snd_ready_n
 # ----------------------------------------------------------------------------
 
 # Release 4.0's ID read sets bit 1 and clears bit 2. The ID read term leaves
-# bit 1's gate for the group's tie net and is added to bit 2.
-connect  _086828_          B    net  spare_01_tie_1                         L
+# bit 1's gate for a low level from the group's buffer, whose input is on
+# the tie net, and is added to bit 2.
+connect  spare_01_buf_1    Y    new  eco_rdata1_low
+connect  _086828_          B    new  eco_rdata1_low
 connect  spare_01_nor2_2   A    net  u_apb.apb_rdata\[2\]$_SDFF_PP0_        D
 connect  spare_01_nor2_2   B    net  hold11583                              Y
 connect  spare_01_nor2_2   Y    new  eco_rdata2_n
