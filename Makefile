@@ -371,14 +371,15 @@ copy_bench = BENCH_RTL='$$(sort $$(wildcard $(1)/rtl/psu*.sv))' \
 first_failure = grep -m 1 -e 'Assertion failed' -e 'BENCH FAIL' -e '%Error' $(1)
 
 # Traced run $(1) on a reference copy $(2) and on a copy $(4), with bench
-# folders $(3) and $(5), then the comparison of the two port traces, which
-# runs even when a bench run fails. A recipe line that calls it starts with
-# +, because make does not see the $(MAKE) inside it and would otherwise
-# leave it out of make -n and of the job server.
+# folders $(3) and $(5) and the copies' run list $(6) if not the
+# derivative's, then the comparison of the two port traces, which runs even
+# when a bench run fails. A recipe line that calls it starts with +, because
+# make does not see the $(MAKE) inside it and would otherwise leave it out
+# of make -n and of the job server.
 trace_compare = rm -f $(3)/logs/$(1).log $(5)/logs/$(1).log; \
   status=0; \
-  $(MAKE) --no-print-directory bench-run RUN=$(1) $(call copy_bench,$(2),$(3),trace) || status=1; \
-  $(MAKE) --no-print-directory bench-run RUN=$(1) $(call copy_bench,$(4),$(5),trace) || status=1; \
+  $(MAKE) --no-print-directory bench-run RUN=$(1) $(call copy_bench,$(2),$(3),trace,$(6)) || status=1; \
+  $(MAKE) --no-print-directory bench-run RUN=$(1) $(call copy_bench,$(4),$(5),trace,$(6)) || status=1; \
   python3 scripts/port_trace.py $(3)/logs/$(1).log $(5)/logs/$(1).log || status=1; \
   exit $$status
 
@@ -694,6 +695,21 @@ bench-4-1: copy-4-1
 
 bench-4-1-run: copy-4-1
 	$(MAKE) --no-print-directory bench-run RUN=$(RUN) $(call copy_bench,$(R41),$(R41_BENCH),,$(R14_RUNS))
+
+# Releases 1.4 and 4.1 carry one function and one ID, so their ports must
+# agree in every cycle of every run of the bench
+R14_TRACE := $(BUILD)/tb_1_4_trace
+R41_TRACE := $(BUILD)/tb_4_1_trace
+
+.PHONY: trace-compare-1-4-4-1 trace-compare-1-4-4-1-run
+
+trace-compare-1-4-4-1: copy-1-4 copy-4-1
+	@status=0; for run in $(R14_RUNS); do \
+	  $(MAKE) --no-print-directory trace-compare-1-4-4-1-run RUN=$$run || status=1; \
+	done; exit $$status
+
+trace-compare-1-4-4-1-run: copy-1-4 copy-4-1
+	@+$(call trace_compare,$(RUN),$(R14),$(R14_TRACE),$(R41),$(R41_TRACE),$(R14_RUNS))
 
 # One run on a copy as it stands, which a planted fault may have changed
 .PHONY: bench-1-4-as-is bench-4-1-as-is

@@ -542,3 +542,66 @@ sign-off command for F and V runs. Area is the standard-cell area in um2.
      - n/a
      - n/a
      - ``f15_release_1_3.rst``
+   * - E9
+     - Release 1.4 first map, request port on a new engine output: routed; sign-off fails the bench's idle check on 4 runs and leaves 194 multiplier registers undecided in the equivalence; frozen 17 of 17
+     - +14.4
+     - 0
+     - +12.2
+     - 0
+     - 0
+     - n/a
+     - ``e_releases_1_4_to_4_1_eco.rst``
+   * - E10
+     - Release 2.1 first map: reset into ``snd_ready`` from a late branch of the tree misses setup at 1 GHz
+     - -107.0
+     - -107.0
+     - +12.1
+     - 0
+     - 0
+     - n/a
+     - ``e_releases_1_4_to_4_1_eco.rst``
+   * - E11
+     - Releases 2.1, 3.1 and 4.1 routed, the gate on a reset beside the synchroniser
+     - +3.4 to +24.0
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - n/a
+     - ``e_releases_1_4_to_4_1_eco.rst``
+   * - E12
+     - Release 1.4's RTL resynthesised with ``banks_done``: 48,899 cells against 49,300; the equivalence decides every multiplier register
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``e_releases_1_4_to_4_1_eco.rst``
+   * - E13
+     - All four changes routed with ``banks_done`` on the first try; masks of 1.4 differ from 1.3's on M1 to M5 and V1 to V4 alone
+     - +3.4 to +20.9
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - n/a
+     - ``e_releases_1_4_to_4_1_eco.rst``
+   * - E14
+     - Sign-offs of 3.1 and of the derivatives' equivalence: 28 checks pass, spare check refuses a non-spare pin on a tie net, equivalence undecided on 120 to 141 multiplier registers; ID bit 1 then held low by a spare buffer
+     - +37.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 8,678
+     - ``e_releases_1_4_to_4_1_eco.rst``
+   * - B5
+     - Benches of releases 1.4 and 4.1, 25 runs each, and the five runs of the mends failing on release 1.3's RTL; port traces of 1.4 and 4.1 equal in every run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``e_releases_1_4_to_4_1_eco.rst``
