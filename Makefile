@@ -66,8 +66,8 @@ include $(wildcard tools/*.mk)
 # the equivalence of the placed netlist, whose DEF must equal release 1.1's
 # byte for byte. Release 1.4's bench with the runs of its mends, its function
 # checks on the patched RTL, and the mends' runs failing on release 1.3's
-# RTL follow, then release 4.1's bench and release 2.1's function checks at
-# 1.0 ns. The placements of releases 2.0, 3.0 and 4.0, which the metal
+# RTL follow, then release 4.1's bench, two of the port-trace comparisons
+# of releases 1.4 and 4.1, and release 2.1's function checks at 1.0 ns. The placements of releases 2.0, 3.0 and 4.0, which the metal
 # changes keep, must equal their records byte for byte, each with its
 # floorplan check, and the early sign-offs of the four placements end it.
 CI_FUNCTION := lock,design,bench,coverage,mutants
@@ -90,6 +90,7 @@ ci:
 	signoff run signoff/psu_eco3.toml --only $(CI_FUNCTION_1_4) --out $(BUILD)/signoff/ci-function-1-4
 	$(MAKE) bench-1-4-reference
 	$(MAKE) bench-4-1
+	$(MAKE) trace-compare-1-4-4-1-short
 	$(MAKE) design-2-1 synth-2-1
 	signoff run signoff/psu_1g_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-2-1
 	$(MAKE) place-1g
@@ -701,7 +702,14 @@ bench-4-1-run: copy-4-1
 R14_TRACE := $(BUILD)/tb_1_4_trace
 R41_TRACE := $(BUILD)/tb_4_1_trace
 
-.PHONY: trace-compare-1-4-4-1 trace-compare-1-4-4-1-run
+R14_R41_SHORT_RUNS := tail_sounding meetings
+
+.PHONY: trace-compare-1-4-4-1 trace-compare-1-4-4-1-short trace-compare-1-4-4-1-run
+
+trace-compare-1-4-4-1-short: copy-1-4 copy-4-1
+	@status=0; for run in $(R14_R41_SHORT_RUNS); do \
+	  $(MAKE) --no-print-directory trace-compare-1-4-4-1-run RUN=$$run || status=1; \
+	done; exit $$status
 
 trace-compare-1-4-4-1: copy-1-4 copy-4-1
 	@status=0; for run in $(R14_RUNS); do \
