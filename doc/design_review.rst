@@ -571,6 +571,6 @@ fix, and what covers it.
      - Each change's gate reads the reset within two cells of the
        synchroniser.
      - Release 2.1's second routing met setup with release 2.0's own worst
-       path (+3.4 ps in the stage's timing), and release 3.1's path into
-       ``snd_ready`` has +24.0 ps.
+       path (+3.4 ps in the stage's timing, run E11), and release 3.1's
+       path into ``snd_ready`` has +13.9 ps (run E14).
 

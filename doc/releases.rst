@@ -975,20 +975,19 @@ release 1.0 against the lock.
 ``make ci`` runs the sign-off command on the lock, the design description,
 the bench, coverage and the mutants, then synthesis and the layout flow
 through placement with the floorplan check, the equivalence of the placed
-netlist with the RTL, and the early sign-off of the placed design. It then
-makes the release 1.2 copy, runs the patched bench, and runs the same
-function checks of the sign-off on release 1.2. Release 1.1's placed DEF
-must equal the hash of the F9 record, so that an edit of a shared flow file
-for the grade fails CI (run C1). It then runs the grade's bench at 1.0 ns
-and the sign-off's lock, design and bench checks on it, and lays the grade
-out through placement with the floorplan check and the early sign-off. The
-tall derivative's placement follows with its floorplan check and early
-sign-off, and last the seven-SRAM derivative's synthesis and placement with
-its floorplan check and early sign-off, and one port-trace comparison with
-release 1.2. The placed DEFs of releases 2.0, 3.0 and 4.0 must equal the
-hashes of the F12, F13 and F14 records. Release 1.3's copy follows, with
-its many-error and meetings runs and one run of each of its two port-trace
-comparisons. On a fresh clone with an empty home folder it
+netlist with the RTL, and the early sign-off of the placed design. Release
+1.1's placed DEF must equal the hash of the F9 record, so that an edit of a
+shared flow file fails CI (run C1). It then runs release 1.4's bench with
+the runs of the mends and the sign-off's lock, design, bench and coverage
+checks on release 1.4, the mends' runs on release 1.3's RTL, which must
+fail, release 4.1's bench, two port-trace comparisons of releases 1.4 and
+4.1, and the sign-off's lock, design and bench checks on release 2.1 at
+1.0 ns. The placements of releases 2.0, 3.0 and 4.0 follow, each with its
+floorplan check, and their DEFs must equal the hashes of the F12, F13 and
+F14 records. The four early sign-offs end it. Before ``7488a37`` CI ran
+release 1.2's bench and function checks and release 1.3's runs and
+comparisons in place of those of the current releases. On a fresh clone
+with an empty home folder it
 took 12 minutes at commit ``8443598`` and 13 at ``704d4cf`` (9 minutes at
 ``bba42fa``, before the grade). With both derivatives it took 15 minutes at
 ``4cc8ef9`` beside a whole sign-off run, after release 1.2's mutants were
@@ -998,16 +997,21 @@ side (21.8 minutes before), and in 11.5 minutes at ``5ac0bb5`` alone.
 10.2 Sign-off
 -------------
 
-``make signoff`` rebuilds the block to GDS, the ECO stage included, runs the
-whole sign-off and then the project's own checks (clock report, scan shift
-simulation, four-state reset check, targets that the command does not
-measure, the abstract check). It signs off release 1.1, release 1.2, the
-grade, the tall derivative, the seven-SRAM derivative and then release
-1.3, each followed by its own checks. ``SIGNOFF_ARGS`` reaches release 1.3
-alone, so the earlier releases are always judged against their recorded
-figures, and make checks the final DEFs of releases 1.2 to 4.0 against the
-hashes of the F11 to F14 records. ``scripts/check_hash.py``
-makes each comparison, and the ECO start check too. ``make`` alone does all
+``make signoff`` rebuilds every layout to GDS, the metal changes included,
+and signs off releases 1.4, 2.1, 3.1 and 4.1 in turn (``make signoff-1-4``
+to ``signoff-4-1``), each with the whole sign-off and then the project's
+own checks (clock report, scan shift simulation, four-state reset check,
+targets that the command does not measure, the abstract check).
+``SIGNOFF_ARGS`` reaches every release. Each change's start stage checks
+the final DEF of the release that it mends against its record (F15, F12,
+F13, F14), and those starts check theirs in turn (F9, F11).
+``scripts/check_hash.py`` makes each comparison. Before ``7cd8e77`` make
+signoff signed off releases 1.1 to 4.0 and 1.3 instead. Their own checks,
+port-trace comparisons and equivalence targets stay in the tree, outside
+make signoff and CI, and ran last at release 1.3's commit ``605e4f4`` (run
+F15). Their sign-off configurations run there too, and CI still takes them
+for the function checks of release 1.1 and the early sign-offs of the
+placements that the changes keep. ``make`` alone does all
 of that and draws the layout pictures, and ``make run-pictures`` copies
 them, reduced, to ``runs/``.
 
@@ -1175,3 +1179,37 @@ Target                              Result
 ``make eco-masks-1-3``              Lists the masks that differ from release 1.2's
 ``make run-pictures-1-3``           The changed nets in ``runs/``
 ==================================  ===============================================
+
+10.9 Releases 1.4, 2.1, 3.1 and 4.1
+-----------------------------------
+
+The current releases are built from the final layouts of releases 1.3,
+2.0, 3.0 and 4.0, with the targets below.
+
+==================================  ===============================================
+Target                              Result
+==================================  ===============================================
+``make copy-1-4``, ``copy-4-1``     The copies of releases 1.4 (also 2.1 and 3.1)
+                                    and 4.1 in ``build/r14`` and ``build/r41``
+``make bench-1-4``, ``bench-4-1``   Release 1.3's runs and the five runs of the
+                                    mends
+``make bench-1-4-reference``        The runs of the mends on release 1.3's RTL
+                                    with the new ``ID``, each of which must fail
+``make trace-compare-1-4-4-1``      Port traces of releases 1.4 and 4.1, every
+                                    cycle of every run
+``make eco-1-4`` to ``eco-4-1``     Each change on its start's final layout,
+                                    with its GDS
+``make views-1-4`` to               The hand-off views of each change
+``views-4-1``
+``make synth-1-4``, ``synth-2-1``,  Synthesis of the mended RTL for the
+``synth-4-1``                       sign-off's equivalence (3.1 takes 1.4's)
+``make equivalence-1-4`` to         The project's equivalence job on each
+``equivalence-4-1``                 change's layout netlist
+``make own-checks-1-4`` to          The mended release's own checks on each
+``own-checks-4-1``                  change, with its map
+``make signoff-1-4`` to             Build, sign-off and own checks of one
+``signoff-4-1``                     release
+``make eco-masks-all``              The masks that differ from each start's
+``make run-pictures-changes``       The changed nets in ``runs/``
+==================================  ===============================================
+

@@ -86,22 +86,24 @@ routed all four maps with ``banks_done``, each on the first try.
 4 Results
 =========
 
-The table gives each change of run E13, from its stage reports.
+The table gives each change as released, run E13's for 1.4 and the rerun
+of 2.1, 3.1 and 4.1 with the buffer of run E14, from their stage reports.
 
 ==========================  ============  ============  ============  ============
 Figure                      1.4           2.1           3.1           4.1
 ==========================  ============  ============  ============  ============
 Spare cells used            8             13            13            9
 Other cells' pins moved     5             8             6             5
-Nets changed, removed       24, 2         29, 0         27, 0         19, 0
-Changed wiring (um)         461           334           538           210
-Setup at SS (ps)            +14.4         +3.4          +20.2         +20.9
+Nets changed, removed       24, 2         30, 0         28, 0         20, 0
+Changed wiring (um)         461           336           538           212
+Setup at SS (ps)            +14.4         +3.4          +13.9         +20.9
 Hold at FF (ps)             +12.2         +12.1         +12.1         +12.1
 Mended release's setup      +14.4         +3.4          +26.2         +20.9
 ==========================  ============  ============  ============  ============
 
 Only release 3.1's worst path changed: the reset into ``snd_ready`` has
-20.2 ps to spare at SS. The worst new paths at FF have 23 ps of hold to
+13.9 ps to spare at SS in the flow's own timing (20.2 ps in run E13, the
+same map but for the buffer, routed again). The worst new paths at FF have 23 ps of hold to
 spare (3.1, ``apb_rdata[1]``) or more. Release 1.4's masks differ from
 release 1.3's on M1 to M5 and V1 to V4 alone.
 
