@@ -1102,6 +1102,18 @@ change reads their inverted forms ahead of the pins' buffers (run E5).
 ``ID`` bit 0 takes its release 1.1 net again, which frees two cells of
 group 08. Setup, hold and logic power are release 1.2's (run F15).
 
+11.9 Releases 1.4, 2.1, 3.1 and 4.1
+-----------------------------------
+
+Releases 1.4, 2.1, 3.1 and 4.1 are releases 1.3, 2.0, 3.0 and 4.0 with the
+change of section 15, each made in metal only on the free spare cells of
+the release that it mends: 8, 13, 13 and 9 cells, with 24 to 30 nets
+changed on M1 to M5 and V1 to V4. A first form of the request-port mend
+read a new output of the engine and restructured the resynthesised
+multipliers, so the mend reads ``banks_done`` (run E12). The sounding
+gate reads the reset within two cells of the synchroniser, because the
+path into ``snd_ready`` has a 500 ps output budget (run E10).
+
 12 Tall Derivative
 ==================
 
