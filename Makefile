@@ -67,9 +67,11 @@ include $(wildcard tools/*.mk)
 # byte for byte. Release 1.4's bench with the runs of its mends, its function
 # checks on the patched RTL, and the mends' runs failing on release 1.3's
 # RTL follow, then release 4.1's bench, two of the port-trace comparisons
-# of releases 1.4 and 4.1, and release 2.1's function checks at 1.0 ns. The placements of releases 2.0, 3.0 and 4.0, which the metal
-# changes keep, must equal their records byte for byte, each with its
-# floorplan check, and the early sign-offs of the four placements end it.
+# of releases 1.4 and 4.1, and release 2.1's function checks at 1.0 ns. The
+# placements of releases 2.0, 3.0 and 4.0, which the metal changes keep,
+# must equal their records byte for byte, each with its floorplan check, and
+# the early sign-offs of the four placements end it. The grade's early
+# sign-off reads release 2.0's design description.
 CI_FUNCTION := lock,design,bench,coverage,mutants
 
 # Release 1.4's RTL differs from release 1.1's in the STATUS error bit, the
@@ -91,7 +93,7 @@ ci:
 	$(MAKE) bench-1-4-reference
 	$(MAKE) bench-4-1
 	$(MAKE) trace-compare-1-4-4-1-short
-	$(MAKE) design-2-1 synth-2-1
+	$(MAKE) design-2-1 synth-2-1 design-1g
 	signoff run signoff/psu_1g_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-2-1
 	$(MAKE) place-1g
 	$(MAKE) check-place-2-0

@@ -15,6 +15,14 @@ first.
 =========================  ===========  ===========  ==================================
 Release                    Commit       Run          Status
 =========================  ===========  ===========  ==================================
+4.1, mends of 4.0          ``975ce55``  F16          Open on the sign-off's equivalence
+                                                     with the resynthesis, a fault of
+                                                     the check; every other check
+                                                     passed
+3.1, mends of 3.0          ``975ce55``  F16          As 4.1
+2.1, mends of 2.0          ``975ce55``  F16          As 4.1
+1.4, mends of 1.3          ``975ce55``  F16          Not signed off at the logic power
+                                                     target, every other check passed
 4.0, seven SRAMs           ``29a8452``  F14          Signed off (SIGNOFF PASS)
 3.0, the tall derivative   ``20e00e6``  F13          Signed off (SIGNOFF PASS)
 2.0, the 1 GHz grade       ``0141264``  F12          Signed off (SIGNOFF PASS)
