@@ -946,7 +946,7 @@ run-pictures-1-3: eco-image-1-3
 
 # The README must say, for each current release, what was run and what was
 # not
-CURRENT_RELEASES := 4.0,3.0,2.0,1.3,1.2,1.1
+CURRENT_RELEASES := 4.1,3.1,2.1,1.4
 
 .PHONY: check-readme
 check-readme:

@@ -21,8 +21,9 @@ Release                    Commit       Run          Status
                                                      passed
 3.1, mends of 3.0          ``975ce55``  F16          As 4.1
 2.1, mends of 2.0          ``975ce55``  F16          As 4.1
-1.4, mends of 1.3          ``975ce55``  F16          Not signed off at the logic power
-                                                     target, every other check passed
+1.4, mends of 1.3          ``975ce55``  F16          Failed on the same equivalence,
+                                                     open on logic power; every other
+                                                     check passed
 4.0, seven SRAMs           ``29a8452``  F14          Signed off (SIGNOFF PASS)
 3.0, the tall derivative   ``20e00e6``  F13          Signed off (SIGNOFF PASS)
 2.0, the 1 GHz grade       ``0141264``  F12          Signed off (SIGNOFF PASS)
@@ -34,6 +35,108 @@ Release                    Commit       Run          Status
                                                      target, every other check passed
 1.0                        ``cab836a``  V1           Signed off (SIGNOFF PASS)
 =========================  ===========  ===========  ==================================
+
+2 Releases 1.4, 2.1, 3.1 and 4.1, the Mends in Metal
+====================================================
+
+2.1 Change
+----------
+
+Releases 1.4, 2.1, 3.1 and 4.1 are releases 1.3, 2.0, 3.0 and 4.0 with
+three defects mended, each in metal only on the spare cells of the release
+that it mends (Jonesboro-PSU Precoder Selection Unit: Specification,
+section 15). The request port stays closed until the Gram engine has ended
+the batch, so that no error-word write or queue access of one batch
+reaches the next. A clear of ``done`` in the cycle in which ``done`` is
+set leaves ``error`` set. ``snd_ready`` is gated by the synchronised core
+reset, as ``req_ready`` and ``res_valid`` are. Releases 2.1 and 3.1 also
+take release 1.3's wait of the cross load, which removes their cross-store
+erratum, so all four carry one function. ``ID`` reads ``0x50535504``.
+
+The RTL change is ``eco/rtl_1_4.patch`` on release 1.3's copy and on
+release 4.0's, and its bench patch (``eco/tb_1_4.patch``) adds the five
+runs of the mends, each of which fails on release 1.3's RTL. One map for
+each release (``eco/spare_map_1_4.txt`` to ``eco/spare_map_4_1.txt``)
+lays the change on the mended release's free spares, on nets wired on M5
+and below, so every mask from V5 up, the cells, the clock tree, the pins
+and the abstract are the mended release's. The hand-off is given in the
+Jonesboro-PSU Integration Notes, section 16.
+
+2.2 Runs
+--------
+
+Run E9 routed release 1.4's first map, whose sign-off run showed the
+bench's idle check expecting the request port back nine cycles after a
+batch, and its equivalence with the resynthesised RTL undecided on the
+multipliers while the mend used a new output of the engine. Run E10 missed
+setup on release 2.1's path from the reset into ``snd_ready`` by 107 ps,
+which run E11 mended. Runs E12 to E14 moved the request-port mend onto the
+engine's ``banks_done``, routed all four changes and ran their sign-offs,
+whose own spare check refused a non-spare pin on a tie net and whose
+equivalence of the derivatives stayed undecided. Run B5 ran the benches
+(Runs E9 to E14 and B5).
+
+Run F16 ran ``make signoff-2-1``, ``signoff-3-1``, ``signoff-4-1`` and
+``signoff-1-4`` with ``SIGNOFF_ARGS=--record``, which ``make signoff`` runs
+in turn, on a clean checkout of ``975ce55`` with an empty build folder, two
+at a time, and then each release run on the same build (Run F16).
+Releases 2.1, 3.1 and 4.1 ended SIGNOFF OPEN with 29 checks passed, open
+on the equivalence alone (the pending rows), and release 1.4 SIGNOFF FAIL
+with 28 passed, its equivalence undecided on 192 multiplier registers and
+its logic power open. The faults of each release were caught and every
+own check passed. No release run was made, because each release has an
+item open.
+
+2.3 Figures
+-----------
+
+The table compares each release with the release that it mends.
+
+The table gives each release's figures from run F16 and, after a slash,
+those of the release that it mends from its own run (F15, F12, F13, F14).
+
+====================================  ==================  ==================  ==================  ==================
+Figure                                1.4 / 1.3           2.1 / 2.0           3.1 / 3.0           4.1 / 4.0
+====================================  ==================  ==================  ==================  ==================
+Setup at SS (ps)                      +22.6 / +22.6       +11.6 / +11.6       +37.7 / +37.7       +33.0 / +33.0
+Hold at FF (ps)                       +9.4 / +9.4         +9.3 / +9.4         +7.7 / +7.7         +9.0 / +9.9
+Logic power, TT (mW)                  14.393 / 14.392     16.307 / 16.306     14.065 / 14.065     14.506 / 14.505
+Macro power, TT (mW)                  46.43 / 46.43       48.60 / 48.60       46.44 / 46.44       43.89 / 43.89
+Placed cells                          53,992 / 53,992     55,513 / 55,513     53,926 / 53,926     53,375 / 53,375
+SLVT share (%)                        12.9 / 12.9         14.6 / 14.6         7.6 / 7.6           8.3 / 8.3
+DRC markers of stock rules            105,510 / 105,506   103,473 / 103,465   107,208 / 107,206   105,177 / 105,175
+Nets rerouted (sign-off)              26                  30                  28                  20
+====================================  ==================  ==================  ==================  ==================
+
+2.4 What is left
+----------------
+
+The items below are left open for releases 1.4, 2.1, 3.1 and 4.1, each
+with its reason.
+
+- The sign-off's comparison of the layout netlist with a resynthesis of
+  the mended RTL leaves multiplier registers undecided in releases 2.1,
+  3.1 and 4.1, because the resynthesis restructures the multipliers that a
+  metal change keeps. It is open in ``signoff/pending`` as a fault of the
+  check. Release 1.4's comparison failed the same way in run F16, and
+  it is listed since. The sign-off's comparison with the RTL passes on all
+  four, and the project's equivalence job proves the layout netlists of
+  1.4, 2.1 and 3.1 equal to the patched RTL; on 4.1 it ends undecided.
+- Logic power of release 1.4 stays at release 1.3's figure, open in
+  ``signoff/pending``.
+- Pins of cells outside the spare groups moved: 5 in 1.4, 8 in 2.1, 6 in
+  3.1 and 5 in 4.1 (Jonesboro-PSU Integration Notes, section 16.1).
+- The request port's rule changed: after a batch that ends in a run of
+  error slots, ``req_ready`` rises about four cycles for each slot of the
+  run after the last result. This change had no review of its own.
+- The runs of the mends check the port's rise only against a bound, see
+  one core reset alignment for each length, and never exercise
+  ``presetn`` in ``reset_edge``. The clear in ``clear_at_done`` is planned
+  from the crossing's nominal latency.
+- Timing models were written from each change's layout but not compared
+  with the block.
+- Everything open for the mended releases holds, but for the mends and,
+  in 2.1 and 3.1, the erratum.
 
 3 Release 1.3, the Erratum Fixed in Metal
 =========================================
