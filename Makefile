@@ -88,12 +88,12 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) equivalence EQ_NETLIST=$(BUILD)/pnr/4_place.v EQ_HINTS=
 	$(MAKE) check-place-1-1
-	$(MAKE) bench-1-4 synth-1-4
+	$(MAKE) bench-1-4
 	signoff run signoff/psu_eco3.toml --only $(CI_FUNCTION_1_4) --out $(BUILD)/signoff/ci-function-1-4
 	$(MAKE) bench-1-4-reference
 	$(MAKE) bench-4-1
 	$(MAKE) trace-compare-1-4-4-1-short
-	$(MAKE) design-2-1 synth-2-1 design-1g
+	$(MAKE) design-2-1 design-1g
 	signoff run signoff/psu_1g_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci-function-2-1
 	$(MAKE) place-1g
 	$(MAKE) check-place-2-0
