@@ -100,6 +100,7 @@ description that the removed release 2.0 bench target had made::
    ERROR sdc          0 of 1 items passed, 0 s
            error run: design: there is no file build/r12/design_1g.json
 
-CI makes it since ``c17d473``, where it passed in 34 minutes. CI aims at
-20 minutes, and this time was taken beside the sign-offs, so it was not
-measured alone.
+CI makes it since ``c17d473``, where it passed in 34 minutes beside the
+sign-offs. At ``1a6d18b`` it passed alone in 31.5 minutes, over the 20
+minutes that it aims at, and ``9a2f0fb`` left out two syntheses that its
+checks do not read; CI was not timed again after that.

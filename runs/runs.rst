@@ -615,7 +615,7 @@ sign-off command for F and V runs. Area is the standard-cell area in um2.
      - 8,678 (3.1)
      - ``f16_releases_1_4_to_4_1.rst``
    * - C5
-     - CI on fresh clones with an empty home folder beside run F16's sign-offs: at ``af67ec1`` failed in the grade's early sign-off (no ``build/r12/design_1g.json``); at ``c17d473`` passed in 34 minutes
+     - CI on fresh clones with an empty home folder beside run F16's sign-offs: at ``af67ec1`` failed in the grade's early sign-off (no ``build/r12/design_1g.json``); at ``c17d473`` passed in 34 minutes beside F16, at ``1a6d18b`` in 31.5 minutes alone, over the 20-minute aim
      - n/a
      - n/a
      - n/a
