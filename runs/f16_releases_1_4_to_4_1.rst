@@ -85,9 +85,11 @@ The flow's own LVS target (it fails as installed), device-level LVS,
 antenna rules (the kit has none), crosstalk, electromigration, dynamic IR
 drop and the chip's flat timing were not run, nor a release run of any of
 the four. The timing models of the changes were written but not compared
-with their blocks. The project's equivalence job proved releases 2.1 and
-3.1 equal to the patched RTL (run E14) and release 1.4 in 133 s, and ended
-undecided on release 4.1 after 40 minutes (exit 2).
+with their blocks. The project's equivalence job proved the final layout
+netlists of releases 1.4, 2.1 and 3.1, whose DEFs have the hashes above,
+equal to the patched RTL (133 s for 1.4; 2.1 and 3.1 run again after the
+spare buffer of run E14), and ended undecided on release 4.1 after 40
+minutes (exit 2).
 
 4 Continuous Integration
 ========================
