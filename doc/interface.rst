@@ -153,9 +153,9 @@ else. ``error`` is set when a result whose error bit is set is written to the
 queue. It is cleared as ``done`` is: by a write of 1 to bit 0, by the next
 batch start and by a core reset. A result with its error bit that is written
 in the cycle of a clear leaves ``error`` set, and so does a clear in the
-cycle in which ``done`` is set, so that no error of a batch is lost and
-``done`` never reads set with the batch's error clear. After a batch with
-no error result, ``error`` reads 0. It does not drive ``irq``. Releases 1.0
+cycle in which ``done`` is set. A clear earlier in a batch also clears the
+error of the results written before it. After a batch with no error
+result, ``error`` reads 0. It does not drive ``irq``. Releases 1.0
 and 1.1 read bit 2 as zero, and releases 1.2, 1.3, 2.0, 3.0 and 4.0 clear
 it with a clear in the cycle in which ``done`` is set (specification,
 section 15.1).
