@@ -119,7 +119,9 @@ with its reason.
   3.1 and 4.1, because the resynthesis restructures the multipliers that a
   metal change keeps. It is open in ``signoff/pending`` as a fault of the
   check. Release 1.4's comparison failed the same way in run F16, and
-  it is listed since. The sign-off's comparison with the RTL passes on all
+  it is listed since. The check alone, run again on F16's build with the
+  same sign-off version, left the same registers undecided in all four
+  (Run F16 record, section 1). The sign-off's comparison with the RTL passes on all
   four, and the project's equivalence job proves the layout netlists of
   1.4, 2.1 and 3.1 equal to the patched RTL; on 4.1 it ends undecided.
 - Logic power of release 1.4 stays at release 1.3's figure, open in
