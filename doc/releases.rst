@@ -78,8 +78,9 @@ equivalence of the derivatives stayed undecided. Run B5 ran the benches
 
 Run F16 ran ``make signoff-2-1``, ``signoff-3-1``, ``signoff-4-1`` and
 ``signoff-1-4`` with ``SIGNOFF_ARGS=--record``, which ``make signoff`` runs
-in turn, on a clean checkout of ``975ce55`` with an empty build folder, two
-at a time, and then each release run on the same build (Run F16).
+in turn, on a clean checkout of ``975ce55`` with an empty build folder
+(Run F16). Release 2.1's first attempt, beside 3.1's, was ended for want
+of memory and run again alone, and 4.1 and 1.4 followed one at a time.
 Releases 2.1, 3.1 and 4.1 ended SIGNOFF OPEN with 29 checks passed, open
 on the equivalence alone (the pending rows), and release 1.4 SIGNOFF FAIL
 with 28 passed, its equivalence undecided on 192 multiplier registers and
@@ -89,8 +90,6 @@ item open.
 
 2.3 Figures
 -----------
-
-The table compares each release with the release that it mends.
 
 The table gives each release's figures from run F16 and, after a slash,
 those of the release that it mends from its own run (F15, F12, F13, F14).
@@ -121,9 +120,10 @@ with its reason.
   check. Release 1.4's comparison failed the same way in run F16, and
   it is listed since. The check alone, run again on F16's build with the
   same sign-off version, left the same registers undecided in all four
-  (Run F16 record, section 1). The sign-off's comparison with the RTL passes on all
-  four, and the project's equivalence job proves the layout netlists of
-  1.4, 2.1 and 3.1 equal to the patched RTL; on 4.1 it ends undecided.
+  (Run F16 record, section 1). The sign-off's comparison with the RTL
+  passes on all four, and the project's equivalence job proves the layout
+  netlists of 1.4, 2.1 and 3.1 equal to the patched RTL; on 4.1 it ends
+  undecided.
 - Logic power of release 1.4 stays at release 1.3's figure, open in
   ``signoff/pending``.
 - Pins of cells outside the spare groups moved: 5 in 1.4, 8 in 2.1, 6 in

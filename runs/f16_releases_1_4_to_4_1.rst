@@ -38,15 +38,17 @@ although run E12 had compared an earlier form of the change with the same
 resynthesis and decided every one of them. Run alone afterwards on the
 same build (``signoff run --only equiv``), the check left the same 192
 registers undecided, so the outcome does not depend on the machine's load.
-It had no pending row in this run, and has one since. At ``7a55a9f``, with
-no change to RTL, layouts or configurations, the equivalence check alone
-(``signoff run --only equiv``, sign-off version 1.6d as in F16) was run
-again on F16's build for all four releases: it left the same 192, 120,
-141 and 120 registers undecided, all of them multiplier registers. Every other check passed, the frozen comparison (17 of 17), the rtl comparison,
-the bench on RTL and netlists and the fourteen planted faults of each
-release among them, and every own check passed. No
-release run was made, because each release has an item open and a release
-run allows none.
+It had no pending row in this run, and has one since. Every other check
+passed, the frozen comparison (17 of 17), the rtl comparison, the bench on
+RTL and netlists and the fourteen planted faults of each release among
+them, and every own check passed. No release run was made, because each
+release has an item open and a release run allows none.
+
+At ``7a55a9f``, with no change to RTL, layouts or configurations, the
+equivalence check alone (``signoff run --only equiv``, sign-off version
+1.6d as in F16) was run again on F16's build for all four releases, side
+by side: it left the same 192, 120, 141 and 120 registers undecided, all
+of them multiplier registers.
 
 The final DEFs equal those that runs E13 and E14 built, byte for byte, so
 the stage timing and the pictures of the changed nets in the Runs E9 to E14
@@ -79,8 +81,9 @@ Nets rerouted (sign-off)              26                  30                  28
 ====================================  ==================  ==================  ==================  ==================
 
 Each change keeps the mended release's setup slack in the sign-off's
-timing, and hold moves by at most 0.9 ps (4.1). Logic power rises by at most 0.0011 mW against the goal's
-0.05 mW, and the stock DRC markers by at most eight (2.1).
+timing, and hold moves by at most 0.9 ps (4.1). Logic power rises by at
+most 0.0011 mW against the goal's 0.05 mW, and the stock DRC markers by at
+most eight (2.1).
 
 3 Not Run
 =========
