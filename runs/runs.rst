@@ -606,7 +606,7 @@ sign-off command for F and V runs. Area is the standard-cell area in um2.
      - n/a
      - ``e_releases_1_4_to_4_1_eco.rst``
    * - F16
-     - Releases 1.4, 2.1, 3.1 and 4.1, clean checkout of ``975ce55`` with ``--record``: every start's DEF hash passes; 2.1, 3.1 and 4.1 SIGNOFF OPEN on the equivalence alone (pending), 1.4 SIGNOFF FAIL on the same equivalence (192 multiplier registers undecided) and open on logic power; 14 faults each and every own check pass; final DEFs equal E13's and E14's
+     - Releases 1.4, 2.1, 3.1 and 4.1, clean checkout of ``975ce55`` with ``--record``: every start's DEF hash passes; 2.1, 3.1 and 4.1 SIGNOFF OPEN on the equivalence alone (pending), 1.4 SIGNOFF FAIL on the same equivalence (192 multiplier registers undecided) and open on logic power; 14 faults each and every own check pass; final DEFs equal E13's and E14's; the equivalence check alone, run again on this build at ``7a55a9f``, left the same registers undecided
      - +11.6 to +37.7
      - 0
      - +7.7 to +9.4
